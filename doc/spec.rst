@@ -1,0 +1,396 @@
+Sturgeon-DPE specification
+==========================
+
+Sturgeon-DPE turns the timestamps of a 64 x 64 SPAD array into a depth map, one
+photon at a time. No histogram is stored. Each photon moves its pixel's
+estimate of two signal modes and a background level by one step of recursive
+expectation maximization. At frame end every pixel's strongest mode above a
+threshold becomes a 16-bit depth word, and the pixel state is cleared.
+
+The design is built in IHP SG13G2 as one hardened partition, ``dpe_quad``,
+placed four times (one for each 32 x 32 quadrant of the array), and a top,
+``dpe_top``. The ports and registers are listed in the interface description
+(doc/interface.rst). This document gives the behaviour behind them, the
+arithmetic that the reference model repeats bit for bit, and the derived sizes.
+
+Units and numbers
+-----------------
+
+=====================  ===========================================================
+item                   value
+=====================  ===========================================================
+array                  64 x 64 pixels, four quadrants of 32 x 32
+time                   14-bit TDC bin, 0 to 16,383
+pixel in a quadrant    10 bits, local row x 32 + local column
+quadrant q             0 rows 0-31 columns 0-31, 1 rows 0-31 columns 32-63,
+                       2 rows 32-63 columns 0-31, 3 rows 32-63 columns 32-63
+clk_core               8.5106 ns (117.5 MHz)
+clk_tdc                10.0 ns, asynchronous, stops between bursts
+clk_ro                 16.0 ns, asynchronous, stops when the host is idle
+pclk                   20.0 ns, asynchronous
+scan_clk               40.0 ns, shift mode only
+``NUM_MODES``          signal modes per pixel, 2 (1 is accepted)
+=====================  ===========================================================
+
+Pixel state
+-----------
+
+Each pixel has one 64-bit state word. With ``NUM_MODES`` = 2 it holds:
+
+==========  ======  =========================================================
+field       bits    meaning
+==========  ======  =========================================================
+``mu0``     18:0    mode 0 position, unsigned, 5 fraction bits (1/32 bin)
+``mu1``     37:19   mode 1 position
+``w0``      47:38   mode 0 weight, 1/1024 units, 0 to 1023
+``w1``      57:48   mode 1 weight
+``count``   63:58   photons seen, saturating at 63
+==========  ======  =========================================================
+
+With ``NUM_MODES`` = 1 only ``mu0``, ``w0`` and ``count`` are used and the other
+bits are written as zero. The background weight is not stored. It is
+``wbg = max(1024 - w0 - w1, 0)``.
+
+A cleared pixel is all zeros: no weight in any mode, full background weight and
+no photon count.
+
+The bank of a pixel is ``pixel[0]`` and its address in that bank is
+``pixel[9:1]``, so the two state SRAMs (512 x 64 each) together hold the 1,024
+pixels of a quadrant.
+
+EM step
+-------
+
+All arithmetic is on unsigned integers unless a value is marked signed. ``>>`` on
+a signed value is arithmetic. ``msb(x)`` is the index of the highest set bit.
+``min``, ``max`` and ``clamp`` saturate. The step below is the whole definition:
+the RTL and the reference model compute exactly these values.
+
+Constants:
+
+==============  =========  ==================================================
+name            value      use
+==============  =========  ==================================================
+``SUM_FLOOR``   256        floor on the normalizing sum
+``SEED_W``      128        a mode lighter than this may be seeded
+``SEED_R``      256        responsibility given to a seeded mode
+``RT[i]``       i = 0..63  ``round(65536 / (1 + (2i + 1) / 128))``, 16 bits
+``INV[c]``      c = 0..63  ``round(65536 / (c + 1))``, 17 bits
+==============  =========  ==================================================
+
+``round`` rounds half up. Inputs of one step are the raw time ``t``, the pixel's
+offset ``off`` (8 bits), the state word, and the configuration ``bg_level``
+(8 bits), ``shape_shift`` (3 bits) and the 64-entry pulse-shape table
+``SHAPE[]`` (8 bits each).
+
+1. Corrected time: ``tc = t - off`` if ``t >= off``, else 0. ``T = tc << 5``
+   (19 bits).
+2. For each mode k: ``d_k = T - mu_k`` (signed, 20 bits), ``a_k = |d_k|``,
+   ``idx_k = min(a_k >> shape_shift, 63)``, ``g_k = SHAPE[idx_k]``.
+3. Likelihoods: ``L_k = w_k * g_k`` (18 bits), ``Lbg = wbg * bg_level``
+   (19 bits).
+4. Sum: ``S = max(L_0 + L_1 + Lbg, SUM_FLOOR)`` (20 bits). ``p = msb(S)``.
+5. Reciprocal of the sum, one table step and one Newton step:
+   ``x = S << (19 - p)`` (bit 19 set), ``y0 = RT[x[18:13]]``,
+   ``e = (x * y0) >> 19``, ``y1 = (y0 * (131072 - e)) >> 16``.
+6. Responsibilities: ``r_k = min((L_k * y1) >> (p + 6), 1024)``.
+7. Seeding. ``kmin`` is the mode with the smallest weight (the lower index on a
+   tie). When every ``r_k`` is 0 and ``w_kmin < SEED_W``, the photon seeds
+   ``kmin``: ``r_kmin`` becomes ``SEED_R`` and its position becomes ``T``. The
+   other modes keep ``r_k`` = 0.
+8. Position step, ``eta_k = r_k / (count * w_k + r_k)``, computed from the
+   likelihoods so that it does not wait for step 6:
+   ``E_k = count * w_k * S + (L_k << 10)`` (36 bits). When ``L_k`` is 0,
+   ``eta_k = 0``. Otherwise ``q = msb(E_k)``,
+   ``yE = RT[(E_k << (35 - q))[34:29]]`` and
+   ``eta_k = min((L_k * yE) >> (q - 4), 1024)``.
+9. Position: when ``r_k`` is 0 (after seeding) the position is unchanged. The
+   seeded mode takes ``T``. Otherwise
+   ``mu_k' = clamp(mu_k + ((eta_k * d_k + 512) >> 10), 0, 524287)``.
+10. Weight: ``u_k = (r_k - w_k) * INV[count]`` (signed),
+    ``w_k' = clamp(w_k + ((u_k + 32768) >> 16), 0, 1023)``.
+11. Count: ``count' = min(count + 1, 63)``.
+
+Seeding is what takes a cleared pixel out of zero. A photon that no mode
+explains moves the lightest mode to its time with a quarter of the
+responsibility, and the background keeps the rest. The background starts at full
+weight, and ``SUM_FLOOR`` keeps step 5 defined when ``bg_level`` is 0.
+
+``eta_k`` is the mode's own step, 1/n scaled by its share of the photons, so a
+weak mode converges as fast as a strong one. It uses the table alone, without a
+Newton step. Its error of at most 1/128 of the step changes the speed of
+convergence only. The count saturates at 63, so no weight step falls below 1/64.
+
+Depth decision
+--------------
+
+At frame end each pixel gives one 16-bit depth word ``{conf[1:0], depth[13:0]}``.
+A mode passes when ``w_k > 0`` and ``w_k >= threshold``. Of the passing modes
+the heaviest wins (the lower index on a tie). ``depth = min((mu + 16) >> 5,
+16383)``. ``conf`` is 3 when the weight is at least 768, 2 when it is at least
+512, and 1 otherwise. When no mode passes, the word is 0.
+
+Partition ``dpe_quad``
+----------------------
+
+The partition holds the timestamp FIFO, the offset table, the EM pipeline with
+its hazard check and forwarding, and the frame-end sweep. It runs on the gated
+clk_core that the top gives it and on clk_tdc.
+
+Timestamp FIFO
+~~~~~~~~~~~~~~
+
+``ts_time``, ``ts_pixel`` and ``ts_valid`` are registered on clk_tdc. A
+two-entry holding stage sits between that register and the FIFO write, and the
+FIFO is 32 entries of 24 bits in flip-flops, with 6-bit Gray pointers. A
+timestamp moves from the holding stage into the FIFO when the write side sees
+space. It is counted as overflow (one ``stat_ovf`` pulse) only when the input
+register has a timestamp, the holding stage is full and the FIFO is full. The
+holding stage absorbs the two edges after a clk_tdc restart in which the
+synchronized read pointer is still stale, so no false overflow is counted.
+
+The head entry is readable before it is popped. ``stat_wr_gray`` is the
+registered Gray write pointer. The top synchronizes it on the ungated clk_core
+and takes the frame marks from it. ``stat_tdc_busy`` is high while the input
+register or the holding stage holds a timestamp, so that the top keeps clk_tdc
+running until the write has completed.
+
+Pipeline
+~~~~~~~~
+
+Every clk_core cycle is either an A cycle or a B cycle, alternating from reset.
+Events are popped in B cycles, so an event reaches S1 in an A cycle. Reads of
+the state banks and the offset SRAM are presented in A cycles, and writes in B
+cycles. No SRAM is ever asked for two accesses in one cycle.
+
+======  =======================================================================
+stage   work
+======  =======================================================================
+S0      hazard check on the FIFO head, pop, frame gate
+S1      state and offset read addresses presented (A cycle)
+S2      SRAM access; only capture flops follow the SRAM outputs
+S3      forward or SRAM state, corrected time, ``d_k``, ``wbg``, ``kmin``
+S4      ``a_k``, shape lookup, ``count * w_k``
+S5      ``L_k``, ``Lbg``
+S6      ``S``, ``p``
+S7      ``x``, ``y0``; ``E_k``
+S8      ``e``; ``q``, ``yE``
+S9      ``y1``; ``L_k * yE``
+S10     ``L_k * y1``; ``eta_k``
+S11     ``r_k``, seeding; ``eta_k * d_k``
+S12     weight product; new positions
+S13     new weights, count, pack into the write register
+S14     write presented (B cycle), state captured at the end of S14
+======  =======================================================================
+
+Pop to write is 14 cycles for every event: the pop takes effect at the end of
+S0 and the SRAM captures the new state at the end of S14. The 11 arithmetic
+stages S3 to S13 are the unit ``quad_em``.
+
+Hazard and forwarding
+~~~~~~~~~~~~~~~~~~~~~
+
+The write register holds the last state written by an event, with its pixel,
+until the next event write. In S3 an event whose pixel equals the write
+register's takes that state instead of the SRAM data. The register is
+invalidated by any write that is not an event write (sweep and clearing).
+
+The hazard check runs on the FIFO head before the pop. The head is popped only
+when no event in S1 to S10 has the same pixel. An event at S12 or later when
+the new one pops will be in the write register or the SRAM by the time the new
+one reaches S3. Same-pixel events are therefore at least 12 cycles apart, and
+a single hot pixel runs at one event per 12 cycles, while events on distinct
+pixels run at one per 2 cycles. The wait is spent in the FIFO, so pop to write
+stays at 14 cycles and the events of a pixel are applied in their arrival order.
+
+Frames
+~~~~~~
+
+The top sends frame commands on ``frm_req``/``frm_ack`` (a four-phase
+handshake) with ``frm_cmd`` (0 start, 1 end) and ``frm_mark``, the 6-bit FIFO
+write pointer that the top latched at the frame edge. An event belongs to the
+frame in which it was written into the FIFO.
+
+- Between frames the partition pops nothing and timestamps wait in the FIFO.
+- On a start command it acknowledges at once, then pops and discards every entry
+  before the mark (one ``stat_disc`` pulse each, one a cycle), then pops and
+  processes every entry after it.
+- On an end command it processes entries up to the end mark, waits for the last
+  write, sweeps, and acknowledges after the last result.
+- A command waits while the partition clears its state after reset.
+
+Entries written within about three clk_core cycles of a frame edge can fall on
+either side of it, depending on the synchronizer. The testbench keeps 60 ns
+away from frame edges except where it checks only that no event is lost or
+duplicated.
+
+Sweep
+~~~~~
+
+The sweep visits addresses 0 to 511. For address k it reads both banks in an A
+cycle, writes the cleared state to both in the next B cycle, and sends the depth
+words of pixels 2k and 2k + 1 on ``res_data`` with ``res_valid`` in two
+successive cycles. A sweep takes 1,024 cycles plus the pipeline delay. Pops
+pause during it, and the FIFO buffers with overflow counted, so frame ends
+should be at least 1,100 cycles apart.
+
+After every release of the core reset the partition runs the same sweep with
+``res_valid`` held low, so no state from before the reset or from power-up
+survives. Commands wait until it has finished, and timestamps wait in the FIFO.
+
+Configuration
+~~~~~~~~~~~~~
+
+``cfg_req``/``cfg_ack`` is a four-phase handshake with ``cfg_sel``, ``cfg_addr``
+and ``cfg_data``:
+
+=========  ======================  ================================================
+cfg_sel    cfg_addr                effect
+=========  ======================  ================================================
+0          pixel 0 to 1023         offset of that pixel, written in a B cycle with
+                                   the byte mask of ``pixel[1:0]``
+1          index 0 to 63           pulse-shape table entry
+2          0 ``bg_level``,          register byte
+           1 ``shape_shift``,
+           2 threshold[7:0],
+           3 threshold[9:8]
+=========  ======================  ================================================
+
+A table or register write takes effect for events that reach the point of use
+after the write. The order against events in flight is free. Software writes
+tables between frames. The offset table holds no defined value after power-up
+and must be written before use. The shape table and the registers reset to
+the values in the interface description.
+
+Idle and stop
+~~~~~~~~~~~~~
+
+``stat_idle`` is high when the partition has nothing to do: no entry that it may
+pop, an empty pipeline, no sweep or clearing, and no command or configuration
+request. The top stops the partition's clock only while it is idle. A stopped
+partition keeps its flip-flops and SRAMs. Its FIFO keeps accepting on clk_tdc.
+
+Partition outputs ``stat_pop``, ``stat_wr`` and ``stat_disc`` are one-cycle
+pulses, and the top takes every partition output only in a cycle that follows a
+passed gated edge, so an output frozen by a stop is never taken twice.
+
+Top ``dpe_top``
+---------------
+
+Register file
+~~~~~~~~~~~~~
+
+The APB port is on pclk. Every register except ``ID`` lives in the core domain,
+and each access crosses with a four-phase request and acknowledge: pclk raises
+the request with the address and data held, the core performs the access and
+raises the acknowledge, and pclk completes the transfer. An access whose setup
+phase comes while the core domain is in reset completes at once with
+``pslverr``. One that was raised before a core reset began completes after the
+core leaves reset, and then takes effect. Table writes go through ``TBL_ADDR``
+and ``TBL_DATA`` and the configuration handshake, to one partition or to all
+four.
+
+Frame sequencer
+~~~~~~~~~~~~~~~
+
+``frame_start`` and ``frame_end`` are acted on in the first cycle of each high
+level.
+
+=======  ==============  ====================================================
+state    input           action
+=======  ==============  ====================================================
+IDLE     frame_start     latch the four start marks, send start, go OPEN
+OPEN     frame_end       latch the four end marks and the overflow counts,
+                         decide whether the frame is written, send end, go
+                         ENDING
+ENDING   all end acks    write: set the buffer-full flag and push the header.
+                         Not written: count the frame as dropped. Frame number
+                         plus one. Go IDLE, or OPEN if a start was kept
+ENDING   frame_start     keep the start and its marks for the end of ENDING
+=======  ==============  ====================================================
+
+Any other edge is ignored and counted in ``STATUS``. A frame is written only
+when the buffer-full flag is clear at its frame end. Otherwise its sweep still
+runs and clears the pixels, but the depth writer drops its results.
+
+Depth buffer and readout
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each quadrant has a 512 x 32 two-port SRAM. Port A is written on clk_core by the
+depth writer: result n of quadrant q goes to word ``n >> 1``, half ``n[0]``, with
+the bit mask. Port B is read on clk_ro by the readout scanner. This is the
+memory of the reference "RISC-V SoC and HDMI peripheral on FPGA", section "two
+RAM mirrors written in parallel": random writes on one clock, scanned reads on
+the other, and no FIFO.
+
+The header goes through its own two-entry two-clock FIFO, apart from the
+payload, as in "Clash @LumiGuide", section on separating metadata from
+content. The readout sends the three header words, then the 2,048 payload
+beats, and then clears the buffer-full flag by a toggle into clk_core. Payload
+beat b of row R is word ``(R mod 32) x 16 + (b mod 16)`` of the left quadrant
+(q 0 or 2) for b < 16 and of the right one (q 1 or 3) after, rows 0 to 63 in
+order. ``depth_last`` is on beat 2,047 and ``depth_hdr_last`` on header word 2.
+
+Clock and reset controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dpe_clkrst`` holds the test muxes on every root, one latch-based gate
+(``sg13g2_slgcp_1``, test enable ``scan_en``) for each partition's clk_core, one
+for clk_tdc and one for clk_ro, and the reset synchronizers.
+
+- Partition q runs while its ``CTRL`` stop bit is clear, or while it has work:
+  a frame or configuration request, FIFO entries in an open frame (the top's
+  synchronized write pointer differs from ``stat_rd_ptr``), or ``stat_idle``
+  low. The enable is a register on the ungated clk_core. Stop takes 1 to 3
+  cycles from an idle partition; restart takes about 5 cycles to the first pop.
+- clk_tdc runs while its stop bit, synchronized to the ungated clk_tdc, is clear,
+  or while any ``ts*_valid`` is high, or while any partition's
+  ``stat_tdc_busy`` is high. The edge that samples a timestamp therefore always
+  passes, and no timestamp is lost while the gate is shut.
+- clk_ro: the stop bit is synchronized to the ungated clk_ro. One edge before the
+  gate closes, ``depth_valid`` and ``depth_hdr_valid`` go low and the beat stays
+  in the skid buffer, so a host that samples on the ungated clock takes no beat
+  twice. They rise again at the first gated edge after restart.
+
+Every gate's last stop latency and last restart latency are measured in hardware
+and read from ``CLK_LAT``.
+
+Resets
+~~~~~~
+
+Each domain has its own asynchronous reset port, released through a two-stage
+synchronizer on its own clock. In ``test_mode`` every synchronizer is bypassed.
+A domain in reset accepts nothing at its ports.
+
+==========  ==================================================================
+reset       what it does alone
+==========  ==================================================================
+rst_core_n  Resets the sequencer, the depth writer, the registers and the
+            partitions' core side, flushes both sides of every FIFO and
+            counter that crosses from clk_core, frees the depth buffer and
+            aborts the readout. After release each partition clears its pixel
+            states before it takes a command.
+rst_tdc_n   Resets the FIFOs' write sides and the overflow counters. In each
+            partition it reaches the core side as a flush request: pops stop,
+            the read pointer and the frame marks are cleared and a pending
+            frame end completes its drain. The write side stays in reset until
+            the flush is done.
+rst_ro_n    Resets the readout and both sides of the header FIFO, and frees the
+            depth buffer, so the frame being read is abandoned. The next frame
+            starts with its header.
+presetn     Resets the APB interface. A transfer cut by it may or may not take
+            effect. The configuration in the core domain is kept.
+==========  ==================================================================
+
+A frame cut short by a reset ends without its last beat.
+
+Floorplan
+---------
+
+The outline is an L whose notch, the north-east quarter of the bounding box,
+holds the TDC reference and bias block. Partitions u_quad0 (north-west) and
+u_quad1 (west) are placed R0, u_quad2 and u_quad3 along the south strip MY. A
+spine of top logic runs between u_quad1 and u_quad2 from the south edge to the
+north edge, with the four depth SRAMs in its wide north part. Channels between
+partitions are plain and at most 30 um wide. The sizes are derived from the
+first synthesis in the section below once it has run.

@@ -1,0 +1,28 @@
+// Reset synchronizer
+
+module dpe_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic ready,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // assert at once, release two edges after rst_in_n and ready are both high
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= ready;
+      stage2 <= stage1;
+    end
+  end
+
+  // bypass in test mode so that the reset port controls the flops directly
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+endmodule

@@ -1,0 +1,32 @@
+# Sturgeon-DPE quadrant partition: the specification's limits
+kind = "block"
+kit = "ihp-sg13g2"
+
+# twice the estimate of 16,000 cells, as a ceiling
+cells = 32000
+
+[limits]
+# 3% per rail, shared equally with the top
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.5106
+uncertainty_ns = [0.05, 0.2553]
+
+[[timing.clock]]
+name = "clk_tdc"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.30]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.20]
