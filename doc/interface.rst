@@ -65,7 +65,7 @@ ts_pixel          in    10     clk_tdc      timestamp pixel
 ts_valid          in    1      clk_tdc      timestamp valid
 frm_req           in    1      clk_core     frame command request (four-phase)
 frm_cmd           in    1      clk_core     0 start, 1 end
-frm_mark          in    6      clk_core     FIFO write pointer at the frame edge
+frm_mark          in    6      clk_core     FIFO write pointer at the frame edge, binary
 frm_ack           out   1      clk_core     frame command acknowledge
 cfg_req           in    1      clk_core     configuration request (four-phase)
 cfg_sel           in    2      clk_core     0 offset table, 1 shape table, 2 register

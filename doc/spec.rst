@@ -47,8 +47,8 @@ field       bits    meaning
 ``count``   63:58   photons seen, saturating at 63
 ==========  ======  =========================================================
 
-With ``NUM_MODES`` = 1 only ``mu0``, ``w0`` and ``count`` are used and the other
-bits are written as zero. The background weight is not stored. It is
+With ``NUM_MODES`` = 1 only ``mu0``, ``w0`` and ``count`` are used. The other
+bits are read as zero and written as zero. The background weight is not stored. It is
 ``wbg = max(1024 - w0 - w1, 0)``.
 
 A cleared pixel is all zeros: no weight in any mode, full background weight and
@@ -72,8 +72,8 @@ Constants:
 name            value      use
 ==============  =========  ==================================================
 ``SUM_FLOOR``   256        floor on the normalizing sum
-``SEED_W``      128        a mode lighter than this may be seeded
-``SEED_R``      256        responsibility given to a seeded mode
+``SEED_W``      64         a mode lighter than this may be seeded
+``SEED_R``      64         responsibility given to a seeded mode
 ``RT[i]``       i = 0..63  ``round(65536 / (1 + (2i + 1) / 128))``, 16 bits
 ``INV[c]``      c = 0..63  ``round(65536 / (c + 1))``, 17 bits
 ==============  =========  ==================================================
@@ -112,8 +112,10 @@ offset ``off`` (8 bits), the state word, and the configuration ``bg_level``
 11. Count: ``count' = min(count + 1, 63)``.
 
 Seeding is what takes a cleared pixel out of zero. A photon that no mode
-explains moves the lightest mode to its time with a quarter of the
-responsibility, and the background keeps the rest. The background starts at full
+explains moves the lightest mode to its time with a sixteenth of the
+responsibility, and the background keeps the rest. A mode that only seeding
+feeds settles below ``SEED_W``, which is half the default threshold, so a
+pixel that sees background alone reports no depth. The background starts at full
 weight, and ``SUM_FLOOR`` keeps step 5 defined when ``bg_level`` is 0.
 
 ``eta_k`` is the mode's own step, 1/n scaled by its share of the photons, so a
@@ -196,7 +198,11 @@ register's takes that state instead of the SRAM data. The register is
 invalidated by any write that is not an event write (sweep and clearing).
 
 The hazard check runs on the FIFO head before the pop. The head is popped only
-when no event in S1 to S10 has the same pixel. An event at S12 or later when
+when no event in S1 to S10 has the same pixel. The compare is registered: it is
+made in the A cycle ahead of the pop against S1 to S9, which are S2 to S10 in
+the B cycle of the pop, and nothing enters S1 in an A cycle, so the outcome is
+the same and the head multiplexer stays out of the pop path. An entry that
+arrives between the two cycles waits one more pair of cycles. An event at S12 or later when
 the new one pops will be in the write register or the SRAM by the time the new
 one reaches S3. Same-pixel events are therefore at least 12 cycles apart, and
 a single hot pixel runs at one event per 12 cycles, while events on distinct
@@ -218,6 +224,14 @@ frame in which it was written into the FIFO.
 - On an end command it processes entries up to the end mark, waits for the last
   write, sweeps, and acknowledges after the last result.
 - A command waits while the partition clears its state after reset.
+- Commands are taken between frames and in an open frame. An end with no frame
+  open runs the sweep with no pops. A start in an open frame restarts the
+  discard from its new mark.
+
+``frm_mark`` is a binary pointer, so the top converts the synchronized Gray
+pointer before it latches a mark. The end acknowledge rises in the cycle after
+the last result. The results of address k come 4 and 5 cycles after its read,
+and a sweep takes 1,030 cycles from its first read to its acknowledge.
 
 Entries written within about three clk_core cycles of a frame edge can fall on
 either side of it, depending on the synchronizer. The testbench keeps 60 ns
@@ -256,7 +270,8 @@ cfg_sel    cfg_addr                effect
            3 threshold[9:8]
 =========  ======================  ================================================
 
-A table or register write takes effect for events that reach the point of use
+A ``cfg_sel`` of 3 and a register address above 3 are acknowledged and
+ignored. A table or register write takes effect for events that reach the point of use
 after the write. The order against events in flight is free. Software writes
 tables between frames. The offset table holds no defined value after power-up
 and must be written before use. The shape table and the registers reset to
@@ -309,7 +324,14 @@ ENDING   all end acks    write: set the buffer-full flag and push the header.
 ENDING   frame_start     keep the start and its marks for the end of ENDING
 =======  ==============  ====================================================
 
-Any other edge is ignored and counted in ``STATUS``. A frame is written only
+Any other edge is ignored and counted in ``STATUS``. The first frame after a
+core reset is frame 0, and header word 0 carries the number of its own frame.
+``FRAME[15:0]`` counts frames ended. The dropped count of a header counts the
+frames dropped since the previous written frame and starts again from 0 once a
+header has been pushed. ``EM_CFG`` is one setting for all four partitions,
+while the shape and offset tables belong to each partition. A core reset
+clears the frame and dropped counts and the buffer-full flag, but not the
+contents of the depth SRAMs. A frame is written only
 when the buffer-full flag is clear at its frame end. Otherwise its sweep still
 runs and clears the pixels, but the depth writer drops its results.
 
@@ -327,9 +349,9 @@ The header goes through its own two-entry two-clock FIFO, apart from the
 payload, as in "Clash @LumiGuide", section on separating metadata from
 content. The readout sends the three header words, then the 2,048 payload
 beats, and then clears the buffer-full flag by a toggle into clk_core. Payload
-beat b of row R is word ``(R mod 32) x 16 + (b mod 16)`` of the left quadrant
-(q 0 or 2) for b < 16 and of the right one (q 1 or 3) after, rows 0 to 63 in
-order. ``depth_last`` is on beat 2,047 and ``depth_hdr_last`` on header word 2.
+beat n (0 to 2,047) belongs to row ``R = n >> 5``. With ``b = n mod 32``, it
+is word ``(R mod 32) x 16 + (b mod 16)`` of the left quadrant (q 0 or 2) for
+b < 16 and of the right one (q 1 or 3) after. ``depth_last`` is on beat 2,047 and ``depth_hdr_last`` on header word 2.
 
 Clock and reset controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -383,6 +405,25 @@ presetn     Resets the APB interface. A transfer cut by it may or may not take
 ==========  ==================================================================
 
 A frame cut short by a reset ends without its last beat.
+
+When a reset ends, each port starts to accept as follows.
+
+==============  ===================================================================
+port            first accepted
+==============  ===================================================================
+timestamps      once the partition's FIFO write side has left reset, at most 8
+                clk_tdc cycles after the later of rst_tdc_n and rst_core_n rises,
+                with both clocks running. Earlier timestamps are ignored and not
+                counted.
+frame edges     two clk_core cycles after rst_core_n rises. A start then waits
+                for the clearing sweep.
+APB             two pclk cycles after presetn rises. While the APB interface or
+                the core domain is in reset, every access is answered at once
+                with ``pslverr``.
+depth out       ``depth_valid`` and ``depth_hdr_valid`` stay low while the
+                readout is in reset. The next written frame starts with its
+                header.
+==============  ===================================================================
 
 Floorplan
 ---------
