@@ -1,0 +1,217 @@
+// Timestamp FIFO
+
+module quad_ts_fifo (
+  input  logic        clk_tdc,
+  input  logic        clk_core,
+  input  logic        rst_tdc_n,
+  input  logic        rst_core_n,
+  input  logic        core_rst_n,
+  input  logic        test_mode,
+
+  input  logic [13:0] ts_time,
+  input  logic [9:0]  ts_pixel,
+  input  logic        ts_valid,
+  output logic [5:0]  wr_gray,
+  output logic        overflow,
+  output logic        tdc_busy,
+
+  input  logic        advance,
+  output logic [5:0]  rd_ptr,
+  output logic [5:0]  wr_ptr,
+  output logic [23:0] head,
+  output logic        flush
+);
+
+  localparam int DEPTH = 32;
+
+  logic        write_rst_in_n;
+  logic        write_rst_n;
+  logic        core_flushed;
+  logic        core_flushed_tdc;
+  logic        write_ready;
+
+  logic        in_valid;
+  logic [23:0] in_entry;
+  logic [23:0] hold0;
+  logic [23:0] hold1;
+  logic [1:0]  hold_count;
+  logic [1:0]  hold_left;
+  logic [5:0]  wr_bin;
+  logic [5:0]  wr_bin_next;
+  logic [5:0]  rd_gray;
+  logic [5:0]  rd_gray_tdc;
+  logic        full;
+  logic        write;
+  logic        accept;
+  logic [23:0] mem [DEPTH];
+
+  logic [5:0]  wr_gray_core;
+  logic [5:0]  wr_gray_bin;
+  logic        write_running;
+  logic [5:0]  rd_ptr_next;
+
+  // hold the write side in reset until the read side has flushed
+  assign write_rst_in_n = rst_tdc_n & rst_core_n;
+
+  dpe_sync u_flushed_sync (
+    .clk   (clk_tdc),
+    .rst_n (write_rst_in_n),
+    .d     (core_flushed),
+    .q     (core_flushed_tdc)
+  );
+
+  // The flush state ends as soon as the write side runs, so keep the
+  // permission until the next reset.
+  always_ff @(posedge clk_tdc or negedge write_rst_in_n) begin
+    if (!write_rst_in_n) begin
+      write_ready <= 1'b0;
+    end else if (core_flushed_tdc) begin
+      write_ready <= 1'b1;
+    end
+  end
+
+  dpe_reset_sync u_write_reset (
+    .clk       (clk_tdc),
+    .rst_in_n  (write_rst_in_n),
+    .ready     (core_flushed_tdc | write_ready),
+    .test_mode (test_mode),
+    .rst_out_n (write_rst_n)
+  );
+
+  // input register
+  always_ff @(posedge clk_tdc or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= ts_valid;
+    end
+  end
+
+  always_ff @(posedge clk_tdc) begin
+    if (ts_valid) begin
+      in_entry <= {ts_time, ts_pixel};
+    end
+  end
+
+  // full check against the synchronized read pointer
+  dpe_sync #(.WIDTH(6)) u_rd_sync (
+    .clk   (clk_tdc),
+    .rst_n (write_rst_n),
+    .d     (rd_gray),
+    .q     (rd_gray_tdc)
+  );
+
+  assign full = (wr_gray == {~rd_gray_tdc[5:4], rd_gray_tdc[3:0]});
+  assign write = (hold_count != 2'd0) && !full;
+  assign accept = in_valid && ((hold_count != 2'd2) || write);
+  assign hold_left = hold_count - {1'b0, write};
+  assign wr_bin_next = wr_bin + 6'd1;
+
+  // holding stage
+  always_ff @(posedge clk_tdc or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      hold_count <= 2'd0;
+    end else begin
+      hold_count <= hold_left + {1'b0, accept};
+    end
+  end
+
+  always_ff @(posedge clk_tdc) begin
+    if (write) begin
+      hold0 <= hold1;
+    end
+    if (accept && hold_left == 2'd0) begin
+      hold0 <= in_entry;
+    end
+    if (accept && hold_left != 2'd0) begin
+      hold1 <= in_entry;
+    end
+  end
+
+  // FIFO write
+  always_ff @(posedge clk_tdc) begin
+    if (write) begin
+      mem[wr_bin[4:0]] <= hold0;
+    end
+  end
+
+  always_ff @(posedge clk_tdc or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      wr_bin <= 6'd0;
+      wr_gray <= 6'd0;
+    end else if (write) begin
+      wr_bin <= wr_bin_next;
+      wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
+    end
+  end
+
+  // overflow and busy flags
+  always_ff @(posedge clk_tdc or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      overflow <= 1'b0;
+      tdc_busy <= 1'b0;
+    end else begin
+      overflow <= in_valid && !accept;
+      tdc_busy <= ts_valid || (hold_left + {1'b0, accept} != 2'd0);
+    end
+  end
+
+  // read side view of the write pointer
+  dpe_sync #(.WIDTH(6)) u_wr_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (wr_gray),
+    .q     (wr_gray_core)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 6; i++) begin
+      wr_gray_bin[i] = ^(wr_gray_core >> i);
+    end
+  end
+
+  // The pointer takes one more register than the flush request, so that a
+  // pointer cut short by an asynchronous write side reset is never used.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      wr_ptr <= 6'd0;
+    end else begin
+      wr_ptr <= wr_gray_bin;
+    end
+  end
+
+  // flush request from the write side reset
+  dpe_sync u_running_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (write_rst_n),
+    .q     (write_running)
+  );
+
+  assign flush = !write_running;
+
+  // read pointer
+  always_comb begin
+    rd_ptr_next = rd_ptr;
+    if (flush) begin
+      rd_ptr_next = 6'd0;
+    end else if (advance) begin
+      rd_ptr_next = rd_ptr + 6'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      rd_ptr <= 6'd0;
+      rd_gray <= 6'd0;
+      core_flushed <= 1'b1;
+    end else begin
+      rd_ptr <= rd_ptr_next;
+      rd_gray <= rd_ptr_next ^ (rd_ptr_next >> 1);
+      core_flushed <= flush;
+    end
+  end
+
+  assign head = mem[rd_ptr[4:0]];
+
+endmodule
