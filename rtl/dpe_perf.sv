@@ -1,0 +1,214 @@
+// Performance counters
+
+module dpe_perf (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             clear,
+  input  logic [3:0]       taken,
+  input  logic [3:0]       stat_pop,
+  input  logic [3:0]       stat_wr,
+  input  logic [3:0]       stat_disc,
+  input  logic [3:0]       quad_run,
+  input  logic [3:0]       quad_enable,
+  input  logic [3:0]       quad_waiting,
+
+  input  logic             tdc_clk,
+  input  logic             tdc_rst_n,
+  input  logic             core_tdc_rst_n,
+  input  logic             tdc_stop_sync,
+  input  logic             tdc_enable,
+
+  input  logic             ro_clk,
+  input  logic             ro_rst_n,
+  input  logic             core_ro_rst_n,
+  input  logic             ro_stop_sync,
+  input  logic             ro_enable,
+  input  logic             ro_holding,
+  input  logic             ro_accepted,
+
+  output logic [3:0][23:0] pops,
+  output logic [3:0][23:0] span,
+  output logic [3:0][4:0]  latency,
+  output logic [3:0][15:0] discards,
+  output logic [5:0][7:0]  clock_latency
+);
+
+  logic [3:0]      pop;
+  logic [3:0]      write;
+  logic [3:0]      disc;
+  logic [7:0]      now;
+  logic [7:0]      pop_time [4][8];
+  logic [3:0][2:0] head;
+  logic [3:0][2:0] tail;
+  logic [3:0][3:0] in_flight;
+  logic [3:0]      popped_once;
+  logic [3:0][23:0] since_first;
+  logic [3:0]      stopping;
+  logic [3:0]      restarting;
+  logic [3:0][3:0] stop_count;
+  logic [3:0][3:0] restart_count;
+  logic [3:0][7:0] quad_latency;
+  logic [7:0]      tdc_latency;
+  logic [7:0]      ro_latency;
+
+  logic [3:0]      run;
+  logic [3:0]      enable;
+  logic [3:0]      waiting;
+
+  // register the inputs
+  // The counters and meters run one cycle behind the partitions, which
+  // moves every figure alike and keeps the partition outputs off long paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop     <= '0;
+      write   <= '0;
+      disc    <= '0;
+      run     <= 4'b1111;
+      enable  <= 4'b1111;
+      waiting <= '0;
+    end else begin
+      pop     <= stat_pop & taken;
+      write   <= stat_wr & taken;
+      disc    <= stat_disc & taken;
+      run     <= quad_run;
+      enable  <= quad_enable;
+      waiting <= quad_waiting;
+    end
+  end
+
+  // pop, span and discard counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pops        <= '0;
+      span        <= '0;
+      discards    <= '0;
+      popped_once <= '0;
+      since_first <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (clear) begin
+          pops[q]        <= '0;
+          span[q]        <= '0;
+          discards[q]    <= '0;
+          popped_once[q] <= 1'b0;
+          since_first[q] <= '0;
+        end else begin
+          if (pop[q] && pops[q] != 24'hffffff) pops[q] <= pops[q] + 24'd1;
+          if (disc[q] && discards[q] != 16'hffff) discards[q] <= discards[q] + 16'd1;
+
+          if (pop[q]) popped_once[q] <= 1'b1;
+          if ((popped_once[q] || pop[q]) && since_first[q] != 24'hffffff) since_first[q] <= since_first[q] + 24'd1;
+          if (pop[q] && popped_once[q]) span[q] <= since_first[q];
+        end
+      end
+    end
+  end
+
+  // pop-to-write latency
+  // Pop times wait in a queue and are matched in order with the writes. A
+  // clear resets only the maximum, so the queue stays matched.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now       <= '0;
+      head      <= '0;
+      tail      <= '0;
+      in_flight <= '0;
+      latency   <= '0;
+      for (int q = 0; q < 4; q++)
+        for (int i = 0; i < 8; i++) pop_time[q][i] <= '0;
+    end else begin
+      now <= now + 8'd1;
+      for (int q = 0; q < 4; q++) begin
+        logic       push_ok;
+        logic       pull_ok;
+        logic [7:0] distance;
+
+        push_ok  = pop[q] && in_flight[q] != 4'd8;
+        pull_ok  = write[q] && in_flight[q] != 4'd0;
+        distance = now - pop_time[q][head[q]];
+
+        if (push_ok) begin
+          pop_time[q][tail[q]] <= now;
+          tail[q] <= tail[q] + 3'd1;
+        end
+        if (pull_ok) head[q] <= head[q] + 3'd1;
+        in_flight[q] <= in_flight[q] + {3'd0, push_ok} - {3'd0, pull_ok};
+
+        if (clear) latency[q] <= '0;
+        else if (pull_ok && distance > {3'd0, latency[q]}) latency[q] <= (distance > 8'd31) ? 5'd31 : distance[4:0];
+      end
+    end
+  end
+
+  // partition gate latency
+  // Stop counts from the cycle in which run falls to the last passed edge,
+  // restart from the cycle in which run rises to the first pop, and only when
+  // an entry was waiting.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stopping      <= '0;
+      restarting    <= '0;
+      stop_count    <= '0;
+      restart_count <= '0;
+      quad_latency  <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (!stopping[q] && enable[q] && !run[q]) begin
+          stopping[q]   <= 1'b1;
+          stop_count[q] <= 4'd1;
+        end else if (stopping[q]) begin
+          if (run[q] && enable[q]) begin
+            stopping[q] <= 1'b0;
+          end else if (enable[q]) begin
+            if (stop_count[q] != 4'd15) stop_count[q] <= stop_count[q] + 4'd1;
+          end else begin
+            stopping[q]          <= 1'b0;
+            quad_latency[q][3:0] <= stop_count[q];
+          end
+        end
+
+        if (!restarting[q] && !enable[q] && run[q] && waiting[q]) begin
+          restarting[q]    <= 1'b1;
+          restart_count[q] <= 4'd1;
+        end else if (restarting[q]) begin
+          if (pop[q]) begin
+            restarting[q]         <= 1'b0;
+            quad_latency[q][7:4] <= restart_count[q];
+          end else if (!run[q] && !enable[q]) begin
+            restarting[q] <= 1'b0;
+          end else if (restart_count[q] != 4'd15) begin
+            restart_count[q] <= restart_count[q] + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // clk_tdc and clk_ro gates, in their own cycles
+  dpe_gate_meter u_meter_tdc (
+    .clk        (tdc_clk),
+    .rst_n      (tdc_rst_n),
+    .stop_sync  (tdc_stop_sync),
+    .enable     (tdc_enable),
+    .waiting    (1'b1),
+    .event_seen (1'b1),
+    .core_clk   (clk),
+    .core_rst_n (core_tdc_rst_n),
+    .latency    (tdc_latency)
+  );
+
+  dpe_gate_meter u_meter_ro (
+    .clk        (ro_clk),
+    .rst_n      (ro_rst_n),
+    .stop_sync  (ro_stop_sync),
+    .enable     (ro_enable),
+    .waiting    (ro_holding),
+    .event_seen (ro_accepted),
+    .core_clk   (clk),
+    .core_rst_n (core_ro_rst_n),
+    .latency    (ro_latency)
+  );
+
+  assign clock_latency = {ro_latency, tdc_latency, quad_latency};
+
+endmodule
