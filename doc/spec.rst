@@ -29,11 +29,16 @@ clk_tdc                10.0 ns, asynchronous, stops between bursts
 clk_ro                 16.0 ns, asynchronous, stops when the host is idle
 pclk                   20.0 ns, asynchronous
 scan_clk               40.0 ns, shift mode only
-``NUM_MODES``          signal modes per pixel, 2 (1 is accepted)
+``NUM_MODES``          signal modes per pixel, 1 in this build (1 or 2 accepted)
 =====================  ===========================================================
 
 Pixel state
 -----------
+
+``NUM_MODES`` was set from the first synthesis of the partition, which gave
+29,703 cells with two modes and 20,197 with one, against the estimate of
+16,000. The build uses one mode, the value nearer the estimate. Everything
+below holds for both values, and the RTL and the reference model take either.
 
 Each pixel has one 64-bit state word. With ``NUM_MODES`` = 2 it holds:
 

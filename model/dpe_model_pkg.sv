@@ -2,6 +2,9 @@
 
 package dpe_model_pkg;
 
+  // modes of the built partition
+  localparam int BUILT_MODES = 1;
+
   localparam longint SUM_FLOOR = 256;
   localparam longint SEED_W    = 64;
   localparam longint SEED_R    = 64;
@@ -38,7 +41,7 @@ package dpe_model_pkg;
                                           input logic [7:0] off, input logic [7:0] bg_level,
                                           input logic [2:0] shape_shift,
                                           input logic [7:0] shape [64],
-                                          input int num_modes = 2);
+                                          input int num_modes = BUILT_MODES);
     int     modes = (num_modes == 1) ? 1 : 2;
     longint mu [2];
     longint w [2];
@@ -147,7 +150,7 @@ package dpe_model_pkg;
   endfunction
 
   function automatic logic [15:0] depth_word(input logic [63:0] state, input logic [9:0] threshold,
-                                             input int num_modes = 2);
+                                             input int num_modes = BUILT_MODES);
     int          modes = (num_modes == 1) ? 1 : 2;
     logic [18:0] mu [2];
     logic [9:0]  w [2];
@@ -201,7 +204,7 @@ package dpe_model_pkg;
     int          frames_written;
     int          photons;
 
-    function new(int modes = 2);
+    function new(int modes = BUILT_MODES);
       num_modes = (modes == 1) ? 1 : 2;
       foreach (offset[q, i]) offset[q][i] = '0;
       foreach (depth_buffer[q, i]) depth_buffer[q][i] = '0;

@@ -1,7 +1,7 @@
 // Quadrant partition
 
 module dpe_quad #(
-  parameter int NUM_MODES = 2
+  parameter int NUM_MODES = 1
 ) (
   input  logic        clk_core,
   input  logic        clk_tdc,
