@@ -233,6 +233,12 @@ frame in which it was written into the FIFO.
   open runs the sweep with no pops. A start in an open frame restarts the
   discard from its new mark.
 
+Discards take one entry a cycle, in A or B cycles, and are not held by the
+hazard check. An end that arrives while discards are still due takes them
+first and then drains up to its mark. A start that arrives while the partition
+clears its state waits in its handshake, while the sequencer goes OPEN at
+once. Entries that wait between frames do not wake a stopped partition.
+
 ``frm_mark`` is a binary pointer, so the top converts the synchronized Gray
 pointer before it latches a mark. The end acknowledge rises in the cycle after
 the last result. The results of address k come 4 and 5 cycles after its read,
@@ -409,7 +415,9 @@ presetn     Resets the APB interface. A transfer cut by it may or may not take
             effect. The configuration in the core domain is kept.
 ==========  ==================================================================
 
-A frame cut short by a reset ends without its last beat.
+A frame cut short by a reset ends without its last beat. A written frame
+that a reset frees before it is read is not counted as dropped. The gap in the
+frame numbers of the headers shows it.
 
 When a reset ends, each port starts to accept as follows.
 
