@@ -1,0 +1,37 @@
+include = "signoff/dpe_top.limits.toml"
+design = "designs/dpe_top.json"
+patience = 4
+
+[files]
+synth = "build/dpe_top/1_synth.v"
+def = "build/dpe_top/final.def"
+gds = "build/dpe_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpe_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpe_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "dpe_quad"
+lef = "build/dpe_quad/abstract/dpe_quad.lef"
+gds = "build/dpe_quad/final.gds"
+lib = { slow = "build/dpe_quad/abstract/dpe_quad_slow.lib", typical = "build/dpe_quad/abstract/dpe_quad_typ.lib", fast = "build/dpe_quad/abstract/dpe_quad_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
