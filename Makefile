@@ -1,0 +1,149 @@
+# Sturgeon-DPE build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place-quad
+
+include tools/tools.mk
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STAMP := python3 flow/common/stamp.py
+
+# The platform's copy of a view where it has one, as the sign-off takes it
+view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2)) $(KIT)/$(if $(filter RM_%,$(2)),sg13g2_sram,sg13g2_stdcell)/$(1)/$(2))
+PYTHON := python3
+
+export PDK_ROOT
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+export THREADS
+export FLOW_COMMON := flow/common
+export SIGNOFF_SDC_DIR := /opt/signoff
+
+CI_TARGETS := ci-quad
+
+# ---------------------------------------------------------------------------
+# dpe_quad
+
+QUAD := build/dpe_quad
+QUAD_SDC := constraints/dpe_quad_func.sdc
+QUAD_SHIFT_SDC := constraints/dpe_quad_shift.sdc
+QUAD_DESIGN := designs/dpe_quad.json
+QUAD_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(QUAD_DESIGN)"))["files"]))')
+QUAD_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+QUAD_FLOW := flow/common/platform.tcl flow/common/tracks.tcl flow/common/report.tcl flow/quad/settings.tcl
+
+# Synthesis
+synth-quad: $(QUAD)/.dir
+	DESIGN_TOP=dpe_quad SYNTH_NETLIST=$(QUAD)/1_synth.v SDC_FILE=$(QUAD_SDC) \
+	SLOW_LIBS="$(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib)" \
+	SRAM_SLOW_LIBS="$(foreach m,$(QUAD_SRAMS),$(call view,lib,$(m)_slow_1p08V_125C.lib))" \
+	TECH_LEF=$(call view,lef,sg13g2_tech.lef) \
+	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*" \
+	RTL_FILES="$(QUAD_RTL)" \
+	$(STAMP) $(QUAD)/stamps/0_synthesis --in $(QUAD_DESIGN) $(QUAD_RTL) $(QUAD_SDC) $(SYNTH_QUAD_SCRIPT) \
+	    --out $(QUAD)/1_synth.v --env DONT_USE_CELLS RTL_FILES SLOW_LIBS SRAM_SLOW_LIBS TECH_LEF -- \
+	    '$(call synth_run,$(SYNTH_QUAD_SCRIPT),$(QUAD)/logs/0_synthesis.log)'
+
+# Layout stages, each from the database of the one before
+export FLOW_QUAD := flow/quad
+quad_env = STAGE_DIR=$(QUAD) SDC_FILE=$(QUAD_SDC) SHIFT_SDC_FILE=$(QUAD_SHIFT_SDC) NETLIST=$(QUAD)/1_synth.v
+quad_stage = $(quad_env) $(STAMP) $(QUAD)/stamps/$(1) \
+    --in flow/quad/$(1).tcl $(QUAD_FLOW) $(QUAD_SDC) $(QUAD_SHIFT_SDC) $(2) $(3) --out $(QUAD)/$(1).odb -- \
+    '$(quad_env) $(call pnr_run,flow/quad/$(1).tcl,$(QUAD)/logs/$(1).log)'
+
+quad-1_synth: synth-quad $(QUAD)/.dir
+	$(call quad_stage,1_synth,$(QUAD)/1_synth.v)
+
+quad-2_floorplan: quad-1_synth
+	$(call quad_stage,2_floorplan,$(QUAD)/1_synth.odb)
+
+quad-3_pdn: quad-2_floorplan
+	$(call quad_stage,3_pdn,$(QUAD)/2_floorplan.odb)
+
+quad-4_scan: quad-3_pdn
+	$(call quad_stage,4_scan,$(QUAD)/3_pdn.odb)
+
+quad-5_global_place: quad-4_scan
+	$(call quad_stage,5_global_place,$(QUAD)/4_scan.odb,flow/quad/scan_stitch.tcl)
+
+quad-6_detail_place: quad-5_global_place
+	$(call quad_stage,6_detail_place,$(QUAD)/5_global_place.odb)
+
+quad-7_cts: quad-6_detail_place
+	$(call quad_stage,7_cts,$(QUAD)/6_detail_place.odb)
+
+quad-8_shift_hold: quad-7_cts
+	$(call quad_stage,8_shift_hold,$(QUAD)/7_cts.odb)
+
+quad-9_global_route: quad-8_shift_hold
+	$(call quad_stage,9_global_route,$(QUAD)/8_shift_hold.odb)
+
+quad-10_detail_route: quad-9_global_route
+	$(call quad_stage,10_detail_route,$(QUAD)/9_global_route.odb)
+
+quad-11_fill: quad-10_detail_route
+	$(call quad_stage,11_fill,$(QUAD)/10_detail_route.odb)
+
+place-quad: quad-6_detail_place
+route-quad: quad-10_detail_route
+
+# GDS: the final DEF with the kit's cell and SRAM layouts
+gds-quad: quad-11_fill
+	$(STAMP) $(QUAD)/stamps/12_gds --in $(QUAD)/final.def flow/common/def2gds.py --out $(QUAD)/final.gds -- \
+	    'klayout -zz -rd def=$(QUAD)/final.def -rd out=$(QUAD)/final.gds -rd kit=$(KIT) \
+	     -rd srams="$(QUAD_SRAMS)" -rd top=dpe_quad -r flow/common/def2gds.py > $(QUAD)/logs/12_gds.log 2>&1'
+
+# Abstract: one LEF, and a timing view for each corner from a session of its own
+QUAD_CORNERS := slow typ fast
+abstract-quad: quad-11_fill
+	sed '/^\s*set_driving_cell/d' $(QUAD_SDC) > $(QUAD)/abstract.sdc
+	$(foreach corner,$(QUAD_CORNERS),\
+	$(quad_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(QUAD)/abstract.sdc $(STAMP) $(QUAD)/stamps/13_abstract_$(corner) \
+	    --in flow/quad/13_abstract.tcl $(QUAD_FLOW) $(QUAD)/abstract.sdc $(QUAD)/11_fill.odb $(QUAD)/11_fill.spef \
+	    --out $(QUAD)/abstract/dpe_quad_$(corner).lib --env ABSTRACT_CORNER -- \
+	    '$(quad_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(QUAD)/abstract.sdc $(call pnr_run,flow/quad/13_abstract.tcl,$(QUAD)/logs/13_abstract_$(corner).log)' &&) true
+
+# Early DEF for the sign-off's constraint check
+early-def-quad: quad-6_detail_place
+	$(quad_env) $(call pnr_run,flow/common/write_early_def.tcl,$(QUAD)/logs/early_def.log)
+
+# Picture of the placed partition
+doc/img/dpe_quad_placed.png: quad-6_detail_place
+	QT_QPA_PLATFORM=offscreen DEF=$(QUAD)/6_detail_place.def IMAGE=$@ \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) -log $(QUAD)/logs/image.log flow/common/save_image.tcl > /dev/null 2>&1
+
+image-quad: doc/img/dpe_quad_placed.png
+
+# CI: through global placement, then the constraint, macro, supply and floorplan checks
+QUAD_BAD_FLOORPLAN := tests/cases/floorplan_flipped_sram.tcl
+ci-quad: quad-5_global_place
+	$(quad_env) CHECK_STAGE=5_global_place $(call pnr_run,flow/quad/ci_checks.tcl,$(QUAD)/logs/ci_checks.log)
+	@grep -E '^(PASS|FAIL)|passed' $(QUAD)/logs/ci_checks.log
+	$(quad_env) SDC_FILE=$(QUAD_SHIFT_SDC) CHECK_SDC_ONLY=1 CHECK_STAGE=5_global_place \
+	    $(call pnr_run,flow/quad/ci_checks.tcl,$(QUAD)/logs/ci_checks_shift.log)
+	@grep -E '^(PASS|FAIL)|passed' $(QUAD)/logs/ci_checks_shift.log
+	$(quad_env) CHECK_STAGE=5_global_place $(call pnr_run,flow/check_floorplan.tcl,$(QUAD)/logs/check_floorplan.log)
+	@grep -E '^(PASS|FAIL)|passed' $(QUAD)/logs/check_floorplan.log
+	@if $(quad_env) CHECK_STAGE=5_global_place CHECK_EDIT=$(QUAD_BAD_FLOORPLAN) \
+	    $(call pnr_run,flow/check_floorplan.tcl,$(QUAD)/logs/check_floorplan_bad.log) > /dev/null; then \
+	    echo "check_floorplan passed $(QUAD_BAD_FLOORPLAN)"; false; \
+	else \
+	    grep -E '^FAIL' $(QUAD)/logs/check_floorplan_bad.log; \
+	    echo "check_floorplan rejects $(QUAD_BAD_FLOORPLAN)"; \
+	fi
+
+%/.dir:
+	mkdir -p $* $*/stamps $*/logs $*/reports
+	touch $@
+
+.PHONY: synth-quad place-quad route-quad gds-quad abstract-quad early-def-quad image-quad ci-quad ci \
+    $(foreach s,1_synth 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place 7_cts 8_shift_hold 9_global_route 10_detail_route 11_fill,quad-$(s))
+
+# ---------------------------------------------------------------------------
+# Other levels and checks
+
+-include flow/top/top.mk
+
+ci: $(CI_TARGETS)

@@ -1,0 +1,108 @@
+# Stage 2: floorplan
+
+source $::env(FLOW_COMMON)/platform.tcl
+source $::env(FLOW_QUAD)/settings.tcl
+load_stage 1_synth
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Size the core from the synthesized area
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set site_width 0.48
+set row_height 3.78
+set side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
+set core_width [expr {ceil($side / $site_width) * $site_width}]
+set core_height [expr {ceil($side / $row_height) * $row_height}]
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.0f%%" \
+    $cell_area $macro_area $core_width $core_height [expr {100 * $core_utilization}]]
+
+# Drop synthesis buffers, which placement rebuilds where they are needed
+remove_buffers
+
+# Make the die, rows and tracks
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
+    -site $site
+source $::env(FLOW_COMMON)/tracks.tcl
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set handle [open [stage_report 2_floorplan.area] w]
+puts $handle [format "synth_area_um2 %.1f\ncore_area_um2 %.1f" [expr {$cell_area + $macro_area}] \
+    [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]]
+close $handle
+
+# Find the SRAMs by master
+set state_srams {}
+set offset_srams {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {$name eq $state_master} { lappend state_srams [$inst getName] }
+    if {$name eq $offset_master} { lappend offset_srams [$inst getName] }
+}
+set state_srams [lsort -dictionary $state_srams]
+if {[llength $state_srams] != 2 || [llength $offset_srams] != 1} {
+    error "floorplan: expected two $state_master and one $offset_master, found [llength $state_srams] and [llength $offset_srams]"
+}
+
+proc snap {value pitch origin} {
+    return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
+}
+
+# Stack the state SRAMs on the west edge
+# The lower one is mirrored so that both pin edges face the channel between them.
+set state_master_obj [[ord::get_db] findMaster $state_master]
+set state_height [expr {[$state_master_obj getHeight] / double($dbu)}]
+set lower_y $core_y0
+set upper_y [snap [expr {$lower_y + $state_height + $state_channel}] $row_height $core_y0]
+place_macro -macro_name [lindex $state_srams 0] -location [list $core_x0 $lower_y] -orientation MX -exact
+place_macro -macro_name [lindex $state_srams 1] -location [list $core_x0 $upper_y] -orientation R0 -exact
+
+# Put the offset SRAM in the north-east corner, pins down
+set offset_master_obj [[ord::get_db] findMaster $offset_master]
+set offset_width [expr {[$offset_master_obj getWidth] / double($dbu)}]
+set offset_height [expr {[$offset_master_obj getHeight] / double($dbu)}]
+set offset_x [snap [expr {$core_x1 - $offset_width}] $site_width $core_x0]
+set offset_y [snap [expr {$core_y1 - $offset_height}] $row_height $core_y0]
+place_macro -macro_name [lindex $offset_srams 0] -location [list $offset_x $offset_y] -orientation R0 -exact
+
+# Cut rows around the SRAMs
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Place timestamp pins on the north edge, west of the offset SRAM
+set die_x1 [expr {[[$block getDieArea] xMax] / double($dbu)}]
+set die_y1 [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set north_end [expr {$offset_x - $halo_x}]
+set north_start [expr {$north_end - 300.0}]
+set_io_pin_constraint -pin_names $north_pins -region top:$north_start-$north_end
+
+# Cluster every other signal pin at the south end of the east edge
+set east_pins {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set name [$term getName]
+    if {![string match {ts_*} $name]} { lappend east_pins $name }
+}
+set east_end [expr {$east_pin_span * $die_y1}]
+set_io_pin_constraint -pin_names $east_pins -region right:0-$east_end
+place_pins -hor_layers $pin_layer_east -ver_layers $pin_layer_north
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+save_stage 2_floorplan

@@ -1,0 +1,12 @@
+run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2
+quad-01,2026-12-22,2fa978b+,detail_place,-2.028,,-0.157,,,519236
+quad-02,2026-12-22,2fa978b+,detail_place,1.074,0.000,-0.163,,,515770
+quad-03,2026-12-22,8ea3b0f+,gds,1.279,0.000,0.088,0,0,417561
+quad-04,2026-12-22,8ea3b0f+,gds,0.921,0.000,0.086,0,0,410844
+quad-05,2026-12-22,8ea3b0f+,gds,0.495,0.000,0.082,0,0,411885
+top-01,2026-12-22,8ea3b0f+,detail_place,-0.802,-1.600,-0.273,,,246751
+top-02,2026-12-22,8ea3b0f+,detail_place,1.297,0.000,-0.271,,,246174
+top-03,2026-12-22,8ea3b0f+,detail_route,0.249,0.000,0.074,0,32,268274
+top-04,2026-12-22,8ea3b0f+,gds,-0.068,-0.155,0.069,0,0,274827
+top-05,2026-12-22,857b688+,gds,-1.968,-6.873,0.011,0,0,281248
+top-06,2026-12-22,857b688+,gds,0.288,0.000,0.095,0,0,279762
