@@ -25,3 +25,37 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# Partition port budgets: half of each period outside, half inside, since every port is registered on both sides
+[[timing.port]]
+name = "*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.wr_gray", "u_fifo.rd_gray", "u_fifo.core_flushed", "u_fifo.u_write_reset.stage2"]
+reason = "Gray-coded FIFO pointers and the flush handshake levels, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.mem"]
+reason = "a FIFO entry is read only below the synchronized write pointer, so it is stable when read"
+
+# write_ready is cleared by either raw reset and set only from the synchronized flush level, which the
+# same resets clear, so its data input is 0 when the reset releases and the release cannot upset it
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_tdc_n"]
+to = ["u_fifo.write_ready"]
+modes = ["func"]
+reason = "sticky write permission: cleared by either raw reset, set from the synchronized flush level, data input 0 at release"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tdc_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through a synchronizer on each clock"
