@@ -1,0 +1,99 @@
+# Simulation checks
+
+PDK_ROOT ?= /opt/pdk
+SIM := poppy sim
+SIM_THREADS ?= 2
+SIM_SEED ?= 1
+SIM_SEEDS ?= 1 2 3 4 5 6 7 8
+SIM_TIMEOUT ?= 900
+SIM_OUT := build/simchecks
+SIM_PYTHON := python3
+
+# Models from the kit. FUNCTIONAL takes the SRAMs' models without their
+# timing checks, which -nospecify would leave with undriven delayed pins.
+SIM_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+# Sources, from a copy when a bad case is run
+SIM_RTL_ROOT ?= .
+sim_design_files = $(addprefix $(SIM_RTL_ROOT)/,$(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))'))
+SIM_TOP_RTL = $(call sim_design_files,designs/dpe_top.json)
+SIM_QUAD_RTL = $(call sim_design_files,designs/dpe_quad.json)
+SIM_QUAD_SYNTH ?= build/dpe_quad/1_synth.v
+SIM_TOP_SYNTH ?= build/dpe_top/1_synth.v
+SIM_QUAD_SCAN ?= build/dpe_quad/final.v
+SIM_TOP_SCAN ?= build/dpe_top/final.v
+
+# One run: name, sources, simulator options, run options, seed
+sim_run = $(SIM_PYTHON) checks/sim/run.py --name $(1) --out $(SIM_OUT) --timeout $(SIM_TIMEOUT) $(4) \
+    --files $(SIM_MODELS) $(2) -- \
+    $(SIM) -f $(SIM_OUT)/$(1).f --top tb --seed $(or $(5),$(SIM_SEED)) --threads $(SIM_THREADS) -nospecify \
+    +define+FUNCTIONAL +seed=$(or $(5),$(SIM_SEED)) $(3)
+
+sim_verdict = if [ $$status = 0 ]; then echo "PASS $(1)"; else echo "FAIL $(1)"; fi; exit $$status
+
+# X after reset, on the RTL and the synthesized netlists
+check-xprop:
+	@mkdir -p $(SIM_OUT)
+	@status=0; \
+	$(call sim_run,xprop_top_rtl,$(SIM_TOP_RTL) checks/sim/xprop_top_tb.sv) || status=1; \
+	$(call sim_run,xprop_quad_rtl,$(SIM_QUAD_RTL) checks/sim/xprop_quad_tb.sv) || status=1; \
+	$(call sim_run,xprop_quad_synth,$(SIM_QUAD_SYNTH) checks/sim/xprop_quad_tb.sv) || status=1; \
+	$(call sim_run,xprop_top_synth,$(SIM_TOP_SYNTH) $(SIM_QUAD_SYNTH) checks/sim/xprop_top_tb.sv) || status=1; \
+	$(call sim_verdict,check-xprop)
+
+# Gate latencies, pulse widths and event counts, one run a seed
+check-stop-restart:
+	@mkdir -p $(SIM_OUT)
+	@status=0; \
+	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_$(seed),$(SIM_TOP_RTL) checks/sim/stop_restart_tb.sv,,--quiet,$(seed)) \
+	    || status=1;) \
+	$(SIM_PYTHON) checks/sim/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_$(seed).log) || status=1; \
+	$(call sim_verdict,check-stop-restart)
+
+# Shift through every chain of the stitched netlists
+check-scan-shift:
+	@mkdir -p $(SIM_OUT)
+	@status=0; \
+	$(SIM_PYTHON) checks/sim/scan_chains.py --top dpe_quad --plusargs $(SIM_OUT)/chains_quad.f $(SIM_QUAD_SCAN) \
+	    && $(call sim_run,scan_quad,$(SIM_QUAD_SCAN) checks/sim/scan_shift_tb.sv,-f $(SIM_OUT)/chains_quad.f) || status=1; \
+	$(SIM_PYTHON) checks/sim/scan_chains.py --top dpe_top --plusargs $(SIM_OUT)/chains_top.f $(SIM_TOP_SCAN) $(SIM_QUAD_SCAN) \
+	    && $(call sim_run,scan_top,$(SIM_TOP_SCAN) $(SIM_QUAD_SCAN) checks/sim/scan_shift_tb.sv,-f $(SIM_OUT)/chains_top.f +define+SCAN_TOP) \
+	    || status=1; \
+	$(call sim_verdict,check-scan-shift)
+
+# Each check on its bad input, where it must fail
+SIM_CASE_XPROP := tests/cases/sim_xprop_readout_count.patch
+SIM_CASE_STOP := tests/cases/sim_stop_ro_gate_early.patch
+SIM_CASE_SCAN := tests/cases/sim_scan_sce_low.txt
+
+# command, check, case, log and the line that the case must cause there
+sim_expect_fail = if $(1); then echo "FAIL $(2) passed $(3)"; status=1; \
+    elif ! grep -q '$(5)' $(4); then echo "FAIL $(2) failed on $(3) without '$(5)' in $(4)"; status=1; \
+    else echo "$(2) rejects $(3):"; grep -m 1 '$(5)' $(4); fi
+
+check-sim-cases:
+	@rm -rf $(SIM_OUT)/case_xprop $(SIM_OUT)/case_stop $(SIM_OUT)/case_scan
+	@mkdir -p $(SIM_OUT)/case_xprop $(SIM_OUT)/case_stop $(SIM_OUT)/case_scan
+	@cp -r rtl $(SIM_OUT)/case_xprop/ && patch -s -p1 -d $(SIM_OUT)/case_xprop < $(SIM_CASE_XPROP)
+	@cp -r rtl $(SIM_OUT)/case_stop/ && patch -s -p1 -d $(SIM_OUT)/case_stop < $(SIM_CASE_STOP)
+	@status=0; \
+	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop SIM_RTL_ROOT=$(SIM_OUT)/case_xprop \
+	    SIM_OUT=$(SIM_OUT)/case_xprop,check-xprop,$(SIM_CASE_XPROP),$(SIM_OUT)/case_xprop/xprop_top_rtl.log,XPROP depth_valid); \
+	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart SIM_RTL_ROOT=$(SIM_OUT)/case_stop \
+	    SIM_OUT=$(SIM_OUT)/case_stop SIM_SEEDS=1,check-stop-restart,$(SIM_CASE_STOP),$(SIM_OUT)/case_stop/stop_restart_1.log,ERROR beat); \
+	$(SIM_PYTHON) checks/sim/scan_chains.py --top dpe_quad --edit "$$(grep -v '^#' $(SIM_CASE_SCAN))" \
+	    --output $(SIM_OUT)/case_scan/dpe_quad.v $(SIM_QUAD_SCAN) || status=1; \
+	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-shift SIM_OUT=$(SIM_OUT)/case_scan \
+	    SIM_QUAD_SCAN=$(SIM_OUT)/case_scan/dpe_quad.v,check-scan-shift,$(SIM_CASE_SCAN),$(SIM_OUT)/case_scan/scan_quad.log,chain 1: the pattern never came out); \
+	$(call sim_verdict,check-sim-cases)
+
+check-sim: check-xprop check-stop-restart check-scan-shift check-sim-cases
+
+.PHONY: check-xprop check-stop-restart check-scan-shift check-sim-cases check-sim
