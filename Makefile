@@ -145,5 +145,7 @@ ci-quad: quad-5_global_place
 # Other levels and checks
 
 -include flow/top/top.mk
+include tools/sim.mk
+include model/murphi/model.mk
 
 ci: $(CI_TARGETS)
