@@ -146,6 +146,7 @@ ci-quad: quad-5_global_place
 
 -include flow/top/top.mk
 include tools/sim.mk
+include tools/phys.mk
 include model/murphi/model.mk
 
 ci: $(CI_TARGETS)

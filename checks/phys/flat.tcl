@@ -1,0 +1,282 @@
+# Flat reading of both levels at one corner
+
+source [file dirname [info script]]/common.tcl
+
+set task $::env(PHYS_TASK)
+set mode $::env(PHYS_MODE)
+set corner $::env(PHYS_CORNER)
+set quad_dir $::env(PHYS_QUAD)
+set top_dir $::env(PHYS_TOP)
+set quad_netlist $quad_dir/final.v
+set quad_spef [expr {[info exists ::env(PHYS_QUAD_SPEF)] ? $::env(PHYS_QUAD_SPEF) : "$quad_dir/11_fill.spef"}]
+set top_netlist $top_dir/final.v
+set top_spef [expr {[info exists ::env(PHYS_TOP_SPEF)] ? $::env(PHYS_TOP_SPEF) : "$top_dir/11_final.spef"}]
+set quads {u_quad0 u_quad1 u_quad2 u_quad3}
+
+# Limits in ns
+set insertion_limits {clk_core 5.1 clk_tdc 4.6 clk_ro 3.5}
+set skew_limit 0.6
+
+# Library views of the corner
+set corner_files {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist}
+
+require_file $quad_netlist "$task $mode $corner"
+require_file $quad_spef "$task $mode $corner"
+set flat [expr {[file readable $top_netlist] && [file readable $top_spef]}]
+puts "-- $task, mode $mode, corner $corner, [expr {$flat ? "flat" : "partition alone"}]"
+puts "-- dpe_quad: $quad_netlist ([stamp $quad_netlist]), $quad_spef ([stamp $quad_spef])"
+if {$flat} {
+    puts "-- dpe_top: $top_netlist ([stamp $top_netlist]), $top_spef ([stamp $top_spef])"
+
+    # warn when a level is being rebuilt under the files read here
+    foreach {dir netlist} [list $top_dir $top_netlist $quad_dir $quad_netlist] {
+        foreach stage [glob -nocomplain $dir/*_*.odb] {
+            if {[file mtime $stage] > [file mtime $netlist] + 60} {
+                note "[file tail $stage] is newer than $netlist, so that level is being rebuilt"
+                break
+            }
+        }
+    }
+    if {[file mtime $quad_netlist] > [file mtime $top_netlist]} {
+        note "$quad_netlist is newer than $top_netlist, whose placement may follow an older partition"
+    }
+}
+
+# Read the cells and SRAMs of this corner alone
+source flow/common/platform.tcl
+lassign [dict get $corner_files $corner] cells_corner sram_corner
+read_lef [view lef sg13g2_tech.lef]
+read_lef [view lef sg13g2_stdcell.lef]
+read_liberty [view lib sg13g2_stdcell_$cells_corner.lib]
+foreach master $srams {
+    read_lef [view lef $master.lef]
+    read_liberty [view lib ${master}_$sram_corner.lib]
+}
+
+# Link the top over the partition's own netlist
+read_verilog $quad_netlist
+if {$flat} {
+    read_verilog $top_netlist
+    link_design -hier dpe_top
+    set design dpe_top
+} else {
+    link_design dpe_quad
+    set design dpe_quad
+}
+
+proc read_parasitics {} {
+    global flat quads quad_spef top_spef
+    if {$flat} {
+        foreach quad $quads { read_spef -path $quad $quad_spef }
+        read_spef $top_spef
+    } else {
+        read_spef $quad_spef
+    }
+}
+
+# Read parasitics, the constraints on the built trees, then the parasitics
+# again, because a load set by the SDC is timed wrongly until they are
+# read once more.
+puts "-- reading parasitics"
+read_parasitics
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE $mode
+set sdc constraints/${design}_$mode.sdc
+puts "-- reading $sdc"
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+read_parasitics
+apply_edit $mode
+
+# Check that every driver of a loaded net has parasitics
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare {}
+set constant {}
+foreach name [lrange [split $annotation \n] 1 end] {
+    set name [string trim $name]
+    if {$name eq "" || [string match Found* $name]} continue
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { set pin [get_ports -quiet $name] }
+    if {![llength $pin]} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} continue
+    if {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+
+    # a tie cell's net carries a constant, whose wire does not count
+    if {[string match */* $name] && [string match sg13g2_tie* [get_property [$pin instance] ref_name]]} {
+        lappend constant $name
+        continue
+    }
+    lappend bare $name
+}
+if {[llength $constant]} { note "tie cell net(s) without parasitics, not timed: [lrange $constant 0 3]" }
+verdict "parasitics $mode $corner" [expr {[llength $bare] == 0}] \
+    [format "%d loaded net(s) without parasitics%s" [llength $bare] [expr {[llength $bare] ? ", such as [lrange $bare 0 3]" : ""}]]
+
+proc level_of {name} {
+    if {[regexp {^(u_quad[0-3])/} $name -> quad]} { return $quad }
+    return [expr {$::flat ? "top" : "dpe_quad"}]
+}
+
+# Judge an item of the flat reading; the partition alone is only reported
+proc judge {name ok detail} {
+    if {$::flat} {
+        verdict $name $ok $detail
+    } else {
+        figure [string map {" " _} $name] "$detail (partition alone, not judged)"
+    }
+}
+
+# Latest arrival of a clock's rising edge at a pin
+proc rise_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -digits 4 $pin }
+    set latest ""
+    foreach {match early late} [regexp -all -inline "\\($clock \\^\\) r (\\S+):(\\S+)" $text] {
+        if {[string is double -strict $late] && ($latest eq "" || $late > $latest)} { set latest $late }
+    }
+    return $latest
+}
+
+proc stats {times} {
+    set times [lsort -real $times]
+    set sum 0.0
+    foreach time $times { set sum [expr {$sum + $time}] }
+    list [llength $times] [lindex $times 0] [lindex $times end] [expr {$sum / [llength $times]}]
+}
+
+proc describe {values} {
+    lassign $values count low high mean
+    format "%5d pins, %.3f to %.3f ns, mean %.3f, spread %.3f" $count $low $high $mean [expr {$high - $low}]
+}
+
+# Insertion delay and skew of each clock
+proc measure_clocks {} {
+    global insertion_limits skew_limit corner flat srams
+    foreach {clock limit} $insertion_limits {
+        if {![llength [get_clocks -quiet $clock]]} continue
+        puts "-- measuring $clock"
+        array unset times
+        set missing {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set cell [$pin instance]
+
+            # skip clock gates, which start a branch rather than end one
+            set gate 0
+            foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+                if {[sta::is_clock $out]} { set gate 1 }
+            }
+            if {$gate} continue
+
+            # the other port of a two-clock SRAM is no sink of this clock
+            set kind [expr {[get_property $cell ref_name] in $srams ? "srams" : "flops"}]
+            set time [rise_arrival $pin $clock]
+            if {$time eq ""} {
+                if {$kind eq "flops"} { lappend missing [get_full_name $pin] }
+                continue
+            }
+            lappend times([level_of [get_full_name $cell]],$kind) $time
+            lappend times(all,$kind) $time
+            lappend times(all,any) $time
+        }
+        if {![info exists times(all,any)]} {
+            verdict "$clock $corner" 0 "no register clock pin found"
+            continue
+        }
+        if {[llength $missing]} {
+            note "$clock $corner: [llength $missing] clock pin(s) without a rising arrival, such as [lrange $missing 0 3]"
+        }
+
+        foreach key [lsort [array names times]] {
+            lassign [split $key ,] level kind
+            if {$level eq "all"} continue
+            figure "${clock}_${corner}_${level}_$kind" [describe [stats $times($key)]]
+        }
+
+        lassign [stats $times(all,any)] count low high
+        judge "$clock $corner insertion delay" [expr {$high <= $limit}] \
+            [format "%.3f ns at most, limit %.1f ns, over %d flop and SRAM clock pins" $high $limit $count]
+
+        if {![info exists times(all,flops)]} {
+            verdict "$clock $corner skew" 0 "no flop clock pin found"
+            continue
+        }
+        lassign [stats $times(all,flops)] count low high
+        judge "$clock $corner skew" [expr {$high - $low <= $skew_limit}] \
+            [format "%.3f ns over %d flop clock pins of every level (%.3f to %.3f), limit %.1f ns" \
+                [expr {$high - $low}] $count $low $high $skew_limit]
+
+        if {[info exists times(all,srams)]} {
+            lassign [stats $times(all,any)] count low high
+            figure "${clock}_${corner}_skew_with_srams" [format "%.3f ns" [expr {$high - $low}]]
+        }
+    }
+}
+
+proc slack_ns {value} {
+    format %.3f [sta::time_sta_ui $value]
+}
+
+# Worst path through a set of boundary pins
+proc boundary_path {pins side} {
+    set paths [find_timing_paths -through $pins -path_delay $side -group_path_count 1 -sort_by_slack]
+    if {![llength $paths]} { return "" }
+    set path [lindex $paths 0]
+    list [slack_ns [$path slack]] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]
+}
+
+# Setup and hold of the whole design and of the paths across partition edges
+proc measure_timing {} {
+    global corner mode quads flat
+    set report $::env(PHYS_RECORD).paths
+    file delete $report
+    foreach side {max min} check {setup hold} {
+        set worst [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+        set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+        judge "$check $mode $corner" [expr {$worst >= 0}] [format "WNS %.3f ns, TNS %.3f ns" $worst $total]
+        report_checks -path_delay $side -group_path_count 3 -digits 3 -format end >> $report
+    }
+    if {!$flat} return
+
+    foreach quad $quads {
+        set inputs {}
+        set outputs {}
+        foreach pin [get_pins $quad/*] {
+            set name [lindex [split [get_full_name $pin] /] end]
+            if {$name in {clk_core clk_tdc}} continue
+            if {[get_property $pin direction] eq "input"} { lappend inputs $pin } else { lappend outputs $pin }
+        }
+        foreach side {max min} check {setup hold} {
+            foreach direction {into out_of} pins [list $inputs $outputs] {
+                set found [boundary_path $pins $side]
+                if {$found eq ""} {
+                    figure "${check}_${mode}_${corner}_${direction}_$quad" "no constrained path"
+                    continue
+                }
+                lassign $found slack from to
+                verdict "$check $mode $corner $direction $quad" [expr {$slack >= 0}] "worst slack $slack ns, $from to $to"
+                with_output_to_variable text {
+                    report_checks -through $pins -path_delay $side -group_path_count 1 -digits 3
+                }
+                set handle [open $report a]
+                puts $handle "\n# $check, worst path $direction $quad\n$text"
+                close $handle
+            }
+        }
+    }
+}
+
+# Measure
+if {$task eq "clocks"} {
+    measure_clocks
+} else {
+    measure_timing
+}
+if {!$flat} {
+    verdict "$task $mode $corner across both levels" 0 \
+        "not yet measurable, the top has no routed netlist and parasitics ($top_netlist, $top_spef)"
+}
+finish

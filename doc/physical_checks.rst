@@ -1,0 +1,184 @@
+Physical checks
+===============
+
+Four checks read the layouts of ``dpe_quad`` and ``dpe_top`` together and
+judge what neither level's own flow can see alone: how full each level started,
+the channels between the placed partitions, and clocks and timing read flat
+across the hierarchy with all four copies of the partition in place. They only
+read the build outputs of the two levels and never change them.
+
+Each check is a make target. It prints its progress, then one line per judged
+item and a last line with PASS or FAIL, and it exits non-zero on failure. A
+check that cannot run fails too, for example when a database or netlist is
+missing or a session stops before it has written its record.
+
+Running the checks
+------------------
+
+=====================  ==========================================  ====================================
+target                 reads                                       result
+=====================  ==========================================  ====================================
+``check-utilization``  placed databases of both levels             build/physchecks/utilization.txt
+``check-channels``     placed database of the top                  build/physchecks/channels.txt
+``check-clocks``       final netlists and parasitics of both       build/physchecks/clocks.txt
+                       levels, functional mode
+``check-flat-timing``  as above, functional and shift mode         build/physchecks/timing.txt
+``check-phys``         all four, each run even after one fails
+``check-phys-cases``   each check on its bad input                 build/physchecks/cases/
+``phys-snapshot``      copies of the files above                   build/physchecks/snapshot/
+=====================  ==========================================  ====================================
+
+The command lines are in the make include tools/phys.mk, and the scripts in
+checks/phys/. Every session uses 4 threads (``PHYS_THREADS``). You can point
+the checks at other layouts with ``PHYS_QUAD`` and ``PHYS_TOP`` (the build
+folders of the two levels), and at other parasitics with the environment
+variables ``PHYS_QUAD_SPEF`` and ``PHYS_TOP_SPEF``. While a flow is running,
+take a copy first with ``make phys-snapshot`` and point ``PHYS_QUAD`` and
+``PHYS_TOP`` at build/physchecks/snapshot/dpe_quad and dpe_top, so that a
+reading cannot mix the files of two runs. A flat session also notes when a
+level has stage databases newer than its final netlist. The log and record of
+every session are kept under build/physchecks/, and the flat timing sessions
+also write their worst paths beside their record (``*.record.paths``).
+
+Utilization
+-----------
+
+The starting utilization of each level must lie within 3 points of 52%. It is
+judged on the database after global placement (``5_global_place``), which
+holds the scan flops but nothing from the tree or the repairs. The floorplan,
+the detailed placement and the final database are reported for reference.
+
+For the partition, the utilization is the area of its cells and SRAMs over its
+core. For the top, it is the area of the top's own cells and SRAMs over the
+top's own area: the core box clipped to the L-shaped die, less the four
+partitions and the two channels between them. Fill cells are never counted.
+
+Channels and orientations
+-------------------------
+
+The check reads the top after detailed placement. Partitions u_quad0 and
+u_quad1 must be placed R0, u_quad2 and u_quad3 MY. The channel between u_quad0
+and u_quad1, and the one between u_quad2 and u_quad3, is the gap between the
+two instance boxes where they face each other. It must be at most 30 um wide
+and plain, which means that no instance is placed in it. Two partitions that
+overlap, or that do not face each other, fail.
+
+Clock insertion delay and skew
+------------------------------
+
+The flat reading links the top's final netlist over the partition's, reads
+the partition's parasitics once for each of u_quad0 to u_quad3 (with
+``-path``) and the top's own, and then the top's SDC with the trees marked as
+built and every clock propagated. Each corner is read in a session of its own,
+because a session with several corners mixes their latencies. The slow corner
+uses the cells at 1.08 V and 125 C, and the fast corner the cells at 1.32 V
+and -40 C with the SRAMs at -55 C.
+
+The insertion delay of a clock is the latest arrival of its rising edge at any
+flop, latch or SRAM clock pin, counted from its port, with the SDC's late
+derate applied. Clock gate cells are branch points and are not counted.
+
+============  ========================  ====================
+clock         largest insertion delay   skew
+============  ========================  ====================
+clk_core      5.1 ns                    0.6 ns
+clk_tdc       4.6 ns                    0.6 ns
+clk_ro        3.5 ns (top only)         0.6 ns
+============  ========================  ====================
+
+The skew is the spread of those arrivals over the flop and latch clock pins of
+one clock, the top's own and those of all four partitions together. The SRAM
+clock pins are left out of the judged skew, because the trees of both levels
+clock them earlier than the flops, and the flat timing check judges the paths
+that this moves. Their arrivals are reported for each level, together with the
+spread that includes them.
+
+Every driver of a loaded net must have parasitics. Tie cells are the
+exception: their nets carry a constant and are only reported.
+
+As long as the top has no final netlist and parasitics, the clock and timing
+checks read the partition alone with its own SDC and report its figures
+without judging them. They then fail with "not yet measurable", because a top
+placed with ideal clocks says nothing about the insertion delay or the skew.
+
+Flat timing
+-----------
+
+The same flat reading is repeated for the functional mode
+(constraints/dpe_top_func.sdc) and the shift mode
+(constraints/dpe_top_shift.sdc), at both corners. In the functional mode
+``scan_en`` and ``test_mode`` are held low by case analysis, as in sign-off.
+Setup and hold must both have a worst slack of zero or more in every mode and
+corner. For each partition, the check also reports the worst setup and hold
+path into it and out of it, through its pins other than the two clock pins.
+
+Bad inputs
+----------
+
+Each check is shown to fail on an input that breaks exactly one of its rules.
+``check-phys-cases`` runs them and passes only when every check fails on the
+item that its edit breaks. The edits are Tcl files in tests/cases/, sourced
+into every session of the check right after the layout is read.
+
+==================================  ======================  ==================================
+edit                                check                   fails on
+==================================  ======================  ==================================
+phys_utilization_box_die.tcl        ``check-utilization``   the top, whose die loses its notch
+phys_channel_moved.tcl              ``check-channels``      u_quad2 turned to R0 (u_quad3 also
+                                                            moved 12 um east)
+phys_clock_late_leaf.tcl            ``check-clocks``        clk_core skew, one leaf buffer of
+                                                            u_quad3 given a 1 ns delay
+phys_timing_slow_boundary.tcl       ``check-flat-timing``   setup into u_quad1, the first cell
+                                                            on its worst input path given 10 ns
+==================================  ======================  ==================================
+
+Last results
+------------
+
+These figures come from copies (``phys-snapshot``) of the partition layout
+written at 05:36 UTC and of the top layout whose final stage was written at
+06:04 UTC on 22 December 2026, with the parasitics that each level's flow
+extracted at its last stage.
+
+======================================  ============  ============  =========
+item                                    slow          fast          verdict
+======================================  ============  ============  =========
+dpe_quad utilization after placement    56.3%                       FAIL
+dpe_top utilization after placement     53.1%                       PASS
+channel u_quad0 to u_quad1              30.24 um                    FAIL
+channel u_quad2 to u_quad3              30.24 um                    FAIL
+orientations                            R0 R0 MY MY                 PASS
+clk_core insertion delay                3.829 ns      1.650 ns      PASS
+clk_core skew, flops                    0.275 ns      0.109 ns      PASS
+clk_core skew, with SRAMs               0.770 ns      0.296 ns      reported
+clk_tdc insertion delay                 3.102 ns      1.328 ns      PASS
+clk_tdc skew                            0.322 ns      0.130 ns      PASS
+clk_ro insertion delay                  2.880 ns      1.222 ns      PASS
+clk_ro skew                             0.072 ns      0.033 ns      PASS
+functional setup WNS                    0.349 ns      2.942 ns      PASS
+functional hold WNS                     0.001 ns      -0.005 ns     FAIL
+shift setup WNS                         5.288 ns      7.421 ns      PASS
+shift hold WNS                          0.001 ns      -0.038 ns     FAIL
+======================================  ============  ============  =========
+
+Both hold misses lie inside the top. In the functional mode it is one bit of
+a depth SRAM's write mask (``u_depth2.u_macro/A_BM[16]``), and in the shift
+mode three ``depth_data`` outputs, with a total of -0.078 ns. Every path
+across a partition edge met. The tightest were setup into u_quad1 from
+``ts1_time`` (1.249 ns, slow) and hold into u_quad3 from ``ts3_time``
+(0.140 ns, fast).
+
+The partition was sized at 52% from its synthesized netlist, which reads
+51.3% after the floorplan. The scan flops then add about 46,000 um2, and
+the buffers and inverters that appear by the end of global placement another
+20,000 um2. Both channels are one rounding step over the limit, because the
+floorplan rounds the 30 um gap up to the next site (x) or row (y).
+
+Known limits
+------------
+
+Both levels are extracted with a single set of RC rules, so the slow and the
+fast corner read the same parasitics. Sign-off extracts the slow corner with
+maximum and the fast corner with minimum RC, so its slack can differ from the
+figures here. The partition's netlist and parasitics disagree on the name of
+one tie net, which is therefore read without parasitics.
