@@ -8,10 +8,16 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Size the core from the synthesized area
+# Count each flop at the area of its scan twin, because stage 4 swaps them
+# in and the starting utilization is judged with scan in place.
+set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[dict exists $scan_cells [$master getName]]} {
+        set master [$db findMaster [dict get $scan_cells [$master getName]]]
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
