@@ -40,5 +40,5 @@ utilization of the top's area          56.7%      55.6%
 =====================================  =========  =========
 
 top-06 places at 53.5% of the top's own area (1,587,861 um2) and ends at 55.6%.
-Shift-mode hold took 744 buffers. The sign-off was not run on top-06 except for
-its timing group, and the GDS was not checked by the kit's decks.
+Shift-mode hold took 744 buffers. The sign-off's timing group then failed on
+top-06 (see top-07), and the GDS was not checked by the kit's decks.

@@ -1,0 +1,74 @@
+# Stage 11: hold and load repair on the extracted wires
+
+source $::env(FLOW_COMMON)/platform.tcl
+source $::env(FLOW_TOP)/settings.tcl
+load_stage 10_detail_route 1
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal2-$max_route_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Time the routed wires
+set spef $::env(STAGE_DIR)/11_eco.spef
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+
+# Note each net's pins and their places
+proc net_pins {block} {
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set places {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend places "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] $x $y"
+        }
+        dict set pins [$net getName] [lsort $places]
+    }
+    return $pins
+}
+set block [ord::get_db_block]
+set before [net_pins $block]
+
+# Repair load, slew and hold
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+
+# Drop the wires of every net whose pins changed, and route those again
+set changed 0
+dict for {name places} [net_pins $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $places} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr changed
+}
+puts "eco: $changed nets routed again"
+global_route -end_incremental
+filler_placement $fill_cells
+global_connect
+set drc_report [stage_report 11_eco.drc.rpt]
+detailed_route -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
+    -output_drc $drc_report -verbose 1
+check_antennas -report_file [stage_report 11_eco.antenna.rpt]
+
+# Count what the router left
+set violations 0
+if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    foreach line [split [read $handle] \n] {
+        if {[string match {*violation type*} $line]} { incr violations }
+    }
+    close $handle
+}
+puts "eco: $violations router violations"
+set handle [open [stage_report 11_eco.summary] w]
+puts $handle "drc $violations"
+puts $handle "rerouted_nets $changed"
+close $handle
+
+save_stage 11_eco

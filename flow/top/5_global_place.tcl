@@ -1,0 +1,15 @@
+# Stage 5: global placement and scan stitching
+
+source $::env(FLOW_COMMON)/platform.tcl
+source $::env(FLOW_TOP)/settings.tcl
+load_stage 4_scan
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# Place
+global_placement -density $place_density -timing_driven
+
+# Stitch the chains in placement order
+source $::env(FLOW_TOP)/scan_stitch.tcl
+
+save_stage 5_global_place
