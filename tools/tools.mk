@@ -3,7 +3,7 @@
 THREADS ?= 4
 
 # Synthesis
-SYNTH_QUAD_SCRIPT := tools/synth_quad.tcl
+SYNTH_SCRIPT := tools/synth.tcl
 synth_run = gatesyn $(1) > $(2) 2>&1 || { tail -30 $(2); false; }
 
 # Place and route, one session a stage
