@@ -21,7 +21,7 @@ export THREADS
 export FLOW_COMMON := flow/common
 export SIGNOFF_SDC_DIR := /opt/signoff
 
-CI_TARGETS := ci-quad
+CI_TARGETS := ci-quad ci-top
 
 # ---------------------------------------------------------------------------
 # dpe_quad
@@ -42,9 +42,9 @@ synth-quad: $(QUAD)/.dir
 	TECH_LEF=$(call view,lef,sg13g2_tech.lef) \
 	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*" \
 	RTL_FILES="$(QUAD_RTL)" \
-	$(STAMP) $(QUAD)/stamps/0_synthesis --in $(QUAD_DESIGN) $(QUAD_RTL) $(QUAD_SDC) $(SYNTH_QUAD_SCRIPT) \
+	$(STAMP) $(QUAD)/stamps/0_synthesis --in $(QUAD_DESIGN) $(QUAD_RTL) $(QUAD_SDC) $(SYNTH_SCRIPT) \
 	    --out $(QUAD)/1_synth.v --env DONT_USE_CELLS RTL_FILES SLOW_LIBS SRAM_SLOW_LIBS TECH_LEF -- \
-	    '$(call synth_run,$(SYNTH_QUAD_SCRIPT),$(QUAD)/logs/0_synthesis.log)'
+	    '$(call synth_run,$(SYNTH_SCRIPT),$(QUAD)/logs/0_synthesis.log)'
 
 # Layout stages, each from the database of the one before
 export FLOW_QUAD := flow/quad

@@ -102,8 +102,8 @@ module dpe_regs (
       request_addr  <= '0;
       request_data  <= '0;
       request_write <= 1'b0;
-      pready_reg    <= 1'b0;
-      pslverr_reg   <= 1'b0;
+      pready_reg    <= 1'b1;
+      pslverr_reg   <= 1'b1;
       apb_prdata    <= '0;
     end else begin
       pready_reg  <= 1'b0;
@@ -160,8 +160,8 @@ module dpe_regs (
   end
 
   // answer every access with an error while the APB side is in reset
-  assign apb_pready  = apb_rst_n ? pready_reg : 1'b1;
-  assign apb_pslverr = apb_rst_n ? pslverr_reg : 1'b1;
+  assign apb_pready  = pready_reg;
+  assign apb_pslverr = pslverr_reg;
 
   // core side
   dpe_sync u_sync_request (.clk(core_clk), .rst_n(core_rst_n), .d(request), .q(request_sync));

@@ -35,3 +35,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+
+# Port budgets beyond the specification's interfaces
+# Scan ports in functional mode take their chain's clock, with half the period outside.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Clocks, resets and test controls: drive and load only
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Shift mode: every port on scan_clk, half the period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Lockup latches where a chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock domains on a scan chain, added by the stitching step"
