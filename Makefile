@@ -149,4 +149,37 @@ include tools/sim.mk
 include tools/phys.mk
 include model/murphi/model.mk
 
+
+# ---------------------------------------------------------------------------
+# Sign-off
+
+SIGNOFF := signoff
+CI_OUT := build/ci
+
+# Lock, design and bench of both levels
+ci-signoff:
+	$(SIGNOFF) run signoff/dpe_top.toml --only lock,design,bench --out $(CI_OUT)/dpe_top
+	$(SIGNOFF) run signoff/dpe_quad.toml --only lock,design,bench --out $(CI_OUT)/dpe_quad
+
+# Constraints and taps of each placed level
+ci-early-quad: quad-5_global_place
+	$(SIGNOFF) run signoff/dpe_quad.toml --early $(QUAD)/5_global_place.def --out $(CI_OUT)/dpe_quad_early
+
+ci-early-top: top-6_detail_place
+	$(SIGNOFF) run signoff/dpe_top.toml --early $(TOP)/6_detail_place.def -D quad_views=$(QUAD_VIEWS) \
+	    --out $(CI_OUT)/dpe_top_early
+
+CI_TARGETS += ci-early-quad ci-early-top ci-signoff
+
+# Every level from a clean checkout, then the sign-off and the project's own checks
+OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-utilization check-channels check-clocks check-flat-timing
+
+signoff: gds-quad abstract-quad gds-top
+	-$(SIGNOFF) run signoff/dpe_quad.toml
+	-$(SIGNOFF) run signoff/dpe_top.toml
+	$(MAKE) -k $(OWN_CHECKS)
+
+.PHONY: ci-signoff ci-early-quad ci-early-top signoff
+
+# Continuous integration, after every include has added its targets
 ci: $(CI_TARGETS)

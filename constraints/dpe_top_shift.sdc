@@ -46,8 +46,3 @@ set reset_inputs [get_ports {rst_core_n rst_tdc_n rst_ro_n presetn}]
 set_max_delay [expr {0.25 * $scan_period}] -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
-# Reset answer on the APB
-# apb_pready and apb_pslverr answer a reset through their flops' asynchronous
-# set, which the bypass drives from presetn. Shift observes the chains and not
-# that answer, so the path is cut.
-set_false_path -from $reset_inputs -to [get_ports {apb_pready apb_pslverr}]

@@ -2,6 +2,11 @@ include = "signoff/dpe_top.limits.toml"
 design = "designs/dpe_top.json"
 patience = 4
 
+# The partition's views; CI, which places the top before the partition is routed,
+# gives the provisional abstract with -D quad_views=build/dpe_top/abstract
+[vars]
+quad_views = "build/dpe_quad/abstract"
+
 [files]
 synth = "build/dpe_top/1_synth.v"
 def = "build/dpe_top/final.def"
@@ -26,9 +31,9 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "dpe_quad"
-lef = "build/dpe_quad/abstract/dpe_quad.lef"
+lef = "$quad_views/dpe_quad.lef"
 gds = "build/dpe_quad/final.gds"
-lib = { slow = "build/dpe_quad/abstract/dpe_quad_slow.lib", typical = "build/dpe_quad/abstract/dpe_quad_typ.lib", fast = "build/dpe_quad/abstract/dpe_quad_fast.lib" }
+lib = { slow = "$quad_views/dpe_quad_slow.lib", typical = "$quad_views/dpe_quad_typ.lib", fast = "$quad_views/dpe_quad_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
