@@ -1,0 +1,114 @@
+# Equivalence of the flow's netlists with the RTL
+
+EQ_OUT := build/eqcheck
+EQ_THREADS ?= 4
+EQ_BUDGET_S ?= 900
+EQ_JOB := tools/eqcheck/job.yaml.in
+EQ_WRITE := tools/eqcheck/write_netlist.tcl
+EQ_STAGES := tools/eqcheck/synth_stages.tcl
+EQ_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+EQ_QUAD_CASE := tests/cases/eq_inverted_gate.py
+
+# Every path that the checker reads must be free of links, build/ included
+eq_real = $$(readlink -f $(1))
+
+# Inputs of one check: level, synthesis netlist, layout database, work folder,
+# then the synthesis variables as for synth-quad and synth-top
+# The synthesis runs again with its inner stages kept, as hints for the
+# search. It must give the flow's netlist byte for byte, or the hints
+# would describe another run.
+define eq_inputs
+@test -f $(2) || { echo "FAIL $(1): no synthesis netlist $(2)"; false; }
+@test -f $(3) || { echo "FAIL $(1): no layout database $(3)"; false; }
+@rm -rf $(4) && mkdir -p $(4)/in
+@echo "-- $(1): synthesis again with its stages"
+@THREADS=$(EQ_THREADS) SYNTH_NETLIST=$(4)/synth.v EQ_STAGES=$(4)/in/stages EQ_SYNTH_SCRIPT=$(SYNTH_SCRIPT) $(5) \
+    $(call synth_run,$(EQ_STAGES),$(4)/synth.log)
+@cmp -s $(4)/synth.v $(2) || { echo "FAIL $(1): synthesis no longer gives $(2); run the flow again"; false; }
+@echo "-- $(1): reference"
+@gatesyn ref --top $(1) $(foreach lib,$(6),--lib $(lib)) --remove-port scan_out --threads $(EQ_THREADS) \
+    --findings $(4)/ref.findings -o $(4)/in/ref.v $(7) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; false; }
+@echo "-- $(1): netlist of $(3)"
+@EQ_STAGE_DB=$(3) EQ_NETLIST=$(4)/in/net.v EQ_SCAN_IN=scan_in EQ_SCAN_OUT=scan_out $(8) \
+    $(call pnr_run,$(EQ_WRITE),$(4)/netlist.log)
+@libs=""; for lib in $(6); do libs="$$libs$${libs:+, }'$(call eq_real,$$lib)'"; done; \
+sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$$libs|" -e "s|@CLOCKS@|$(9)|" \
+    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" $(EQ_JOB) > $(4)/job.yaml
+endef
+
+# One run in the real work folder, which leaves the exit code in status
+eq_prove = echo "-- $(1): proof, at most $(EQ_BUDGET_S) s"; \
+    cd $(call eq_real,$(2)) || exit 1; start=$$(date +%s); \
+    timeout $$(( $(EQ_BUDGET_S) + 300 )) eqcheck --config job.yaml 2>&1 | tee run.out | grep --line-buffered 'at work'; \
+    status=$${PIPESTATUS[0]}; \
+    echo "exit $$status after $$(( $$(date +%s) - start )) s" >> run.out; \
+    grep -E 'diagnosis|Verdict' run.out | head -8 | cut -c1-400; tail -1 run.out
+
+# Pass only on a full proof
+eq_run = @$(call eq_prove,$(1),$(2)); \
+    if [ $$status = 0 ] && grep -q 'Verdict: EQUIVALENT' run.out; then echo "PASS $(1)"; \
+    else echo "FAIL $(1): exit $$status, see $(2)/run.out"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# dpe_quad after global placement, with the chains stitched
+
+EQ_QUAD := $(EQ_OUT)/dpe_quad
+EQ_QUAD_LIBS = $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib) \
+    $(foreach m,$(QUAD_SRAMS),$(call view,lib,$(m)_slow_1p08V_125C.lib))
+EQ_QUAD_SYNTH = DESIGN_TOP=dpe_quad SDC_FILE=$(QUAD_SDC) TECH_LEF=$(call view,lef,sg13g2_tech.lef) \
+    SLOW_LIBS="$(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib)" \
+    SRAM_SLOW_LIBS="$(foreach m,$(QUAD_SRAMS),$(call view,lib,$(m)_slow_1p08V_125C.lib))" \
+    DONT_USE_CELLS="$(EQ_DONT_USE)" RTL_FILES="$(QUAD_RTL)"
+
+EQ_QUAD_CLOCKS := clk_core, clk_tdc
+
+eqcheck-quad-inputs: quad-5_global_place
+	$(call eq_inputs,dpe_quad,$(QUAD)/1_synth.v,$(QUAD)/5_global_place.odb,$(EQ_QUAD),$(EQ_QUAD_SYNTH),$(EQ_QUAD_LIBS),$(QUAD_RTL),,$(EQ_QUAD_CLOCKS))
+
+eqcheck-quad: eqcheck-quad-inputs
+	$(call eq_run,eqcheck-quad,$(EQ_QUAD))
+
+# The same check on a copy with one gate inverted, which must fail
+EQ_QUAD_BAD := $(EQ_OUT)/dpe_quad_bad
+define eq_quad_bad_copy
+@rm -rf $(EQ_QUAD_BAD) && mkdir -p $(EQ_QUAD_BAD)/in
+@cp -r $(EQ_QUAD)/in/ref.v $(EQ_QUAD)/in/ref.v.boxes $(EQ_QUAD)/in/stages $(EQ_QUAD_BAD)/in/
+@cp $(EQ_QUAD)/job.yaml $(EQ_QUAD_BAD)/
+@python3 $(EQ_QUAD_CASE) $(EQ_QUAD)/in/net.v $(EQ_QUAD_BAD)/in/net.v
+endef
+
+eqcheck-quad-bad: eqcheck-quad-inputs
+	$(eq_quad_bad_copy)
+	$(call eq_run,eqcheck-quad-bad,$(EQ_QUAD_BAD))
+
+# Passes when the copy fails as not equivalent, not for want of an answer
+eqcheck-quad-cases: eqcheck-quad-inputs
+	$(eq_quad_bad_copy)
+	@$(call eq_prove,eqcheck-quad-bad,$(EQ_QUAD_BAD)); \
+	if [ $$status = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' run.out; then \
+	    echo "PASS eqcheck-quad rejects $(EQ_QUAD_CASE)"; \
+	else echo "FAIL eqcheck-quad-bad ended with exit $$status, not as a difference"; exit 1; fi
+
+CI_TARGETS += eqcheck-quad
+
+# ---------------------------------------------------------------------------
+# dpe_top at its last stage, the partitions compared at their pins
+
+# The top stitches its own flops in front of u_quad0, so the copy takes
+# that partition's chain entry back to the scan_in port as the RTL has it.
+EQ_TOP := $(EQ_OUT)/dpe_top
+EQ_TOP_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach m,$(TOP_SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) $(QUAD_LIB_SLOW)
+EQ_TOP_SYNTH = DESIGN_TOP=dpe_top SDC_FILE=$(TOP_SDC) TECH_LEF=$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+    SLOW_LIBS="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
+    SRAM_SLOW_LIBS="$(foreach m,$(TOP_SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) $(QUAD_LIB_SLOW)" \
+    DONT_USE_CELLS="$(EQ_DONT_USE)" RTL_FILES="$(TOP_RTL)"
+
+EQ_TOP_CLOCKS := clk_core, clk_tdc, clk_ro, pclk, scan_clk
+EQ_TOP_EDIT = EQ_BLOCK_LEFS=$(QUAD_LEF) EQ_CHAIN_ENTRY=u_quad0
+
+eqcheck-top: top-12_final
+	$(call eq_inputs,dpe_top,$(TOP)/1_synth.v,$(TOP)/final.odb,$(EQ_TOP),$(EQ_TOP_SYNTH),$(EQ_TOP_LIBS),$(TOP_RTL),$(EQ_TOP_EDIT),$(EQ_TOP_CLOCKS))
+	$(call eq_run,eqcheck-top,$(EQ_TOP))
+
+.PHONY: eqcheck-quad-inputs eqcheck-quad eqcheck-quad-bad eqcheck-quad-cases eqcheck-top
