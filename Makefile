@@ -147,6 +147,7 @@ ci-quad: quad-5_global_place
 -include flow/top/top.mk
 include tools/sim.mk
 include tools/phys.mk
+include tools/eqcheck.mk
 include model/murphi/model.mk
 
 
