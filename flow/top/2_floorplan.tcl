@@ -10,6 +10,7 @@ set dbu [$block getDefUnits]
 
 proc up_x {value} { expr {ceil($value / $::site_width - 1e-6) * $::site_width} }
 proc up_y {value} { expr {ceil($value / $::row_height - 1e-6) * $::row_height} }
+proc down_x {value} { expr {floor($value / $::site_width + 1e-6) * $::site_width} }
 proc down_y {value} { expr {floor($value / $::row_height + 1e-6) * $::row_height} }
 proc to_dbu {value} { expr {round($value * $::dbu)} }
 
@@ -41,10 +42,11 @@ set core_x0 [up_x $edge_margin]
 set core_y0 [up_y $edge_margin]
 set west_x $core_x0
 set south_y [up_y [expr {$core_y0 + $south_strip}]]
-set north_y [up_y [expr {$south_y + $quad_height + $quad_channel}]]
+# Round the channels down onto the grid, since 30 um is their limit
+set north_y [down_y [expr {$south_y + $quad_height + $quad_channel}]]
 set spine_x [expr {$west_x + $quad_width}]
 set quad2_x [up_x [expr {$spine_x + $spine_south}]]
-set quad3_x [up_x [expr {$quad2_x + $quad_width + $quad_channel}]]
+set quad3_x [down_x [expr {$quad2_x + $quad_width + $quad_channel}]]
 set core_x1 [up_x [expr {$quad3_x + $quad_width}]]
 set core_y1 [up_y [expr {$north_y + $quad_height + $north_strip}]]
 set die_x1 [expr {$core_x1 + $core_x0}]
