@@ -83,25 +83,28 @@ quad-9_global_route: quad-8_shift_hold
 quad-10_detail_route: quad-9_global_route
 	$(call quad_stage,10_detail_route,$(QUAD)/9_global_route.odb)
 
-quad-11_fill: quad-10_detail_route
-	$(call quad_stage,11_fill,$(QUAD)/10_detail_route.odb)
+quad-11_eco: quad-10_detail_route
+	$(call quad_stage,11_eco,$(QUAD)/10_detail_route.odb)
+
+quad-12_fill: quad-11_eco
+	$(call quad_stage,12_fill,$(QUAD)/11_eco.odb)
 
 place-quad: quad-6_detail_place
 route-quad: quad-10_detail_route
 
 # GDS: the final DEF with the kit's cell and SRAM layouts
-gds-quad: quad-11_fill
+gds-quad: quad-12_fill
 	$(STAMP) $(QUAD)/stamps/12_gds --in $(QUAD)/final.def flow/common/def2gds.py --out $(QUAD)/final.gds -- \
 	    'klayout -zz -rd def=$(QUAD)/final.def -rd out=$(QUAD)/final.gds -rd kit=$(KIT) \
 	     -rd srams="$(QUAD_SRAMS)" -rd top=dpe_quad -r flow/common/def2gds.py > $(QUAD)/logs/12_gds.log 2>&1'
 
 # Abstract: one LEF, and a timing view for each corner from a session of its own
 QUAD_CORNERS := slow typ fast
-abstract-quad: quad-11_fill
+abstract-quad: quad-12_fill
 	sed '/^\s*set_driving_cell/d' $(QUAD_SDC) > $(QUAD)/abstract.sdc
 	$(foreach corner,$(QUAD_CORNERS),\
 	$(quad_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(QUAD)/abstract.sdc $(STAMP) $(QUAD)/stamps/13_abstract_$(corner) \
-	    --in flow/quad/13_abstract.tcl $(QUAD_FLOW) $(QUAD)/abstract.sdc $(QUAD)/11_fill.odb $(QUAD)/11_fill.spef \
+	    --in flow/quad/13_abstract.tcl $(QUAD_FLOW) $(QUAD)/abstract.sdc $(QUAD)/12_fill.odb $(QUAD)/12_fill.spef \
 	    --out $(QUAD)/abstract/dpe_quad_$(corner).lib --env ABSTRACT_CORNER -- \
 	    '$(quad_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(QUAD)/abstract.sdc $(call pnr_run,flow/quad/13_abstract.tcl,$(QUAD)/logs/13_abstract_$(corner).log)' &&) true
 
@@ -139,7 +142,7 @@ ci-quad: quad-5_global_place
 	touch $@
 
 .PHONY: synth-quad place-quad route-quad gds-quad abstract-quad early-def-quad image-quad ci-quad ci \
-    $(foreach s,1_synth 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place 7_cts 8_shift_hold 9_global_route 10_detail_route 11_fill,quad-$(s))
+    $(foreach s,1_synth 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place 7_cts 8_shift_hold 9_global_route 10_detail_route 11_eco 12_fill,quad-$(s))
 
 # ---------------------------------------------------------------------------
 # Other levels and checks

@@ -13,3 +13,4 @@ top-06,2026-12-22,857b688+,gds,0.288,0.000,0.095,0,0,279762
 quad-06,2026-12-22,464747f+,gds,1.039,0.000,0.077,0,0,415010
 top-07,2026-12-22,99685de+,detail_route,0.969,0.000,0.057,0,0,280963
 top-08,2026-12-22,f1dafe6+,gds,0.812,0.000,0.084,0,0,280769
+quad-07,2026-12-22,104bc97+,gds,1.039,0.000,0.097,0,0,415871

@@ -63,3 +63,34 @@ scheme = "reset"
 from = ["rst_core_n", "rst_tdc_n"]
 modes = ["func"]
 reason = "raw resets, asserted asynchronously and released through a synchronizer on each clock"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "quad_em"
+text = ["assign distance1", "assign eta1", "assign r1 =", "lightest_weight = s10_kmin", "s11_r1 <= seed1", "assign clamped1", "s12_mu1 <=", "assign new_w1"]
+reason = "mode 1 of the datapath, whose state bits NUM_MODES = 1 ties to zero"
+
+[[coverage.exclude]]
+module = "quad_em"
+text = ["s3_wbg <= (weight_sum >= UNIT)"]
+reason = "with one mode the weight sum is at most 1023, so the background weight never reaches zero"
+
+[[coverage.exclude]]
+module = "quad_em"
+text = ["assign clamped0"]
+reason = "eta is at most 1024, so the new position lies between the old one and T and neither clamp can act"
+
+[[coverage.exclude]]
+module = "quad_sweep"
+text = ["assign depth = rounded[14]"]
+reason = "positions are at most 16383 x 32, so the rounded depth never passes 16383"
+
+[[coverage.exclude]]
+module = "dpe_reset_sync"
+text = ["assign rst_out_n = test_mode"]
+reason = "the test-mode bypass acts only in shift mode, which the scan shift simulation of the netlists runs"
+
+[[coverage.exclude]]
+module = "quad_ctrl"
+text = ["default: ;"]
+reason = "the state register takes only the listed codes"

@@ -13,13 +13,13 @@ set corner_files {
 # Read this corner alone
 read_lefs
 foreach lib [corner_libs {*}[dict get $corner_files $corner]] { read_liberty $lib }
-read_db $::env(STAGE_DIR)/11_fill.odb
+read_db $::env(STAGE_DIR)/12_fill.odb
 
 # Constraints without the slow driving cells
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_DIR)/11_fill.spef
+read_spef $::env(STAGE_DIR)/12_fill.spef
 
 # Write the views
 file mkdir $::env(STAGE_DIR)/abstract

@@ -44,6 +44,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_buffer_distance 100
 set hold_margin 0.1
+# hold margin of the shift-mode repair on the routed wires
+set eco_hold_margin 0.05
 
 # Routing
 set min_route_layer Metal1
