@@ -446,5 +446,39 @@ holds the TDC reference and bias block. Partitions u_quad0 (north-west) and
 u_quad1 (west) are placed R0, u_quad2 and u_quad3 along the south strip MY. A
 spine of top logic runs between u_quad1 and u_quad2 from the south edge to the
 north edge, with the four depth SRAMs in its wide north part. Channels between
-partitions are plain and at most 30 um wide. The sizes are derived from the
-first synthesis in the section below once it has run.
+partitions are plain and at most 30 um wide.
+
+The sizes below come from synthesis at one mode (22,990 cells in the
+partition, of which 3,162 are flip-flops) and were recomputed from the plan's
+estimates. Each flop is counted at the area of its scan twin, since the scan
+swap follows the floorplan.
+
+==============================  =============================================
+item                            size
+==============================  =============================================
+partition cells with scan       386,068 um2
+partition macros                2 x 150,102 + 49,488 = 349,693 um2
+partition core at 52%           1,416,838 um2, 1189.92 x 1190.70 um
+partition outline               1200.48 x 1205.82 um
+top macros                      4 x 150,650 = 602,601 um2
+top cells                       about 15,000 cells, 188,000 um2 at the
+                                floorplan
+top's own area                  1,637,859 um2 outside the partitions and
+                                their channels
+bounding box                    3951.36 x 2536.38 um, notch from
+                                (1990.56, 1300.32)
+spine                           300 um wide in the south strip, 780 um in the
+                                north-west quadrant
+south strip                     60 um
+channels                        26.46 um (u_quad0 to u_quad1) and 29.76 um
+                                (u_quad2 to u_quad3), each rounded down onto
+                                the row and site grid
+==============================  =============================================
+
+The four depth SRAMs stand in one column in the north part of the spine, u_depth0
+and u_depth2 R0 and u_depth1 and u_depth3 MX, so that each pair faces a shared
+50 um channel, with 15 um halos and a 100 um gap for the readout scanner
+between the pairs. Inside the partition the two state SRAMs lie at the west
+edge, the lower one MX so that both pin edges face a 140 um logic channel,
+with halos of 15 um across and 20 um along, and the offset SRAM sits in the
+north-east corner near the pins.
