@@ -83,20 +83,16 @@ set_output_delay {*}$outside -max 8.0 $apb_outputs
 set_output_delay {*}$outside -min 0.0 $apb_outputs
 
 # Scan ports
-# Each chain input is timed on the clock of the flops that head its chain,
-# and each output on the clock of the partition chain that ends it, with half
-# of that clock's period left outside.
-set outside [at_mean_arrival pclk]
-set_input_delay {*}$outside -max [expr {0.5 * $apb_period}] [get_ports {scan_in[0]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[0]}]
-set outside [at_mean_arrival clk_ro]
-set_input_delay {*}$outside -max [expr {0.5 * $ro_period}] [get_ports {scan_in[1]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[1]}]
+# Each chain input feeds chain i of u_quad0, and each output leaves the top's
+# own flops behind u_quad3, which end chains 0 to 2 on clk_core and chain 3 on
+# clk_tdc. Each is timed on that clock with half of its period outside.
 set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max [expr {0.5 * $core_period}] [get_ports {scan_in[2]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[2]}]
-set_output_delay {*}$outside -max [expr {0.5 * $core_period}] [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$outside -max [expr {0.5 * $core_period}] $core_scan
+set_input_delay {*}$outside -min 0.0 $core_scan
+set core_scan [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$outside -max [expr {0.5 * $core_period}] $core_scan
+set_output_delay {*}$outside -min 0.0 $core_scan
 set outside [at_mean_arrival clk_tdc]
 set_input_delay {*}$outside -max [expr {0.5 * $tdc_period}] [get_ports {scan_in[3]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[3]}]

@@ -21,9 +21,15 @@ module quad_offset (
   // four offsets a word, byte lane from pixel[1:0]
   assign addr = write ? write_pixel[9:2] : read_pixel[9:2];
 
+  // Select the lanes by case, because a computed part-select index is read
+  // as signed by some front ends and then selects nothing.
   always_comb begin
-    mask = '0;
-    mask[write_pixel[1:0]*8 +: 8] = 8'hff;
+    case (write_pixel[1:0])
+      2'd0: mask = 32'h0000_00ff;
+      2'd1: mask = 32'h0000_ff00;
+      2'd2: mask = 32'h00ff_0000;
+      default: mask = 32'hff00_0000;
+    endcase
   end
 
   sram_sp_256x32 u_offset_ram (
@@ -41,6 +47,13 @@ module quad_offset (
     capture <= rdata;
   end
 
-  assign offset = capture[select*8 +: 8];
+  always_comb begin
+    case (select)
+      2'd0: offset = capture[7:0];
+      2'd1: offset = capture[15:8];
+      2'd2: offset = capture[23:16];
+      default: offset = capture[31:24];
+    endcase
+  end
 
 endmodule

@@ -39,7 +39,7 @@ lib = { slow = "$quad_views/dpe_quad_slow.lib", typical = "$quad_views/dpe_quad_
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after the first global placement, with the top's own flops behind u_quad3"
 
 # Port budgets beyond the specification's interfaces
 # Scan ports in functional mode take their chain's clock, with half the period outside.
@@ -72,3 +72,34 @@ load_ff = 10
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches between clock domains on a scan chain, added by the stitching step"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clkrst.ro_running", "u_clkrst.tdc_running", "u_hdr_fifo.rd_gray", "u_hdr_fifo.wr_gray", "u_ovf.count_gray", "u_perf.u_meter_ro.update", "u_perf.u_meter_tdc.update", "u_quad*.stat_wr_gray", "u_readout.done_toggle", "u_regs.ack", "u_regs.ctrl", "u_regs.request"]
+reason = "Gray pointers and counters, gate-running flags, toggles, stop bits and the four-phase request and acknowledge, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data", "u_regs.request_addr", "u_regs.request_data", "u_regs.request_write", "u_hdr_fifo.entry", "u_perf.u_meter_tdc.restart_latency", "u_perf.u_meter_tdc.stop_latency", "u_perf.u_meter_ro.restart_latency", "u_perf.u_meter_ro.stop_latency"]
+reason = "held while the request or acknowledge that qualifies them crosses, or FIFO words read only below the synchronized write pointer"
+
+# The partitions synchronize their raw resets on their own clocks; their own sign-off judges those chains
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_tdc_n"]
+to = ["u_quad*.rst_core_n", "u_quad*.rst_tdc_n"]
+modes = ["func"]
+reason = "raw resets into the partitions, each released through the partition's own synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_tdc_n", "rst_ro_n", "presetn"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through a synchronizer on each clock"
+
+# Unread APB bits
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "accesses are word aligned, and no register has a field in write-data bits 14, 15 or 26 to 31"

@@ -35,8 +35,12 @@ set before [net_pins $block]
 # Repair load, slew and hold
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $eco_hold_margin
+
+# Repair slew again, since the hold repair's delay cells drive the far depth
+# SRAM pins with slow edges
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 
 # Drop the wires of every net whose pins changed, and route those again

@@ -41,11 +41,17 @@ puts "placement: $buffered depth SRAM inputs buffered at the pin"
 # Buffer the ports and repair slew, load and fanout
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Buffer scan_clk by hand
 # buffer_ports leaves it out, because it reaches only clock mux inputs.
 insert_buffer -net scan_clk -buffer_cell sg13g2_buf_4 -buffer_name scan_clk_port -net_name scan_clk_port
+
+# Buffer presetn by hand
+# buffer_ports leaves it out, because it also reaches the test-mode bypass mux.
+# Keep it through timing repair, which otherwise removes it again.
+set presetn_buffer [insert_buffer -net presetn -buffer_cell sg13g2_buf_4 -buffer_name presetn_port -net_name presetn_port]
+set_dont_touch [get_cells $presetn_buffer]
 
 # Repair setup on ideal clocks
 repair_timing -setup -setup_margin 0.0

@@ -90,14 +90,18 @@ proc tie_high {near} {
     return $tie_net
 }
 
-# Wire each chain from its input port through its runs to u_quad0's chain
-set quad0 [$block findInst u_quad0]
+# Wire each chain from u_quad3's chain through its runs to the output port
+# The top's flops follow the partitions, so that every partition's scan input
+# stays wired as the RTL has it and only the scan output ports change.
+set quad3 [$block findInst u_quad3]
 set latches 0
 for {set id 0} {$id < [llength $scan_chain_segments]} {incr id} {
-    # start from the net that feeds u_quad0's chain, the port's own or its buffer's
-    set quad_pin [$quad0 findITerm "${scan_port_in}\[$id\]"]
-    set previous [$quad_pin getNet]
+    # take u_quad3's chain output off the net to the port, its own or its buffer's
+    set quad_pin [$quad3 findITerm "${scan_port_out}\[$id\]"]
+    set port_net [$quad_pin getNet]
     $quad_pin disconnect
+    set previous [odb::dbNet_create $block "scan_quad3_out_$id"]
+    $quad_pin connect $previous
     set last ""
     set count 0
     foreach clock [lindex $scan_chain_segments $id] {
@@ -129,8 +133,13 @@ for {set id 0} {$id < [llength $scan_chain_segments]} {incr id} {
         }
     }
 
-    # hand over to the same chain of u_quad0
-    $quad_pin connect $previous
-    puts "scan: chain $id holds $count top flops ([join [lindex $scan_chain_segments $id] { then }]) before u_quad0"
+    # drive the output port from the chain's last flop through a buffer
+    set driver [odb::dbInst_create $block [$db findMaster $scan_out_buffer] "scan_out_driver_$id"]
+    [$driver findITerm A] connect $previous
+    [$driver findITerm X] connect $port_net
+    lassign [$last getLocation] x y
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    puts "scan: chain $id holds $count top flops ([join [lindex $scan_chain_segments $id] { then }]) after u_quad3"
 }
 puts "scan: $latches lockup latches"

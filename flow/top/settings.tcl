@@ -44,16 +44,17 @@ set sram_strap_pitch 15.0
 
 # Scan
 set scan_enable scan_en
-set scan_port_in scan_in
+set scan_port_out scan_out
+set scan_out_buffer sg13g2_buf_2
 set scan_cells {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
     sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
-# Chains 0 to 2 end on u_quad0's clk_core chains and chain 3 on its clk_tdc
-# chain. The pclk and clk_ro flops lead chains 0 and 1, each followed by a
-# lockup latch.
+# Each top chain follows chain i of u_quad3, so chains 0 to 2 start from
+# clk_core partition flops and chain 3 from clk_tdc ones. The pclk and clk_ro
+# flops lead chains 0 and 1, each followed by a lockup latch.
 set scan_chain_segments {
     {pclk clk_core}
     {clk_ro clk_core}
