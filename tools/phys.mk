@@ -80,7 +80,7 @@ PHYS_COPIED := 2_floorplan.odb 5_global_place.odb 6_detail_place.odb final.odb f
 phys-snapshot:
 	@rm -rf $(PHYS)/snapshot && mkdir -p $(PHYS)/snapshot/dpe_quad $(PHYS)/snapshot/dpe_top
 	cp -p $(addprefix $(PHYS_QUAD)/,$(PHYS_COPIED) 12_fill.spef) $(PHYS)/snapshot/dpe_quad/
-	cp -p $(addprefix $(PHYS_TOP)/,$(PHYS_COPIED) 11_final.spef) $(PHYS)/snapshot/dpe_top/
+	cp -p $(addprefix $(PHYS_TOP)/,$(PHYS_COPIED) 12_final.spef) $(PHYS)/snapshot/dpe_top/
 
 # ---------------------------------------------------------------------------
 # Each check must fail on its bad input
