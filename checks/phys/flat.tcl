@@ -10,7 +10,7 @@ set top_dir $::env(PHYS_TOP)
 set quad_netlist $quad_dir/final.v
 set quad_spef [expr {[info exists ::env(PHYS_QUAD_SPEF)] ? $::env(PHYS_QUAD_SPEF) : "$quad_dir/12_fill.spef"}]
 set top_netlist $top_dir/final.v
-set top_spef [expr {[info exists ::env(PHYS_TOP_SPEF)] ? $::env(PHYS_TOP_SPEF) : "$top_dir/11_final.spef"}]
+set top_spef [expr {[info exists ::env(PHYS_TOP_SPEF)] ? $::env(PHYS_TOP_SPEF) : "$top_dir/12_final.spef"}]
 set quads {u_quad0 u_quad1 u_quad2 u_quad3}
 
 # Limits in ns
