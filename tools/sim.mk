@@ -97,3 +97,13 @@ check-sim-cases:
 check-sim: check-xprop check-stop-restart check-scan-shift check-sim-cases
 
 .PHONY: check-xprop check-stop-restart check-scan-shift check-sim-cases check-sim
+
+# Reference model tests: convergence of the EM step, and frame, header and payload order
+model-test:
+	mkdir -p $(SIM_OUT)/model
+	timeout $(SIM_TIMEOUT) $(SIM) model/dpe_model_pkg.sv tests/model/model_frame.sv --top model_frame --threads $(SIM_THREADS) \
+	    2>&1 | tee $(SIM_OUT)/model/frame.log
+	timeout $(SIM_TIMEOUT) $(SIM) model/dpe_model_pkg.sv tests/model/model_convergence.sv --top model_convergence --threads $(SIM_THREADS) \
+	    2>&1 | tee $(SIM_OUT)/model/convergence.log
+
+.PHONY: model-test
