@@ -160,10 +160,10 @@ include model/murphi/model.mk
 SIGNOFF := signoff
 CI_OUT := build/ci
 
-# Lock, design and bench of both levels
+# Lock, design, bench and mutants of both levels
 ci-signoff:
-	$(SIGNOFF) run signoff/dpe_top.toml --only lock,design,bench --out $(CI_OUT)/dpe_top
-	$(SIGNOFF) run signoff/dpe_quad.toml --only lock,design,bench --out $(CI_OUT)/dpe_quad
+	$(SIGNOFF) run signoff/dpe_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/dpe_top
+	$(SIGNOFF) run signoff/dpe_quad.toml --only lock,design,bench,mutants --out $(CI_OUT)/dpe_quad
 
 # Constraints and taps of each placed level
 ci-early-quad: quad-5_global_place
@@ -184,6 +184,10 @@ signoff: gds-quad abstract-quad gds-top
 	$(MAKE) -k $(OWN_CHECKS)
 
 .PHONY: ci-signoff ci-early-quad ci-early-top signoff
+
+# Small copy of the top's picture for the README
+doc/img/dpe_top_small.png: doc/img/dpe_top_placed.png
+	convert $< -resize 800x $@
 
 # Continuous integration, after every include has added its targets
 ci: $(CI_TARGETS)

@@ -22,12 +22,14 @@ module model_frame;
       for (int i = 0; i < 64; i++) model.write_shape(q, i, 8'd255);
       for (int p = 0; p < 1024; p++) model.write_offset(q, p, 8'(p % 7));
     end
+    // Lower the threshold under the seeded weight of 64
+    model.set_em_cfg(8'd8, 3'd3, 10'd48);
     $display("frame 0: one photon on every pixel");
     for (int row = 0; row < 64; row++)
       for (int column = 0; column < 64; column++)
         model.photon(quad_of(row, column), pixel_of(row, column), 14'(row * 64 + column + 100));
 
-    // Seeded weight 256 passes the default threshold with confidence 1
+    // Seeded weight 64 passes the lowered threshold with confidence 1
     model.frame_end(1);
     for (int b = 0; b < 2048; b++) begin
       automatic int row = b / 32, column = 2 * (b % 32);
