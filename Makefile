@@ -185,6 +185,20 @@ signoff: gds-quad abstract-quad gds-top
 
 .PHONY: ci-signoff ci-early-quad ci-early-top signoff
 
+# Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
+VIEWS := build/views
+views: gds-quad abstract-quad gds-top abstract-views-top
+	mkdir -p $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
+	cp $(QUAD)/final.gds $(QUAD)/final.v $(QUAD)/abstract/dpe_quad.lef $(QUAD)/abstract/dpe_quad_*.lib $(VIEWS)/dpe_quad/
+	cp $(QUAD)/12_fill.spef $(VIEWS)/dpe_quad/dpe_quad.spef
+	cp $(QUAD_SDC) $(QUAD_SHIFT_SDC) $(VIEWS)/dpe_quad/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/views/dpe_top.lef $(TOP)/views/dpe_top_*.lib $(VIEWS)/dpe_top/
+	cp $(TOP)/12_final.spef $(VIEWS)/dpe_top/dpe_top.spef
+	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(VIEWS)/dpe_top/
+	ls -l $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
+
+.PHONY: views
+
 # Small copy of the top's picture for the README
 doc/img/dpe_top_small.png: doc/img/dpe_top_placed.png
 	convert $< -resize 800x $@

@@ -5,26 +5,30 @@ Integration notes
 holds four copies of the hardened partition ``dpe_quad`` and the 16 SRAM
 macros. You place it with its notch around the TDC reference and bias block,
 and you connect its ports as the interface description (doc/interface.rst)
-lists them.
+lists them. The LEF gives the bounding box, 3951.36 x 2536.38 um. The notch,
+from (1990.56, 1300.32) to the north-east corner, holds no cell and no wire of
+the block, so you can place the TDC reference block there.
 
 Views
 -----
 
-Every view is built from the checkout by make. Nothing below is committed.
+Every view is built from the checkout by ``make views``, which collects them
+under build/views/dpe_top/ and build/views/dpe_quad/. Nothing there is
+committed.
 
-=================  ==========================================  ========================
-view               file                                        target
-=================  ==========================================  ========================
-GDS                build/dpe_top/final.gds                     ``make gds-top``
-LEF                build/dpe_top/abstract/dpe_top.lef          ``make views``
-Liberty            build/dpe_top/abstract/dpe_top_CORNER.lib   ``make views``
-netlist            build/dpe_top/final.v                       ``make gds-top``
-SPEF               build/dpe_top/final.spef                    ``make gds-top``
-SDC                constraints/dpe_top_func.sdc,               committed
-                   constraints/dpe_top_shift.sdc
-=================  ==========================================  ========================
+=================  ============================================================
+view               file in build/views/dpe_top/
+=================  ============================================================
+GDS                final.gds, with the partitions and SRAMs merged
+LEF                dpe_top.lef
+Liberty            dpe_top_slow.lib, dpe_top_typ.lib, dpe_top_fast.lib
+netlist            final.v
+SPEF               dpe_top.spef (the top's own wires; the partitions' are in
+                   their own folder)
+SDC                dpe_top_func.sdc, dpe_top_shift.sdc
+=================  ============================================================
 
-The partition has the same set under build/dpe_quad/. Each Liberty view is
+The partition has the same set in build/views/dpe_quad/. Each Liberty view is
 written in a session of its own with one corner loaded (slow 1.08 V 125 C,
 typical 1.20 V 25 C, fast 1.32 V -40 C), because a session with several
 corners gives the fast view the slow clock-to-output and hides hold misses at

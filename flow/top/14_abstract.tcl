@@ -1,0 +1,29 @@
+# Stage 14: abstract views of the top for one corner
+
+source $::env(FLOW_COMMON)/platform.tcl
+source $::env(FLOW_TOP)/settings.tcl
+
+set corner $::env(ABSTRACT_CORNER)
+set corner_files {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ  {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+
+# Read this corner alone, with the partition's view of the same corner
+read_lefs
+read_lef $::env(QUAD_LEF)
+foreach lib [corner_libs {*}[dict get $corner_files $corner]] { read_liberty $lib }
+read_liberty $::env(QUAD_VIEWS)/dpe_quad_$corner.lib
+read_db $::env(STAGE_DIR)/final.odb
+
+# Constraints without the slow driving cells
+set ::clock_tree_built 1
+read_sdc $::env(ABSTRACT_SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(STAGE_DIR)/12_final.spef
+
+# Write the views
+file mkdir $::env(STAGE_DIR)/views
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/views/dpe_top.lef }
+write_timing_model -library_name dpe_top_$corner $::env(STAGE_DIR)/views/dpe_top_$corner.lib
