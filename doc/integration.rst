@@ -5,9 +5,10 @@ Integration notes
 holds four copies of the hardened partition ``dpe_quad`` and the 16 SRAM
 macros. You place it with its notch around the TDC reference and bias block,
 and you connect its ports as the interface description (doc/interface.rst)
-lists them. The LEF gives the bounding box, 3951.36 x 2536.38 um. The notch,
-from (1990.56, 1300.32) to the north-east corner, holds no cell and no wire of
-the block, so you can place the TDC reference block there.
+lists them. The LEF gives the bounding box, 3951.36 x 2536.38 um. The die
+area in the DEF is the L itself, so the notch from (1990.56, 1300.32) to the
+north-east corner lies outside the block and is free for the TDC reference
+block.
 
 Views
 -----
