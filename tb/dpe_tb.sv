@@ -28,6 +28,9 @@ module dpe_tb;
   localparam int FRESH_BASE = 976;
   localparam int FRESH_SIZE = 48;
 
+  // pixels of the shape table sweep
+  localparam int SWEEP_BASE = 832;
+
   real core_period = 8.5106;
 
   // design ports
@@ -122,16 +125,21 @@ module dpe_tb;
   event ro_edge, ro_drive, ro_sample;
   event apb_edge, apb_drive, apb_sample;
 
+  // core_hold skips whole cycles, to reset domains with no clk_core edge
+  bit core_hold = 1'b0;
+
   initial begin : gen_clk_core
     real next_edge;
     void'($value$plusargs("period_ns=%f", core_period));
     next_edge = 2.37;
     forever begin
       #(next_edge - $realtime);
-      clk_core = 1'b1;
-      #(EDGE_DELAY) -> core_edge;
-      #(DRIVE_DELAY - EDGE_DELAY) -> core_drive;
-      #(core_period / 2.0 - DRIVE_DELAY) clk_core = 1'b0;
+      if (!core_hold) begin
+        clk_core = 1'b1;
+        #(EDGE_DELAY) -> core_edge;
+        #(DRIVE_DELAY - EDGE_DELAY) -> core_drive;
+        #(core_period / 2.0 - DRIVE_DELAY) clk_core = 1'b0;
+      end
       next_edge += core_period;
     end
   end
@@ -214,6 +222,7 @@ module dpe_tb;
   longint   sent_exact [4];
   longint   sent_maybe [4];
   longint   driven_total = 0;
+  int       tdc_written [4];
 
   // pixels of the open frame
   check_t      pixel_check [4][1024];
@@ -231,7 +240,6 @@ module dpe_tb;
   logic [15:0] ovf_end_now [4];
   bit          end_written = 1'b0;
   int          latency_max = 0;
-  bit          idle_stop_checked = 1'b0;
   int          stop_max = 0;
   int          restart_max = 0;
   real         interval_max = 0.0;
@@ -351,7 +359,10 @@ module dpe_tb;
       model.photon(q, item.pixel, item.t);
     end
     case (fate.count)
-      COUNT_EXACT: sent_exact[q]++;
+      COUNT_EXACT: begin
+        sent_exact[q]++;
+        tdc_written[q]++;
+      end
       COUNT_MAYBE: sent_maybe[q]++;
       default: ;
     endcase
@@ -385,7 +396,7 @@ module dpe_tb;
         if (!item.valid) continue;
         fate = item.own_fate ? item.fate : ts_fate;
         if (fate.fresh) item.pixel = 10'(take_fresh(q));
-        item.t = photon_time(q, int'(item.pixel));
+        if (!item.own_time) item.t = photon_time(q, int'(item.pixel));
         ts_valid[q] = 1'b1;
         ts_pixel[q] = item.pixel;
         ts_time[q] = item.t;
@@ -397,16 +408,21 @@ module dpe_tb;
 
   // queue a timestamp, its time drawn when it is driven
   function automatic void queue_event(int q, int pixel);
-    ts_queue[q].push_back('{1'b1, 10'(pixel), 14'd0, 1'b0, FATE_FRAME});
+    ts_queue[q].push_back('{1'b1, 10'(pixel), 14'd0, 1'b0, 1'b0, FATE_FRAME});
+  endfunction
+
+  // queue a timestamp at a given time bin
+  function automatic void queue_photon(int q, int pixel, int t);
+    ts_queue[q].push_back('{1'b1, 10'(pixel), 14'(t), 1'b1, 1'b0, FATE_FRAME});
   endfunction
 
   // queue a timestamp with a fate of its own
   function automatic void queue_event_as(int q, int pixel, fate_t fate);
-    ts_queue[q].push_back('{1'b1, 10'(pixel), 14'd0, 1'b1, fate});
+    ts_queue[q].push_back('{1'b1, 10'(pixel), 14'd0, 1'b0, 1'b1, fate});
   endfunction
 
   function automatic void queue_gap(int q, int cycles);
-    repeat (cycles) ts_queue[q].push_back('{1'b0, 10'd0, 14'd0, 1'b0, FATE_FRAME});
+    repeat (cycles) ts_queue[q].push_back('{1'b0, 10'd0, 14'd0, 1'b0, 1'b0, FATE_FRAME});
   endfunction
 
   // queue back to back on distinct pool pixels
@@ -554,7 +570,9 @@ module dpe_tb;
       0: return 8'((255 * falloff * falloff + 2048) / 4096);
       1: return 8'((240 * falloff + 32) / 64);
       2: return index < 8 ? 8'd250 - 8'(index * 4) : 8'((200 * falloff * falloff * falloff) / 262144);
-      default: return 8'(index < 40 ? 220 - index * 5 : 12);
+      3: return 8'(index < 40 ? 220 - index * 5 : 12);
+      4: return 8'd1;
+      default: return 8'd254;
     endcase
   endfunction
 
@@ -672,6 +690,52 @@ module dpe_tb;
     fail("the partitions kept popping");
   endtask
 
+  // Bounds on CLK_LAT in each gate's own cycles. A partition's enable is a
+  // register and its pop is seen through a register, so a restart to the
+  // first pop takes at least 2 cycles, and about 5 is allowed up to 9. An idle
+  // clk_tdc closes at its synchronized bit and opens at its clear. clk_ro
+  // passes exactly one edge after its bit, and its first beat is taken at the
+  // first or second gated edge while the host is ready.
+  bit lat_stop_checked = 1'b0;
+  bit lat_restart_checked = 1'b0;
+
+  function automatic void check_clk_lat(int g, int stop_own, int restart_own);
+    int stop_low;
+    int stop_high;
+    int restart_low;
+    int restart_high;
+    string gate;
+    case (g)
+      4: begin
+        gate = "clk_tdc";
+        stop_low = 0;
+        stop_high = 1;
+        restart_low = 1;
+        restart_high = 2;
+      end
+      5: begin
+        gate = "clk_ro";
+        stop_low = 1;
+        stop_high = 1;
+        restart_low = 1;
+        restart_high = 3;
+      end
+      default: begin
+        gate = $sformatf("partition %0d", g);
+        stop_low = 1;
+        stop_high = 3;
+        restart_low = 2;
+        restart_high = 9;
+      end
+    endcase
+    if (lat_stop_checked && (stop_own < stop_low || stop_own > stop_high))
+      fail($sformatf("%s stopped from idle in %0d of its cycles, expected %0d to %0d", gate, stop_own, stop_low,
+                     stop_high));
+    if (lat_restart_checked && (restart_own < restart_low || restart_own > restart_high))
+      fail($sformatf("%s restarted in %0d of its cycles, expected %0d to %0d", gate, restart_own, restart_low,
+                     restart_high));
+  endfunction
+
   task automatic do_read_clk_lat(int g);
     logic [31:0] value;
     int stop_cycles;
@@ -679,8 +743,8 @@ module dpe_tb;
     apb_read(reg_clk_lat(g), value);
     stop_cycles = int'(value[3:0]);
     restart_cycles = int'(value[11:8]);
-    if (g < 4 && idle_stop_checked && (stop_cycles < 1 || stop_cycles > 3))
-      fail($sformatf("partition %0d stopped from idle in %0d cycles, expected 1 to 3", g, stop_cycles));
+    if (value & ~32'h0000_0F0F) fail($sformatf("CLK_LAT %0d = 0x%08h has bits outside its fields", g, value));
+    check_clk_lat(g, stop_cycles, restart_cycles);
     if (g == 4) begin
       stop_cycles = to_core_cycles(stop_cycles, TDC_PERIOD, core_period);
       restart_cycles = to_core_cycles(restart_cycles, TDC_PERIOD, core_period);
@@ -1656,9 +1720,9 @@ module dpe_tb;
       note($sformatf("partition %0d stopped", q));
       set_ctrl(32'(1 << q));
       expect_quad_clocks(4'hF & ~(4'h1 << q), "stop of an idle partition");
-      idle_stop_checked = 1'b1;
+      lat_stop_checked = 1'b1;
       read_clk_lat(q);
-      idle_stop_checked = 1'b0;
+      lat_stop_checked = 1'b0;
 
       traffic(60, 40);
       settle($sformatf("traffic into stopped partition %0d", q));
@@ -1675,9 +1739,14 @@ module dpe_tb;
       queue_event(q, pixel);
       settle("photon after the table write");
 
+      // the last restart is the one that the traffic caused
       set_ctrl(32'h0);
       expect_quad_clocks(4'hF, "restart");
+      lat_stop_checked = 1'b1;
+      lat_restart_checked = 1'b1;
       read_clk_lat(q);
+      lat_stop_checked = 1'b0;
+      lat_restart_checked = 1'b0;
     end
 
     note("frame end with every partition stopped");
@@ -1688,9 +1757,9 @@ module dpe_tb;
     end_frame(1'b1);
     wait_ending(1'b0);
     expect_quad_clocks(4'h0, "stopped after the frame end");
-    idle_stop_checked = 1'b1;
+    lat_stop_checked = 1'b1;
     for (int q = 0; q < 4; q++) read_clk_lat(q);
-    idle_stop_checked = 1'b0;
+    lat_stop_checked = 1'b0;
 
     note("timestamps between frames do not wake a partition");
     ts_fate = FATE_OUTSIDE;
@@ -1715,7 +1784,9 @@ module dpe_tb;
     settle("second frame while stopped");
     set_ctrl(32'h0);
     expect_quad_clocks(4'hF, "restart of all partitions");
+    lat_restart_checked = 1'b1;
     for (int q = 0; q < 4; q++) read_clk_lat(q);
+    lat_restart_checked = 1'b0;
     traffic(100, 30);
     settle("second frame after restart");
     wait_buffer_free();
@@ -1741,7 +1812,9 @@ module dpe_tb;
     note("clk_tdc stopped");
     set_ctrl(32'h10);
     expect_tdc_clock(1'b0, "stop while idle");
+    lat_stop_checked = 1'b1;
     read_clk_lat(4);
+    lat_stop_checked = 1'b0;
 
     for (int round = 0; round < 2; round++) begin
       note($sformatf("FIFO filled to %0d between frames", round == 0 ? 32 : FIFO_ROOM));
@@ -1776,7 +1849,38 @@ module dpe_tb;
 
     set_ctrl(32'h0);
     expect_tdc_clock(1'b1, "restart");
+    lat_restart_checked = 1'b1;
     read_clk_lat(4);
+    lat_restart_checked = 1'b0;
+
+    // The stop bit is synchronized while timestamps keep the gate open, so
+    // the gate closes only after the burst. The idle stop after it must not
+    // show the count of the busy one.
+    note("clk_tdc stopped during a burst, then from idle");
+    start_frame();
+    for (int q = 0; q < 4; q++) queue_random(q, 120, 55);
+    #(100.0);
+    set_ctrl(32'h10);
+    settle("burst across the clk_tdc stop");
+    expect_tdc_clock(1'b0, "stop after the burst");
+    read_clk_lat(4);
+    set_ctrl(32'h0);
+    expect_tdc_clock(1'b1, "restart after the burst");
+    lat_restart_checked = 1'b1;
+    read_clk_lat(4);
+    lat_restart_checked = 1'b0;
+    set_ctrl(32'h10);
+    expect_tdc_clock(1'b0, "stop from idle after the burst");
+    lat_stop_checked = 1'b1;
+    read_clk_lat(4);
+    lat_stop_checked = 1'b0;
+    set_ctrl(32'h0);
+    expect_tdc_clock(1'b1, "last restart");
+    traffic(100, 30);
+    settle("traffic after the last restart");
+    wait_buffer_free();
+    end_frame(1'b1);
+    wait_ending(1'b0);
   endtask
 
   // clk_ro gated during the header and the payload
@@ -1786,6 +1890,7 @@ module dpe_tb;
     note($sformatf("clk_ro stopped %s", where));
     set_ctrl(32'h20);
     do_wait_status(STATUS_RO_RUN, 1'b0, 2_000.0, "clk_ro stop");
+    lat_stop_checked = 1'b1;
     do_read_clk_lat(5);
     ro_stopped = 1'b1;
     #(700.0);
@@ -1799,7 +1904,10 @@ module dpe_tb;
     ro_stopped = 1'b0;
     set_ctrl(32'h0);
     do_wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
+    lat_restart_checked = 1'b1;
     do_read_clk_lat(5);
+    lat_stop_checked = 1'b0;
+    lat_restart_checked = 1'b0;
     payload_ready_percent = ready_percent;
   endtask
 
@@ -2081,12 +2189,45 @@ module dpe_tb;
       ovf_base[q] = '0;
       ovf_last_end[q] = '0;
       ovf_at_start[q] = '0;
+      tdc_written[q] = 0;
     end
     #(1_000.0);
     start_frame();
     traffic(200, 30);
     settle("frame after a clk_tdc reset with every clock stopped");
     set_ctrl(32'h0);
+    wait_buffer_free();
+    end_frame(1'b1);
+    wait_ending(1'b0);
+
+    // With clk_core held the flush can't be done, so the write side must
+    // stay in reset until clk_core runs again. A read pointer left away from
+    // zero shows any entry that the flush did not clear.
+    note("clk_tdc reset while clk_core is stopped");
+    start_frame();
+    traffic(150, 30);
+    wait_queues_empty();
+    for (int q = 0; q < 4; q++) if (tdc_written[q] % 64 == 0) queue_event(q, pool_pixel(q));
+    settle("frame open at the clk_tdc reset");
+    wait_ts_margin();
+    core_hold = 1'b1;
+    @(tdc_edge);
+    rst_tdc_n = 1'b0;
+    repeat (3) @(tdc_edge);
+    rst_tdc_n = 1'b1;
+    repeat (12) @(tdc_edge);
+    core_hold = 1'b0;
+    for (int q = 0; q < 4; q++) begin
+      ovf_base[q] = '0;
+      ovf_last_end[q] = '0;
+      ovf_at_start[q] = '0;
+      tdc_written[q] = 0;
+    end
+    #(600.0);
+    check_accounting("after the clk_tdc reset with clk_core stopped");
+    for (int q = 0; q < 4; q++) apb_expect(reg_ovf(q), 32'h0, "overflow count after the clk_tdc reset");
+    traffic(200, 30);
+    settle("frame after the clk_tdc reset with clk_core stopped");
     wait_buffer_free();
     end_frame(1'b1);
     wait_ending(1'b0);
@@ -2179,6 +2320,64 @@ module dpe_tb;
     expect_frame_counts("after the frame");
   endtask
 
+  // Shape table and depth decision
+
+  // With shape_shift 1, a distance of 4096 to 4099 bins scales to 65,536 to
+  // 65,551, which must still clamp to entry 63.
+  task automatic long_distances();
+    note("distances of 4096 bins at shape_shift 1, threshold 0");
+    set_em_cfg(8'd8, 3'd1, 10'd0);
+    start_frame();
+    for (int q = 0; q < 4; q++) begin
+      for (int k = 0; k < 4; k++) begin
+        queue_photon(q, SWEEP_BASE + k, 700 + 40 * k);
+        queue_gap(q, 1);
+      end
+      for (int k = 0; k < 4; k++) begin
+        queue_photon(q, SWEEP_BASE + k, 700 + 40 * k + 4096 + k);
+        queue_gap(q, 1);
+      end
+    end
+    settle("distances of 4096 bins");
+    wait_buffer_free();
+    end_frame(1'b1);
+    wait_ending(1'b0);
+  endtask
+
+  // Every pixel of the sweep reads one table entry: a first photon seeds the
+  // mode, a second at 4i + 3 bins (entry i at shape_shift 7) sets its weight
+  // and moves it, and a third 9000 bins later (entry 63) turns that weight
+  // into a large step. Every table written as 1 and then as 254 covers each
+  // bit both ways, and any bit stuck in any entry changes some depth word.
+  // Threshold 0 makes every pixel with weight report, and bg_level 0 keeps
+  // the first pass on SUM_FLOOR.
+  task automatic shape_sweep();
+    long_distances();
+    for (int pass = 0; pass < 2; pass++) begin
+      note($sformatf("shape table sweep with every entry %0d", pass == 0 ? 1 : 254));
+      set_em_cfg(pass == 0 ? 8'd0 : 8'd16, 3'd7, 10'd0);
+      load_shape(-1, 4 + pass);
+      start_frame();
+      for (int round = 0; round < 3; round++) begin
+        for (int i = 0; i < 64; i++) begin
+          int t;
+          t = 1000 + 8 * i;
+          if (round > 0) t += 4 * i + 3;
+          if (round > 1) t += 9000;
+          for (int q = 0; q < 4; q++) begin
+            queue_photon(q, SWEEP_BASE + i, t);
+            queue_gap(q, 1);
+          end
+        end
+      end
+      settle("shape table sweep");
+      wait_buffer_free();
+      end_frame(1'b1);
+      wait_ending(1'b0);
+    end
+    wait_readout_done();
+  endtask
+
   // Registers, tables and error responses
 
   task automatic test_apb();
@@ -2259,6 +2458,7 @@ module dpe_tb;
       model.write_offset(2, FRESH_BASE + i, value);
     end
     apb_expect(REG_TBL_ADDR, tbl_addr(1'b0, 1'b0, 2, FRESH_BASE + 5), "TBL_ADDR after five entries");
+    load_offsets(-1, SWEEP_BASE, 64, 5);
     read_ovf_base();
     rebase();
 
@@ -2283,6 +2483,8 @@ module dpe_tb;
     wait_ending(1'b0);
     expect_frame_counts("after the frame");
     wait_readout_done();
+
+    shape_sweep();
 
     note("pslverr while the core is in reset");
     @(apb_edge);

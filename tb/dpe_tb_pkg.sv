@@ -78,6 +78,7 @@ package dpe_tb_pkg;
     bit          valid;
     logic [9:0]  pixel;
     logic [13:0] t;
+    bit          own_time;
     bit          own_fate;
     fate_t       fate;
   } ts_item_t;

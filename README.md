@@ -11,9 +11,11 @@ reference block.
 
 ![dpe_top placed: four partitions, the depth SRAMs in the spine, the notch at the north-east](doc/img/dpe_top_small.png)
 
-The design is **not signed off**. Both levels are routed to GDS and every
-sign-off check of the partition passes except mutants and the figure record.
-The open items are listed below and, one row each, in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS. Every
+sign-off check of both levels passes except mutants, the figure record, the
+top's goal on the gated pulse width, and the top's `levels` check, which waits
+for a passing partition run. The open items are listed below and, one row
+each, in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,7 +26,7 @@ quad-07 and top-09 (see [runs/](runs/)), unless the row says otherwise.
 |---|---|---|---|
 | setup, slow corner, 5% OCV, partition | 0 ns | +0.919 ns | sign-off of `dpe_quad` |
 | hold, slow and fast, partition | 0 ns | +0.054 ns | sign-off of `dpe_quad` |
-| setup and hold, top (partition by its Liberty view) | 0 ns | pass, every mode and corner | sign-off timing of `dpe_top` |
+| setup and hold, top (partition by its Liberty view) | 0 ns | +0.736 / +0.061 ns, every mode and corner | sign-off of `dpe_top` |
 | flat setup, slow, across the hierarchy | 0 ns | +0.615 ns | `make check-flat-timing` |
 | flat hold, fast, across the hierarchy | 0 ns | +0.063 ns | `make check-flat-timing` |
 | recovery and removal, both corners | 0 ns | pass | sign-off slack check, both levels |
@@ -40,8 +42,9 @@ quad-07 and top-09 (see [runs/](runs/)), unless the row says otherwise.
 | events lost or duplicated | none | none | bench, `make check-stop-restart` |
 | starting utilization | 52% | partition 52.8%, top 51.5% (after global placement) | `make check-utilization` |
 | plain channels between partitions | 30 um | 26.46 and 29.76 um | `make check-channels` |
-| static IR drop, each level's share | 1.5% | partition 0.05% | sign-off of `dpe_quad` |
-| DRC, LVS, antennas | clean | partition clean (SRAMs as black boxes) | sign-off of `dpe_quad` |
+| static IR drop, each level's share | 1.5% | partition 0.05%, top 0.11% | sign-off of each level |
+| DRC, LVS, antennas | clean | clean at both levels (SRAMs and, at the top, the partition as black boxes) | sign-off of each level |
+| cells, planned about 73,000 | ceiling 32,000 a partition, 18,000 top | 22,987 a partition, 9,526 top, 96,851 in all | sign-off size check |
 
 ## Open items
 
@@ -50,7 +53,7 @@ quad-07 and top-09 (see [runs/](runs/)), unless the row says otherwise.
 | mutants | the bench catches 22 of 30 drawn mutants at the partition and 25 of 30 at the top, against 26 needed; tests for the survivors are being added |
 | gated pulse figure | the bench sees only the ports, so it prints no `gated_pulse_pct`, and the goal of the top has no figure; the own simulation measures 50% |
 | figure record | `runs/signoff.csv` is written by a recorded sign-off run, which has not been made yet |
-| top sign-off | DRC, LVS, power, IR and the function checks of the top are being run; `levels` needs a passing partition run |
+| top `levels` | fails while the partition's own run is not a PASS (its mutants) |
 | convergence | `make model-test` misses two of its checks: with two modes (not built) the seeded mode is lost in 70 of 200 trials, and in the built one-mode estimator a true weight of 0.05 reads above the default threshold at 413 of 450,000 photons after warm-up |
 
 ## Using the repository
