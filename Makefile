@@ -178,7 +178,7 @@ CI_TARGETS += ci-early-quad ci-early-top ci-signoff
 # Every level from a clean checkout, then the sign-off and the project's own checks
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-utilization check-channels check-clocks check-flat-timing
 
-signoff: gds-quad abstract-quad gds-top
+signoff: views
 	-$(SIGNOFF) run signoff/dpe_quad.toml
 	-$(SIGNOFF) run signoff/dpe_top.toml
 	$(MAKE) -k $(OWN_CHECKS)
