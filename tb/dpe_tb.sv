@@ -2201,8 +2201,9 @@ module dpe_tb;
     wait_ending(1'b0);
 
     // With clk_core held the flush can't be done, so the write side must
-    // stay in reset until clk_core runs again. A read pointer left away from
-    // zero shows any entry that the flush did not clear.
+    // stay in reset and ignore timestamps until clk_core runs again. The read
+    // pointer is left away from zero, so that an entry which the flush did
+    // not clear shows as an extra pop.
     note("clk_tdc reset while clk_core is stopped");
     start_frame();
     traffic(150, 30);
@@ -2215,7 +2216,17 @@ module dpe_tb;
     rst_tdc_n = 1'b0;
     repeat (3) @(tdc_edge);
     rst_tdc_n = 1'b1;
-    repeat (12) @(tdc_edge);
+    repeat (10) @(tdc_edge);
+    ts_fate = FATE_IGNORED;
+    for (int q = 0; q < 4; q++) begin
+      repeat (4) begin
+        queue_event(q, FRESH_BASE);
+        queue_gap(q, 2);
+      end
+    end
+    wait_queues_empty();
+    ts_fate = FATE_FRAME;
+    repeat (4) @(tdc_edge);
     core_hold = 1'b0;
     for (int q = 0; q < 4; q++) begin
       ovf_base[q] = '0;
