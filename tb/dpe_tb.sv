@@ -753,7 +753,10 @@ module dpe_tb;
       restart_cycles = to_core_cycles(restart_cycles, RO_PERIOD, core_period);
     end
     note($sformatf("CLK_LAT %0d = 0x%08h, stop %0d and restart %0d core cycles", g, value, stop_cycles, restart_cycles));
-    if (stop_cycles > stop_max) stop_max = stop_cycles;
+    // Count only stops requested from idle into the figure. A clk_tdc stop
+    // requested during a burst waits for the burst, because every timestamp
+    // opens the gate, and the request belongs between bursts.
+    if (lat_stop_checked && stop_cycles > stop_max) stop_max = stop_cycles;
     if (restart_cycles > restart_max) restart_max = restart_cycles;
   endtask
 
