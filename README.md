@@ -11,16 +11,20 @@ reference block.
 
 ![dpe_top placed: four partitions, the depth SRAMs in the spine, the notch at the north-east](doc/img/dpe_top_small.png)
 
-The design is **not signed off**. Both levels are routed to GDS. Every
-sign-off check of both levels passes except mutants, the figure record, the
-top's goal on the gated pulse width, and the top's `levels` check, which waits
-for a passing partition run. The open items are listed below and, one row
-each, in `signoff/pending`.
+The design is **not signed off**. The partition gives SIGNOFF PASS. The top
+passes every sign-off check but one goal: the bench, which sees only the ports,
+cannot measure the width of the gated clock pulses, so the goal
+`bench_min_gated_pulse_pct` has no figure and stays in `signoff/pending`. The
+project's own stop-and-restart simulation measures 50% at every gate.
+
+RTL freeze is declared at commit `21d3f1d` (the last change to rtl/). A later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from commit `d754431` (RTL and flow) with the layouts of runs
-quad-07 and top-09 (see [runs/](runs/)), unless the row says otherwise.
+Figures come from the whole sign-off runs of run record signoff-01 (RTL at
+`21d3f1d`, layouts of runs quad-07 and top-09, see [runs/](runs/)) and from the
+project's own checks on the same layouts, unless the row says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -36,7 +40,7 @@ quad-07 and top-09 (see [runs/](runs/)), unless the row says otherwise.
 | skew within each domain, all four partitions | 0.6 ns | clk_core 0.286, clk_tdc 0.271, clk_ro 0.090 ns (flop clock pins) | `make check-clocks` |
 | throughput, distinct pixels | 2 cycles an event | 2.000 | bench run `workload` |
 | pop to write latency | 14 cycles | 14 in every run | bench, all runs |
-| stop, request to stopped | 8 core cycles | 7 (bench), 5 (own simulation) | bench stop runs, `make check-stop-restart` |
+| stop, request to stopped | 8 core cycles | 7 (bench, stops from idle), 5 (own simulation) | bench stop runs, `make check-stop-restart` |
 | restart to first accepted event | 10 core cycles | 9 (bench), 7 (own simulation) | bench stop runs, `make check-stop-restart` |
 | narrowest gated pulse | 45% | 50% | `make check-stop-restart` only (see open items) |
 | events lost or duplicated | none | none | bench, `make check-stop-restart` |
@@ -50,11 +54,12 @@ quad-07 and top-09 (see [runs/](runs/)), unless the row says otherwise.
 
 | item | state |
 |---|---|
-| mutants | the bench catches 22 of 30 drawn mutants at the partition and 25 of 30 at the top, against 26 needed; tests for the survivors are being added |
-| gated pulse figure | the bench sees only the ports, so it prints no `gated_pulse_pct`, and the goal of the top has no figure; the own simulation measures 50% |
-| figure record | `runs/signoff.csv` is written by a recorded sign-off run, which has not been made yet |
-| top `levels` | fails while the partition's own run is not a PASS (its mutants) |
+| gated pulse figure | the goal of the top has no figure from the bench (see above); the own simulation `make check-stop-restart` measures 50% |
+| mutants | caught 27 of 30 at each level; the survivors, such as a stuck PERF_SPAN saturation bit and the clk_ro gate enable stuck at 1, are listed in each run's mutants table |
 | convergence | `make model-test` misses two of its checks: with two modes (not built) the seeded mode is lost in 70 of 200 trials, and in the built one-mode estimator a true weight of 0.05 reads above the default threshold at 413 of 450,000 photons after warm-up |
+| cells | 96,851 cells in all against the plan's estimate of about 73,000, with one mode; two modes gave 29,703 cells a partition at the first synthesis |
+| metal fill | not drawn, so the DRC run does not check density |
+| capture mode | scan chains are stitched and flushed (`make check-scan-shift`), but no ATPG patterns are made |
 
 ## Using the repository
 
