@@ -30,3 +30,8 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.20]
+
+# outline at the starting utilization, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 1447600

@@ -92,6 +92,10 @@ max = 8
 figure = "bench_max_restart_cycles"
 max = 10
 
+# The narrowest gated pulse is inside the design, where the bench can't see it.
+# The project's own stop-and-restart simulation measures it.
+
+# outline at the starting utilization, fixed at RTL freeze
 [[goal]]
-figure = "bench_min_gated_pulse_pct"
-min = 45
+figure = "die_area_um2"
+max = 10022200
