@@ -187,7 +187,12 @@ signoff: views
 
 # Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
 VIEWS := build/views
-views: gds-quad abstract-quad gds-top abstract-views-top
+# The top's make is started afresh once the partition's views exist, since
+# the choice between them and the provisional abstract is made when make reads
+# flow/top/top.mk.
+views:
+	$(MAKE) gds-quad abstract-quad
+	$(MAKE) gds-top abstract-views-top
 	mkdir -p $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 	cp $(QUAD)/final.gds $(QUAD)/final.v $(QUAD)/abstract/dpe_quad.lef $(QUAD)/abstract/dpe_quad_*.lib $(VIEWS)/dpe_quad/
 	cp $(QUAD)/12_fill.spef $(VIEWS)/dpe_quad/dpe_quad.spef
