@@ -385,8 +385,48 @@ for clk_tdc and one for clk_ro, and the reset synchronizers.
   in the skid buffer, so a host that samples on the ungated clock takes no beat
   twice. They rise again at the first gated edge after restart.
 
-Every gate's last stop latency and last restart latency are measured in hardware
-and read from ``CLK_LAT``.
+Stop and restart latency
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Latencies are counted in clk_core cycles for every gate, including clk_tdc and
+clk_ro. A time span between two events is rounded up to whole cycles of
+8.5106 ns.
+
+A stop request is the clk_core edge that sets a gate's stop bit in ``CTRL``. A
+stop takes effect when the domain is idle: a partition once its run request
+falls, clk_tdc once no ``ts*_valid`` and no ``stat_tdc_busy`` is high, and
+clk_ro at once, because the readout parks its beat in the skid buffer. The
+stop latency runs from the later of the stop request and the moment the domain
+becomes idle to the last edge that passes the gate. It is at most 8 cycles.
+
+A stop requested while the domain has work is a busy stop. Its latency runs
+from the stop request to the last passed edge. When no new work arrives after
+the request, a partition stops within the time it needs for the work at hand
+plus 8 cycles. That work is at most the rest of a sweep or clearing (1,030
+cycles), then the entries in its FIFO and holding stage (34, taken one every
+12 cycles when they all hit one pixel), the pipeline (14 cycles) and a pending
+command or configuration request. clk_tdc stops within 8 cycles of the end of
+the burst, which is the fall of the last ``ts*_valid``. New work in an open
+frame extends the wait, and the stop completes once the domain is idle.
+
+A restart request is the clk_core edge that clears the stop bit or, for a
+partition woken by a timestamp while its stop bit stays set, the clk_tdc edge
+that writes that timestamp into its FIFO. The restart latency runs from the
+request to the first accepted event and is at most 10 cycles. The event is the
+partition's first pop, the first edge that passes the clk_tdc gate, or the
+first beat that a host holding ``depth_ready`` high takes on the ungated clk_ro.
+A partition or clk_ro with nothing waiting has no event, and its restart is not
+counted.
+
+While a gate passes edges, each high and each low phase of its output lasts
+at least 45% of the clock's period.
+
+``CLK_LAT`` holds each gate's last stop and restart latency as the hardware
+counts them. A partition's count starts at its run request, and the clk_tdc and
+clk_ro counts run in the gate's own cycles from the synchronized bit, so the
+fields are smaller than the latencies defined above. The testbench turns them
+into clk_core cycles with the synchronizer delay added, which gives an upper
+bound on each latency.
 
 Resets
 ~~~~~~
