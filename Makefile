@@ -185,6 +185,17 @@ signoff: views
 
 .PHONY: ci-signoff ci-early-quad ci-early-top signoff
 
+# Antennas across the partition edge, on the top's merged GDS, with a stricter
+# copy of the kit's deck made at run time
+ANTENNA := build/antenna
+check-antenna-strict: gds-top
+	@mkdir -p $(ANTENNA)
+	@$(STAMP) $(ANTENNA)/stamp --in $(TOP)/final.gds checks/phys/antenna_strict.sh --out $(ANTENNA)/dpe_top.lyrdb -- \
+	    'checks/phys/antenna_strict.sh $(TOP)/final.gds dpe_top $(ANTENNA)'
+	@$(PYTHON) checks/phys/antenna_report.py $(ANTENNA)/dpe_top.lyrdb --summary $(ANTENNA)/summary.txt
+
+.PHONY: check-antenna-strict
+
 # Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
 VIEWS := build/views
 # The top's make is started afresh once the partition's views exist, since
@@ -193,12 +204,13 @@ VIEWS := build/views
 views:
 	$(MAKE) gds-quad abstract-quad
 	$(MAKE) gds-top abstract-views-top
+	rm -rf $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 	mkdir -p $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 	cp $(QUAD)/final.gds $(QUAD)/final.v $(QUAD)/abstract/dpe_quad.lef $(QUAD)/abstract/dpe_quad_*.lib $(VIEWS)/dpe_quad/
-	cp $(QUAD)/12_fill.spef $(VIEWS)/dpe_quad/dpe_quad.spef
+	$(PYTHON) flow/common/spef_corners.py $(QUAD)/12_fill.spef --prefix $(VIEWS)/dpe_quad/dpe_quad
 	cp $(QUAD_SDC) $(QUAD_SHIFT_SDC) $(VIEWS)/dpe_quad/
 	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/views/dpe_top.lef $(TOP)/views/dpe_top_*.lib $(VIEWS)/dpe_top/
-	cp $(TOP)/12_final.spef $(VIEWS)/dpe_top/dpe_top.spef
+	$(PYTHON) flow/common/spef_corners.py $(TOP)/12_final.spef --prefix $(VIEWS)/dpe_top/dpe_top
 	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(VIEWS)/dpe_top/
 	ls -l $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 

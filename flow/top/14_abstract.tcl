@@ -25,5 +25,5 @@ read_spef $::env(STAGE_DIR)/12_final.spef
 
 # Write the views
 file mkdir $::env(STAGE_DIR)/views
-if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/views/dpe_top.lef }
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/views/dpe_top_box.lef }
 write_timing_model -library_name dpe_top_$corner $::env(STAGE_DIR)/views/dpe_top_$corner.lib

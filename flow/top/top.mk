@@ -127,5 +127,6 @@ abstract-views-top: top-12_final
 	        $(QUAD_VIEWS)/dpe_quad_$(corner).lib \
 	    --out $(TOP)/views/dpe_top_$(corner).lib --env ABSTRACT_CORNER -- \
 	    '$(top_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(TOP)/abstract.sdc $(call pnr_run,flow/top/14_abstract.tcl,$(TOP)/logs/14_abstract_$(corner).log)' &&) true
+	$(PYTHON) flow/top/lef_outline.py --def $(TOP)/final.def --lef $(TOP)/views/dpe_top_box.lef --out $(TOP)/views/dpe_top.lef
 
 .PHONY: abstract-views-top
