@@ -94,10 +94,10 @@ module model_convergence;
 
     // Seed where the fixed-point responsibilities would all be zero
     kmin = (modes == 2 && s.w[1] < s.w[0]) ? 1 : 0;
-    if (r[0] < 1.0 / 1024 && r[1] < 1.0 / 1024 && s.w[kmin] < 0.125) begin
+    if (r[0] < 1.0 / 1024 && r[1] < 1.0 / 1024 && s.w[kmin] < real'(SEED_W) / 1024) begin
       r[0] = 0.0;
       r[1] = 0.0;
-      r[kmin] = 0.25;
+      r[kmin] = real'(SEED_R) / 1024;
       s.mu[kmin] = t;
     end else begin
       for (int k = 0; k < 2; k++)
@@ -243,7 +243,7 @@ module model_convergence;
         logic [63:0] next;
         logic [13:0] t = draw(LONG_TRUE, LONG_WEIGHT);
         next = em_step(state, t, 8'd0, bg_level, 3'(SHAPE_SHIFT), shape);
-        real_step(shadow, real'(t), 2);
+        real_step(shadow, real'(t), BUILT_MODES);
         if (n > LONG_WARMUP) begin
           if (next[37:0] != state[37:0]) moves++;
           for (int k = 0; k < 2; k++)
