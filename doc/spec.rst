@@ -119,14 +119,88 @@ offset ``off`` (8 bits), the state word, and the configuration ``bg_level``
 Seeding is what takes a cleared pixel out of zero. A photon that no mode
 explains moves the lightest mode to its time with a sixteenth of the
 responsibility, and the background keeps the rest. A mode that only seeding
-feeds settles below ``SEED_W``, which is half the default threshold, so a
-pixel that sees background alone reports no depth. The background starts at full
-weight, and ``SUM_FLOOR`` keeps step 5 defined when ``bg_level`` is 0.
+feeds stays near ``SEED_W``, which is half the default threshold, so a pixel
+that sees background alone reports no depth (see Depth decision). The
+background starts at full weight, and ``SUM_FLOOR`` keeps step 5 defined when
+``bg_level`` is 0.
 
 ``eta_k`` is the mode's own step, 1/n scaled by its share of the photons, so a
 weak mode converges as fast as a strong one. It uses the table alone, without a
 Newton step. Its error of at most 1/128 of the step changes the speed of
 convergence only. The count saturates at 63, so no weight step falls below 1/64.
+
+Only ``NUM_MODES`` = 1 is built and verified. With two modes the model test
+loses the seeded mode (more than 8 bins off after 1,000 photons) in 70 of 200
+trials, and the floating-point form of the same recursion loses it in 74, so
+the loss comes from the recursion and not from the fixed-point arithmetic. A
+two-mode build needs that solved first.
+
+Weight noise
+~~~~~~~~~~~~
+
+Once the count has saturated, step 10 is an exponential average with a step of
+1/64, ``w' = w + (r - w) / 64``, and its memory is about 64 photons. Suppose
+you could label the photons, so that ``r`` is 1 for a signal photon and 0 for
+a background photon. The labelled average then has the true weight ``w`` as its
+mean and a variance of ``w (1 - w) / 127``. The EM step does not see the
+labels. Near the true weight its variance is about ``Var(r) / (128 G)``, where
+``G = 1 - dE[r]/dw`` is the gain that pulls the weight back to its mean. With
+the pulse and background of the model test at ``w`` = 0.05, ``Var(r)`` is
+0.0284 and ``G`` is 0.598, and their ratio is 0.0475, which equals
+``w (1 - w)``. The responsibilities spread less than the labels, but the pull is
+weaker by the same factor, so the EM step has the variance of the labelled
+average.
+
+At a true weight of 0.05 the standard deviation is 0.0193 (19.8/1024), and the
+default threshold of 0.125 lies 3.9 standard deviations above the mean. A
+normal tail would give 5.3e-5 as the chance of a reading at or above it. The
+average holds only about three signal photons, however, and a short burst of
+them lifts it far more often. Propagated numerically to its steady state, the
+distribution of the labelled average at ``w`` = 0.05 gives:
+
+=========  ====================================
+reading    fraction of photons at or above it
+=========  ====================================
+0.100      1.16e-2
+0.119      1.39e-3
+0.125      6.78e-4
+0.150      2.33e-5
+0.175      5.0e-7
+=========  ====================================
+
+The readings at or above 0.125 come in runs of 4.8 photons on average, one run
+in about 7,100 photons. The model test checks 450,000 photons of this weight
+(50 runs of 9,000 photons after a warm-up of 1,000), where the labelled average
+reads at or above the threshold at 305 photons on average. In a simulation of
+2,000 such sets of the labelled average alone, the count had a standard
+deviation of 81 and was never zero. No estimator that follows a window of 64
+photons can therefore keep a weight of 0.05 under the default threshold at
+every photon, and the earlier bound of the model test, no reading at all, was
+wrong.
+
+The model test instead allows twice the labelled average: a true weight of 0.05
+may read at or above 128/1024 at no more than 2 x 6.78e-4 of the checked
+photons, which is 610 of 450,000. The labelled average exceeded 610 in 1 of the
+2,000 simulated sets. A decision that reads 6/1024 high doubles the fraction
+(1.39e-3 at 0.119 in the table), so the bound catches a bias of that size.
+
+Seeding sets a floor under a weak return. A mode lighter than ``SEED_W`` is
+moved by the next photon outside its footprint, so a return lighter than 1/16
+cannot hold its mode between bursts. In the model test's long run at 0.05, the
+mode was more than 8 bins off the target at 349 of 450 samples, and its mean
+weight was 67.9/1024 against the true 51.2. The floating-point recursion with
+the same seeding gave 66.9, so the bias comes from seeding and not from
+rounding. It does not raise the readings above the threshold, because a signal
+photon outside the footprint seeds the mode onto the return as a burst begins.
+In the same run the estimator read at or above the threshold at 413 photons,
+every one within 8 bins of the target, and the labelled average read at or
+above it at 405 of the same photons. The test's sample of photons is a high one
+for both.
+
+The other parts of the step add little. At count 63 ``INV`` is exactly 1024,
+and step 10 rounds each weight step half up to within half a unit. The
+background level of the model test (5) differs from the exact density ratio
+(4.99) by 0.2%.
 
 Depth decision
 --------------
@@ -136,6 +210,33 @@ A mode passes when ``w_k > 0`` and ``w_k >= threshold``. Of the passing modes
 the heaviest wins (the lower index on a tie). ``depth = min((mu + 16) >> 5,
 16383)``. ``conf`` is 3 when the weight is at least 768, 2 when it is at least
 512, and 1 otherwise. When no mode passes, the word is 0.
+
+The default threshold is 128/1024, twice ``SEED_W``. With background alone the
+seeded mode stays near ``SEED_W``, so the pixel reports no depth. A frame can
+end at any photon, so the chance that a pixel reports a depth is the fraction
+of photons at which its weight passes. The model test measures it with the
+pulse and background of its long run, over 450,000 photons at each weight
+after the warm-up of each run:
+
+===========  ===========  ========  ======================
+true weight  mean weight  largest   photons that pass the
+             (1/1024)     (1/1024)  default threshold
+===========  ===========  ========  ======================
+0            65.3         116       none
+0.05         67.5         160       4.07e-4
+0.10         101.6        241       0.172
+0.125        129.6        280       0.517
+0.15         155.2        307       0.810
+0.20         208.4        399       0.993
+===========  ===========  ========  ======================
+
+A return of 0.05 reports a depth in fewer than one frame in 1,000, at the rate
+of the 64-photon window (see Weight noise), and at its own depth when it does.
+To keep a weight of 0.05 under the threshold over 450,000 photons, you would
+have to raise it to about 180/1024, where the labelled average is expected to
+pass 0.2 times. In a run of the same sweep at 180/1024 (not part of the model
+test), a weight of 0.125 passed at 5.7% of photons, 0.15 at 22% and 0.2 at 75%.
+The default therefore stays at 128/1024.
 
 Partition ``dpe_quad``
 ----------------------
