@@ -23,10 +23,18 @@ module model_convergence;
   localparam real   LONG_WEIGHT  = 0.05;
   localparam real   LONG_TRUE    = 3000.0;
 
+  // A 1/64 average of labelled photons at weight 0.05 reads 0.125 or more
+  // at this fraction of photons. The bound is twice that.
+  localparam real   LONG_TAIL    = 6.78e-4;
+  localparam real   LONG_MARGIN  = 2.0;
+
+  localparam real   SWEEP_WEIGHTS [6] = '{0.0, 0.05, 0.1, 0.125, 0.15, 0.2};
+
   logic [7:0]      shape [64];
   logic [7:0]      bg_level;
   longint unsigned rng = 64'h2545_f491_4f6c_dd1d;
   int              failures = 0;
+  int              unbuilt_failures = 0;
 
   // Random numbers
   function automatic real uniform();
@@ -39,9 +47,10 @@ module model_convergence;
   endfunction
 
   // Draw one photon of a mode over a uniform background
-  function automatic logic [13:0] draw(real true_bin, real weight);
+  function automatic logic [13:0] draw(real true_bin, real weight, output bit signal);
     real t;
-    if (uniform() < weight)
+    signal = uniform() < weight;
+    if (signal)
       t = $floor(true_bin + SIGMA * gaussian() + 0.5);
     else
       t = $floor(true_bin - WINDOW / 2 + WINDOW * uniform());
@@ -115,12 +124,15 @@ module model_convergence;
     if (s.count < 63) s.count++;
   endfunction
 
-  function automatic void check(bit ok, string what);
+  function automatic void check(bit ok, string what, input int modes = BUILT_MODES);
     if (ok) begin
       $display("  pass: %s", what);
-    end else begin
+    end else if (modes == BUILT_MODES) begin
       $display("  FAIL: %s", what);
       failures++;
+    end else begin
+      $display("  FAIL (not built): %s", what);
+      unbuilt_failures++;
     end
   endfunction
 
@@ -162,12 +174,14 @@ module model_convergence;
       shadow_tally[m] = '{0.0, 0.0, 0, 0};
     end
 
-    $display("step convergence, %0d mode(s): weight %.2f, sigma %.1f bins, seed %.1f bins off, %0d trials of %0d photons",
-             modes, STEP_WEIGHT, SIGMA, STEP_SEED, STEP_TRIALS, STEP_PHOTONS);
+    $display("step convergence, %0d mode(s)%s: weight %.2f, sigma %.1f bins, seed %.1f bins off, %0d trials of %0d photons",
+             modes, (modes == BUILT_MODES) ? "" : " (not built)", STEP_WEIGHT, SIGMA, STEP_SEED,
+             STEP_TRIALS, STEP_PHOTONS);
     for (int trial = 0; trial < STEP_TRIALS; trial++) begin
       logic [63:0]  state;
       real_state_t  shadow;
       logic [13:0]  t;
+      bit           signal;
       int           m = 0;
 
       // Seed the pixel off target
@@ -179,7 +193,7 @@ module model_convergence;
       real_step(shadow, real'(t), modes);
 
       for (int n = 1; n <= STEP_PHOTONS; n++) begin
-        t = draw(STEP_TRUE, STEP_WEIGHT);
+        t = draw(STEP_TRUE, STEP_WEIGHT, signal);
         state = em_step(state, t, 8'd0, bg_level, 3'(SHAPE_SHIFT), shape, modes);
         real_step(shadow, real'(t), modes);
         if (n == marks[m]) begin
@@ -216,23 +230,27 @@ module model_convergence;
              STEP_LIMIT, close, STEP_TRIALS, swapped);
     check(magnitude(mean(fixed[3])) <= STEP_LIMIT,
           $sformatf("%0d mode(s): bias on target %.3f bins within %.1f after %0d photons", modes,
-                    mean(fixed[3]), STEP_LIMIT, STEP_PHOTONS));
+                    mean(fixed[3]), STEP_LIMIT, STEP_PHOTONS), modes);
     check(fixed[3].lost == 0,
           $sformatf("%0d mode(s): seeded mode on target in every trial (%0d of %0d lost)", modes,
-                    fixed[3].lost, STEP_TRIALS));
+                    fixed[3].lost, STEP_TRIALS), modes);
   endtask
 
   // Weight and position accuracy of a weak return over long runs
   task automatic long_run();
-    int  max_weight = 0, over = 0, frozen = 0, still = 0, lost = 0;
+    int  max_weight = 0, over = 0, over_off = 0, labelled_over = 0;
+    int  frozen = 0, still = 0, lost = 0;
     real weight_sum = 0.0, error_sum = 0.0, moves_sum = 0.0, real_weight_sum = 0.0;
     int  samples = 0;
+    real checked = real'(LONG_TRIALS) * (LONG_PHOTONS - LONG_WARMUP);
+    int  bound = $rtoi($floor(LONG_MARGIN * LONG_TAIL * checked));
 
-    $display("long run: weight %.2f, %0d trials of %0d photons, checked after photon %0d",
-             LONG_WEIGHT, LONG_TRIALS, LONG_PHOTONS, LONG_WARMUP);
+    $display("long run, %0d mode(s): weight %.2f, %0d trials of %0d photons, checked after photon %0d",
+             BUILT_MODES, LONG_WEIGHT, LONG_TRIALS, LONG_PHOTONS, LONG_WARMUP);
     for (int trial = 0; trial < LONG_TRIALS; trial++) begin
       logic [63:0] state = 64'd0;
       real_state_t shadow;
+      real         labelled = 0.0;
       int          moves = 0;
 
       shadow.mu = '{0.0, 0.0};
@@ -241,14 +259,25 @@ module model_convergence;
 
       for (int n = 1; n <= LONG_PHOTONS; n++) begin
         logic [63:0] next;
-        logic [13:0] t = draw(LONG_TRUE, LONG_WEIGHT);
-        next = em_step(state, t, 8'd0, bg_level, 3'(SHAPE_SHIFT), shape);
+        logic [13:0] t;
+        bit          signal;
+
+        t = draw(LONG_TRUE, LONG_WEIGHT, signal);
+        next = em_step(state, t, 8'd0, bg_level, 3'(SHAPE_SHIFT), shape, BUILT_MODES);
         real_step(shadow, real'(t), BUILT_MODES);
+
+        // Average the signal labels with the weight step of the count
+        labelled += (real'(signal) - labelled) / ((n < 64) ? n : 64);
+
         if (n > LONG_WARMUP) begin
           if (next[37:0] != state[37:0]) moves++;
           for (int k = 0; k < 2; k++)
             if (weight(next, k) > max_weight) max_weight = weight(next, k);
-          if (depth_word(next, 10'(THRESHOLD)) != 16'd0) over++;
+          if (depth_word(next, 10'(THRESHOLD), BUILT_MODES) != 16'd0) begin
+            over++;
+            if (magnitude(position(next, heaviest(next)) - LONG_TRUE) > 4 * SIGMA) over_off++;
+          end
+          if (labelled >= THRESHOLD / 1024.0) labelled_over++;
         end
         state = next;
 
@@ -258,7 +287,7 @@ module model_convergence;
           int          k = nearest(state, LONG_TRUE);
           real         target = position(state, k) + 1.0;
           probe = em_step(state, 14'($rtoi($floor(target + 0.5))), 8'd0, bg_level,
-                          3'(SHAPE_SHIFT), shape);
+                          3'(SHAPE_SHIFT), shape, BUILT_MODES);
           if (position(probe, k) == position(state, k)) frozen++;
           if (moves == 0) still++;
           if (magnitude(position(state, k) - LONG_TRUE) > 4 * SIGMA) lost++;
@@ -278,15 +307,51 @@ module model_convergence;
              weight_sum / samples, LONG_WEIGHT * 1024, error_sum / samples);
     $display("  nearest mode of the floating-point recursion: mean weight %.1f/1024",
              real_weight_sum / samples);
-    $display("  largest weight after warm-up %0d/1024, photons reading above threshold %0d",
-             max_weight, over);
+    $display("  largest weight after warm-up %0d/1024, photons reading at or above threshold %0d of %0d (%0d more than %.0f bins off)",
+             max_weight, over, $rtoi(checked), over_off, 4 * SIGMA);
+    $display("  labelled average on the same photons: %0d readings at or above threshold, %.0f expected",
+             labelled_over, LONG_TAIL * checked);
     $display("  position changes per 1000 photons %.1f, windows without one %0d",
              moves_sum / samples, still);
     $display("  probes that left the nearest mode in place %0d of %0d, nearest mode off target %0d",
              frozen, samples, lost);
-    check(over == 0, $sformatf("weight %.2f never reads at or above %0d/1024", LONG_WEIGHT, THRESHOLD));
+    check(over <= bound, $sformatf("weight %.2f reads at or above %0d/1024 at %0d photons, at most %0d",
+                                   LONG_WEIGHT, THRESHOLD, over, bound));
     check(still == 0, "positions change in every window of 1000 photons");
     check(frozen == 0, "a photon one bin off always moves the nearest mode");
+  endtask
+
+  // Readings at or above the threshold against the true weight
+  task automatic threshold_sweep();
+    real checked = real'(LONG_TRIALS) * (LONG_PHOTONS - LONG_WARMUP);
+
+    $display("threshold %0d/1024 against the true weight, %0d mode(s), %0d trials of %0d photons each",
+             THRESHOLD, BUILT_MODES, LONG_TRIALS, LONG_PHOTONS);
+    $display("   weight   mean  largest    reading at or above");
+    foreach (SWEEP_WEIGHTS[i]) begin
+      int  over = 0, largest = 0;
+      real sum = 0.0;
+
+      for (int trial = 0; trial < LONG_TRIALS; trial++) begin
+        logic [63:0] state = 64'd0;
+        bit          signal;
+
+        for (int n = 1; n <= LONG_PHOTONS; n++) begin
+          state = em_step(state, draw(LONG_TRUE, SWEEP_WEIGHTS[i], signal), 8'd0, bg_level,
+                          3'(SHAPE_SHIFT), shape, BUILT_MODES);
+          if (n > LONG_WARMUP) begin
+            sum += real'(weight(state, 0));
+            if (weight(state, 0) > largest) largest = weight(state, 0);
+            if (depth_word(state, 10'(THRESHOLD), BUILT_MODES) != 16'd0) over++;
+          end
+        end
+      end
+      $display("  %7.3f %6.1f %8d %10d  %.2e", SWEEP_WEIGHTS[i], sum / checked, largest, over,
+               real'(over) / checked);
+      if (SWEEP_WEIGHTS[i] == 0.0)
+        check(over == 0, $sformatf("background alone never reads at or above %0d/1024 (largest %0d)",
+                                   THRESHOLD, largest));
+    end
   endtask
 
   initial begin
@@ -302,12 +367,18 @@ module model_convergence;
     $display("shape %p", shape);
     $display("bg_level %0d for a %0d-bin window", bg_level, WINDOW);
 
+    $display("built with %0d mode(s), the only configuration built and verified; 2 modes are run for comparison",
+             BUILT_MODES);
+
     step_convergence(1);
     step_convergence(2);
     long_run();
+    threshold_sweep();
 
-    if (failures == 0) $display("model_convergence: PASS");
-    else $fatal(1, "model_convergence: FAIL (%0d checks)", failures);
+    $display("failed checks: %0d with %0d mode(s) (built), %0d with 2 modes (not built)", failures,
+             BUILT_MODES, unbuilt_failures);
+    if (failures + unbuilt_failures == 0) $display("model_convergence: PASS");
+    else $fatal(1, "model_convergence: FAIL (%0d checks)", failures + unbuilt_failures);
     $finish;
   end
 
