@@ -117,7 +117,12 @@ doc/img/dpe_quad_placed.png: quad-6_detail_place
 	QT_QPA_PLATFORM=offscreen DEF=$(QUAD)/6_detail_place.def IMAGE=$@ \
 	    openroad -gui -no_init -no_splash -threads $(THREADS) -log $(QUAD)/logs/image.log flow/common/save_image.tcl > /dev/null 2>&1
 
-image-quad: doc/img/dpe_quad_placed.png
+# Picture of the routed partition
+doc/img/dpe_quad_routed.png: gds-quad
+	QT_QPA_PLATFORM=offscreen DEF=$(QUAD)/final.def IMAGE=$@ \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) -log $(QUAD)/logs/image_routed.log flow/common/save_image.tcl > /dev/null 2>&1
+
+image-quad: doc/img/dpe_quad_placed.png doc/img/dpe_quad_routed.png
 
 # CI: through global placement, then the constraint, macro, supply and floorplan checks
 QUAD_BAD_FLOORPLAN := tests/cases/floorplan_flipped_sram.tcl

@@ -1,4 +1,4 @@
-# Picture of a placed layout
+# Picture of a layout
 
 source $::env(FLOW_COMMON)/platform.tcl
 read_lefs
