@@ -150,10 +150,27 @@ case                              outcome
 two events on one pixel           applied in arrival order; the later one sees
                                   the earlier one's update
 table write against events        order free; software writes between frames
+table write while its partition   taken at once, since the sweep reads neither
+sweeps                            table; the sweep is not delayed
+threshold write during a sweep    order free; pixels swept before the write use
+                                  the old threshold, later ones the new
+configuration write while a       the write wakes the partition, completes, and
+partition is stopped              the partition stops again once idle
+frame start and frame end in      in IDLE the start is taken and the end is
+one cycle                         ignored; in OPEN the end is taken and the
+                                  start is ignored; in ENDING the start is kept
+                                  and the end is ignored; ignored edges are
+                                  counted in STATUS
 frame end during a sweep          ignored and counted in STATUS
 frame start during a sweep        kept and acted on when the sweep ends
 stop during a sweep or drain      the partition finishes, then stops
 frame end with the buffer full    the sweep runs, its results are dropped and
                                   the frame is counted as dropped
+frame end in the cycle in which   the buffer still counts as full, so the frame
+the readout frees the buffer      is dropped and counted as dropped
+reset during a header             the header is cut without ``depth_hdr_last``
+(rst_ro_n or rst_core_n)          and its frame is abandoned; the next written
+                                  frame starts with its own header, and the
+                                  gap in frame numbers shows the loss
 reset of one domain               as the specification's table of resets
 ================================  ==============================================
