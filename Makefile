@@ -221,6 +221,31 @@ views:
 
 .PHONY: views
 
+# Scan chain description, from the routed netlists of both levels
+SCAN_DOC := doc/scan_chains.rst
+SCAN_WORK := build/scan-work
+SCAN_CASE := tests/cases/scan_chains_cut.txt
+describe_scan = $(PYTHON) flow/common/describe_scan.py --quad $(QUAD) --top $(TOP) --constraints constraints
+
+scan-chains:
+	$(describe_scan) --out $(SCAN_DOC)
+
+# The description must refuse a partition netlist with one scan input cut
+check-scan-chains-case:
+	@mkdir -p $(SCAN_WORK)
+	$(PYTHON) checks/sim/scan_chains.py --top dpe_quad --edit "$$(grep -v '^#' $(SCAN_CASE))" \
+	    --output $(SCAN_WORK)/dpe_quad_cut.v $(QUAD)/final.v
+	@if $(describe_scan) --quad-netlist $(SCAN_WORK)/dpe_quad_cut.v --out $(SCAN_WORK)/scan_chains_cut.rst \
+	    > $(SCAN_WORK)/case.log 2>&1; then \
+	    echo "FAIL scan-chains passed $(SCAN_CASE)"; false; \
+	elif ! grep -q 'chain 1 is broken after 100 flops' $(SCAN_WORK)/case.log; then \
+	    cat $(SCAN_WORK)/case.log; echo "FAIL scan-chains failed on $(SCAN_CASE) for another reason"; false; \
+	else \
+	    grep -m 1 'broken' $(SCAN_WORK)/case.log; echo "scan-chains rejects $(SCAN_CASE)"; \
+	fi
+
+.PHONY: scan-chains check-scan-chains-case
+
 # Small copy of the top's picture for the README
 doc/img/dpe_top_small.png: doc/img/dpe_top_placed.png
 	convert $< -resize 800x $@
