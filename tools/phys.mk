@@ -83,6 +83,68 @@ phys-snapshot:
 	cp -p $(addprefix $(PHYS_TOP)/,$(PHYS_COPIED) 12_final.spef) $(PHYS)/snapshot/dpe_top/
 
 # ---------------------------------------------------------------------------
+# The top's Liberty views against the routed top's port timing, one corner a
+# session, on the sign-off's parasitics or with LIBERTY_SPEF=flow on the
+# flow's own extraction, which the views were written from
+
+LIBERTY_CORNERS := slow fast
+LIBERTY_TOLERANCE_PS ?= 20
+LIBERTY_SIGNOFF ?= build/signoff/dpe_top
+LIBERTY_SPEF ?= signoff
+LIBERTY_VIEW_DIR ?= $(PHYS_TOP)/views
+LIBERTY_OUT = $(PHYS)/liberty
+liberty_corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+liberty_spef = $(if $(filter flow,$(LIBERTY_SPEF)),$(PHYS_TOP)/12_final.spef,$(LIBERTY_SIGNOFF)/parasitics/$(call liberty_corner_name,$(1)).spef)
+liberty_run = PHYS_CORNER=$(1) PHYS_TOP=$(PHYS_TOP) PHYS_QUAD_VIEWS=$(PHYS_QUAD)/abstract PHYS_TOP_SPEF=$(call liberty_spef,$(1)) \
+    PHYS_PORTS=$(LIBERTY_OUT)/ports_$(1).tsv $(call phys_run,$(PHYS_SCRIPTS)/liberty_ports.tcl,$(LIBERTY_OUT)/ports_$(1))
+liberty_compare = python3 $(PHYS_SCRIPTS)/liberty_check.py --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
+    $(foreach corner,$(LIBERTY_CORNERS),--corner $(corner) $(1)/dpe_top_$(corner).lib $(LIBERTY_OUT)/ports_$(corner).tsv) \
+    $(if $(filter flow,$(LIBERTY_SPEF)),,--signoff $(LIBERTY_SIGNOFF)/report.json)
+
+liberty-ports:
+	@rm -rf $(LIBERTY_OUT) && mkdir -p $(LIBERTY_OUT)
+	@$(foreach corner,$(LIBERTY_CORNERS),$(call liberty_run,$(corner));)
+
+check-liberty: liberty-ports
+	@$(call liberty_compare,$(LIBERTY_VIEW_DIR)) --details $(LIBERTY_OUT)/details.tsv --summary $(PHYS)/liberty.txt
+
+# A bad copy of the slow view, made at run time, must fail on the item it
+# breaks, which passes on the view itself. The flow's extraction is read, on
+# which the input arcs of the views pass.
+LIBERTY_CASES := \
+    arc:FAIL.slow.frame_start.hold.rise: \
+    pin:FAIL.slow.port.frame_start: \
+    extra:FAIL.slow.port.frame_start_spare: \
+    table:FAIL.slow:.cannot.run,.*dpe_top_slow.lib:[0-9]+:.*values \
+    syntax:FAIL.slow:.cannot.run,.*dpe_top_slow.lib:[0-9]+:.expected \
+    missing:FAIL.slow:.cannot.run,.*is.missing
+
+check-liberty-cases:
+	@$(MAKE) --no-print-directory -f $(PHYS_MAKEFILE) liberty-ports LIBERTY_SPEF=flow PHYS=$(PHYS)/cases
+	@$(MAKE) --no-print-directory -f $(PHYS_MAKEFILE) liberty-case-compare LIBERTY_SPEF=flow PHYS=$(PHYS)/cases
+
+liberty-case-compare:
+	@set -f; failed=0; base=$(LIBERTY_OUT)/base.out; \
+	$(call liberty_compare,$(LIBERTY_VIEW_DIR)) --summary $(LIBERTY_OUT)/base.txt > $$base 2>&1; \
+	for case in $(LIBERTY_CASES); do \
+	    kind=$${case%%:*}; expected=$${case#*:}; views=$(LIBERTY_OUT)/$$kind; out=$$views.out; \
+	    echo "-- check-liberty on a copy of the slow view ($$kind)"; \
+	    mkdir -p $$views && cp $(LIBERTY_VIEW_DIR)/dpe_top_fast.lib $$views/; \
+	    python3 tests/cases/liberty_bad_copy.py $$kind $(LIBERTY_VIEW_DIR)/dpe_top_slow.lib $$views/dpe_top_slow.lib || failed=1; \
+	    if grep -qE "^$$expected" $$base; then \
+	        echo "FAIL check-liberty already fails on $$expected without the edit"; failed=1; \
+	    elif $(call liberty_compare,$$views) --summary $$views.txt > $$out 2>&1; then \
+	        echo "FAIL check-liberty passed the $$kind copy"; failed=1; \
+	    elif grep -qE "^$$expected" $$out; then \
+	        grep -E "^$$expected" $$out | tail -1; \
+	        echo "PASS check-liberty rejects the $$kind copy"; \
+	    else \
+	        echo "FAIL check-liberty failed on the $$kind copy, but not on $$expected"; failed=1; \
+	    fi; \
+	done; \
+	test $$failed = 0
+
+# ---------------------------------------------------------------------------
 # Each check must fail on its bad input
 
 PHYS_CASES := \
@@ -110,4 +172,5 @@ check-phys-cases:
 	done; \
 	test $$failed = 0
 
-.PHONY: check-utilization check-channels check-clocks check-flat-timing check-phys check-phys-cases phys-snapshot
+.PHONY: check-utilization check-channels check-clocks check-flat-timing check-phys check-phys-cases phys-snapshot \
+    liberty-ports check-liberty check-liberty-cases liberty-case-compare
