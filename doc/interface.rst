@@ -47,8 +47,9 @@ scan_in              in    4      scan_clk    chain inputs
 scan_out             out   4      scan_clk    chain outputs
 ===================  ====  =====  ==========  ============================================
 
-Top chain i runs through the top's own flops and then through chain i of
-u_quad0, u_quad1, u_quad2 and u_quad3 in that order.
+Top chain i runs through chain i of u_quad0, u_quad1, u_quad2 and u_quad3 in
+that order and then through the top's own flops. The chains, their lengths,
+clocks and lockup latches are listed in doc/scan_chains.rst.
 
 Partition ports
 ---------------
