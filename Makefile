@@ -102,9 +102,10 @@ gds-quad: quad-12_fill
 QUAD_CORNERS := slow typ fast
 abstract-quad: quad-12_fill
 	sed '/^\s*set_driving_cell/d' $(QUAD_SDC) > $(QUAD)/abstract.sdc
+	$(PYTHON) flow/common/spef_corners.py $(QUAD)/12_fill.spef --prefix $(QUAD)/12_fill
 	$(foreach corner,$(QUAD_CORNERS),\
 	$(quad_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(QUAD)/abstract.sdc $(STAMP) $(QUAD)/stamps/13_abstract_$(corner) \
-	    --in flow/quad/13_abstract.tcl $(QUAD_FLOW) $(QUAD)/abstract.sdc $(QUAD)/12_fill.odb $(QUAD)/12_fill.spef \
+	    --in flow/quad/13_abstract.tcl $(QUAD_FLOW) $(QUAD)/abstract.sdc $(QUAD)/12_fill.odb $(QUAD)/12_fill_$(corner).spef \
 	    --out $(QUAD)/abstract/dpe_quad_$(corner).lib --env ABSTRACT_CORNER -- \
 	    '$(quad_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(QUAD)/abstract.sdc $(call pnr_run,flow/quad/13_abstract.tcl,$(QUAD)/logs/13_abstract_$(corner).log)' &&) true
 
@@ -212,10 +213,10 @@ views:
 	rm -rf $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 	mkdir -p $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 	cp $(QUAD)/final.gds $(QUAD)/final.v $(QUAD)/abstract/dpe_quad.lef $(QUAD)/abstract/dpe_quad_*.lib $(VIEWS)/dpe_quad/
-	$(PYTHON) flow/common/spef_corners.py $(QUAD)/12_fill.spef --prefix $(VIEWS)/dpe_quad/dpe_quad
+	$(foreach corner,$(QUAD_CORNERS),cp $(QUAD)/12_fill_$(corner).spef $(VIEWS)/dpe_quad/dpe_quad_$(corner).spef &&) true
 	cp $(QUAD_SDC) $(QUAD_SHIFT_SDC) $(VIEWS)/dpe_quad/
 	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/views/dpe_top.lef $(TOP)/views/dpe_top_*.lib $(VIEWS)/dpe_top/
-	$(PYTHON) flow/common/spef_corners.py $(TOP)/12_final.spef --prefix $(VIEWS)/dpe_top/dpe_top
+	$(foreach corner,$(TOP_CORNERS),cp $(TOP)/12_final_$(corner).spef $(VIEWS)/dpe_top/dpe_top_$(corner).spef &&) true
 	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(VIEWS)/dpe_top/
 	ls -l $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 

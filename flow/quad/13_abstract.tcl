@@ -19,7 +19,8 @@ read_db $::env(STAGE_DIR)/12_fill.odb
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(STAGE_DIR)/12_fill.spef
+# The corner's wires: the nominal extraction with its capacitance scaled to the corner
+read_spef $::env(STAGE_DIR)/12_fill_$corner.spef
 
 # Write the views
 file mkdir $::env(STAGE_DIR)/abstract

@@ -126,9 +126,10 @@ TOP_CORNERS := slow typ fast
 export QUAD_VIEWS
 abstract-views-top: top-12_final
 	sed '/^\s*set_driving_cell/d' $(TOP_SDC) > $(TOP)/abstract.sdc
+	$(PYTHON) flow/common/spef_corners.py $(TOP)/12_final.spef --prefix $(TOP)/12_final
 	$(foreach corner,$(TOP_CORNERS),\
 	$(top_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(TOP)/abstract.sdc $(STAMP) $(TOP)/stamps/14_abstract_$(corner) \
-	    --in flow/top/14_abstract.tcl $(TOP_FLOW) $(TOP)/abstract.sdc $(TOP)/final.odb $(TOP)/12_final.spef $(QUAD_LEF) \
+	    --in flow/top/14_abstract.tcl $(TOP_FLOW) $(TOP)/abstract.sdc $(TOP)/final.odb $(TOP)/12_final_$(corner).spef $(QUAD_LEF) \
 	        $(QUAD_VIEWS)/dpe_quad_$(corner).lib \
 	    --out $(TOP)/views/dpe_top_$(corner).lib --env ABSTRACT_CORNER -- \
 	    '$(top_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(TOP)/abstract.sdc $(call pnr_run,flow/top/14_abstract.tcl,$(TOP)/logs/14_abstract_$(corner).log)' &&) true
