@@ -200,7 +200,17 @@ check-antenna-strict: gds-top
 	    'checks/phys/antenna_strict.sh $(TOP)/final.gds dpe_top $(ANTENNA)'
 	@$(PYTHON) checks/phys/antenna_report.py $(ANTENNA)/dpe_top.lyrdb --summary $(ANTENNA)/summary.txt
 
-.PHONY: check-antenna-strict
+# The strict deck on a gate whose long Metal2 wire reaches its diode only over
+# Metal3, which the kit's deck passes: it must fail
+check-antenna-strict-case:
+	@mkdir -p $(ANTENNA)/case
+	@$(PYTHON) tests/cases/antenna_late_diode.py $(ANTENNA)/case/late_diode.gds
+	@checks/phys/antenna_strict.sh $(ANTENNA)/case/late_diode.gds ANT $(ANTENNA)/case
+	@if $(PYTHON) checks/phys/antenna_report.py $(ANTENNA)/case/ANT.lyrdb --summary $(ANTENNA)/case/summary.txt; then \
+	    echo "FAIL check-antenna-strict passed tests/cases/antenna_late_diode.py"; false; \
+	else echo "check-antenna-strict rejects tests/cases/antenna_late_diode.py"; fi
+
+.PHONY: check-antenna-strict check-antenna-strict-case
 
 # Hand-off views of both levels: GDS, LEF, Liberty for each corner, netlist, SPEF and SDC
 VIEWS := build/views

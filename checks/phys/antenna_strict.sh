@@ -1,11 +1,13 @@
 #!/usr/bin/env bash
 # Strict antenna run on a merged GDS
 set -euo pipefail
-gds=$1
 top=$2
-out=$3
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-mkdir -p "$out"
+mkdir -p "$3"
+
+# Pass absolute paths, since the deck opens its report beside the input
+gds=$(realpath "$1")
+out=$(realpath "$3")
 
 # Derive the strict deck from the kit's. The kit's deck lets a diode that any
 # metal joins protect every layer of the net, so a gate that only a higher
@@ -27,6 +29,6 @@ for pattern in '"d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(#{var})' "scrip
 done
 
 # Run it
-echo "running the strict antenna deck on $gds (about half an hour at the top)"
+echo "running the strict antenna deck on $gds (about five minutes at the top)"
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell="$top" -rd report="$out/$top.lyrdb" \
     -rd threads="${THREADS:-4}" > "$out/$top.log" 2>&1
