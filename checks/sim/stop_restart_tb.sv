@@ -14,11 +14,34 @@ module tb;
   localparam int  STOP_LIMIT    = 8;
   localparam int  RESTART_LIMIT = 10;
   localparam real PULSE_LIMIT   = 45.0;
-  localparam real WATCHDOG_NS   = 2_000_000.0;
-  localparam int  MAX_ERRORS    = 40;
+
+  // work that a busy partition may finish before it stops
+  localparam int SWEEP_CYCLES    = 1030;
+  localparam int ENTRY_CYCLES    = 12;
+  localparam int PIPELINE_CYCLES = 14;
+
+  localparam real WATCHDOG_NS = 3_000_000.0;
+  localparam int  MAX_ERRORS  = 40;
 
   localparam int PIXELS = 64;
-  localparam int BEATS = 2048;
+  localparam int BEATS  = 2048;
+
+  // registers
+  localparam logic [11:0] CTRL       = 12'h004;
+  localparam logic [11:0] STATUS     = 12'h008;
+  localparam logic [11:0] EM_CFG     = 12'h010;
+  localparam logic [11:0] TBL_ADDR   = 12'h020;
+  localparam logic [11:0] TBL_DATA   = 12'h024;
+  localparam logic [11:0] PERF_CLEAR = 12'h030;
+  localparam logic [31:0] EM_VALUE   = 32'h0001_0308;
+
+  function automatic logic [11:0] perf_pops(int q);
+    return 12'(12'h040 + 16 * q);
+  endfunction
+
+  function automatic logic [11:0] clk_lat(int g);
+    return 12'(12'h080 + 4 * g);
+  endfunction
 
   logic        clk_core = 1'b0;
   logic        clk_tdc = 1'b0;
@@ -102,7 +125,7 @@ module tb;
   // Clocks
 
   // Edges are placed from absolute times so that the 8.5106 ns period does
-  // not drift by rounding, and core_index() can count edges from a time.
+  // not drift by rounding.
   initial begin : gen_clk_core
     real next_edge;
     next_edge = CORE_FIRST;
@@ -132,11 +155,81 @@ module tb;
   initial begin #0.1; #(apb_phase); forever #(APB_PERIOD / 2.0) pclk = !pclk; end
   initial begin #11.0; forever #(SCAN_PERIOD / 2.0) scan_clk = !scan_clk; end
 
-  // count clk_core edges up to time t
-  function automatic int core_index(realtime t);
-    if (t < CORE_FIRST - 0.002) return 0;
-    return int'($floor((t - CORE_FIRST + 0.002) / CORE_PERIOD)) + 1;
+  // time span in clk_core cycles, rounded up
+  // The 2 ps allowance absorbs the rounding of edge times to the time precision.
+  function automatic int core_cycles(realtime from, realtime to);
+    real cycles;
+    cycles = (to - from - 0.002) / CORE_PERIOD;
+    if (cycles <= 0.0) return 0;
+    return int'($ceil(cycles));
   endfunction
+
+  // ---------------------------------------------------------------------------
+  // Probes
+
+  // The top's netlist keeps the gate and register instance names, and the
+  // partitions are reached through their ports at both levels. A partition's
+  // run request is read from its gate's enable pin one clk_core edge late,
+  // because the netlist stores the enable register (reset to 1) inverted.
+`ifdef GATES_TOP
+  wire [5:0] gated = {dut.\u_clkrst.u_gate_ro.u_cell .GCLK, dut.\u_clkrst.u_gate_tdc.u_cell .GCLK,
+                      dut.\u_clkrst.u_gate_core3.u_cell .GCLK, dut.\u_clkrst.u_gate_core2.u_cell .GCLK,
+                      dut.\u_clkrst.u_gate_core1.u_cell .GCLK, dut.\u_clkrst.u_gate_core0.u_cell .GCLK};
+  wire [5:0] ctrl  = {dut.\u_regs.ctrl[5] , dut.\u_regs.ctrl[4] , dut.\u_regs.ctrl[3] ,
+                      dut.\u_regs.ctrl[2] , dut.\u_regs.ctrl[1] , dut.\u_regs.ctrl[0] };
+  wire [3:0] gate_enable = {dut.\u_clkrst.u_gate_core3.u_cell .GATE, dut.\u_clkrst.u_gate_core2.u_cell .GATE,
+                            dut.\u_clkrst.u_gate_core1.u_cell .GATE, dut.\u_clkrst.u_gate_core0.u_cell .GATE};
+
+  function automatic logic [31:0] depth_word(int beat);
+    logic [10:0] n;
+    logic [8:0]  address;
+    n = 11'(beat);
+    address = {n[9:5], n[3:0]};
+    case ({n[10], n[4]})
+      2'd0:    return dut.\u_depth0.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      2'd1:    return dut.\u_depth1.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      2'd2:    return dut.\u_depth2.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      default: return dut.\u_depth3.u_macro .i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+    endcase
+  endfunction
+`else
+  wire [5:0] gated = {dut.u_clkrst.u_gate_ro.u_cell.GCLK, dut.u_clkrst.u_gate_tdc.u_cell.GCLK,
+                      dut.u_clkrst.u_gate_core3.u_cell.GCLK, dut.u_clkrst.u_gate_core2.u_cell.GCLK,
+                      dut.u_clkrst.u_gate_core1.u_cell.GCLK, dut.u_clkrst.u_gate_core0.u_cell.GCLK};
+  wire [5:0] ctrl  = dut.u_regs.ctrl;
+  wire [3:0] gate_enable = {dut.u_clkrst.u_gate_core3.u_cell.GATE, dut.u_clkrst.u_gate_core2.u_cell.GATE,
+                            dut.u_clkrst.u_gate_core1.u_cell.GATE, dut.u_clkrst.u_gate_core0.u_cell.GATE};
+
+  function automatic logic [31:0] depth_word(int beat);
+    logic [10:0] n;
+    logic [8:0]  address;
+    n = 11'(beat);
+    address = {n[9:5], n[3:0]};
+    case ({n[10], n[4]})
+      2'd0:    return dut.u_depth0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      2'd1:    return dut.u_depth1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      2'd2:    return dut.u_depth2.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      default: return dut.u_depth3.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+    endcase
+  endfunction
+`endif
+
+  wire [3:0] quad_clk      = {dut.u_quad3.clk_core, dut.u_quad2.clk_core, dut.u_quad1.clk_core, dut.u_quad0.clk_core};
+  wire [3:0] quad_clk_tdc  = {dut.u_quad3.clk_tdc, dut.u_quad2.clk_tdc, dut.u_quad1.clk_tdc, dut.u_quad0.clk_tdc};
+  wire [3:0] stat_pop      = {dut.u_quad3.stat_pop, dut.u_quad2.stat_pop, dut.u_quad1.stat_pop, dut.u_quad0.stat_pop};
+  wire [3:0] stat_disc     = {dut.u_quad3.stat_disc, dut.u_quad2.stat_disc, dut.u_quad1.stat_disc, dut.u_quad0.stat_disc};
+  wire [3:0] stat_wr       = {dut.u_quad3.stat_wr, dut.u_quad2.stat_wr, dut.u_quad1.stat_wr, dut.u_quad0.stat_wr};
+  wire [3:0] stat_ovf      = {dut.u_quad3.stat_ovf, dut.u_quad2.stat_ovf, dut.u_quad1.stat_ovf, dut.u_quad0.stat_ovf};
+  wire [3:0] stat_tdc_busy = {dut.u_quad3.stat_tdc_busy, dut.u_quad2.stat_tdc_busy,
+                              dut.u_quad1.stat_tdc_busy, dut.u_quad0.stat_tdc_busy};
+  wire [3:0] frm_req       = {dut.u_quad3.frm_req, dut.u_quad2.frm_req, dut.u_quad1.frm_req, dut.u_quad0.frm_req};
+  wire [3:0] frm_cmd       = {dut.u_quad3.frm_cmd, dut.u_quad2.frm_cmd, dut.u_quad1.frm_cmd, dut.u_quad0.frm_cmd};
+  wire [3:0] frm_ack       = {dut.u_quad3.frm_ack, dut.u_quad2.frm_ack, dut.u_quad1.frm_ack, dut.u_quad0.frm_ack};
+  wire [3:0] cfg_ack       = {dut.u_quad3.cfg_ack, dut.u_quad2.cfg_ack, dut.u_quad1.cfg_ack, dut.u_quad0.cfg_ack};
+  wire [3:0][5:0] wr_gray  = {dut.u_quad3.stat_wr_gray, dut.u_quad2.stat_wr_gray,
+                              dut.u_quad1.stat_wr_gray, dut.u_quad0.stat_wr_gray};
+
+  wire tdc_activity = (|ts_valid) || (|stat_tdc_busy);
 
   // ---------------------------------------------------------------------------
   // Results
@@ -145,15 +238,27 @@ module tb;
   string gate_name [6] = '{"u_gate_core0", "u_gate_core1", "u_gate_core2", "u_gate_core3",
                            "u_gate_tdc", "u_gate_ro"};
   real   gate_period [6] = '{CORE_PERIOD, CORE_PERIOD, CORE_PERIOD, CORE_PERIOD, TDC_PERIOD, RO_PERIOD};
-  int    stop_worst [6];
-  int    stop_runs [6];
-  int    restart_worst [6];
-  int    restart_runs [6];
-  int    wake_e2e_worst [4];
-  real   high_min [6];
-  real   low_min [6];
-  int    gated_unknown [6];
-  int    errors = 0;
+  string kind_name [3] = '{"stop", "busy stop", "restart"};
+
+  int  stop_runs [6];
+  int  stop_worst [6];
+  int  busy_runs [6];
+  int  busy_bounded [6];
+  int  busy_worst [6];
+  int  busy_margin [6];
+  int  restart_runs [6];
+  int  restart_worst [6];
+  real high_min [6];
+  real low_min [6];
+  int  gated_unknown [6];
+  int  lost [6];
+  int  errors = 0;
+
+  // exact figures waiting for the next CLK_LAT read, and what the reads gave
+  int  lat_exact [6][3];
+  int  lat_events [6][3];
+  int  lat_pairs [6][3];
+  real lat_diff [6][3];
 
   function automatic void fail(string what);
     errors++;
@@ -168,26 +273,56 @@ module tb;
     $display("[%12.3f ns] %s", $realtime, what);
   endfunction
 
-  function automatic void record_stop(int g, int cycles, string how);
+  function automatic void keep_for_clk_lat(int g, int kind, int cycles);
+    lat_exact[g][kind] = cycles;
+    lat_events[g][kind]++;
+  endfunction
+
+  function automatic void record_stop(int g, int cycles, string how, bit pair = 1'b1);
     note($sformatf("%s stop %0d core cycles (%s)", gate_name[g], cycles, how));
     stop_runs[g]++;
     if (cycles > stop_worst[g]) stop_worst[g] = cycles;
+    if (cycles > STOP_LIMIT) fail($sformatf("%s stop %0d core cycles, limit %0d", gate_name[g], cycles, STOP_LIMIT));
+    if (pair) keep_for_clk_lat(g, 0, cycles);
+  endfunction
+
+  // A busy stop with no new work after its request has a bound, and margin is
+  // what is left of it.
+  function automatic void record_busy(int g, int cycles, bit bounded, int margin, string how);
+    busy_runs[g]++;
+    if (cycles > busy_worst[g]) busy_worst[g] = cycles;
+    keep_for_clk_lat(g, 1, cycles);
+    if (!bounded) begin
+      note($sformatf("%s busy stop %0d core cycles from the request (%s, new work after the request)",
+                     gate_name[g], cycles, how));
+      return;
+    end
+    note($sformatf("%s busy stop %0d core cycles from the request, %0d under its bound (%s)",
+                   gate_name[g], cycles, margin, how));
+    busy_bounded[g]++;
+    if (margin < busy_margin[g]) busy_margin[g] = margin;
+    if (margin < 0) fail($sformatf("%s busy stop %0d core cycles, %0d over its bound (%s)", gate_name[g], cycles, -margin, how));
   endfunction
 
   function automatic void record_restart(int g, int cycles, string how);
     note($sformatf("%s restart %0d core cycles (%s)", gate_name[g], cycles, how));
     restart_runs[g]++;
     if (cycles > restart_worst[g]) restart_worst[g] = cycles;
+    if (cycles > RESTART_LIMIT)
+      fail($sformatf("%s restart %0d core cycles, limit %0d (%s)", gate_name[g], cycles, RESTART_LIMIT, how));
+    keep_for_clk_lat(g, 2, cycles);
   endfunction
 
   initial begin
     for (int g = 0; g < 6; g++) begin
       stop_worst[g] = -1;
+      busy_worst[g] = -1;
+      busy_margin[g] = 1 << 30;
       restart_worst[g] = -1;
       high_min[g] = 1.0e9;
       low_min[g] = 1.0e9;
+      for (int kind = 0; kind < 3; kind++) lat_diff[g][kind] = -1.0e9;
     end
-    for (int q = 0; q < 4; q++) wake_e2e_worst[q] = -1;
   end
 
   initial begin : watchdog
@@ -198,38 +333,194 @@ module tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Gated clock probes
+  // Stimulus bookkeeping
 
-  wire [5:0] gated = {dut.u_clkrst.ro_clk, dut.u_clkrst.tdc_clk, dut.u_clkrst.quad_clk};
-  wire       core_root = dut.u_clkrst.core_clk;
-  wire       tdc_gated = dut.u_clkrst.tdc_clk;
+  bit      armed = 1'b0;
+  int      ts_sent [4];
+  int      ts_written [4];
+  int      ts_overflow [4];
+  int      popped [4];
+  int      discarded [4];
+  int      consumed [4];
+  int      orphans [4];
+  int      state_writes [4];
+  int      cfg_acks [4];
+  realtime cfg_ack_fall [4];
+  bit      sweep_due [4];
+  int      frame_pulses = 0;
+  realtime frame_end_time = 0.0;
+  int      config_writes = 0;
+  realtime valid_fall = 0.0;
 
-  realtime   last_rise [6];
-  realtime   first_rise [6];
-  bit        await_rise [6];
+  always @(ts_valid) if (ts_valid == 4'd0) valid_fall = $realtime;
 
-  for (genvar g = 0; g < 6; g++) begin : g_probe
-    realtime rise_time;
+  // ---------------------------------------------------------------------------
+  // Stop requests and releases
+
+  realtime ctrl_rise [6];
+  realtime ctrl_fall [6];
+  logic [5:0] ctrl_seen = '0;
+  bit      stop_open [6];
+  bit      restart_pending [6];
+  int      request_sent [6];
+  int      request_frames [6];
+  int      request_configs [6];
+  int      request_work [6];
+  bit      request_sweep [6];
+
+  // partition sleep and wake state
+  bit      asleep [4];
+  bit      wake_pending [4];
+  int      wake_serial [4];
+  realtime wake_time [4];
+  realtime entries [4][$];
+
+  function automatic void stop_requested(int g);
+    ctrl_rise[g] = $realtime;
+    stop_open[g] = 1'b1;
+    restart_pending[g] = 1'b0;
+    request_frames[g] = frame_pulses;
+    request_configs[g] = config_writes;
+    if (g < 4) begin
+      request_sent[g] = ts_sent[g];
+      request_work[g] = ts_sent[g] - consumed[g];
+      request_sweep[g] = sweep_due[g];
+    end
+  endfunction
+
+  function automatic void stop_released(int g);
+    ctrl_fall[g] = $realtime;
+    if (stop_open[g]) begin
+      fail($sformatf("the stop of %s never completed before its bit was cleared", gate_name[g]));
+      stop_open[g] = 1'b0;
+    end
+    if (g >= 4) restart_pending[g] = 1'b1;
+    else if (asleep[g] && !wake_pending[g])
+      note($sformatf("%s: bit cleared with nothing waiting, no restart to count", gate_name[g]));
+  endfunction
+
+  always @(ctrl) begin
+    if (armed) begin
+      for (int g = 0; g < 6; g++) begin
+        if (ctrl[g] === 1'b1 && ctrl_seen[g] !== 1'b1) stop_requested(g);
+        if (ctrl[g] === 1'b0 && ctrl_seen[g] === 1'b1) stop_released(g);
+      end
+    end
+    ctrl_seen = ctrl;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Gate monitors
+
+  wire [5:0] root = {clk_ro, clk_tdc, clk_core, clk_core, clk_core, clk_core};
+
+  realtime root_rise [6];
+  realtime root_before [6];
+  realtime gate_rise [6];
+  bit      gate_open [6] = '{1'b1, 1'b1, 1'b1, 1'b1, 1'b1, 1'b1};
+  realtime run_fall [4];
+  realtime activity_fall = 0.0;
+
+  always @(tdc_activity) if (tdc_activity === 1'b0) activity_fall = $realtime;
+
+  // moment at which the domain ran out of work
+  function automatic realtime idle_moment(int g);
+    if (g < 4) return run_fall[g];
+    if (g == 4) return activity_fall;
+    return ctrl_rise[g];
+  endfunction
+
+  function automatic void gate_closed(int g);
+    realtime request;
+    realtime idle;
+    realtime from;
+    string   how;
+    bit      busy;
+    request = ctrl_rise[g];
+    idle = idle_moment(g);
+    from = (idle > request) ? idle : request;
+    how = "idle again";
+    busy = 1'b0;
+
+    if (stop_open[g]) begin
+      stop_open[g] = 1'b0;
+      how = (g == 5) ? "from the request" : "requested while idle";
+      if (idle > request + 0.001) begin
+        int  cycles;
+        bit  bounded;
+        int  margin;
+        cycles = core_cycles(request, gate_rise[g]);
+        how = "requested with work in progress";
+        if (g == 4) begin
+          bounded = 1'b1;
+          margin = STOP_LIMIT - core_cycles(valid_fall, gate_rise[g]);
+        end else begin
+          bounded = ts_sent[g] == request_sent[g] && frame_pulses == request_frames[g] && config_writes == request_configs[g];
+          margin = STOP_LIMIT + PIPELINE_CYCLES + ENTRY_CYCLES * request_work[g]
+                   + (request_sweep[g] ? SWEEP_CYCLES : 0) - cycles;
+          how = $sformatf("%0d entries%s at the request", request_work[g], request_sweep[g] ? " and the sweep" : "");
+        end
+        record_busy(g, cycles, bounded, margin, how);
+        how = "from the end of the work";
+        busy = 1'b1;
+      end
+    end
+    if (ctrl_seen[g] !== 1'b1) how = {how, ", bit already cleared"};
+    record_stop(g, core_cycles(from, gate_rise[g]), how, !busy);
+
+    if (g < 4) begin
+      asleep[g] = 1'b1;
+      if (!wake_pending[g] && entries[g].size() > 0) begin
+        wake_pending[g] = 1'b1;
+        wake_serial[g] = consumed[g];
+        wake_time[g] = entries[g][0];
+      end
+    end
+  endfunction
+
+  function automatic void gate_opened(int g);
+    if (g < 4) asleep[g] = 1'b0;
+  endfunction
+
+  for (genvar g = 0; g < 6; g++) begin : g_gate
     realtime fall_time;
     bit      seen_rise = 1'b0;
     bit      seen_fall = 1'b0;
 
+    always @(posedge root[g]) begin
+      root_before[g] = root_rise[g];
+      root_rise[g] = $realtime;
+    end
+
+    // pulse widths
     always @(gated[g]) begin
       if ($isunknown(gated[g])) begin
-        if (rst_core_n === 1'b1) gated_unknown[g]++;
+        if (armed) gated_unknown[g]++;
+        seen_rise = 1'b0;
+        seen_fall = 1'b0;
       end else if (gated[g]) begin
-        if (seen_fall && $realtime - fall_time < low_min[g]) low_min[g] = $realtime - fall_time;
-        rise_time = $realtime;
+        if (armed && seen_fall && $realtime - fall_time < low_min[g]) low_min[g] = $realtime - fall_time;
+        gate_rise[g] = $realtime;
         seen_rise = 1'b1;
-        last_rise[g] = $realtime;
-        if (await_rise[g]) begin
-          first_rise[g] = $realtime;
-          await_rise[g] = 1'b0;
-        end
       end else begin
-        if (seen_rise && $realtime - rise_time < high_min[g]) high_min[g] = $realtime - rise_time;
+        if (armed && seen_rise && $realtime - gate_rise[g] < high_min[g]) high_min[g] = $realtime - gate_rise[g];
         fall_time = $realtime;
         seen_fall = 1'b1;
+      end
+    end
+
+    // decide in mid-cycle whether the last root edge passed
+    always @(negedge root[g]) begin
+      if (armed) begin
+        bit passed;
+        passed = root_rise[g] - gate_rise[g] < 0.001;
+        if (passed && !gate_open[g]) gate_opened(g);
+        if (!passed && gate_open[g]) gate_closed(g);
+        gate_open[g] = passed;
+        if (g == 4 && passed && restart_pending[g] && root_rise[g] > ctrl_fall[g]) begin
+          restart_pending[g] = 1'b0;
+          record_restart(g, core_cycles(ctrl_fall[g], root_rise[g]), "bit cleared, to the first passed edge");
+        end
       end
     end
   end
@@ -237,14 +528,14 @@ module tb;
   // every clk_tdc edge that samples a timestamp must pass the gate
   int tdc_edges_sampled = 0;
   int tdc_edges_missed = 0;
+  bit tdc_edge_samples = 1'b0;
 
-  always @(posedge clk_tdc) begin
-    if (|ts_valid && rst_tdc_n) begin
-      realtime edge_time;
-      edge_time = $realtime;
+  always @(posedge clk_tdc) tdc_edge_samples = (|ts_valid) && rst_tdc_n;
+
+  always @(negedge clk_tdc) begin
+    if (armed && tdc_edge_samples) begin
       tdc_edges_sampled++;
-      #0.5;
-      if (last_rise[4] < edge_time - 0.01) begin
+      if (root_rise[4] - gate_rise[4] >= 0.001) begin
         tdc_edges_missed++;
         fail("a clk_tdc edge that samples a timestamp was held by the gate");
       end
@@ -252,143 +543,120 @@ module tb;
   end
 
   // ---------------------------------------------------------------------------
-  // Partition probes
+  // Partition events, sampled in mid-cycle on the partition's own clocks
 
-  wire [3:0] quad_run     = dut.u_seq.quad_run;
-  wire [3:0] quad_waiting = dut.u_seq.quad_waiting;
-  wire [3:0] quad_enable  = dut.u_clkrst.quad_enable;
-  wire [3:0] quad_stop    = dut.u_regs.quad_stop;
-  wire [3:0] quad_pop     = {dut.u_quad3.pop, dut.u_quad2.pop, dut.u_quad1.pop, dut.u_quad0.pop};
-  wire [3:0] quad_disc    = {dut.u_quad3.discard, dut.u_quad2.discard, dut.u_quad1.discard, dut.u_quad0.discard};
-  wire [3:0] quad_wr      = {dut.u_quad3.stat_wr, dut.u_quad2.stat_wr, dut.u_quad1.stat_wr, dut.u_quad0.stat_wr};
-  wire [3:0] quad_ovf     = {dut.u_quad3.stat_ovf, dut.u_quad2.stat_ovf, dut.u_quad1.stat_ovf, dut.u_quad0.stat_ovf};
-  wire [3:0] fifo_write   = {dut.u_quad3.u_fifo.write, dut.u_quad2.u_fifo.write,
-                             dut.u_quad1.u_fifo.write, dut.u_quad0.u_fifo.write};
+  function automatic void fifo_written(int q, realtime at);
+    entries[q].push_back(at);
+    ts_written[q]++;
+    if (asleep[q] && !wake_pending[q]) begin
+      wake_pending[q] = 1'b1;
+      wake_serial[q] = ts_written[q] - 1;
+      wake_time[q] = at;
+    end
+  endfunction
 
-  int ts_sent [4];
-  int ts_written [4];
-  int ts_overflow [4];
-  int popped [4];
-  int discarded [4];
-  int written [4];
+  function automatic void entry_taken(int q, bit pop, realtime at);
+    int serial;
+    serial = consumed[q];
+    consumed[q]++;
+    if (pop) popped[q]++;
+    else discarded[q]++;
+    if (entries[q].size() == 0) begin
+      orphans[q]++;
+      fail($sformatf("%s: %s with no entry in the FIFO", gate_name[q], pop ? "pop" : "discard"));
+      return;
+    end
+    void'(entries[q].pop_front());
+    if (wake_pending[q] && serial == wake_serial[q]) begin
+      wake_pending[q] = 1'b0;
+      if (pop) record_restart(q, core_cycles(wake_time[q], at), "woken by a timestamp, to the pop");
+      else note($sformatf("%s: the waking entry was discarded, no restart to count", gate_name[q]));
+    end
+  endfunction
 
   for (genvar q = 0; q < 4; q++) begin : g_quad
-    bit stopping = 1'b0;
-    int request_index;
-    bit stop_seen = 1'b0;
-    int bit_index;
-    bit waking = 1'b0;
-    int wake_index;
-    bit have_source = 1'b0;
-    realtime source_time;
+    realtime    clk_rise;
+    realtime    tdc_rise;
+    logic [5:0] gray_seen = '0;
+    logic       enable_seen = 1'b1;
+    logic       ack_seen = 1'b0;
 
-    // count events on the gated clocks
-    always @(posedge gated[q]) begin
-      if (quad_pop[q]) popped[q]++;
-      if (quad_disc[q]) discarded[q]++;
-      if (quad_wr[q]) written[q]++;
-    end
+    always @(posedge quad_clk[q]) clk_rise = $realtime;
+    always @(posedge quad_clk_tdc[q]) tdc_rise = $realtime;
 
-    always @(posedge tdc_gated) begin
-      if (fifo_write[q]) begin
-        ts_written[q]++;
-        if (!quad_enable[q] && !have_source) begin
-          have_source = 1'b1;
-          source_time = $realtime;
-        end
-      end
-      if (quad_ovf[q]) ts_overflow[q]++;
-    end
-
-    // Stop counts from the later of the request bit and the cycle in which
-    // the partition ran out of work, so that a drain is not counted.
-    always @(posedge core_root) begin
-      int k;
-      k = core_index($realtime);
-      if (quad_stop[q] && !stop_seen) bit_index = k - 1;
-      stop_seen = quad_stop[q];
-      if (!stopping && quad_enable[q] && !quad_run[q]) begin
-        stopping = 1'b1;
-        request_index = k - 1;
-      end else if (stopping) begin
-        if (quad_run[q]) begin
-          stopping = 1'b0;
-        end else if (!quad_enable[q]) begin
-          stopping = 1'b0;
-          record_stop(q, core_index(last_rise[q]) - request_index,
-                      request_index == bit_index ? "from the bit, idle" : "from the end of the work");
-        end
-      end
-
-      // wake by timestamps in an open frame
-      if (!waking && !quad_enable[q] && quad_stop[q] && quad_waiting[q]) begin
-        waking = 1'b1;
-        wake_index = k - 1;
-      end else if (waking && !quad_run[q]) begin
-        waking = 1'b0;
+    always @(negedge quad_clk[q]) begin
+      if (armed) begin
+        if (stat_pop[q] === 1'b1) entry_taken(q, 1'b1, clk_rise);
+        if (stat_disc[q] === 1'b1) entry_taken(q, 1'b0, clk_rise);
+        if (stat_wr[q] === 1'b1) state_writes[q]++;
       end
     end
 
-    always @(posedge gated[q]) begin
-      if (quad_pop[q] && waking) begin
-        int k;
-        k = core_index($realtime);
-        waking = 1'b0;
-        record_restart(q, k - wake_index, "wake by timestamps, to the pop");
-        if (have_source) begin
-          note($sformatf("%s: %0d core cycles from the FIFO write to the pop", gate_name[q],
-                         k - core_index(source_time)));
-          if (k - core_index(source_time) > wake_e2e_worst[q]) wake_e2e_worst[q] = k - core_index(source_time);
+    always @(negedge quad_clk_tdc[q]) begin
+      if (armed) begin
+        if (wr_gray[q] !== gray_seen) begin
+          if ($isunknown(wr_gray[q]) || $countones(wr_gray[q] ^ gray_seen) != 1)
+            fail($sformatf("%s: write pointer moved from %b to %b", gate_name[q], gray_seen, wr_gray[q]));
+          fifo_written(q, tdc_rise);
+          gray_seen = wr_gray[q];
         end
+        if (stat_ovf[q] === 1'b1) ts_overflow[q]++;
       end
-      if (quad_pop[q]) have_source = 1'b0;
+    end
+
+    // run request, end of the sweep and configuration bytes on the ungated clock
+    always @(negedge clk_core) begin
+      if (armed) begin
+        if (enable_seen === 1'b1 && gate_enable[q] === 1'b0) run_fall[q] = root_before[q];
+        enable_seen = gate_enable[q];
+        if (frm_req[q] === 1'b1 && frm_cmd[q] === 1'b1 && frm_ack[q] === 1'b1) sweep_due[q] = 1'b0;
+        if (cfg_ack[q] === 1'b1 && !ack_seen) cfg_acks[q]++;
+        if (cfg_ack[q] === 1'b0 && ack_seen) cfg_ack_fall[q] = root_rise[q];
+        ack_seen = cfg_ack[q] === 1'b1;
+      end
     end
   end
 
   // ---------------------------------------------------------------------------
   // Readout host on the ungated clk_ro
 
-  int  ready_pct = 100;
-  int  host_beats = 0;
-  int  host_header = 0;
-  int  host_frames = 0;
-  realtime last_take = 0.0;
+  int      ready_pct = 100;
+  int      host_beats = 0;
+  int      host_header = 0;
+  int      host_frames = 0;
+  int      host_errors = 0;
   realtime first_take = 0.0;
   bit      await_take = 1'b0;
 
-  function automatic logic [31:0] depth_word(int beat);
-    logic [10:0] n;
-    logic [8:0]  address;
-    n = 11'(beat);
-    address = {n[9:5], n[3:0]};
-    case ({n[10], n[4]})
-      2'd0:    return dut.u_depth0.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      2'd1:    return dut.u_depth1.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      2'd2:    return dut.u_depth2.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      default: return dut.u_depth3.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-    endcase
-  endfunction
-
   always @(posedge clk_ro) begin
+    bit took;
+    took = 1'b0;
     if (depth_hdr_valid === 1'b1 && depth_hdr_ready === 1'b1) begin
-      if ((host_header % 3 == 2) !== (depth_hdr_last === 1'b1))
+      if ((host_header % 3 == 2) !== (depth_hdr_last === 1'b1)) begin
+        host_errors++;
         fail($sformatf("header word %0d with depth_hdr_last %b", host_header % 3, depth_hdr_last));
+      end
       host_header++;
+      took = 1'b1;
     end
     if (depth_valid === 1'b1 && depth_ready === 1'b1) begin
       int beat;
       beat = host_beats % BEATS;
-      last_take = $realtime;
-      if (await_take) begin
-        first_take = $realtime;
-        await_take = 1'b0;
-      end
-      if ((beat == BEATS - 1) !== (depth_last === 1'b1))
+      if ((beat == BEATS - 1) !== (depth_last === 1'b1)) begin
+        host_errors++;
         fail($sformatf("beat %0d with depth_last %b", beat, depth_last));
-      if (depth_data !== depth_word(beat))
+      end
+      if (depth_data !== depth_word(beat)) begin
+        host_errors++;
         fail($sformatf("beat %0d is 0x%08h, the buffer holds 0x%08h", beat, depth_data, depth_word(beat)));
+      end
       host_beats++;
       if (beat == BEATS - 1) host_frames++;
+      took = 1'b1;
+    end
+    if (took && await_take) begin
+      first_take = $realtime;
+      await_take = 1'b0;
     end
     #1;
     depth_ready = ($urandom % 100) < ready_pct;
@@ -406,6 +674,7 @@ module tb;
     apb_pwrite = write;
     apb_paddr = addr;
     apb_pwdata = data;
+    if (write && (addr == EM_CFG || addr == TBL_DATA)) config_writes++;
     @(posedge pclk) #1;
     apb_penable = 1'b1;
     waits = 0;
@@ -431,27 +700,48 @@ module tb;
   endtask
 
   logic [5:0] ctrl_value = '0;
-  logic [5:0] ctrl_seen = '0;
-  realtime    last_ctrl_change [6];
 
-  always @(dut.u_regs.ctrl) begin
-    for (int b = 0; b < 6; b++) begin
-      if (dut.u_regs.ctrl[b] !== ctrl_seen[b]) begin
-        last_ctrl_change[b] = $realtime;
-        if (!dut.u_regs.ctrl[b]) await_rise[b] = 1'b1;
-        if (b == 5 && !dut.u_regs.ctrl[b]) await_take = 1'b1;
+  task automatic write_ctrl(logic [5:0] value);
+    ctrl_value = value;
+    apb_write(CTRL, {26'd0, ctrl_value});
+    if (ctrl !== ctrl_value) fail($sformatf("CTRL reads %b inside, %b was written", ctrl, ctrl_value));
+  endtask
+
+  task automatic set_ctrl(int g, bit value);
+    logic [5:0] next;
+    next = ctrl_value;
+    next[g] = value;
+    write_ctrl(next);
+  endtask
+
+  // Pair each exact figure since the last read with its CLK_LAT field. The
+  // field is scaled to clk_core cycles by the periods alone, so the difference
+  // shows what a conversion has to add.
+  task automatic read_clk_lat(int g);
+    logic [31:0] value;
+    apb_read(clk_lat(g), value);
+    for (int kind = 0; kind < 3; kind++) begin
+      if (lat_events[g][kind] > 0) begin
+        int  field;
+        real field_core;
+        real diff;
+        field = (kind == 2) ? int'(value[11:8]) : int'(value[3:0]);
+        field_core = real'(field) * gate_period[g] / CORE_PERIOD;
+        diff = real'(lat_exact[g][kind]) - field_core;
+        note($sformatf("CLK_LAT %s %s: field %0d (%.2f core cycles), exact %0d, exact minus field %.2f%s",
+                       gate_name[g], kind_name[kind], field, field_core, lat_exact[g][kind], diff,
+                       lat_events[g][kind] > 1 ? $sformatf(", last of %0d", lat_events[g][kind]) : ""));
+        lat_pairs[g][kind]++;
+        if (diff > lat_diff[g][kind]) lat_diff[g][kind] = diff;
+        lat_events[g][kind] = 0;
       end
     end
-    ctrl_seen = dut.u_regs.ctrl;
-  end
-
-  // write CTRL, return when the core register took it
-  task automatic set_ctrl(int bit_index, bit value, output realtime taken);
-    ctrl_value[bit_index] = value;
-    apb_write(12'h004, {26'd0, ctrl_value});
-    if (dut.u_regs.ctrl[bit_index] !== value) fail($sformatf("CTRL[%0d] did not take %0b", bit_index, value));
-    taken = last_ctrl_change[bit_index];
   endtask
+
+  // drop exact figures that the hardware meter does not measure
+  function automatic void forget_clk_lat(int g);
+    for (int kind = 0; kind < 3; kind++) lat_events[g][kind] = 0;
+  endfunction
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk_core);
@@ -463,10 +753,11 @@ module tb;
   int next_pixel [4];
 
   // send one timestamp, taking the pixels in turn so that the depth words differ
-  task automatic send_timestamp(int q);
-    int pixel;
-    pixel = next_pixel[q] % PIXELS;
-    next_pixel[q]++;
+  task automatic send_timestamp(int q, int pixel = -1);
+    if (pixel < 0) begin
+      pixel = next_pixel[q] % PIXELS;
+      next_pixel[q]++;
+    end
     @(posedge clk_tdc) #1;
     ts_valid[q] = 1'b1;
     ts_pixel[q] = 10'(pixel);
@@ -478,24 +769,61 @@ module tb;
 
   task automatic pulse_frame(bit end_edge);
     @(posedge clk_core) #1;
-    if (end_edge) frame_end = 1'b1;
-    else frame_start = 1'b1;
+    if (end_edge) begin
+      frame_end = 1'b1;
+      frame_end_time = $realtime;
+      for (int q = 0; q < 4; q++) sweep_due[q] = 1'b1;
+    end else begin
+      frame_start = 1'b1;
+    end
+    frame_pulses++;
     wait_core(4);
     #1;
     frame_start = 1'b0;
     frame_end = 1'b0;
   endtask
 
-  task automatic wait_gate_shut(int g, int cycles, string what);
+  task automatic wait_stopped(int g, int cycles, string what);
+    int waited;
+    waited = 0;
+    while (stop_open[g] && waited < cycles) begin
+      wait_core(1);
+      waited++;
+    end
+    if (stop_open[g]) fail($sformatf("%s: the stop of %s never completed", what, gate_name[g]));
+  endtask
+
+  task automatic wait_written(int q, string what);
+    int waited;
+    waited = 0;
+    while (ts_written[q] < ts_sent[q] && waited < 200) begin
+      wait_core(1);
+      waited++;
+    end
+    if (ts_written[q] < ts_sent[q]) fail($sformatf("%s: %0d timestamps to quadrant %0d not written", what,
+                                                   ts_sent[q] - ts_written[q], q));
+  endtask
+
+  // wait for a woken partition to take its entries and stop again
+  task automatic wait_asleep(int q, string what);
+    int waited;
+    wait_written(q, what);
+    waited = 0;
+    while ((wake_pending[q] || entries[q].size() > 0 || gate_open[q]) && waited < 600) begin
+      wait_core(1);
+      waited++;
+    end
+    if (wake_pending[q]) fail($sformatf("%s: the restart of %s never completed", what, gate_name[q]));
+    else if (gate_open[q]) fail($sformatf("%s: %s did not stop after its work", what, gate_name[q]));
+  endtask
+
+  task automatic wait_restart(int g, string what);
     realtime limit;
-    limit = $realtime + 400.0 * gate_period[g];
-    forever begin
-      #(gate_period[g] * real'(cycles));
-      if ($realtime - last_rise[g] > gate_period[g] * real'(cycles) - 0.01) break;
-      if ($realtime > limit) begin
-        fail($sformatf("%s: %s never shut", what, gate_name[g]));
-        break;
-      end
+    limit = $realtime + 100.0 * gate_period[g];
+    while (restart_pending[g] && $realtime < limit) wait_core(1);
+    if (restart_pending[g]) begin
+      fail($sformatf("%s: the restart of %s never completed", what, gate_name[g]));
+      restart_pending[g] = 1'b0;
     end
   endtask
 
@@ -504,7 +832,7 @@ module tb;
     realtime limit;
     limit = $realtime + timeout;
     forever begin
-      apb_read(12'h008, status);
+      apb_read(STATUS, status);
       if (status[bit_index] === 1'b0) break;
       if ($realtime > limit) begin
         fail($sformatf("%s: STATUS[%0d] stayed set", what, bit_index));
@@ -514,84 +842,211 @@ module tb;
     end
   endtask
 
-  // stop a partition that is idle, wake it with timestamps, release it
-  task automatic partition_round(int q, int round);
-    realtime taken;
+  // stop an idle partition, wake it with timestamps, let it stop, release it
+  task automatic partition_round(int q, string what);
     int burst;
-    note($sformatf("partition %0d, round %0d", q, round));
-    set_ctrl(q, 1'b1, taken);
-    wait_gate_shut(q, 20, "idle stop");
+    note($sformatf("partition %0d, %s", q, what));
+    set_ctrl(q, 1'b1);
+    wait_stopped(q, 50, what);
+    read_clk_lat(q);
 
-    // wake by timestamps at a random phase
     repeat ($urandom % 7) @(posedge clk_tdc);
     burst = 1 + $urandom % 3;
     repeat (burst) send_timestamp(q);
-    wait_gate_shut(q, 30, "stop after the wake");
+    wait_asleep(q, what);
+    read_clk_lat(q);
 
-    // release by clearing the bit
     wait_core($urandom % 5);
-    set_ctrl(q, 1'b0, taken);
-    clock_back(q, taken, "bit cleared, clock back");
+    set_ctrl(q, 1'b0);
+    wait_core(4);
   endtask
 
-  // first gated edge after a release, in core cycles
-  task automatic clock_back(int g, realtime taken, string how);
-    realtime limit;
-    limit = taken + 100.0 * gate_period[g];
-    while (await_rise[g] && $realtime < limit) #0.5;
-    if (await_rise[g]) fail($sformatf("%s did not restart", gate_name[g]));
-    else record_restart(g, core_index(first_rise[g]) - core_index(taken), how);
-  endtask
-
-  // stop clk_tdc, send timestamps through the shut gate, release
+  // stop clk_tdc while idle, send timestamps through the shut gate, release
   task automatic tdc_round(int round);
-    realtime taken;
     note($sformatf("clk_tdc, round %0d", round));
-    set_ctrl(4, 1'b1, taken);
-    wait_gate_shut(4, 20, "clk_tdc stop");
-    record_stop(4, core_index(last_rise[4]) - core_index(taken), "from the bit");
+    set_ctrl(4, 1'b1);
+    wait_stopped(4, 50, "clk_tdc stop");
+    read_clk_lat(4);
 
-    // timestamps while the gate is shut
     for (int burst = 0; burst < 3; burst++) begin
       int q;
-      int written_before;
       q = $urandom % 4;
-      written_before = ts_written[q];
       repeat ($urandom % 9) @(posedge clk_tdc);
       fork
         send_timestamp(q);
         if (round % 2 == 1) send_timestamp((q + 1) % 4);
       join
-      wait_gate_shut(4, 20, "clk_tdc after a timestamp");
-      if (ts_written[q] == written_before) fail($sformatf("timestamp to quadrant %0d not written while clk_tdc was shut", q));
+      wait_written(q, "clk_tdc shut");
+      wait_written((q + 1) % 4, "clk_tdc shut");
+      wait_core(20);
     end
+    forget_clk_lat(4);
 
     wait_core($urandom % 5);
-    set_ctrl(4, 1'b0, taken);
-    clock_back(4, taken, "bit cleared, clock back");
+    set_ctrl(4, 1'b0);
+    wait_restart(4, "clk_tdc release");
+    read_clk_lat(4);
   endtask
 
-  // stop clk_ro with beats in flight and release it
-  task automatic ro_round(int round, int at_beat, bit measure);
-    realtime taken;
+  // stop clk_tdc in the middle of a burst on all four quadrants
+  task automatic tdc_busy_round(int round);
+    note($sformatf("clk_tdc stopped during a burst, round %0d", round));
+    fork
+      for (int i = 0; i < 24; i++) send_timestamp(0);
+      for (int i = 0; i < 24; i++) send_timestamp(1);
+      for (int i = 0; i < 24; i++) send_timestamp(2);
+      for (int i = 0; i < 24; i++) send_timestamp(3);
+      begin
+        #(60.0 + real'($urandom % 100));
+        set_ctrl(4, 1'b1);
+      end
+    join
+    wait_stopped(4, 50, "clk_tdc stop after a burst");
+    for (int q = 0; q < 4; q++) wait_written(q, "clk_tdc stop after a burst");
+    read_clk_lat(4);
+    wait_core($urandom % 5);
+    set_ctrl(4, 1'b0);
+    wait_restart(4, "clk_tdc release");
+    read_clk_lat(4);
+  endtask
+
+  // stop a partition whose FIFO holds entries for one pixel, taken one every
+  // 12 cycles, with no new work after the request
+  task automatic drain_round(int q);
+    int pixel;
+    pixel = 60 + q;
+    note($sformatf("partition %0d stopped with entries for pixel %0d in its FIFO", q, pixel));
+    repeat (20 + $urandom % 6) send_timestamp(q, pixel);
+    set_ctrl(q, 1'b1);
+    wait_stopped(q, 2000, "stop with entries");
+    read_clk_lat(q);
+    set_ctrl(q, 1'b0);
+    wait_core(4);
+  endtask
+
+  // The register file finishes every configuration handshake before it takes
+  // the next APB write, so the CTRL write is issued right behind it.
+  task automatic config_then_stop(int q);
+    note($sformatf("partition %0d: offset written, then its stop bit", q));
+    apb_write(TBL_ADDR, {18'd0, 1'b0, 1'b0, 2'(q), 10'(q + 1)});
+    apb_write(TBL_DATA, 32'd0);
+    set_ctrl(q, 1'b1);
+    note($sformatf("partition %0d: stop bit set %0d core cycles after its configuration acknowledge fell",
+                   q, core_cycles(cfg_ack_fall[q], ctrl_rise[q])));
+    wait_stopped(q, 50, "stop after a configuration write");
+    read_clk_lat(q);
+    set_ctrl(q, 1'b0);
+    wait_core(4);
+  endtask
+
+  // configuration writes wake stopped partitions, which then stop again
+  task automatic config_while_stopped();
+    int acks [4];
+    note("configuration written to stopped partitions");
+    write_ctrl(ctrl_value | 6'h0f);
+    for (int q = 0; q < 4; q++) wait_stopped(q, 50, "stop before a configuration write");
+    for (int q = 0; q < 4; q++) read_clk_lat(q);
+
+    for (int q = 0; q < 4; q++) acks[q] = cfg_acks[q];
+    apb_write(EM_CFG, EM_VALUE);
+    apb_write(TBL_ADDR, {18'd0, 1'b0, 1'b0, 2'd3, 10'd0});
+    apb_write(TBL_DATA, 32'd0);
+    wait_core(30);
+    for (int q = 0; q < 4; q++) begin
+      int expected;
+      expected = (q == 3) ? 5 : 4;
+      if (cfg_acks[q] - acks[q] != expected)
+        fail($sformatf("partition %0d took %0d of %0d configuration bytes while stopped", q, cfg_acks[q] - acks[q], expected));
+      if (gate_open[q]) fail($sformatf("%s did not stop after the configuration write", gate_name[q]));
+    end
+    for (int q = 0; q < 4; q++) read_clk_lat(q);
+    write_ctrl(ctrl_value & 6'h30);
+    wait_core(4);
+  endtask
+
+  // a partition stopped and woken while clk_tdc is stopped
+  task automatic stop_beside_tdc(int q);
+    note($sformatf("partition %0d while clk_tdc is stopped", q));
+    set_ctrl(4, 1'b1);
+    wait_stopped(4, 50, "clk_tdc stop");
+    read_clk_lat(4);
+    partition_round(q, "while clk_tdc is stopped");
+    forget_clk_lat(4);
+    set_ctrl(4, 1'b0);
+    wait_restart(4, "clk_tdc release");
+    read_clk_lat(4);
+  endtask
+
+  // a partition stopped and woken while another one stays stopped
+  task automatic stop_beside_partition(int held, int q);
+    note($sformatf("partition %0d while partition %0d is stopped", q, held));
+    set_ctrl(held, 1'b1);
+    wait_stopped(held, 50, "held partition");
+    read_clk_lat(held);
+    partition_round(q, $sformatf("while partition %0d is stopped", held));
+    send_timestamp(held);
+    wait_asleep(held, "held partition woken");
+    read_clk_lat(held);
+    set_ctrl(held, 1'b0);
+    wait_core(4);
+  endtask
+
+  // stop every partition in the middle of the frame-end sweep
+  task automatic sweep_stop();
+    int delay;
+    delay = 30 + $urandom % 300;
+    pulse_frame(1'b1);
+    wait_core(delay);
+    write_ctrl(ctrl_value | 6'h0f);
+    note($sformatf("stop bits set %0d core cycles after the frame end", core_cycles(frame_end_time, ctrl_rise[0])));
+    for (int q = 0; q < 4; q++) begin
+      if (!request_sweep[q]) fail($sformatf("partition %0d had finished its sweep before the request", q));
+      wait_stopped(q, 4000, "stop during the sweep");
+      read_clk_lat(q);
+    end
+    write_ctrl(ctrl_value & 6'h30);
+  endtask
+
+  // stop clk_ro with beats in flight and release it, and optionally stop a
+  // partition while clk_ro is shut
+  task automatic ro_round(int round, int at_beat, bit measure, int partition = -1);
     int beats_at_stop;
     note($sformatf("clk_ro, round %0d at beat %0d", round, at_beat));
     while (host_beats % BEATS < at_beat) @(posedge clk_ro);
-    set_ctrl(5, 1'b1, taken);
-    wait_gate_shut(5, 12, "clk_ro stop");
-    record_stop(5, core_index(last_rise[5]) - core_index(taken), "from the bit");
+    set_ctrl(5, 1'b1);
+    wait_stopped(5, 50, "clk_ro stop");
+    read_clk_lat(5);
     beats_at_stop = host_beats;
+
+    if (partition >= 0) begin
+      note($sformatf("partition %0d while clk_ro is stopped", partition));
+      set_ctrl(partition, 1'b1);
+      wait_stopped(partition, 50, "partition stop beside clk_ro");
+      read_clk_lat(partition);
+      set_ctrl(partition, 1'b0);
+    end
     repeat (20 + $urandom % 20) @(posedge clk_ro);
     if (host_beats != beats_at_stop) fail("the host took beats while clk_ro was shut");
 
     if (measure) ready_pct = 100;
-    set_ctrl(5, 1'b0, taken);
-    while (await_take && $realtime < taken + 2000.0) @(posedge clk_ro);
-    if (beats_at_stop % BEATS == 0) note("the frame was read out before the stop, nothing to restart");
-    else if (await_take) fail("no beat after the clk_ro restart");
-    else if (measure) record_restart(5, core_index(first_take) - core_index(taken), "bit cleared, to the first beat");
-    else note($sformatf("clk_ro restart %0d core cycles to the first beat with a stalling host",
-                        core_index(first_take) - core_index(taken)));
+    await_take = 1'b1;
+    set_ctrl(5, 1'b0);
+    while (await_take && $realtime < ctrl_fall[5] + 2000.0) @(posedge clk_ro);
+    restart_pending[5] = 1'b0;
+    if (beats_at_stop % BEATS == 0 && host_header % 3 == 0) begin
+      note("the frame was read out before the stop, nothing to restart");
+      await_take = 1'b0;
+    end else if (await_take) begin
+      fail("the restart of u_gate_ro never completed");
+      await_take = 1'b0;
+    end else if (measure) begin
+      record_restart(5, core_cycles(ctrl_fall[5], first_take), "bit cleared, to the first beat taken");
+      read_clk_lat(5);
+    end else begin
+      note($sformatf("clk_ro restart %0d core cycles to the first beat with a stalling host",
+                     core_cycles(ctrl_fall[5], first_take)));
+      forget_clk_lat(5);
+    end
     ready_pct = 75;
   endtask
 
@@ -605,12 +1060,16 @@ module tb;
   // ---------------------------------------------------------------------------
   // Sequence
 
-  initial begin : run
+  initial begin : stimulus
     logic [31:0] value;
-    realtime taken;
 
     #0.2;
     note($sformatf("clock phases: clk_tdc %.3f ns, clk_ro %.3f ns, pclk %.3f ns", tdc_phase, ro_phase, apb_phase));
+`ifdef GATES_TOP
+    note("probes: the top's netlist");
+`else
+    note("probes: the top's RTL");
+`endif
     for (int q = 0; q < 4; q++) begin
       ts_time[q] = '0;
       ts_pixel[q] = '0;
@@ -625,20 +1084,27 @@ module tb;
     #300;
 
     note("configuration: threshold 1, offsets 0 for pixels 0 to 63");
-    apb_write(12'h010, 32'h0001_0308);
-    apb_write(12'h020, 32'h0000_1000);
-    for (int p = 0; p < PIXELS; p++) apb_write(12'h024, 32'd0);
+    apb_write(EM_CFG, EM_VALUE);
+    apb_write(TBL_ADDR, 32'h0000_1000);
+    for (int p = 0; p < PIXELS; p++) apb_write(TBL_DATA, 32'd0);
     wait_status_clear(3, 30_000.0, "clearing sweep");
-    apb_write(12'h030, 32'h1);
+    apb_write(PERF_CLEAR, 32'h1);
+    @(negedge clk_core);
+    armed = 1'b1;
 
-    note("frame 0: partition stops and wakes");
+    note("frame 0: each partition stopped and woken while the others run");
     pulse_frame(1'b0);
     wait_core(20);
     for (int round = 0; round < 3; round++)
-      for (int q = 0; q < 4; q++) partition_round(q, round);
+      for (int q = 0; q < 4; q++) partition_round(q, $sformatf("round %0d", round));
 
-    note("frame 0: clk_tdc stops");
+    note("frame 0: clk_tdc stopped while idle");
     for (int round = 0; round < 4; round++) tdc_round(round);
+    note("frame 0: clk_tdc stopped during a burst");
+    for (int round = 0; round < 2; round++) tdc_busy_round(round);
+
+    note("frame 0: partitions stopped with entries in their FIFOs");
+    for (int q = 0; q < 4; q++) drain_round(q);
 
     note("frame 0: stop bits set during a burst");
     fork
@@ -648,13 +1114,21 @@ module tb;
       for (int i = 0; i < 20; i++) send_timestamp(3);
       begin
         #150;
-        ctrl_value[3:0] = 4'hF;
-        apb_write(12'h004, {26'd0, ctrl_value});
+        write_ctrl(ctrl_value | 6'h0f);
       end
     join
-    for (int q = 0; q < 4; q++) wait_gate_shut(q, 30, "stop after a drain");
-    ctrl_value[3:0] = 4'h0;
-    apb_write(12'h004, {26'd0, ctrl_value});
+    for (int q = 0; q < 4; q++) wait_stopped(q, 2000, "stop during a burst");
+    for (int q = 0; q < 4; q++) read_clk_lat(q);
+    write_ctrl(ctrl_value & 6'h30);
+
+    note("frame 0: stop bits next to configuration writes");
+    for (int q = 0; q < 4; q++) config_then_stop(q);
+    config_while_stopped();
+
+    note("frame 0: partition stops while another gate is stopped");
+    stop_beside_tdc(1);
+    stop_beside_partition(0, 2);
+    stop_beside_partition(3, 1);
 
     note("frame 0: remaining pixels");
     fork
@@ -665,13 +1139,15 @@ module tb;
     join
     #300;
 
-    note("frame 0: end and readout with clk_ro stops");
+    note("frame 0: end, partitions stopped during the sweep");
     ready_pct = 75;
-    pulse_frame(1'b1);
+    sweep_stop();
+
+    note("frame 0: readout with clk_ro stops");
     ro_round(0, 1, 1'b1);
-    ro_round(1, 400 + $urandom % 100, 1'b1);
+    ro_round(1, 400 + $urandom % 100, 1'b1, 3);
     ro_round(2, 900 + $urandom % 100, 1'b1);
-    ro_round(3, 1500 + $urandom % 100, 1'b1);
+    ro_round(3, 1500 + $urandom % 100, 1'b1, 0);
     wait_frame_read(1, 100_000.0);
 
     note("frame 1: clk_ro stops with a stalling host");
@@ -692,31 +1168,41 @@ module tb;
     note("accounting");
     #2_000;
     for (int q = 0; q < 4; q++) begin
-      apb_read(12'h040 + 12'(16 * q), value);
+      int missing;
+      apb_read(perf_pops(q), value);
       note($sformatf("quadrant %0d: %0d sent, %0d written to the FIFO, %0d overflow, %0d popped, %0d discarded, %0d state writes, PERF_POPS %0d",
-                     q, ts_sent[q], ts_written[q], ts_overflow[q], popped[q], discarded[q], written[q], value[23:0]));
+                     q, ts_sent[q], ts_written[q], ts_overflow[q], popped[q], discarded[q], state_writes[q], value[23:0]));
+      missing = ts_sent[q] - ts_written[q];
+      lost[4] += (missing < 0 ? -missing : missing) + ts_overflow[q];
       if (ts_written[q] != ts_sent[q]) fail($sformatf("quadrant %0d: %0d timestamps sent, %0d written", q, ts_sent[q], ts_written[q]));
       if (ts_overflow[q] != 0) fail($sformatf("quadrant %0d: %0d overflows", q, ts_overflow[q]));
-      if (popped[q] + discarded[q] != ts_written[q])
+
+      missing = ts_written[q] - popped[q] - discarded[q];
+      lost[q] += (missing < 0 ? -missing : missing) + orphans[q];
+      if (missing != 0)
         fail($sformatf("quadrant %0d: %0d written, %0d popped and %0d discarded", q, ts_written[q], popped[q], discarded[q]));
-      if (written[q] != popped[q]) fail($sformatf("quadrant %0d: %0d popped, %0d state writes", q, popped[q], written[q]));
-      if (value[23:0] != 24'(popped[q])) fail($sformatf("quadrant %0d: PERF_POPS %0d, %0d pops seen", q, value[23:0], popped[q]));
+      missing = popped[q] - state_writes[q];
+      lost[q] += missing < 0 ? -missing : missing;
+      if (missing != 0) fail($sformatf("quadrant %0d: %0d popped, %0d state writes", q, popped[q], state_writes[q]));
+      missing = popped[q] - int'(value[23:0]);
+      lost[q] += missing < 0 ? -missing : missing;
+      if (missing != 0) fail($sformatf("quadrant %0d: PERF_POPS %0d, %0d pops seen", q, value[23:0], popped[q]));
+      if (wake_pending[q]) fail($sformatf("the restart of %s never completed", gate_name[q]));
     end
+    lost[4] += tdc_edges_missed;
+    lost[5] = host_errors + (host_header > 6 ? host_header - 6 : 6 - host_header)
+              + (host_beats > 2 * BEATS ? host_beats - 2 * BEATS : 2 * BEATS - host_beats);
     note($sformatf("clk_tdc: %0d edges sampled a timestamp, %0d of them held by the gate", tdc_edges_sampled, tdc_edges_missed));
     note($sformatf("host: %0d header words, %0d beats, %0d frames", host_header, host_beats, host_frames));
     if (host_header != 6 || host_beats != 2 * BEATS) fail("the host did not take exactly two frames");
-
-    for (int g = 0; g < 6; g++) begin
-      apb_read(12'h080 + 12'(4 * g), value);
-      note($sformatf("CLK_LAT %0d (%s): stop %0d, restart %0d in its own cycles", g, gate_name[g], value[3:0], value[11:8]));
-    end
+    for (int g = 0; g < 6; g++) if (stop_open[g]) fail($sformatf("the stop of %s never completed", gate_name[g]));
 
     report();
     $finish;
   end
 
   // ---------------------------------------------------------------------------
-  // Table and verdict
+  // Tables and verdict
 
   function automatic string padded(string text, int width);
     while (text.len() < width) text = {text, " "};
@@ -730,30 +1216,60 @@ module tb;
     stop_all = 0;
     restart_all = 0;
     pulse_all = 100.0;
+
     $display("");
-    $display("gate           stops  worst stop  restarts  worst restart  high %%  low %%");
+    $display("gate          stops worst  busy worst margin  restarts worst  high %%  low %%  lost");
     for (int g = 0; g < 6; g++) begin
       real high_pct;
       real low_pct;
       high_pct = 100.0 * high_min[g] / gate_period[g];
       low_pct = 100.0 * low_min[g] / gate_period[g];
-      $display("%s  %5d  %10d  %8d  %13d  %6.1f  %5.1f", padded(gate_name[g], 13), stop_runs[g], stop_worst[g],
-               restart_runs[g], restart_worst[g], high_pct, low_pct);
-      if (stop_runs[g] == 0 || restart_runs[g] == 0) fail($sformatf("%s was not measured", gate_name[g]));
-      if (stop_worst[g] > STOP_LIMIT) fail($sformatf("%s stop %0d cycles, limit %0d", gate_name[g], stop_worst[g], STOP_LIMIT));
-      if (restart_worst[g] > RESTART_LIMIT)
-        fail($sformatf("%s restart %0d cycles, limit %0d", gate_name[g], restart_worst[g], RESTART_LIMIT));
+      $display("%s %5d %5d %5d %5s %6s %9d %5d %7.1f %6.1f %5d", padded(gate_name[g], 12),
+               stop_runs[g], stop_worst[g], busy_runs[g],
+               busy_runs[g] > 0 ? $sformatf("%0d", busy_worst[g]) : "-",
+               busy_bounded[g] > 0 ? $sformatf("%0d", busy_margin[g]) : "-",
+               restart_runs[g], restart_worst[g], high_pct, low_pct, lost[g]);
+
+      if (stop_runs[g] == 0 || restart_runs[g] == 0) fail($sformatf("%s was not stopped and restarted", gate_name[g]));
+      if (g < 5 && busy_bounded[g] == 0) fail($sformatf("%s had no busy stop with a bound", gate_name[g]));
+      if (high_min[g] > 1.0e8 || low_min[g] > 1.0e8) fail($sformatf("%s passed no whole pulse", gate_name[g]));
       if (high_pct < PULSE_LIMIT || low_pct < PULSE_LIMIT)
         fail($sformatf("%s gated pulse %.1f%% high, %.1f%% low, limit %.0f%%", gate_name[g], high_pct, low_pct, PULSE_LIMIT));
       if (gated_unknown[g] != 0) fail($sformatf("%s was unknown %0d times", gate_name[g], gated_unknown[g]));
+      if (lat_pairs[g][0] == 0 || lat_pairs[g][2] == 0)
+        fail($sformatf("%s: no stop or no restart was paired with CLK_LAT", gate_name[g]));
+
       if (stop_worst[g] > stop_all) stop_all = stop_worst[g];
       if (restart_worst[g] > restart_all) restart_all = restart_worst[g];
       if (high_pct < pulse_all) pulse_all = high_pct;
       if (low_pct < pulse_all) pulse_all = low_pct;
     end
-    for (int q = 0; q < 4; q++)
-      $display("%s: worst wake from the FIFO write to the pop %0d core cycles", gate_name[q], wake_e2e_worst[q]);
+
     $display("");
+    $display("gate          CLK_LAT pairs and largest exact minus field, in core cycles");
+    for (int g = 0; g < 6; g++) begin
+      string line;
+      line = padded(gate_name[g], 12);
+      for (int kind = 0; kind < 3; kind++)
+        line = {line, $sformatf("  %s %0d, %s", kind_name[kind], lat_pairs[g][kind],
+                                lat_pairs[g][kind] > 0 ? $sformatf("%.2f", lat_diff[g][kind]) : "-")};
+      $display("%s", line);
+    end
+
+    $display("");
+    for (int g = 0; g < 6; g++) begin
+      $display("FIGURE %s.stop_cycles %0d", gate_name[g], stop_worst[g]);
+      if (busy_runs[g] > 0) $display("FIGURE %s.busy_stop_cycles %0d", gate_name[g], busy_worst[g]);
+      if (busy_bounded[g] > 0) $display("FIGURE %s.busy_margin_cycles %0d", gate_name[g], busy_margin[g]);
+      $display("FIGURE %s.restart_cycles %0d", gate_name[g], restart_worst[g]);
+      $display("FIGURE %s.high_pct %.1f", gate_name[g], 100.0 * high_min[g] / gate_period[g]);
+      $display("FIGURE %s.low_pct %.1f", gate_name[g], 100.0 * low_min[g] / gate_period[g]);
+      $display("FIGURE %s.lost_or_duplicated %0d", gate_name[g], lost[g]);
+      for (int kind = 0; kind < 3; kind++)
+        if (lat_pairs[g][kind] > 0)
+          $display("FIGURE %s.clk_lat_%s_diff %.2f", gate_name[g], kind == 0 ? "stop" : kind == 1 ? "busy" : "restart",
+                   lat_diff[g][kind]);
+    end
     $display("FIGURE stop_cycles %0d", stop_all);
     $display("FIGURE restart_cycles %0d", restart_all);
     $display("FIGURE gated_pulse_pct %.1f", pulse_all);
