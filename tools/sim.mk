@@ -57,6 +57,28 @@ check-stop-restart:
 	$(SIM_PYTHON) checks/sim/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_$(seed).log) || status=1; \
 	$(call sim_verdict,check-stop-restart)
 
+# The same runs on the partition's netlist inside the top's RTL, then on the
+# netlists of both levels, without delays
+SIM_QUAD_FINAL ?= build/dpe_quad/final.v
+SIM_TOP_FINAL ?= build/dpe_top/final.v
+SIM_TOP_SHELL = $(filter-out $(SIM_RTL_ROOT)/rtl/dpe_quad.sv,$(SIM_TOP_RTL))
+
+check-stop-restart-gates:
+	@mkdir -p $(SIM_OUT)
+	@status=0; \
+	for netlist in $(SIM_QUAD_FINAL) $(SIM_TOP_FINAL); do \
+	    [ -f $$netlist ] && echo "netlist $$netlist, md5 $$(md5sum < $$netlist | cut -c 1-12), written $$(date -r $$netlist '+%F %T')"; \
+	done; \
+	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_partition_netlist_$(seed),$(SIM_TOP_SHELL) $(SIM_QUAD_FINAL) \
+	    checks/sim/stop_restart_tb.sv,,--quiet,$(seed)) || status=1;) \
+	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_netlists_$(seed),$(SIM_TOP_FINAL) $(SIM_QUAD_FINAL) \
+	    checks/sim/stop_restart_tb.sv,+define+GATES_TOP,--quiet,$(seed)) || status=1;) \
+	echo "partition's netlist in the top's RTL:"; \
+	$(SIM_PYTHON) checks/sim/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_partition_netlist_$(seed).log) || status=1; \
+	echo "netlists of both levels:"; \
+	$(SIM_PYTHON) checks/sim/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_netlists_$(seed).log) || status=1; \
+	$(call sim_verdict,check-stop-restart-gates)
+
 # Shift through every chain of the stitched netlists
 check-scan-shift:
 	@mkdir -p $(SIM_OUT)
@@ -71,6 +93,9 @@ check-scan-shift:
 # Each check on its bad input, where it must fail
 SIM_CASE_XPROP := tests/cases/sim_xprop_readout_count.patch
 SIM_CASE_STOP := tests/cases/sim_stop_ro_gate_early.patch
+SIM_CASE_WAKE := tests/cases/sim_stop_wake_sync_late.patch
+SIM_CASE_SWEEP := tests/cases/sim_stop_sweep_slow.patch
+SIM_CASE_GATES := tests/cases/sim_gates_core2_enable_high.sed
 SIM_CASE_SCAN := tests/cases/sim_scan_sce_low.txt
 
 # command, check, case, log and the line that the case must cause there
@@ -78,25 +103,36 @@ sim_expect_fail = if $(1); then echo "FAIL $(2) passed $(3)"; status=1; \
     elif ! grep -q '$(5)' $(4); then echo "FAIL $(2) failed on $(3) without '$(5)' in $(4)"; status=1; \
     else echo "$(2) rejects $(3):"; grep -m 1 '$(5)' $(4); fi
 
+SIM_CASE_DIRS := $(addprefix $(SIM_OUT)/,case_xprop case_stop case_wake case_sweep case_gates case_scan)
+
 check-sim-cases:
-	@rm -rf $(SIM_OUT)/case_xprop $(SIM_OUT)/case_stop $(SIM_OUT)/case_scan
-	@mkdir -p $(SIM_OUT)/case_xprop $(SIM_OUT)/case_stop $(SIM_OUT)/case_scan
+	@rm -rf $(SIM_CASE_DIRS)
+	@mkdir -p $(SIM_CASE_DIRS)
 	@cp -r rtl $(SIM_OUT)/case_xprop/ && patch -s -p1 -d $(SIM_OUT)/case_xprop < $(SIM_CASE_XPROP)
 	@cp -r rtl $(SIM_OUT)/case_stop/ && patch -s -p1 -d $(SIM_OUT)/case_stop < $(SIM_CASE_STOP)
+	@cp -r rtl $(SIM_OUT)/case_wake/ && patch -s -p1 -d $(SIM_OUT)/case_wake < $(SIM_CASE_WAKE)
+	@cp -r rtl $(SIM_OUT)/case_sweep/ && patch -s -p1 -d $(SIM_OUT)/case_sweep < $(SIM_CASE_SWEEP)
 	@status=0; \
 	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop SIM_RTL_ROOT=$(SIM_OUT)/case_xprop \
 	    SIM_OUT=$(SIM_OUT)/case_xprop,check-xprop,$(SIM_CASE_XPROP),$(SIM_OUT)/case_xprop/xprop_top_rtl.log,XPROP depth_valid); \
 	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart SIM_RTL_ROOT=$(SIM_OUT)/case_stop \
 	    SIM_OUT=$(SIM_OUT)/case_stop SIM_SEEDS=1,check-stop-restart,$(SIM_CASE_STOP),$(SIM_OUT)/case_stop/stop_restart_1.log,ERROR beat); \
+	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart SIM_RTL_ROOT=$(SIM_OUT)/case_wake \
+	    SIM_OUT=$(SIM_OUT)/case_wake SIM_SEEDS=1,check-stop-restart,$(SIM_CASE_WAKE),$(SIM_OUT)/case_wake/stop_restart_1.log,limit 10 .woken by a timestamp); \
+	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart SIM_RTL_ROOT=$(SIM_OUT)/case_sweep \
+	    SIM_OUT=$(SIM_OUT)/case_sweep SIM_SEEDS=1,check-stop-restart,$(SIM_CASE_SWEEP),$(SIM_OUT)/case_sweep/stop_restart_1.log,over its bound .0 entries and the sweep); \
+	sed -E -f $(SIM_CASE_GATES) $(SIM_TOP_FINAL) > $(SIM_OUT)/case_gates/dpe_top.v || status=1; \
+	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart-gates \
+	    SIM_OUT=$(SIM_OUT)/case_gates SIM_SEEDS=1 SIM_TOP_FINAL=$(SIM_OUT)/case_gates/dpe_top.v,check-stop-restart-gates,$(SIM_CASE_GATES),$(SIM_OUT)/case_gates/stop_restart_netlists_1.log,the stop of u_gate_core2 never completed); \
 	$(SIM_PYTHON) checks/sim/scan_chains.py --top dpe_quad --edit "$$(grep -v '^#' $(SIM_CASE_SCAN))" \
 	    --output $(SIM_OUT)/case_scan/dpe_quad.v $(SIM_QUAD_SCAN) || status=1; \
 	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-shift SIM_OUT=$(SIM_OUT)/case_scan \
 	    SIM_QUAD_SCAN=$(SIM_OUT)/case_scan/dpe_quad.v,check-scan-shift,$(SIM_CASE_SCAN),$(SIM_OUT)/case_scan/scan_quad.log,chain 1: the pattern never came out); \
 	$(call sim_verdict,check-sim-cases)
 
-check-sim: check-xprop check-stop-restart check-scan-shift check-sim-cases
+check-sim: check-xprop check-stop-restart check-stop-restart-gates check-scan-shift check-sim-cases
 
-.PHONY: check-xprop check-stop-restart check-scan-shift check-sim-cases check-sim
+.PHONY: check-xprop check-stop-restart check-stop-restart-gates check-scan-shift check-sim-cases check-sim
 
 # Reference model tests: convergence of the EM step, and frame, header and payload order
 model-test:
