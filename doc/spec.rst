@@ -523,11 +523,17 @@ While a gate passes edges, each high and each low phase of its output lasts
 at least 45% of the clock's period.
 
 ``CLK_LAT`` holds each gate's last stop and restart latency as the hardware
-counts them. A partition's count starts at its run request, and the clk_tdc and
-clk_ro counts run in the gate's own cycles from the synchronized bit, so the
-fields are smaller than the latencies defined above. The testbench turns them
-into clk_core cycles with the synchronizer delay added, which gives an upper
-bound on each latency.
+counts them, in 4-bit fields that saturate at 15. A partition's stop count
+starts when its run request falls, so it equals the stop latency defined above.
+Its restart count starts when the run request rises, which the two-stage
+synchronizer of the write pointer puts two cycles after the FIFO write, so the
+restart field is two cycles less than the restart latency. The clk_tdc and
+clk_ro counts run in the gate's own cycles from the synchronized bit. Scaled by
+the ratio of the periods, they fall short of the latencies by at most 3.00
+cycles (clk_tdc) and 4.24 cycles (clk_ro). An upper bound on each latency is
+therefore the field with two cycles added for a partition's restart, or with
+two of the gate's own cycles and one clk_core cycle added for clk_tdc and
+clk_ro.
 
 Resets
 ~~~~~~
