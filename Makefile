@@ -182,11 +182,13 @@ ci-early-top: top-6_detail_place
 CI_TARGETS += ci-early-quad ci-early-top ci-signoff
 
 # Every level from a clean checkout, then the sign-off and the project's own checks
-OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-utilization check-channels check-clocks check-flat-timing
+OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-utilization check-channels check-clocks check-flat-timing \
+    check-liberty check-antenna-strict
 
 signoff: views
 	-$(SIGNOFF) run signoff/dpe_quad.toml
 	-$(SIGNOFF) run signoff/dpe_top.toml
+	$(MAKE) views-signoff
 	$(MAKE) -k $(OWN_CHECKS)
 
 .PHONY: ci-signoff ci-early-quad ci-early-top signoff
@@ -230,7 +232,21 @@ views:
 	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(VIEWS)/dpe_top/
 	ls -l $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 
-.PHONY: views
+# The top's hand-off Liberty and SPEF from the sign-off's extraction of the
+# same layout, so that the views give the signed-off port timing
+TOP_SIGNOFF := build/signoff/dpe_top
+signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
+views-signoff:
+	$(PYTHON) flow/common/signoff_layout.py $(TOP_SIGNOFF)/report.json $(TOP)/final.def
+	$(foreach corner,$(TOP_CORNERS),\
+	$(top_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(TOP)/abstract.sdc \
+	    ABSTRACT_SPEF=$(TOP_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef ABSTRACT_OUT=$(VIEWS)/dpe_top \
+	    $(call pnr_run,flow/top/14_abstract.tcl,$(TOP)/logs/views_signoff_$(corner).log) && \
+	cp $(TOP_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef $(VIEWS)/dpe_top/dpe_top_$(corner).spef &&) true
+	rm -f $(VIEWS)/dpe_top/dpe_top_box.lef
+	ls -l $(VIEWS)/dpe_top
+
+.PHONY: views views-signoff
 
 # Scan chain description, from the routed netlists of both levels
 SCAN_DOC := doc/scan_chains.rst

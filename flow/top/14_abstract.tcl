@@ -21,10 +21,20 @@ read_db $::env(STAGE_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(ABSTRACT_SDC)
 set_propagated_clock [all_clocks]
-# The corner's wires: the nominal extraction with its capacitance scaled to the corner
-read_spef $::env(STAGE_DIR)/12_final_$corner.spef
+# Read the corner's wires
+# The flow's are the nominal extraction with its capacitance scaled to the
+# corner. The hand-off views are written again from the sign-off's extraction
+# (ABSTRACT_SPEF), which spreads each net's capacitance differently, so that
+# the views match the signed-off port timing.
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+    read_spef $::env(ABSTRACT_SPEF)
+    set views $::env(ABSTRACT_OUT)
+} else {
+    read_spef $::env(STAGE_DIR)/12_final_$corner.spef
+    set views $::env(STAGE_DIR)/views
+}
 
 # Write the views
-file mkdir $::env(STAGE_DIR)/views
-if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/views/dpe_top_box.lef }
-write_timing_model -library_name dpe_top_$corner $::env(STAGE_DIR)/views/dpe_top_$corner.lib
+file mkdir $views
+if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $views/dpe_top_box.lef }
+write_timing_model -library_name dpe_top_$corner $views/dpe_top_$corner.lib
