@@ -366,7 +366,7 @@ def compare_corner(corner, view, rows, tolerance, derate, failures, notes):
             failures.append(f"FAIL {where}: {model:.4f} ns in the view, no path in the routed top")
             continue
         results.append(dict(row, routed=routed, view=model, difference=model - routed))
-        if abs(model - routed) > tolerance:
+        if abs(model - routed) > tolerance(routed):
             failures.append(f"FAIL {where}: view {model:.4f} ns, routed {routed:.4f} ns, "
                             f"difference {(model - routed) * 1000:+.1f} ps")
     return results
@@ -385,7 +385,7 @@ def summarize(corner, results, tolerance):
         members = [result for result in results if (result["group"], result["quantity"]) == (group, quantity)]
         worst = max(members, key=lambda result: abs(result["difference"]))
         ports = len({result["port"] for result in members})
-        verdict = "" if abs(worst["difference"]) <= tolerance else "  over"
+        verdict = "" if all(abs(result["difference"]) <= tolerance(result["routed"]) for result in members) else "  over"
         lines.append(f"{corner:6}  {group:11}  {quantity:8}  {ports:5d}  {worst['difference'] * 1000:+8.1f} ps  "
                      f"{worst['view']:8.4f}  {worst['routed']:8.4f}  {worst['port']} {worst['edge']}{verdict}")
     return lines
@@ -416,6 +416,8 @@ def main():
                         help="a corner, its Liberty view and the routed port figures of liberty_ports.tcl")
     parser.add_argument("--cell", default="dpe_top")
     parser.add_argument("--tolerance-ps", type=float, required=True)
+    parser.add_argument("--tolerance-pct", type=float, default=0.0,
+                        help="allow this share of the routed value where it is larger than the fixed tolerance")
     parser.add_argument("--delay-derate", nargs=2, type=float, default=[1.0, 1.0], metavar=("EARLY", "LATE"),
                         help="scale the view's clock-to-output arcs, to see whether a derate explains a difference")
     parser.add_argument("--signoff", type=Path, help="sign-off report.json, for its slack figures")
@@ -423,7 +425,10 @@ def main():
     parser.add_argument("--summary", type=Path, required=True)
     args = parser.parse_args()
 
-    tolerance = args.tolerance_ps / 1000
+    # Reading a table between its index points leaves an error that grows with
+    # the arc, so a long clock-to-output arc may take a share of its value.
+    def tolerance(routed):
+        return max(args.tolerance_ps / 1000, args.tolerance_pct / 100 * abs(routed))
     corner_names = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
     lines = []
     failures = []
@@ -464,6 +469,8 @@ def main():
     lines += failures
     verdict = f"FAIL check-liberty: {len(failures)} item(s) failed" if failures else "PASS check-liberty"
     condition = f"tolerance {args.tolerance_ps:g} ps"
+    if args.tolerance_pct:
+        condition += f" or {args.tolerance_pct:g}% of the routed value, the larger"
     if args.delay_derate != [1.0, 1.0]:
         condition += f", clock-to-output arcs of the view derated {args.delay_derate[0]:g} early, {args.delay_derate[1]:g} late"
     lines.append(f"{verdict} ({condition})")
