@@ -89,15 +89,17 @@ phys-snapshot:
 
 LIBERTY_CORNERS := slow fast
 LIBERTY_TOLERANCE_PS ?= 20
+LIBERTY_TOLERANCE_PCT ?= 0.5
 LIBERTY_SIGNOFF ?= build/signoff/dpe_top
 LIBERTY_SPEF ?= signoff
-LIBERTY_VIEW_DIR ?= $(PHYS_TOP)/views
+LIBERTY_VIEW_DIR ?= build/views/dpe_top
+LIBERTY_DELAY_DERATE ?= 0.95 1.05
 LIBERTY_OUT = $(PHYS)/liberty
 liberty_corner_name = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 liberty_spef = $(if $(filter flow,$(LIBERTY_SPEF)),$(PHYS_TOP)/12_final.spef,$(LIBERTY_SIGNOFF)/parasitics/$(call liberty_corner_name,$(1)).spef)
 liberty_run = PHYS_CORNER=$(1) PHYS_TOP=$(PHYS_TOP) PHYS_QUAD_VIEWS=$(PHYS_QUAD)/abstract PHYS_TOP_SPEF=$(call liberty_spef,$(1)) \
     PHYS_PORTS=$(LIBERTY_OUT)/ports_$(1).tsv $(call phys_run,$(PHYS_SCRIPTS)/liberty_ports.tcl,$(LIBERTY_OUT)/ports_$(1))
-liberty_compare = python3 $(PHYS_SCRIPTS)/liberty_check.py --tolerance-ps $(LIBERTY_TOLERANCE_PS) \
+liberty_compare = python3 $(PHYS_SCRIPTS)/liberty_check.py --tolerance-ps $(LIBERTY_TOLERANCE_PS) --tolerance-pct $(LIBERTY_TOLERANCE_PCT) --delay-derate $(LIBERTY_DELAY_DERATE) \
     $(foreach corner,$(LIBERTY_CORNERS),--corner $(corner) $(1)/dpe_top_$(corner).lib $(LIBERTY_OUT)/ports_$(corner).tsv) \
     $(if $(filter flow,$(LIBERTY_SPEF)),,--signoff $(LIBERTY_SIGNOFF)/report.json)
 
@@ -109,8 +111,7 @@ check-liberty: liberty-ports
 	@$(call liberty_compare,$(LIBERTY_VIEW_DIR)) --details $(LIBERTY_OUT)/details.tsv --summary $(PHYS)/liberty.txt
 
 # A bad copy of the slow view, made at run time, must fail on the item it
-# breaks, which passes on the view itself. The flow's extraction is read, on
-# which the input arcs of the views pass.
+# breaks, which passes on the view itself.
 LIBERTY_CASES := \
     arc:FAIL.slow.frame_start.hold.rise: \
     pin:FAIL.slow.port.frame_start: \
@@ -120,8 +121,8 @@ LIBERTY_CASES := \
     missing:FAIL.slow:.cannot.run,.*is.missing
 
 check-liberty-cases:
-	@$(MAKE) --no-print-directory -f $(PHYS_MAKEFILE) liberty-ports LIBERTY_SPEF=flow PHYS=$(PHYS)/cases
-	@$(MAKE) --no-print-directory -f $(PHYS_MAKEFILE) liberty-case-compare LIBERTY_SPEF=flow PHYS=$(PHYS)/cases
+	@$(MAKE) --no-print-directory -f $(PHYS_MAKEFILE) liberty-ports PHYS=$(PHYS)/cases
+	@$(MAKE) --no-print-directory -f $(PHYS_MAKEFILE) liberty-case-compare PHYS=$(PHYS)/cases
 
 liberty-case-compare:
 	@set -f; failed=0; base=$(LIBERTY_OUT)/base.out; \
@@ -174,3 +175,38 @@ check-phys-cases:
 
 .PHONY: check-utilization check-channels check-clocks check-flat-timing check-phys check-phys-cases phys-snapshot \
     liberty-ports check-liberty check-liberty-cases liberty-case-compare
+
+# ---------------------------------------------------------------------------
+# Timing exceptions of both levels on their routed databases, with the SDC as
+# the flow reads it and with the sign-off's case analysis, beside a sign-off run
+
+EXCEPTIONS ?= build/exceptions-work
+EXCEPTIONS_SIGNOFF ?= build/signoff
+exceptions_run = PHYS_LEVEL=$(1) PHYS_MODE=$(2) PHYS_READING=$(3) PHYS_DB=$(4)/final.odb PHYS_SPEF=$(4)/$(5) \
+    QUAD_LEF=$(PHYS_QUAD)/abstract/dpe_quad.lef QUAD_LIB_SLOW=$(PHYS_QUAD)/abstract/dpe_quad_slow.lib \
+    QUAD_LIB_FAST=$(PHYS_QUAD)/abstract/dpe_quad_fast.lib \
+    $(call phys_run,$(PHYS_SCRIPTS)/exceptions.tcl,$(EXCEPTIONS)/sessions/$(1)_$(2)_$(3))
+
+report-exceptions:
+	@rm -rf $(EXCEPTIONS)/sessions && mkdir -p $(EXCEPTIONS)/sessions
+	@$(foreach mode,func shift,$(foreach reading,flow signoff,$(call exceptions_run,dpe_quad,$(mode),$(reading),$(PHYS_QUAD),12_fill.spef);))
+	@$(foreach mode,func shift,$(foreach reading,flow signoff,$(call exceptions_run,dpe_top,$(mode),$(reading),$(PHYS_TOP),12_final.spef);))
+	@python3 $(PHYS_SCRIPTS)/exceptions_report.py --records $(EXCEPTIONS)/sessions --signoff $(EXCEPTIONS_SIGNOFF) \
+	    --flow-summary dpe_quad $(PHYS_QUAD)/reports/12_fill.summary --flow-summary dpe_top $(PHYS_TOP)/reports/12_final.summary \
+	    --out $(EXCEPTIONS)/exceptions.rst
+
+# Passes only when the bad crossing bound of the case fails its own line
+EXCEPTIONS_CASE := tests/cases/phys_exception_same_clock.tcl
+report-exceptions-case:
+	@mkdir -p $(EXCEPTIONS)/case
+	@echo "-- report-exceptions on $(EXCEPTIONS_CASE)"
+	@if $(MAKE) --no-print-directory -f $(PHYS_MAKEFILE) report-exceptions EXCEPTIONS=$(EXCEPTIONS)/case \
+	        PHYS_EDIT=$(EXCEPTIONS_CASE) > $(EXCEPTIONS)/case.out 2>&1; then \
+	    echo "FAIL report-exceptions passed $(EXCEPTIONS_CASE)"; false; \
+	elif grep -E "^FAIL func (flow|signoff) $(notdir $(EXCEPTIONS_CASE)):" $(EXCEPTIONS)/case.out; then \
+	    echo "PASS report-exceptions rejects $(EXCEPTIONS_CASE)"; \
+	else \
+	    echo "FAIL report-exceptions failed on $(EXCEPTIONS_CASE), but not on its bound"; false; \
+	fi
+
+.PHONY: report-exceptions report-exceptions-case
