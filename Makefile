@@ -183,7 +183,7 @@ CI_TARGETS += ci-early-quad ci-early-top ci-signoff
 
 # Every level from a clean checkout, then the sign-off and the project's own checks
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-utilization check-channels check-clocks check-flat-timing \
-    check-liberty check-antenna-strict
+    check-stop-restart-gates check-liberty check-antenna-strict
 
 signoff: views
 	-$(SIGNOFF) run signoff/dpe_quad.toml
