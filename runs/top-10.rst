@@ -6,7 +6,7 @@ corner. The sign-off times each corner on capacitance scaled by 1.12 (slow) and
 0.88 (fast), so the views were about 5% optimistic at the slow corner and
 pessimistic at the fast one. The top's own Liberty check (run record
 liberty-01) showed the same fault in the top's views. Both levels now write
-each view on the corner's wires (commit ``ac7bd4e``), and the top was built
+each view on the corner's wires (commit ``9bdf540``), and the top was built
 again on the new partition views. The partition's layout did not change.
 
 The sign-off's timing, layout and electrical checks of the new top
