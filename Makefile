@@ -185,9 +185,10 @@ CI_TARGETS += ci-early-quad ci-early-top ci-signoff
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-utilization check-channels check-clocks check-flat-timing \
     check-stop-restart-gates check-liberty check-antenna-strict
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the release bars
 signoff: views
-	-$(SIGNOFF) run signoff/dpe_quad.toml
-	-$(SIGNOFF) run signoff/dpe_top.toml
+	-$(SIGNOFF) run signoff/dpe_quad.toml $(SIGNOFF_ARGS)
+	-$(SIGNOFF) run signoff/dpe_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) views-signoff
 	$(MAKE) -k $(OWN_CHECKS)
 
