@@ -137,12 +137,8 @@ set_false_path -hold -from $reset_inputs
 # Free test controls in the flow
 # Outside sign-off scan_en and test_mode have no clock. They are bounded to
 # one clk_core period so that their trees are built and timed, and have no
-# hold check because they are static in every mode. Their paths through the
-# reset bypass to the APB outputs are cut, and so are the reset ports' own
-# paths through it, which sign-off holds off in this mode.
+# hold check because they are static in every mode.
 if {!$signoff_run} {
     set_max_delay $core_period -from [get_ports {scan_en test_mode}]
     set_false_path -hold -from [get_ports {scan_en test_mode}]
-    set_false_path -from [get_ports {scan_en test_mode}] -to [all_outputs]
-    set_false_path -from $reset_inputs -to [all_outputs]
 }
