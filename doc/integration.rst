@@ -2,13 +2,23 @@ Integration notes
 =================
 
 ``dpe_top`` is delivered as a hardened block with an L-shaped outline. It
-holds four copies of the hardened partition ``dpe_quad`` and the 16 SRAM
-macros. You place it with its notch around the TDC reference and bias block,
-and you connect its ports as the interface description (doc/interface.rst)
-lists them. The LEF gives the bounding box, 3951.36 x 2536.38 um. The die
-area in the DEF is the L itself, so the notch from (1990.56, 1300.32) to the
-north-east corner lies outside the block and is free for the TDC reference
-block.
+holds four copies of the hardened partition ``dpe_quad`` and four depth SRAMs,
+and each partition holds three SRAMs of its own. You place it with its notch
+around the TDC reference and bias block, connect its ports as the interface
+description (doc/interface.rst) lists them, and join its TopMetal2 supply
+straps to the chip grid.
+
+Figures in these notes come from the clean build of commit ``d5b2114`` and its
+sign-off runs, in which both levels gave SIGNOFF PASS (run record signoff-02),
+unless a line names another run.
+
+Configuration
+-------------
+
+Only ``NUM_MODES`` = 1 is built and verified. The RTL and the reference model
+accept 2, but that configuration has not been synthesized, laid out or signed
+off, and its model test loses the seeded mode in 70 of 200 trials (the
+specification, section "EM step").
 
 Views
 -----
@@ -23,57 +33,185 @@ view               file in build/views/dpe_top/
 GDS                final.gds, with the partitions and SRAMs merged
 LEF                dpe_top.lef
 Liberty            dpe_top_slow.lib, dpe_top_typ.lib, dpe_top_fast.lib
-netlist            final.v
-SPEF               dpe_top.spef (the top's own wires; the partitions' are in
-                   their own folder)
+netlist            final.v (the partitions are instances of ``dpe_quad``,
+                   whose netlist is build/views/dpe_quad/final.v)
+SPEF               dpe_top_slow.spef, dpe_top_typ.spef, dpe_top_fast.spef (the
+                   top's own wires; the partitions' are in their own folder)
 SDC                dpe_top_func.sdc, dpe_top_shift.sdc
 =================  ============================================================
 
-The partition has the same set in build/views/dpe_quad/. Each Liberty view is
-written in a session of its own with one corner loaded (slow 1.08 V 125 C,
-typical 1.20 V 25 C, fast 1.32 V -40 C), because a session with several
-corners gives the fast view the slow clock-to-output and hides hold misses at
-the next level.
+The partition has the same set in build/views/dpe_quad/. Take the views after
+``make signoff``, which writes the top's Liberty and SPEF again from the
+sign-off's own extraction of the same layout (``make views-signoff``, which
+refuses a sign-off run that read another layout). ``make views`` alone gives
+the flow's extraction, which spreads each net's capacitance differently and
+moves the top's port arcs by up to 175 ps (run record liberty-02).
 
-Clocks and modes
-----------------
+Each Liberty view is written in a session of its own with one corner loaded
+(slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C), because a session
+with several corners gives the fast view the slow clock-to-output and hides
+hold misses at the next level. The views are written from an SDC without the
+``set_driving_cell`` lines, so the arcs hold no driver of the SDC's. The kit
+has one set of extraction rules, which is nominal, and each corner takes its
+capacitance scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast).
 
-The four functional clocks are asynchronous to each other, and the SDC bounds
-each crossing with ``set_max_delay -ignore_clock_latency`` and drops its hold
-check. There are two modes. ``func`` runs every clock at its own period with
-``scan_en`` and ``test_mode`` low. ``shift`` puts ``scan_clk`` (40 ns) on every
-root through the test multiplexers and holds ``scan_en`` and ``test_mode``
-high. Capture is not a mode of its own, since ATPG is not part of this
-hand-off.
+The setup and hold arcs of the views include the block's 5% on-chip
+variation. The clock-to-output arcs do not: your timing must derate them like
+any cell's delay, by 0.95 early and 1.05 late. ``make check-liberty`` compares
+the top's slow and fast views, port by port, with the signed-off timing of the
+routed top read that way, and fails on a difference above 20 ps or 0.5% of the
+arc, whichever is larger.
 
-Port budgets are those of the specification, counted from the mean clock
-arrival at the port registers: timestamps 5.0 ns after clk_tdc, frame edges
-3.8 ns after clk_core, depth out and its ready 6.4 ns on clk_ro, and APB 8.0 ns
-on pclk, each driven by ``sg13g2_buf_4`` into 10 fF.
+The LEF gives the bounding box, 3951.36 x 2536.38 um, as its ``SIZE``. Its
+``OVERLAP`` polygon and its obstructions cover the L only, so the notch from
+(1990.56, 1300.32) to the north-east corner is outside the block. The die area
+in the DEF is the same L.
+
+Clocks
+------
+
+The four functional clocks are asynchronous to each other. The block has no
+PLL or divider, and each clock port drives its own tree through a test
+multiplexer. The table gives the insertion delay from each port to the flop
+clock pins, per partition, from ``make check-clocks`` (flat, routed netlists
+with parasitics, functional mode).
+
+========  ============  ===========  ===========  ===========  ===========  ===========
+clock     corner        top flops    u_quad0      u_quad1      u_quad2      u_quad3
+========  ============  ===========  ===========  ===========  ===========  ===========
+clk_core  slow          4.39-4.57    4.38-4.46    4.35-4.44    4.33-4.41    4.28-4.36
+clk_core  fast          1.86-1.93    1.88-1.92    1.87-1.91    1.87-1.91    1.86-1.90
+clk_tdc   slow          2.86-2.90    2.64-2.67    2.65-2.67    2.68-2.70    2.62-2.65
+clk_tdc   fast          1.21-1.23    1.14-1.15    1.14-1.15    1.15-1.16    1.15-1.16
+clk_ro    slow          3.14-3.23    (none)       (none)       (none)       (none)
+clk_ro    fast          1.36-1.38    (none)       (none)       (none)       (none)
+========  ============  ===========  ===========  ===========  ===========  ===========
+
+All values are in ns. Skew over every flop of a clock is 0.286 ns (clk_core),
+0.271 ns (clk_tdc) and 0.090 ns (clk_ro) at the slow corner, against 0.6 ns.
+The SRAM clock pins arrive earlier than the flops (clk_core 3.71 to 4.36 ns
+inside the partitions at the slow corner), which the timing of the SRAM paths
+includes. pclk reaches the APB registers at 3.94 ns on average at the slow
+corner and 1.69 ns at the fast corner (the sign-off's clock arrival figures).
+
+The port budgets below count from the mean clock arrival at the port
+registers. If your clock tree balances the block's clock ports against your
+own registers, balance against these mean arrivals: clk_core 4.34 ns, clk_tdc
+2.83 ns, clk_ro 3.12 ns and pclk 3.94 ns at the slow corner, and 1.81, 1.19,
+1.33 and 1.69 ns at the fast corner.
+
+Port budgets
+------------
+
+Each input is driven by ``sg13g2_buf_4`` and each output loads 10 fF in the
+block's SDC. The budget is the time that the outside may use after the clock
+edge at the port registers.
+
+================================  =========  ============================
+interface                         clock      outside the block
+================================  =========  ============================
+``ts*_time``, ``ts*_pixel``,      clk_tdc    5.0 ns
+``ts*_valid``
+``frame_start``, ``frame_end``    clk_core   3.8 ns
+depth and header outputs,         clk_ro     6.4 ns
+their ready inputs
+APB inputs and outputs            pclk       8.0 ns
+================================  =========  ============================
+
+Resets
+------
+
+``rst_core_n``, ``rst_tdc_n``, ``rst_ro_n`` and ``presetn`` are asynchronous,
+active low and released through a two-stage synchronizer on their own clock. A
+reset alone resets only its domain, and the specification (section "Resets")
+gives what each one does and when each port accepts again after it. The SDC
+bounds each reset port with ``set_max_delay`` and no port budget. Keep the
+clocks running while a reset is released, because the synchronizers need
+edges.
+
+Floorplan and notch
+-------------------
+
+The partitions u_quad0 (north-west) and u_quad1 (west) are placed R0, and
+u_quad2 and u_quad3 along the south strip MY. The depth SRAMs stand in the
+north part of the spine between u_quad0 and u_quad2.
+
+The notch, 1960.80 x 1236.06 um, holds the TDC reference and bias block. No
+part of ``dpe_top`` lies in it. The timestamp pins of quadrants 2 and 3 and
+the ``clk_tdc`` pin are on the notch floor (Metal2 and Metal3, from x =
+1996 to 3248 um), and those of quadrants 0 and 1 on the north edge of the west
+part (x = 704 to 1196 um). Leave a routing channel between the reference block
+and the notch floor for these wires. The other signal pins are on the south
+edge, from x = 1237 to 1482 um.
 
 Partition
 ---------
 
-=======================  ===================================================
-item                     value
-=======================  ===================================================
-size                     1200.48 x 1205.82 um (run quad-06)
-signal pins              ``ts_*`` on the north edge, all others in the south
-                         part of the east edge
-supply pins              VDD and VSS on TopMetal1
-routing                  Metal1 to TopMetal1
-port budget              half of each period inside, half outside
-scan chains              3 on clk_core and 1 on clk_tdc, so that no chain
-                         changes clock in functional mode
-=======================  ===================================================
-
-u_quad0 and u_quad1 are placed R0 and u_quad2 and u_quad3 MY, so that every
-partition's interface faces the spine or the u_quad2 to u_quad3 channel. The
-top's TopMetal2 straps cross the partitions and join their TopMetal1 supply
-pins.
+You need the partition's views only to time or check inside the top. It is
+1200.48 x 1205.82 um, routes on Metal1 to TopMetal1, and has its supply pins
+on TopMetal1, which the top's TopMetal2 straps join. Its ``ts_*`` pins are on
+its north edge and all others in the south part of its east edge. Its port
+budget gives half of each period to each side of its edge.
 
 Supply
 ------
 
+The block has one supply, VDD and VSS at 1.2 V. TopMetal2 is shared with the
+chip grid: the block's TopMetal2 straps are its supply pins, 4 um wide and
+horizontal, with VDD and VSS alternating every 30 um (60 um pitch per rail).
+They run across the L and end at its edges, where the chip grid can join them,
+and your TopMetal2 straps may run over them on the same net. Do not route
+signals on TopMetal2 over the block, because the LEF obstructs it.
+
 The static drop limit of 3% per rail is shared as 1.5% inside each partition
-and 1.5% in the top, because the two drops add.
+and 1.5% in the top. The top's analysis draws each partition's power at its
+supply pins (run record ir-01).
+
+====  =========  =======  ======  ===========
+rail  partition  top      sum     limit
+====  =========  =======  ======  ===========
+VDD   0.05%      0.11%    0.16%   1.5% each
+VSS   0.05%      0.09%    0.14%   1.5% each
+====  =========  =======  ======  ===========
+
+The chip grid's own drop up to the TopMetal2 pins is yours to add.
+
+Power
+-----
+
+The workload power comes from the testbench's activity on the final netlists
+at the typical corner (the sign-off's power check). The top draws 106.27 mW,
+of which 21.69 mW is each partition. Inside the partition, the clock tree takes
+6.81 mW and the SRAMs 0.76 mW. The workload is the testbench's photon rate, so
+scale the figure with your own rate.
+
+Fill and antennas
+-----------------
+
+No metal fill is drawn, so density has not been checked. Your chip fill must
+cover the block, including the area over the partitions.
+
+The partition's abstract carries no antenna areas, so at the top the router
+cannot judge nets that cross a partition edge. The top's flow therefore places
+an ``sg13g2_antennanp`` diode beside each partition input and beside each gate
+that a partition output drives, and repairs antennas after global routing. The
+sign-off's antenna check passes on both levels. A stricter copy of the kit's
+antenna deck, which counts a diode only on the layers that already join it,
+was run once on the top's merged GDS with ``make check-antenna-strict`` (run
+record antenna-01).
+
+Scan
+----
+
+Full scan is stitched and flushed in simulation (``make check-scan-shift``).
+The chains are described for chip-level test in doc/scan_chains.rst. No capture
+patterns are delivered, since the block's modes are functional and scan shift
+only.
+
+Modes
+-----
+
+There are two modes. ``func`` runs every clock at its own period with
+``scan_en`` and ``test_mode`` low. ``shift`` puts ``scan_clk`` (40 ns) on every
+root through the test multiplexers and holds ``scan_en`` and ``test_mode``
+high. Capture is not a mode of its own.

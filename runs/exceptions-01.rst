@@ -340,3 +340,12 @@ each endpoint. A bound whose ``-from`` names clocks or ports cannot start
 anywhere else, so the verdict does not rest on that limit. Whether the layout
 tool's joint timing of gate inputs, or the sign-off's timing without it, is
 closer to the silicon was not checked.
+
+Since this run
+--------------
+
+The two flow-only false paths of the top that matched no path (SDC lines 146
+and 147 at ``d5b2114``, from the test controls and from the reset ports to
+every output) were removed in commit ``f81ef32``. The top was built again
+from that SDC and gave the same DEF, byte for byte, so they had no effect on
+the layout either.
