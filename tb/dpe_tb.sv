@@ -218,6 +218,8 @@ module dpe_tb;
   ts_item_t ts_queue [4][$];
   fate_t    ts_fate = FATE_FRAME;
   real      last_ts_time = 0.0;
+  real      ts_fall_time = 0.0;
+  bit       ts_driving = 1'b0;
   int       fresh_used [4];
   longint   sent_exact [4];
   longint   sent_maybe [4];
@@ -276,6 +278,7 @@ module dpe_tb;
 
   // APB state seen by other processes
   int  apb_phase = 0;
+  real apb_setup_time = 0.0;
   real apb_done_time = 0.0;
 
   // Messages
@@ -386,7 +389,9 @@ module dpe_tb;
       ts_pixel[q] = '0;
     end
     forever begin
+      bit any_valid;
       @(tdc_drive);
+      any_valid = 1'b0;
       for (int q = 0; q < 4; q++) begin
         ts_item_t item;
         fate_t fate;
@@ -401,8 +406,13 @@ module dpe_tb;
         ts_pixel[q] = item.pixel;
         ts_time[q] = item.t;
         last_ts_time = $realtime;
+        any_valid = 1'b1;
         account(q, item, fate);
       end
+
+      // note when the last valid of a burst falls
+      if (ts_driving && !any_valid) ts_fall_time = $realtime;
+      ts_driving = any_valid;
     end
   end
 
@@ -428,6 +438,16 @@ module dpe_tb;
   // queue back to back on distinct pool pixels
   function automatic void queue_distinct(int q, int count, int first);
     for (int i = 0; i < count; i++) queue_event(q, pool_pixel(first + i));
+  endfunction
+
+  // one timestamp in every clk_tdc cycle, the quadrants taking turns
+  function automatic void queue_turns(int cycles);
+    for (int c = 0; c < cycles; c++) begin
+      for (int q = 0; q < 4; q++) begin
+        if (c % 4 == q) queue_event(q, pool_pixel(random_below(pool_size)));
+        else queue_gap(q, 1);
+      end
+    end
   endfunction
 
   // queue random pool pixels on a share of clk_tdc cycles
@@ -476,6 +496,7 @@ module dpe_tb;
       apb_paddr = apb_request_address;
       apb_pwdata = apb_request_write ? apb_request_data : random_word();
       apb_phase = 1;
+      apb_setup_time = $realtime;
       @(apb_drive);
       apb_penable = 1'b1;
       apb_phase = 2;
@@ -736,28 +757,47 @@ module dpe_tb;
                      restart_high));
   endfunction
 
+  // last fields read, in each gate's own cycles
+  int clk_lat_stop [6];
+  int clk_lat_restart [6];
+
+  // Upper bounds in clk_core cycles. A partition's stop count starts when its
+  // run request falls, which is the later of the CTRL edge and idle, and
+  // dpe_perf delays run and enable alike, so the field is the latency. Its
+  // restart count loads 1 at the fourth clk_core edge after the FIFO write
+  // (u_sync_wr in dpe_seq, then the run register of dpe_perf) and latches two
+  // edges after the pop (stat_pop, then the pop register), so the pop is edge
+  // field + 2 after the write. clk_tdc and clk_ro: see to_core_cycles.
   task automatic do_read_clk_lat(int g);
     logic [31:0] value;
     int stop_cycles;
     int restart_cycles;
     apb_read(reg_clk_lat(g), value);
-    stop_cycles = int'(value[3:0]);
-    restart_cycles = int'(value[11:8]);
+    clk_lat_stop[g] = int'(value[3:0]);
+    clk_lat_restart[g] = int'(value[11:8]);
     if (value & ~32'h0000_0F0F) fail($sformatf("CLK_LAT %0d = 0x%08h has bits outside its fields", g, value));
-    check_clk_lat(g, stop_cycles, restart_cycles);
-    if (g == 4) begin
-      stop_cycles = to_core_cycles(stop_cycles, TDC_PERIOD, core_period);
-      restart_cycles = to_core_cycles(restart_cycles, TDC_PERIOD, core_period);
-    end else if (g == 5) begin
-      stop_cycles = to_core_cycles(stop_cycles, RO_PERIOD, core_period);
-      restart_cycles = to_core_cycles(restart_cycles, RO_PERIOD, core_period);
-    end
-    note($sformatf("CLK_LAT %0d = 0x%08h, stop %0d and restart %0d core cycles", g, value, stop_cycles, restart_cycles));
-    // Count only stops requested from idle into the figure. A clk_tdc stop
-    // requested during a burst waits for the burst, because every timestamp
-    // opens the gate, and the request belongs between bursts.
+    check_clk_lat(g, clk_lat_stop[g], clk_lat_restart[g]);
+    case (g)
+      4: begin
+        stop_cycles = to_core_cycles(clk_lat_stop[g], TDC_PERIOD, core_period);
+        restart_cycles = to_core_cycles(clk_lat_restart[g], TDC_PERIOD, core_period);
+      end
+      5: begin
+        stop_cycles = to_core_cycles(clk_lat_stop[g], RO_PERIOD, core_period);
+        restart_cycles = to_core_cycles(clk_lat_restart[g], RO_PERIOD, core_period);
+      end
+      default: begin
+        stop_cycles = clk_lat_stop[g];
+        restart_cycles = clk_lat_restart[g] + 2;
+      end
+    endcase
+    note($sformatf("CLK_LAT %0d = 0x%08h, stop at most %0d and restart at most %0d core cycles", g, value,
+                   stop_cycles, restart_cycles));
+    // A clk_tdc field from a stop requested during a burst counts from the
+    // request, not from the end of the burst, so such stops stay out of the
+    // stop figure and have a check of their own.
     if (lat_stop_checked && stop_cycles > stop_max) stop_max = stop_cycles;
-    if (restart_cycles > restart_max) restart_max = restart_cycles;
+    if (lat_restart_checked && restart_cycles > restart_max) restart_max = restart_cycles;
   endtask
 
   // Frames
@@ -1130,7 +1170,8 @@ module dpe_tb;
     CALL_EXPECT_TDC_CLOCK,
     CALL_STOP_READOUT,
     CALL_READ_OVF_BASE,
-    CALL_WAIT_CLEARING
+    CALL_WAIT_CLEARING,
+    CALL_WAIT_BUSY_STOP
   } call_t;
 
   call_t   call_code;
@@ -1169,6 +1210,7 @@ module dpe_tb;
         CALL_STOP_READOUT: do_stop_readout(call_text);
         CALL_READ_OVF_BASE: do_read_ovf_base();
         CALL_WAIT_CLEARING: do_wait_clearing();
+        CALL_WAIT_BUSY_STOP: do_wait_busy_stop(32'(call_int[0]), call_int[1], call_int[2] != 0, call_real, call_text);
         default: fail("unknown step request");
       endcase
       call_pending = 1'b0;
@@ -1393,6 +1435,18 @@ module dpe_tb;
     wait (!call_pending);
   endtask
 
+  task automatic wait_busy_stop(logic [31:0] mask, int bound_cycles, bit after_burst, real seen_after, string what);
+    wait (!call_pending);
+    call_int[0] = int'(mask);
+    call_int[1] = bound_cycles;
+    call_int[2] = int'(after_burst);
+    call_real = seen_after;
+    call_text = what;
+    call_code = CALL_WAIT_BUSY_STOP;
+    call_pending = 1'b1;
+    wait (!call_pending);
+  endtask
+
   // Common test steps
 
   bit ovf_allowed = 1'b0;
@@ -1567,8 +1621,10 @@ module dpe_tb;
     for (int q = 0; q < 4; q++) queue_distinct(q, 40, 0);
     traffic(200, 25);
     settle("frame 1");
+    // Quadrant 0 drains the longest backlog, so its sweep ends last and its
+    // acknowledge alone ends the frame.
     prepare_end(1'b1);
-    for (int q = 0; q < 4; q++) repeat (28) queue_event(q, pool_pixel(50 + q));
+    for (int q = 0; q < 4; q++) repeat (q == 0 ? 33 : 4) queue_event(q, pool_pixel(50 + q));
     finish_end();
 
     note("start kept and end ignored during the frame end");
@@ -1700,6 +1756,82 @@ module dpe_tb;
     wait_ending(1'b0);
   endtask
 
+  // Busy stops
+
+  localparam int  STOP_LIMIT     = 8;
+  localparam int  SWEEP_CYCLES   = 1030;
+  localparam int  ENTRY_CYCLES   = 12;
+  localparam real BUSY_GRACE_NS  = 2_000.0;
+  localparam int  HOT_BACKLOG    = 30;
+  localparam int  TDC_BURST      = 40;
+
+  int  busy_stop_max = -1;
+  real stop_request_start = 0.0;
+  real stop_request_done = 0.0;
+
+  // write CTRL and keep the window that holds its clk_core edge
+  task automatic request_stop(logic [31:0] value);
+    set_ctrl(value);
+    stop_request_start = apb_setup_time;
+    stop_request_done = apb_done_time;
+  endtask
+
+  // work that a partition may finish after a stop request, in clk_core cycles
+  function automatic int quad_work(bit sweep, int entries);
+    return (sweep ? SWEEP_CYCLES : 0) + ENTRY_CYCLES * entries + LATENCY;
+  endfunction
+
+  // Poll STATUS until every running bit of the mask reads 0. The work ends at
+  // the CTRL write, or at the fall of the last timestamp valid after a burst.
+  // A read set up bound_cycles after that, plus seen_after for a running bit
+  // that is registered on its own clock, must find the gate stopped: STATUS
+  // is sampled at least two clk_core edges after the setup, which covers the
+  // synchronizer of that bit. The figure runs from the setup phase of the
+  // CTRL write, which comes before its clk_core edge, to the end of the first
+  // read that finds every gate stopped.
+  task automatic do_wait_busy_stop(logic [31:0] mask, int bound_cycles, bit after_burst, real seen_after, string what);
+    logic [31:0] status;
+    real quiet_from;
+    real due;
+    bit late;
+    late = 1'b0;
+    forever begin
+      real setup;
+      quiet_from = stop_request_done;
+      if (after_burst) quiet_from = (queues_empty() && !ts_driving) ? ts_fall_time : 1.0e30;
+      due = quiet_from + bound_cycles * core_period + seen_after;
+
+      // set one read up as soon as the gate must be stopped
+      if ($realtime < due && $realtime + 200.0 > due) #(due - $realtime);
+      read_status(status);
+      setup = apb_setup_time;
+
+      if ((status & mask) == 0 && setup >= quiet_from) begin
+        int cycles;
+        cycles = core_cycles_of(apb_done_time - stop_request_start, core_period);
+        note($sformatf("%s: stopped within %0d core cycles of the request (STATUS 0x%08h)", what, cycles, status));
+        if (cycles > busy_stop_max) busy_stop_max = cycles;
+        break;
+      end
+
+      if (!late && setup >= due) begin
+        string since;
+        since = after_burst ? "the end of the burst" : "the stop request";
+        late = 1'b1;
+        fail($sformatf("%s: still running %0d core cycles after %s, allowed %0d (STATUS 0x%08h)", what,
+                       core_cycles_of(setup - quiet_from, core_period), since, bound_cycles, status));
+      end
+      if (quiet_from < 1.0e29 && $realtime > due + BUSY_GRACE_NS) begin
+        fail($sformatf("%s: the stop never completed (STATUS 0x%08h)", what, status));
+        break;
+      end
+      if ($realtime > stop_request_done + WATCHDOG_NS / 4.0) begin
+        fail($sformatf("%s: the work before the stop never ended", what));
+        break;
+      end
+    end
+  endtask
+
   // Partitions stopped with work arriving
 
   task automatic do_expect_quad_clocks(logic [3:0] running, string where);
@@ -1714,7 +1846,19 @@ module dpe_tb;
   task automatic test_stop_quad();
     pool_base = 640;
     pool_size = 96;
-    bring_up(8'd8, 3'd3, 10'd128, 0);
+
+    // The stop waits for the clearing sweep, and the table writes after it
+    // wake each partition for one byte at a time.
+    power_up();
+    note("partitions stopped during the clearing after reset");
+    request_stop(32'hF);
+    wait_busy_stop(32'hF << STATUS_QUAD_RUN, quad_work(1'b1, 0) + STOP_LIMIT, 1'b0, 0.0, "stop during the clearing");
+    configure(8'd8, 3'd3, 10'd128, 0);
+    expect_quad_clocks(4'h0, "stopped after the table writes");
+    wait_clearing();
+    rebase();
+    set_ctrl(32'h0);
+    expect_quad_clocks(4'hF, "running after the clearing");
     start_frame();
 
     for (int q = 0; q < 4; q++) begin
@@ -1752,8 +1896,20 @@ module dpe_tb;
       lat_restart_checked = 1'b0;
     end
 
+    // Each entry of one pixel waits for the one before it, so the backlog
+    // is still there when the stop bit is set.
+    note("stop requested with a hot-pixel backlog");
+    for (int q = 0; q < 4; q++) repeat (HOT_BACKLOG) queue_event(q, pool_pixel(20 + q));
+    wait_queues_empty();
+    request_stop(32'hF);
+    wait_busy_stop(32'hF << STATUS_QUAD_RUN, quad_work(1'b0, HOT_BACKLOG) + STOP_LIMIT, 1'b0, 0.0,
+                   "stop with a hot-pixel backlog");
+    lat_stop_checked = 1'b1;
+    for (int q = 0; q < 4; q++) read_clk_lat(q);
+    lat_stop_checked = 1'b0;
+    settle("hot-pixel backlog across the stop");
+
     note("frame end with every partition stopped");
-    set_ctrl(32'hF);
     expect_quad_clocks(4'h0, "all partitions stopped");
     traffic(100, 30);
     settle("traffic into stopped partitions");
@@ -1794,7 +1950,16 @@ module dpe_tb;
     settle("second frame after restart");
     wait_buffer_free();
     end_frame(1'b1);
+
+    note("stop requested during the frame-end sweep");
+    request_stop(32'hF);
+    wait_busy_stop(32'hF << STATUS_QUAD_RUN, quad_work(1'b1, 0) + STOP_LIMIT, 1'b0, 0.0,
+                   "stop during the frame-end sweep");
     wait_ending(1'b0);
+    lat_stop_checked = 1'b1;
+    for (int q = 0; q < 4; q++) read_clk_lat(q);
+    lat_stop_checked = 1'b0;
+    set_ctrl(32'h0);
   endtask
 
   // clk_tdc gated after a full FIFO
@@ -1808,6 +1973,7 @@ module dpe_tb;
   endtask
 
   task automatic test_stop_tdc();
+    int closed_next;
     pool_base = 96;
     pool_size = 96;
     bring_up(8'd8, 3'd3, 10'd128, 2);
@@ -1856,17 +2022,59 @@ module dpe_tb;
     read_clk_lat(4);
     lat_restart_checked = 1'b0;
 
-    // The stop bit is synchronized while timestamps keep the gate open, so
-    // the gate closes only after the burst. The idle stop after it must not
-    // show the count of the busy one.
+    // The quadrants take turns, so some valid is high in every clk_tdc cycle
+    // of the burst and the gate stays open until its end. The idle stop after
+    // it must not show the count of the busy one.
     note("clk_tdc stopped during a burst, then from idle");
     start_frame();
-    for (int q = 0; q < 4; q++) queue_random(q, 120, 55);
-    #(100.0);
-    set_ctrl(32'h10);
+    queue_turns(4 * TDC_BURST);
+    #(300.0);
+    request_stop(32'h10);
+    if (queues_empty()) fail("bench: the burst ended before the clk_tdc stop request");
+    wait_busy_stop(32'h1 << STATUS_TDC_RUN, STOP_LIMIT, 1'b1, TDC_PERIOD, "clk_tdc stop during a burst");
     settle("burst across the clk_tdc stop");
-    expect_tdc_clock(1'b0, "stop after the burst");
     read_clk_lat(4);
+
+    // The count reaches 15 by clk_tdc edge 17 after the CTRL edge and holds.
+    if (ts_fall_time > stop_request_done + 17.0 * TDC_PERIOD) begin
+      if (clk_lat_stop[4] != 15)
+        fail($sformatf("clk_tdc stopped during a burst that outlasted its count, but CLK_LAT gives %0d cycles, expected 15",
+                       clk_lat_stop[4]));
+    end else if (clk_lat_stop[4] == 0) begin
+      fail("clk_tdc stopped during a burst, but CLK_LAT gives 0 cycles");
+    end
+
+    // A burst whose last timestamp is sampled at the first synchronizer edge
+    // keeps the gate open for one edge after the bit, and the field must then
+    // read 1. Each trial follows a stop that left 15 in the field. The CTRL
+    // write is set up one pclk cycle after the burst starts, which puts its
+    // clk_core edge 77 to 85 ns later, so bursts of 7 to 10 cycles end
+    // around the edges that the bit can reach.
+    note("clk_tdc stops with bursts that end as the bit arrives");
+    closed_next = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      int length;
+      set_ctrl(32'h0);
+      queue_turns(40);
+      #(100.0);
+      set_ctrl(32'h10);
+      wait_queues_empty();
+      #(200.0);
+      set_ctrl(32'h0);
+      #(100.0);
+      length = 7 + trial % 4;
+      @(apb_drive);
+      queue_turns(length);
+      set_ctrl(32'h10);
+      wait_queues_empty();
+      #(200.0);
+      read_clk_lat(4);
+      if (clk_lat_stop[4] == 15)
+        fail($sformatf("clk_tdc stopped with a burst of %0d cycles, but CLK_LAT keeps 15 from the stop before", length));
+      if (clk_lat_stop[4] == 1) closed_next++;
+    end
+    if (closed_next == 0) fail("bench: no clk_tdc stop in the trials passed exactly one edge after its bit");
+    settle("bursts around the clk_tdc stop");
     set_ctrl(32'h0);
     expect_tdc_clock(1'b1, "restart after the burst");
     lat_restart_checked = 1'b1;
@@ -1943,6 +2151,48 @@ module dpe_tb;
     wait_ending(1'b0);
     wait_beat(1500);
     stop_readout("late in the payload");
+
+    // The restart count holds at 15 while the host keeps the beat waiting.
+    wait_beat(1700);
+    note("clk_ro restarted while the host stalls");
+    payload_stall = 1'b1;
+    set_ctrl(32'h20);
+    wait_status(STATUS_RO_RUN, 1'b0, 2_000.0, "clk_ro stop");
+    ro_stopped = 1'b1;
+    #(500.0);
+    ro_stopped = 1'b0;
+    set_ctrl(32'h0);
+    wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
+    #(17.0 * RO_PERIOD);
+    payload_stall = 1'b0;
+    #(200.0);
+    read_clk_lat(5);
+    if (clk_lat_restart[5] != 15)
+      fail($sformatf("clk_ro restarted with the host stalled for 17 cycles, but CLK_LAT gives %0d cycles, expected 15",
+                     clk_lat_restart[5]));
+
+    // The readout is idle at the stop and its clock is shut when the header
+    // is pushed, so nothing is held at the restart and the count is kept.
+    wait_readout_done();
+    start_frame();
+    traffic(150, 30);
+    settle("frame 3");
+    wait_buffer_free();
+    note("clk_ro stopped while idle, then a frame is written");
+    set_ctrl(32'h20);
+    wait_status(STATUS_RO_RUN, 1'b0, 2_000.0, "clk_ro stop");
+    ro_stopped = 1'b1;
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    #(300.0);
+    ro_stopped = 1'b0;
+    set_ctrl(32'h0);
+    wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
+    #(300.0);
+    read_clk_lat(5);
+    if (clk_lat_restart[5] != 15)
+      fail($sformatf("clk_ro restarted with nothing held in the readout, but CLK_LAT's restart changed to %0d cycles",
+                     clk_lat_restart[5]));
   endtask
 
   // Resets
@@ -2567,6 +2817,7 @@ module dpe_tb;
     if (test_name.substr(0, 3) == "stop") begin
       $display("FIGURE stop_cycles %0d", stop_max);
       $display("FIGURE restart_cycles %0d", restart_max);
+      if (busy_stop_max >= 0) $display("FIGURE busy_stop_cycles %0d", busy_stop_max);
     end
     if (test_name == "workload") $display("FIGURE event_interval_cycles %.3f", interval_max);
     note($sformatf("%0d timestamps driven, %0d frames ended, %0d dropped, %0d frame records, %0d errors",

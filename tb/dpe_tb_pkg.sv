@@ -109,14 +109,17 @@ package dpe_tb_pkg;
     return h;
   endfunction
 
-  // latency in a foreign clock, as whole core cycles with the synchronizer
+  // whole clk_core cycles that cover a span, rounded up
+  function automatic int core_cycles_of(real span_ns, real core_period);
+    return int'($ceil(span_ns / core_period - 1.0e-6));
+  endfunction
+
+  // CLK_LAT field of clk_tdc or clk_ro as clk_core cycles from the CTRL edge
+  // The last passed edge of a stop, or the first passed edge or taken beat of a
+  // restart, is edge field + 2 of the gate's own clock after the CTRL edge: two
+  // edges of the stop bit's synchronizer, the first within one own period.
   function automatic int to_core_cycles(int own_cycles, real own_period, real core_period);
-    real cycles;
-    int whole;
-    cycles = (own_cycles + 2) * own_period / core_period + 1.0;
-    whole = int'(cycles);
-    if (real'(whole) < cycles) whole++;
-    return whole;
+    return core_cycles_of((own_cycles + 2) * own_period, core_period);
   endfunction
 
 endpackage
