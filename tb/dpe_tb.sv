@@ -2197,13 +2197,58 @@ module dpe_tb;
 
   // Resets
 
-  // forget the core domain
+  // put one timestamp first in every quadrant's queue, so that it is driven
+  // in the next clk_tdc cycle
+  function automatic void queue_first(fate_t fate);
+    for (int q = 0; q < 4; q++)
+      ts_queue[q].push_front('{1'b1, 10'(pool_pixel(random_below(pool_size))), 14'd0, 1'b0, 1'b1, fate});
+  endfunction
+
+  // a read set up in the first pclk cycle after a reset of another domain
+  task automatic expect_apb_answered(string where);
+    logic [31:0] rdata;
+    bit slverr;
+    int waits;
+    apb_access(1'b0, REG_EM_CFG, '0, rdata, slverr, waits);
+    if (slverr || rdata !== {6'd0, threshold, 5'd0, shape_shift, bg_level})
+      fail($sformatf("EM_CFG read in the first pclk cycle after %s: pslverr %0b, 0x%08h", where, slverr, rdata));
+  endtask
+
+  // a frame start while a frame is open is ignored and counted
+  task automatic ignored_start();
+    pulse_frame(1'b0);
+    ignored_edges++;
+  endtask
+
+  // Right after a core reset the partitions clear their states and take no
+  // entry, and every counter of both sides starts again from zero.
+  task automatic expect_cleared(string where);
+    logic [31:0] status;
+    read_status(status);
+    if (!status[STATUS_CLEARING]) fail($sformatf("%s: no partition clears its states (STATUS 0x%08h)", where, status));
+    for (int q = 0; q < 4; q++) begin
+      apb_expect(reg_perf_pops(q), 32'h0, $sformatf("%s, pops of quadrant %0d during the clearing", where, q));
+      apb_expect(reg_perf_lat(q), 32'h0, $sformatf("%s, discards of quadrant %0d during the clearing", where, q));
+    end
+    read_status(status);
+    if (!status[STATUS_CLEARING]) fail($sformatf("bench: the clearing ended before the counters were read %s", where));
+    for (int q = 0; q < 4; q++) begin
+      apb_expect(reg_perf_span(q), 32'h0, $sformatf("%s, PERF_SPAN %0d", where, q));
+      apb_expect(reg_ovf(q), 32'h0, $sformatf("%s, OVF %0d", where, q));
+    end
+    for (int g = 0; g < 6; g++) apb_expect(reg_clk_lat(g), 32'h0, $sformatf("%s, CLK_LAT %0d", where, g));
+  endtask
+
+  // forget the core domain, and the overflow counts that its reset flushes
   task automatic forget_core();
     model.reset_core();
     clear_frame_checks();
     for (int q = 0; q < 4; q++) begin
       sent_exact[q] = 0;
       sent_maybe[q] = 0;
+      ovf_base[q] = '0;
+      ovf_last_end[q] = '0;
+      ovf_at_start[q] = '0;
       for (int p = 0; p < 1024; p++) offset_known[q][p] = 1'b0;
     end
     frames_ended = 0;
@@ -2276,6 +2321,7 @@ module dpe_tb;
     logic [31:0] em_value;
     bit slverr;
     int waits;
+    int hot;
     pool_base = 512;
     pool_size = 48;
     power_up();
@@ -2286,9 +2332,23 @@ module dpe_tb;
     read_ovf_base();
     rebase();
 
+    // Leave something in every counter that the reset must clear: pops, an
+    // overflow count and a latency in CLK_LAT 3, 4 and 5.
     start_frame();
+    ovf_allowed = 1'b1;
+    ts_fate = FATE_LOSSY;
+    hot = take_fresh(0);
+    repeat (50) queue_event(0, hot);
+    wait_queues_empty();
+    ts_fate = FATE_FRAME;
+    wait_drain();
     traffic(200, 30);
     settle("frame 1");
+    ovf_allowed = 1'b0;
+    set_ctrl(32'h30);
+    wait_status(STATUS_RO_RUN, 1'b0, 2_000.0, "clk_ro stop before the core reset");
+    set_ctrl(32'h0);
+    wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart before the core reset");
     end_frame(1'b1);
     wait_ending(1'b0);
 
@@ -2300,12 +2360,17 @@ module dpe_tb;
     @(core_edge);
     rst_core_n = 1'b0;
     cut_readout();
+    host_quiet = 1'b1;
     ts_fate = FATE_IGNORED;
     forget_core();
     repeat (6) @(core_edge);
+
+    // The first 8 clk_tdc cycles may still fall in the write side's reset,
+    // and the cycles after them must be taken.
     for (int q = 0; q < 4; q++) begin
       ts_queue[q].delete();
       repeat (8) queue_event(q, FRESH_BASE);
+      repeat (4) queue_event_as(q, FRESH_BASE, FATE_LOSSY);
     end
     em_value = 32'h00C8_0521;
     ts_fate = FATE_UNKNOWN;
@@ -2330,6 +2395,7 @@ module dpe_tb;
     apb_expect(REG_FRAME, 32'h0, "FRAME after the core reset");
     apb_expect(REG_TBL_ADDR, 32'h0, "TBL_ADDR after the core reset");
     expect_ignored_edges("after the core reset");
+    expect_cleared("after the core reset");
     wait_clearing();
     read_status(status);
     if (!status[STATUS_OPEN]) begin
@@ -2376,10 +2442,13 @@ module dpe_tb;
     end_frame(1'b1);
     wait_ending(1'b0);
 
+    // The readout of frame 1 runs across the reset, and the host checks
+    // every beat of it.
     note("clk_tdc reset in mid-traffic");
     start_frame();
     traffic(1500, 30);
     #(3_000.0);
+    if (readout_done()) fail("bench: no readout in flight at the clk_tdc reset");
     @(tdc_edge);
     ts_fate = FATE_FLUSH;
     repeat (12) @(tdc_edge);
@@ -2388,7 +2457,10 @@ module dpe_tb;
     repeat (5) @(tdc_edge);
     rst_tdc_n = 1'b1;
     ts_fate = FATE_EITHER;
-    repeat (8) @(tdc_edge);
+    fork
+      expect_apb_answered("rst_tdc_n");
+      repeat (8) @(tdc_edge);
+    join
     ts_fate = FATE_FRAME;
     for (int q = 0; q < 4; q++) begin
       ovf_base[q] = '0;
@@ -2444,8 +2516,13 @@ module dpe_tb;
       ovf_at_start[q] = '0;
       tdc_written[q] = 0;
     end
-    #(1_000.0);
-    start_frame();
+
+    // The sequencer is not in this reset, so a start in the first clk_core
+    // cycle after it opens the frame. Timestamps wait for the write side.
+    pulse_frame(1'b0);
+    note("frame start in the first clk_core cycle after the clk_tdc reset");
+    wait_status(STATUS_OPEN, 1'b1, 1_000.0, "frame start in the first cycle after the clk_tdc reset");
+    repeat (10) @(tdc_edge);
     traffic(200, 30);
     settle("frame after a clk_tdc reset with every clock stopped");
     set_ctrl(32'h0);
@@ -2518,10 +2595,45 @@ module dpe_tb;
     host_quiet = 1'b1;
     repeat (8) @(ro_edge);
     rst_ro_n = 1'b1;
+
+    // every other port in its first cycle after the release
+    queue_first(FATE_FRAME);
+    fork
+      ignored_start();
+      expect_apb_answered("rst_ro_n");
+    join
+    expect_ignored_edges("after a frame start in the first cycle after rst_ro_n");
     settle("frame 2 across the clk_ro reset");
     wait_status(STATUS_FULL, 1'b0, 5_000.0, "buffer freed by the clk_ro reset");
     end_frame(1'b1);
     wait_ending(1'b0);
+
+    // The header of a written frame waits in the readout when the reset
+    // comes. It is dropped with its frame, and the next frame starts with
+    // its own header.
+    note("clk_ro reset with a header waiting");
+    start_frame();
+    traffic(150, 30);
+    settle("frame 3");
+    wait_buffer_free();
+    header_stall = 1'b1;
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    #(500.0);
+    @(ro_edge);
+    rst_ro_n = 1'b0;
+    cut_readout();
+    host_quiet = 1'b1;
+    repeat (8) @(ro_edge);
+    rst_ro_n = 1'b1;
+    header_stall = 1'b0;
+    wait_status(STATUS_FULL, 1'b0, 5_000.0, "buffer freed with a header waiting");
+    start_frame();
+    traffic(150, 30);
+    settle("frame 4");
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    expect_frame_counts("after two frames freed by clk_ro resets");
   endtask
 
   // presetn cuts a transfer in flight
@@ -2540,9 +2652,14 @@ module dpe_tb;
     repeat (2) @(apb_edge);
     apb_access(1'b0, REG_ID, '0, rdata, slverr, waits);
     if (!slverr || waits > 1) fail($sformatf("read during presetn: pslverr %0b after %0d waits", slverr, waits));
+    if (readout_done()) fail("bench: no readout in flight at presetn");
     @(apb_edge);
     presetn = 1'b1;
-    apb_access(1'b0, REG_EM_CFG, '0, rdata, slverr, waits);
+    queue_first(FATE_FRAME);
+    fork
+      ignored_start();
+      apb_access(1'b0, REG_EM_CFG, '0, rdata, slverr, waits);
+    join
     note($sformatf("read in the first cycle after presetn %s", slverr ? "refused with pslverr" : "taken"));
     if (!slverr && rdata !== {6'd0, threshold, 5'd0, shape_shift, bg_level})
       fail($sformatf("EM_CFG read in the first cycle after presetn gives 0x%08h", rdata));
@@ -2555,6 +2672,14 @@ module dpe_tb;
     pool_base = 576;
     pool_size = 96;
     bring_up(8'd16, 3'd3, 10'd150, 2);
+
+    // frame 1 is read out while presetn is pulsed
+    start_frame();
+    traffic(200, 30);
+    settle("frame 1");
+    end_frame(1'b1);
+    wait_ending(1'b0);
+
     set_ctrl(32'h4);
     start_frame();
     traffic(3000, 30);
@@ -2579,6 +2704,8 @@ module dpe_tb;
 
     settle("traffic across presetn");
     set_ctrl(32'h0);
+    expect_ignored_edges("after frame starts in the first cycle after presetn");
+    wait_buffer_free();
     end_frame(1'b1);
     wait_ending(1'b0);
     expect_frame_counts("after the frame");
