@@ -331,6 +331,7 @@ simulation of all runs (s)           4.8             6.9             5.3        
 ===================================  ==============  ==============  ==============  ==============
 
 The slowest run is workload at 1.0 s. Each of the twelve runs also passed in
-the project's simulator, with the same figures. The gate-level check, the rest
-of the sign-off and the project's own stop-and-restart simulation were not
-run.
+the project's simulator, with the same figures. The sign-off's gate-level
+check passed at both levels on the synthesized and final netlists then in the
+build folder (24 of 24 items each, in 81 s and 148 s). The rest of the
+sign-off and the project's own stop-and-restart simulation were not run.
