@@ -10,6 +10,7 @@ module dpe_hdr_fifo #(
   output logic             full,
 
   input  logic             rd_clk,
+  input  logic             rd_sync_clk,
   input  logic             rd_rst_n,
   input  logic             pop,
   output logic             valid,
@@ -47,7 +48,10 @@ module dpe_hdr_fifo #(
   dpe_sync #(.WIDTH(2)) u_sync_rd (.clk(wr_clk), .rst_n(wr_rst_n), .d(rd_gray), .q(rd_gray_sync));
 
   // read side
-  dpe_sync #(.WIDTH(2)) u_sync_wr (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_sync));
+  // The write pointer crosses on the ungated read clock, so that a header
+  // pushed while the read clock is stopped is seen at the first edge after
+  // the restart instead of two edges later.
+  dpe_sync #(.WIDTH(2)) u_sync_wr (.clk(rd_sync_clk), .rst_n(rd_rst_n), .d(wr_gray), .q(wr_gray_sync));
 
   assign valid       = rd_gray != wr_gray_sync;
   assign rd_data     = entry[rd_bin[0]];

@@ -124,6 +124,7 @@ module dpe_top (
   logic             hdr_pop;
   logic [95:0]      hdr_head;
   logic             ro_holding;
+  logic             ro_waiting;
   logic             ro_accepted;
 
   logic [3:0]       wr_write;
@@ -291,7 +292,7 @@ module dpe_top (
     .core_ro_rst_n  (core_ro_rst_n),
     .ro_stop_sync   (ro_stop_sync),
     .ro_enable      (ro_enable),
-    .ro_holding     (ro_holding),
+    .ro_holding     (ro_waiting),
     .ro_accepted    (ro_accepted),
     .pops           (pops),
     .span           (span),
@@ -317,16 +318,17 @@ module dpe_top (
 
   // header FIFO
   dpe_hdr_fifo #(.WIDTH(96)) u_hdr_fifo (
-    .wr_clk   (core_clk),
-    .wr_rst_n (core_ro_rst_n),
-    .push     (hdr_push),
-    .wr_data  (hdr_data),
-    .full     (),
-    .rd_clk   (ro_clk),
-    .rd_rst_n (ro_rst_n),
-    .pop      (hdr_pop),
-    .valid    (hdr_valid),
-    .rd_data  (hdr_head)
+    .wr_clk      (core_clk),
+    .wr_rst_n    (core_ro_rst_n),
+    .push        (hdr_push),
+    .wr_data     (hdr_data),
+    .full        (),
+    .rd_clk      (ro_clk),
+    .rd_sync_clk (ro_root_clk),
+    .rd_rst_n    (ro_rst_n),
+    .pop         (hdr_pop),
+    .valid       (hdr_valid),
+    .rd_data     (hdr_head)
   );
 
   // readout
@@ -353,6 +355,9 @@ module dpe_top (
     .holding         (ro_holding),
     .accepted        (ro_accepted)
   );
+
+  // a held beat or a waiting header makes a clk_ro restart count
+  assign ro_waiting = ro_holding || hdr_valid;
 
   // partition 0
   dpe_quad u_quad0 (
