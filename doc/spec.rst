@@ -484,7 +484,10 @@ for clk_tdc and one for clk_ro, and the reset synchronizers.
 - clk_ro: the stop bit is synchronized to the ungated clk_ro. One edge before the
   gate closes, ``depth_valid`` and ``depth_hdr_valid`` go low and the beat stays
   in the skid buffer, so a host that samples on the ungated clock takes no beat
-  twice. They rise again at the first gated edge after restart.
+  twice. They rise again at the first gated edge after restart. The header
+  FIFO's write pointer crosses on the ungated clk_ro, so a header written while
+  the gate is shut is waiting at the restart, and the first header word goes
+  out at the first gated edge.
 
 Stop and restart latency
 ~~~~~~~~~~~~~~~~~~~~~~~~

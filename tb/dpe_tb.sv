@@ -2172,7 +2172,8 @@ module dpe_tb;
                      clk_lat_restart[5]));
 
     // The readout is idle at the stop and its clock is shut when the header
-    // is pushed, so nothing is held at the restart and the count is kept.
+    // is pushed. The header waits in its FIFO, so the restart runs to the
+    // first header word taken and counts.
     wait_readout_done();
     start_frame();
     traffic(150, 30);
@@ -2189,10 +2190,11 @@ module dpe_tb;
     set_ctrl(32'h0);
     wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
     #(300.0);
+    lat_restart_checked = 1'b1;
     read_clk_lat(5);
-    if (clk_lat_restart[5] != 15)
-      fail($sformatf("clk_ro restarted with nothing held in the readout, but CLK_LAT's restart changed to %0d cycles",
-                     clk_lat_restart[5]));
+    lat_restart_checked = 1'b0;
+    if (clk_lat_restart[5] == 15)
+      fail("clk_ro restarted with a header waiting, but CLK_LAT kept the count of the stalled restart before it");
   endtask
 
   // Resets
