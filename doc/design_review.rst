@@ -200,3 +200,182 @@ specification as written above it.
      - Any ``ts*_valid`` opens the gate for the edge that samples it, and a
        busy holding stage keeps it open until the write is complete.
      - bench run ``stop_tdc`` and ``check-stop-restart``: pass
+
+Findings after the first sign-off
+---------------------------------
+
+Reading the first sign-off of both levels, its run records and the hand-off
+views gave the cases below. Each has its fix and the test or run that covers
+it, with the state of that cover at the commit of this file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - S1
+     - The stop and restart figures had two definitions. The testbench took
+       ``CLK_LAT``, which counts clk_tdc and clk_ro in their own cycles, and
+       the simulation counted clk_core cycles from a partition's run request
+       instead of the stop request or the waking timestamp.
+     - serious
+     - One definition in the specification (section "Stop and restart
+       latency"), in clk_core cycles from the request to the last passed edge
+       or the first accepted event. The simulation measures it exactly and
+       the testbench bounds it from ``CLK_LAT``.
+     - ``make check-stop-restart`` and ``check-stop-restart-gates``: stop 6,
+       restart 9 at worst, pass; testbench bounds (run record bench-01),
+       checked against a probe and equal to the exact figure in each gate's
+       worst case: stop 6, restart 9, pass
+   * - S2
+     - A stop requested during traffic waits for the work to end, and the
+       testbench no longer counted it, so a stop that never completes could
+       pass.
+     - serious
+     - The specification bounds a busy stop by the work at hand plus 8
+       cycles. The testbench prints ``busy_stop_cycles`` and fails a stop
+       that does not complete.
+     - testbench runs ``stop_quad`` and ``stop_tdc`` (``busy_stop_cycles``
+       1048, each busy stop held to its bound by a STATUS read, a stop still
+       running 2 us past its bound fails); ``check-stop-restart`` busy stops
+       (worst 963 cycles during a sweep, bound 1,052): pass
+   * - S3
+     - Three of 30 mutants survived at each level, named only in build
+       output.
+     - moderate
+     - Better tests where a port or register can show the mutant, and a
+       reason per survivor in run record bench-01 where none can.
+     - sign-off mutants check: the top catches 29 of 30 and the partition 27
+       of 30; run record bench-01 gives each survivor's reason (top 27 only
+       shows after a span of about 140 ms; partition 1, 7 and 18 change
+       nothing that the ports can see)
+   * - S4
+     - Exceptions covered 5,564 of 16,369 timed endpoints at the top with no
+       breakdown, and the flow's SDC differs from the sign-off's.
+     - moderate
+     - Run record exceptions-01 counts every exception's endpoints and
+       proves that no crossing or reset bound covers a path inside one
+       clock. Two flow-only false paths of the top matched no path and were
+       removed.
+     - ``make report-exceptions``: 0 same-clock paths under a bound
+   * - S5
+     - The partition's abstract has no antenna areas, so the top's antenna
+       check cannot judge nets across the partition edge.
+     - moderate
+     - A stricter copy of the kit's antenna deck, made at run time, is run on
+       the top's merged GDS.
+     - ``make check-antenna-strict`` (run record antenna-01), and its bad
+       case ``check-antenna-strict-case``
+   * - S6
+     - The top's static drop figure did not say whether the partitions'
+       current is in it.
+     - minor
+     - Run record ir-01 shows that each partition's power is drawn at its
+       supply pins, and sums the drop of both levels per rail.
+     - run record ir-01: 0.16% on VDD, 0.14% on VSS, against 3%
+   * - S7
+     - The README's cell total did not follow from its own rows.
+     - minor
+     - The README gives both counts that the sign-off reports, each with its
+       definition.
+     - README, from run record signoff-02
+   * - S8
+     - In the one-mode estimator a true weight of 0.05 read above the
+       default threshold at 413 of 450,000 photons, against a bound of none.
+     - moderate
+     - The specification (section "Weight noise") derives the rate for an
+       ideal estimator with the same window (about 305 of 450,000) and sets
+       the bound at twice that, 610.
+     - ``make model-test``: the one-mode checks pass; the two-mode loss stays
+       a listed miss
+   * - S9
+     - A clean checkout placed the top on the provisional partition abstract,
+       because make chose the partition's views when it read the makefile,
+       before the partition existed.
+     - serious
+     - ``make views`` builds the top in a second make once the partition's
+       views exist.
+     - clean-checkout ``make signoff`` (run record signoff-02)
+   * - S10
+     - Every timing view was written on the nominal extraction, while the
+       sign-off times each corner on capacitance scaled by 1.12 and 0.88.
+     - serious
+     - Each view is written on its corner's wires, and the top was built
+       again on the new partition views (run record top-10).
+     - ``make check-liberty``
+   * - S11
+     - The top's views missed the signed-off port timing by up to 511 ps:
+       their clock-to-output arcs carry no on-chip variation, and the flow's
+       extraction spreads each net's capacitance differently from the
+       sign-off's.
+     - serious
+     - The top's hand-off Liberty and SPEF are written from the sign-off's
+       extraction of the same layout, and the integration notes tell the
+       chip to derate the delay arcs by 5%.
+     - ``make check-liberty`` (run records liberty-01 and liberty-02)
+   * - S12
+     - The top's LEF obstructed its whole bounding box, the notch included.
+     - serious
+     - An ``OVERLAP`` polygon of the L and obstructions over the L only.
+     - LEF read back by the layout tool: 24 obstruction boxes, none in the
+       notch; the script refuses a pin shape in the notch
+   * - S13
+     - The interface description put the top's own flops ahead of the
+       partitions on each scan chain, the reverse of the netlist.
+     - minor
+     - Corrected, and the chains are described from the routed netlists.
+     - ``make scan-chains`` (doc/scan_chains.rst)
+   * - S14
+     - Top chains 0 and 1 pass from u_quad3's clk_core flops to the top's
+       pclk and clk_ro flops with no lockup latch.
+     - minor
+     - None in the layout. The partition's clock arrives later than the
+       top's pclk and clk_ro trees in shift mode, so hold at that step has
+       positive margin. A build that added a latch on u_quad3's clock pin
+       shifted correctly, but its new placement missed the sign-off's
+       shift-mode output hold at the fast corner by 6.6 ps on three
+       ``depth_data`` outputs, which the top's routed repair does not cover
+       in that mode, so the layout without it was kept.
+     - sign-off shift-mode hold at every corner: passes; listed as open
+   * - S15
+     - The specification said that ``CLK_LAT`` fields are always smaller than
+       the defined latencies, but a partition's restart field is 2 cycles
+       short of the exact figure.
+     - minor
+     - The specification now gives each field's relation, and the testbench
+       adds the synchronizer stages to its bound.
+     - ``check-stop-restart`` logs each field beside the exact figure
+   * - S16
+     - clk_ro stopped while idle, a frame written during the stop: the first
+       header word reached the host 10 to 12 core cycles after the restart,
+       against 10, because the header FIFO's write pointer crossed on the
+       gated clk_ro and needed two edges after the gate opened. ``CLK_LAT``
+       did not count that restart.
+     - serious
+     - The pointer crosses on the ungated clk_ro, and a waiting header makes
+       the restart count (RTL change after the freeze, for this finding).
+     - testbench run ``stop_ro``: ``CLK_LAT`` restart 2 own cycles, 8 core
+       cycles at most, pass; on the RTL before the fix the field kept 15 and
+       the check fails
+
+Reset coverage
+--------------
+
+Each reset is asserted alone, in mid-traffic, and with every port used in the
+first cycle after it ends. The testbench run that covers each case is below;
+run record bench-01 gives the assertions.
+
+==========  ============  ===========  ===============================
+reset       alone         mid-traffic  first cycle after, every port
+==========  ============  ===========  ===============================
+rst_core_n  reset_core    reset_core   reset_core
+rst_tdc_n   reset_tdc     reset_tdc    reset_tdc
+rst_ro_n    reset_ro      reset_ro     reset_ro
+presetn     reset_apb     reset_apb    reset_apb
+==========  ============  ===========  ===============================
+
+Every run passes at both levels in the sign-off's bench check.
