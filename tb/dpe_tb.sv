@@ -2123,6 +2123,7 @@ module dpe_tb;
   endtask
 
   task automatic test_stop_ro();
+    int restart_kept;
     pool_base = 192;
     pool_size = 96;
     bring_up(8'd8, 3'd3, 10'd128, 3);
@@ -2195,6 +2196,29 @@ module dpe_tb;
     lat_restart_checked = 1'b0;
     if (clk_lat_restart[5] == 15)
       fail("clk_ro restarted with a header waiting, but CLK_LAT kept the count of the stalled restart before it");
+    restart_kept = clk_lat_restart[5];
+
+    // A restart with nothing waiting is not counted, so the next frame's
+    // header must leave the field as it was.
+    wait_readout_done();
+    note("clk_ro stopped and restarted with nothing waiting");
+    set_ctrl(32'h20);
+    wait_status(STATUS_RO_RUN, 1'b0, 2_000.0, "clk_ro stop");
+    ro_stopped = 1'b1;
+    #(300.0);
+    ro_stopped = 1'b0;
+    set_ctrl(32'h0);
+    wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
+    start_frame();
+    traffic(100, 30);
+    settle("frame 4");
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    wait_readout_done();
+    read_clk_lat(5);
+    if (clk_lat_restart[5] != restart_kept)
+      fail($sformatf("clk_ro restarted with nothing waiting, but CLK_LAT's restart changed from %0d to %0d cycles",
+                     restart_kept, clk_lat_restart[5]));
   endtask
 
   // Resets
