@@ -8,9 +8,9 @@ around the TDC reference and bias block, connect its ports as the interface
 description (doc/interface.rst) lists them, and join its TopMetal2 supply
 straps to the chip grid.
 
-Figures in these notes come from the clean build of commit ``d5b2114`` and its
-sign-off runs, in which both levels gave SIGNOFF PASS (run record signoff-02),
-unless a line names another run.
+Figures in these notes come from the build of a clean checkout and its
+sign-off runs in run record signoff-02, in which both levels gave SIGNOFF
+PASS, unless a line names another run.
 
 Configuration
 -------------
@@ -45,7 +45,7 @@ The partition has the same set in build/views/dpe_quad/. Take the views after
 sign-off's own extraction of the same layout (``make views-signoff``, which
 refuses a sign-off run that read another layout). ``make views`` alone gives
 the flow's extraction, which spreads each net's capacitance differently and
-moves the top's port arcs by up to 175 ps (run record liberty-02).
+moved the top's port arcs by up to 175 ps (run record liberty-02).
 
 Each Liberty view is written in a session of its own with one corner loaded
 (slow 1.08 V 125 C, typical 1.20 V 25 C, fast 1.32 V -40 C), because a session
@@ -60,7 +60,9 @@ variation. The clock-to-output arcs do not: your timing must derate them like
 any cell's delay, by 0.95 early and 1.05 late. ``make check-liberty`` compares
 the top's slow and fast views, port by port, with the signed-off timing of the
 routed top read that way, and fails on a difference above 20 ps or 0.5% of the
-arc, whichever is larger.
+arc, whichever is larger. All arcs agree within that tolerance except five
+arcs of ``ts1_time[0]``, whose setup arc at the fast corner is 22.9 ps
+optimistic (run record liberty-02): keep 25 ps of setup margin on that port.
 
 The LEF gives the bounding box, 3951.36 x 2536.38 um, as its ``SIZE``. Its
 ``OVERLAP`` polygon and its obstructions cover the L only, so the notch from
@@ -79,26 +81,26 @@ with parasitics, functional mode).
 ========  ============  ===========  ===========  ===========  ===========  ===========
 clock     corner        top flops    u_quad0      u_quad1      u_quad2      u_quad3
 ========  ============  ===========  ===========  ===========  ===========  ===========
-clk_core  slow          4.39-4.57    4.38-4.46    4.35-4.44    4.33-4.41    4.28-4.36
-clk_core  fast          1.86-1.93    1.88-1.92    1.87-1.91    1.87-1.91    1.86-1.90
-clk_tdc   slow          2.86-2.90    2.64-2.67    2.65-2.67    2.68-2.70    2.62-2.65
-clk_tdc   fast          1.21-1.23    1.14-1.15    1.14-1.15    1.15-1.16    1.15-1.16
-clk_ro    slow          3.14-3.23    (none)       (none)       (none)       (none)
-clk_ro    fast          1.36-1.38    (none)       (none)       (none)       (none)
+clk_core  slow          4.28-4.42    4.38-4.46    4.34-4.42    4.34-4.42    4.31-4.40
+clk_core  fast          1.82-1.88    1.88-1.91    1.86-1.90    1.86-1.90    1.88-1.91
+clk_tdc   slow          2.83-2.91    2.66-2.68    2.70-2.72    2.74-2.76    2.63-2.65
+clk_tdc   fast          1.21-1.24    1.14-1.15    1.16-1.17    1.17-1.18    1.16-1.16
+clk_ro    slow          3.23-3.31    (none)       (none)       (none)       (none)
+clk_ro    fast          1.38-1.41    (none)       (none)       (none)       (none)
 ========  ============  ===========  ===========  ===========  ===========  ===========
 
-All values are in ns. Skew over every flop of a clock is 0.286 ns (clk_core),
-0.271 ns (clk_tdc) and 0.090 ns (clk_ro) at the slow corner, against 0.6 ns.
-The SRAM clock pins arrive earlier than the flops (clk_core 3.71 to 4.36 ns
+All values are in ns. Skew over every flop of a clock is 0.184 ns (clk_core),
+0.277 ns (clk_tdc) and 0.071 ns (clk_ro) at the slow corner, against 0.6 ns.
+The SRAM clock pins arrive earlier than the flops (clk_core 3.74 to 4.36 ns
 inside the partitions at the slow corner), which the timing of the SRAM paths
-includes. pclk reaches the APB registers at 3.94 ns on average at the slow
-corner and 1.69 ns at the fast corner (the sign-off's clock arrival figures).
+includes.
 
 The port budgets below count from the mean clock arrival at the port
 registers. If your clock tree balances the block's clock ports against your
-own registers, balance against these mean arrivals: clk_core 4.34 ns, clk_tdc
-2.83 ns, clk_ro 3.12 ns and pclk 3.94 ns at the slow corner, and 1.81, 1.19,
-1.33 and 1.69 ns at the fast corner.
+own registers, balance against these mean arrivals (the sign-off's clock
+arrival figures): clk_core 4.20 ns, clk_tdc 2.78 ns, clk_ro 3.19 ns and pclk
+3.67 ns at the slow corner, and 1.76, 1.18, 1.35 and 1.59 ns at the fast
+corner.
 
 Port budgets
 ------------
@@ -171,7 +173,7 @@ supply pins (run record ir-01).
 rail  partition  top      sum     limit
 ====  =========  =======  ======  ===========
 VDD   0.05%      0.11%    0.16%   1.5% each
-VSS   0.05%      0.09%    0.14%   1.5% each
+VSS   0.05%      0.10%    0.15%   1.5% each
 ====  =========  =======  ======  ===========
 
 The chip grid's own drop up to the TopMetal2 pins is yours to add.
@@ -180,7 +182,7 @@ Power
 -----
 
 The workload power comes from the testbench's activity on the final netlists
-at the typical corner (the sign-off's power check). The top draws 106.27 mW,
+at the typical corner (the sign-off's power check). The top draws 106.47 mW,
 of which 21.69 mW is each partition. Inside the partition, the clock tree takes
 6.81 mW and the SRAMs 0.76 mW. The workload is the testbench's photon rate, so
 scale the figure with your own rate.

@@ -51,15 +51,20 @@ partition's netlist      netlist of ``dpe_quad`` in the RTL of     PASS
 netlists of both levels  netlists of ``dpe_top`` and ``dpe_quad``  PASS
 =======================  ========================================  ======
 
-The RTL set is ``make check-stop-restart``. The two netlist sets are one run of
-``make check-stop-restart-gates SIM_QUAD_FINAL=/var/cache/dpe-clean/dpe_quad/final.v
-SIM_TOP_FINAL=/var/cache/dpe-clean/dpe_top/final.v``. Those netlists come from
-a build of a clean checkout at commit ``d5b2114``, whose RTL is that of the
-freeze at ``21d3f1d``. The target prints a checksum of each netlist, and these
-runs read ``dpe_quad`` with md5 ``0ff2b8dadf88...`` and ``dpe_top`` with md5
-``cb9c32d347ce...``. The netlist runs carry no delays, because the specify
-blocks of the cell models are switched off. The SRAMs are the kit's models
-without their timing checks.
+The RTL set is ``make check-stop-restart``, and the two netlist sets are
+``make check-stop-restart-gates``, both run by ``make signoff`` in the build of
+a clean checkout of run record signoff-02 (layouts quad-07 and top-11). The
+target prints a checksum of each netlist, and these runs read
+build/dpe_quad/final.v with md5 ``0ff2b8dadf88...`` and build/dpe_top/final.v
+with md5 ``69ed62b26c40...``. The netlist runs carry no delays, because the
+specify blocks of the cell models are switched off. The SRAMs are the kit's
+models without their timing checks. The figures were the same in the first
+runs on the netlists of commit ``d5b2114``, before the top was built again.
+
+A clk_ro restart with a frame written while the gate was shut is not among
+these runs. The testbench's run ``stop_ro`` covers it through ``CLK_LAT``
+(restart field 2, at most 8 core cycles), after the RTL change of run record
+top-11 that made it count.
 
 Over the eight RTL runs, the partitions stopped 584 times and restarted 136
 times, clk_tdc stopped 160 times and restarted 56 times, and clk_ro stopped 56
