@@ -1,0 +1,76 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of Sturgeon-DPE is the hardened top ``dpe_top`` with four copies
+of the hardened partition ``dpe_quad``, in IHP SG13G2 at 117.5 MHz, with one
+signal mode per pixel (``NUM_MODES`` = 1). It is declared at the commit named
+in the README. Its figures come from run record signoff-02: a clean checkout,
+both levels laid out from an empty build folder, the sign-off of both levels
+in the normal and the release run, and every own check of ``make signoff``.
+
+What is delivered
+-----------------
+
+==========================  ==================================================
+item                        where
+==========================  ==================================================
+RTL and testbench           rtl/, tb/, model/ (reference model)
+constraints by mode         constraints/ (func and shift, both levels)
+flow                        flow/ (synthesis to GDS, ECO and views), tools/
+hand-off views              ``make signoff``: build/views/ (GDS, LEF, Liberty
+                            and SPEF per corner, netlist, SDC per mode)
+scan chain description      doc/scan_chains.rst (``make scan-chains``)
+stop-and-restart figures    doc/stop_restart.rst
+integration notes           doc/integration.rst
+specification, interface    doc/spec.rst, doc/interface.rst
+run records                 runs/
+==========================  ==================================================
+
+Figures of the release
+----------------------
+
+=====================================  ============  ============
+figure                                 dpe_quad      dpe_top
+=====================================  ============  ============
+sign-off verdict                       PASS          PASS
+release run verdict                    PASS          PASS
+setup slack, slow (ns)                 +0.919        +0.760
+hold slack (ns)                        +0.054        +0.082
+static IR drop (%)                     0.05          0.11
+workload power (mW)                    21.69         106.47
+logic cells (buffers and ties aside)   21,958        8,883
+die area (um2)                         1,447,563     10,022,150
+mutants caught, of 30                  27            28
+=====================================  ============  ============
+
+Across both levels the flat timing gives +0.615 ns of setup and +0.058 ns of
+hold, the stop and restart latencies are at most 6 and 9 core cycles against
+8 and 10, and every gated pulse is 50% of its period.
+
+Changes since the first sign-off
+--------------------------------
+
+- The header FIFO's write pointer crosses on the ungated clk_ro, so a frame
+  written while clk_ro is stopped reaches the host within 8 core cycles of the
+  restart instead of 10 to 12 (RTL change after the freeze, design review
+  S16).
+- Timing views are written on each corner's wires, and the top's hand-off
+  views from the sign-off's extraction. The chip derates their delay arcs by
+  5% (integration notes).
+- The top's LEF gives the L as an ``OVERLAP`` polygon and leaves the notch
+  free.
+- One definition of stop and restart latency, busy stops bounded and tested,
+  every reset tested alone, in traffic and at the first cycle after it.
+- The model test's convergence bound is derived in the specification.
+
+Open items
+----------
+
+The README's table of open items is the list for this release: the Liberty
+miss on ``ts1_time[0]``, the two-mode configuration that is not built, the
+seeding bias at weak returns, the surviving mutants, the missing lockup latch
+where two top chains leave the partitions, no metal fill, no capture patterns,
+and ``CLK_LAT`` during busy stops.
