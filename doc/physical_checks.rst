@@ -182,3 +182,17 @@ fast corner read the same parasitics. Sign-off extracts the slow corner with
 maximum and the fast corner with minimum RC, so its slack can differ from the
 figures here. The partition's netlist and parasitics disagree on the name of
 one tie net, which is therefore read without parasitics.
+
+Hand-off checks
+---------------
+
+Two more checks read what the chip team receives. ``make check-liberty``
+times the routed top at the slow and fast corners on the sign-off's
+parasitics and compares every port's setup, hold and clock-to-output with the
+top's Liberty views, which must agree within 20 ps or 0.5% of the arc, the
+delay arcs derated by 5% as the integration notes ask (run records liberty-01
+and liberty-02). ``make check-liberty-cases`` runs it on six broken copies of
+the slow view. ``make check-antenna-strict`` runs a stricter copy of the kit's
+antenna deck, made at run time, on the top's merged GDS, and
+``make check-antenna-strict-case`` on a drawn case that the kit's deck passes
+(run record antenna-01). Both run in ``make signoff``.
