@@ -76,3 +76,9 @@ die area (um2)                         1,447,563     10,022,150
 
 The sign-off's ``all_levels_cells`` is 96,715. Density was not checked by the
 DRC run, because no metal fill is drawn.
+
+Continuous integration
+----------------------
+
+``.ci/run`` (``make ci``) passed in a fresh clone of commit ``4fbdf0b`` with
+an empty HOME, in about 8 minutes.
