@@ -1,0 +1,468 @@
+# ECO stage 1: functional patch and lockup latches on the routed top
+
+source $::env(FLOW_COMMON)/platform.tcl
+source $::env(FLOW_TOP)/settings.tcl
+source $::env(FLOW_ECO)/settings.tcl
+source $::env(FLOW_ECO)/eco.tcl
+read_views
+read_db $::env(ECO_START)
+read_constraints 1
+set_wire_values
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set enable_net [[$block findBTerm $scan_enable] getNet]
+set before [net_pins $block]
+file delete $::env(STAGE_DIR)/1_patch.nets
+
+# Apply the plan
+# New nets and cells take the plan's names, which never meet a name of the
+# routed top. New registers keep their RTL names, so that the equivalence
+# check and the scan description find them.
+set new_nets {}
+set new_insts {}
+set new_registers {}
+set register_roots {}
+set removed_registers {}
+
+proc eco_net {word} {
+    global block new_nets
+    lassign $word kind name pin
+    switch $kind {
+        new {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block $name]
+                lappend new_nets $net
+            }
+            return $net
+        }
+        old {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { error "eco: no net $name in the routed top" }
+            return $net
+        }
+        register {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} { error "eco: register $name was not created" }
+            return [[$inst findITerm $pin] getNet]
+        }
+    }
+}
+
+proc eco_register {master name root_inst root_pin} {
+    global db block enable_net new_insts new_registers register_roots
+    if {[$block findInst $name] ne "NULL"} { error "eco: register $name exists already" }
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    [$inst findITerm Q] connect [eco_net [list new "eco_q_[llength $new_registers]"]]
+    [$inst findITerm SCE] connect $enable_net
+    lappend new_insts $inst
+    lappend new_registers $inst
+    dict set register_roots $name [[[$block findInst $root_inst] findITerm $root_pin] getNet]
+}
+
+proc eco_cell {master name pins} {
+    global db block new_insts
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    foreach {pin word} $pins { [$inst findITerm $pin] connect [eco_net $word] }
+    lappend new_insts $inst
+}
+
+proc eco_connect {name pin word} {
+    global block
+    set iterm [[$block findInst $name] findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect [eco_net $word]
+}
+
+set planned_sweep {}
+proc eco_swept {name} {
+    lappend ::planned_sweep $name
+}
+
+proc eco_remove {name} {
+    global block removed_registers
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no register $name to remove" }
+    lappend removed_registers $inst
+}
+
+source $::env(ECO_PLAN)
+puts "eco: plan gives [llength $new_insts] cells, [llength $new_registers] of them registers, and removes [llength $removed_registers] registers"
+
+# Find the clock root of a placed register through its tree
+proc tree_root {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return $net }
+        set inst [$driver getInst]
+        if {![is_tree_buffer $inst]} { return $net }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc is_tree_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} { return 0 }
+    return [expr {[$inst findITerm A] ne "NULL" && [$inst findITerm X] ne "NULL"}]
+}
+
+# Follow a register's scan output to the next chain element
+# Returns the pins on the net that lead to a scan input or a scan output port,
+# directly or through buffers.
+proc scan_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SCD" || $pin eq "D" && [string match scan_lockup* [$inst getName]]} {
+            lappend sinks $iterm
+        } elseif {[is_tree_buffer $inst]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL" && ([llength [$out getBTerms]] || [llength [scan_sinks $out]])} { lappend sinks $iterm }
+        }
+    }
+    return $sinks
+}
+
+# Note each removed register's chain place and clock
+set slots {}
+foreach inst $removed_registers {
+    set scan_in [[$inst findITerm SCD] getNet]
+    set sinks [scan_sinks [[$inst findITerm Q] getNet]]
+    set root [tree_root [[$inst findITerm CLK] getNet]]
+    lassign [$inst getLocation] x y
+    lappend slots [list $root $scan_in $sinks $x $y]
+}
+foreach inst $removed_registers { odb::dbInst_destroy $inst }
+
+# Insert the lockup latches where chains leave u_quad3
+# The partition's last chain flops run on its own tree, which the top's pclk
+# and clk_ro flops that follow see only through its skew. A latch open in the
+# low phase of the partition's clock keeps their shift hold clear of it.
+set quad [$block findInst $lockup_quad]
+set quad_clock [[$quad findITerm $lockup_quad_clock] getNet]
+set high_net [$block findNet scan_lockup_high]
+foreach id $lockup_chains {
+    set pin [$quad findITerm "${scan_port_out}\[$id\]"]
+    set chain_net [$pin getNet]
+    $pin disconnect
+    set latch_in [odb::dbNet_create $block "scan_lockup_quad_in_$id"]
+    $pin connect $latch_in
+    set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_quad_$id"]
+    [$latch findITerm D] connect $latch_in
+    [$latch findITerm GATE_N] connect $quad_clock
+    [$latch findITerm RESET_B] connect $high_net
+    [$latch findITerm Q] connect $chain_net
+    lassign [$pin getAvgXY] found x y
+    $latch setLocation [expr {int($x)}] [expr {int($y)}]
+    lappend new_insts $latch
+    puts "eco: lockup latch on chain $id, clocked by [$quad_clock getName]"
+}
+
+# Sweep the logic that drives nothing
+# Antenna diodes on a dead net go with it.
+proc is_loaded {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} { return 1 }
+    }
+    return 0
+}
+
+set swept 0
+set swept_names {}
+while {1} {
+    set dead {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] ne "CORE" || [$master isSequential]} continue
+        if {[string match *.u_cell [$inst getName]]} continue
+        set outputs 0
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            incr outputs
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [is_loaded $net]} { set used 1 }
+        }
+        if {$outputs && !$used} { lappend dead $inst }
+    }
+    if {![llength $dead]} break
+    foreach inst $dead {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+        lappend swept_names [$inst getName]
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+        incr swept
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set diode [$iterm getInst]
+                lappend swept_names [$diode getName]
+                $diode setDoNotTouch 0
+                odb::dbInst_destroy $diode
+                incr swept
+            }
+            odb::dbNet_destroy $net
+        }
+    }
+}
+# The sweep must remove what the plan foresaw, and no new cell
+set unplanned {}
+foreach name $swept_names {
+    if {$name ni $planned_sweep} { lappend unplanned $name }
+}
+set missed {}
+foreach name $planned_sweep {
+    if {$name ni $swept_names} { lappend missed $name }
+}
+if {[llength $unplanned] || [llength $missed]} {
+    error "eco: the sweep differs from the plan: removed [llength $unplanned] cells it did not list ([lrange $unplanned 0 9]), kept [llength $missed] it listed ([lrange $missed 0 9])"
+}
+puts "eco: swept $swept cells that drove nothing, as planned"
+
+# Start the new cells where their placed neighbours are
+# Each cell moves to the mean of its neighbours on small nets, a few rounds.
+set core [$block getCoreArea]
+set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
+set places {}
+foreach inst $new_insts {
+    if {[$inst getPlacementStatus] ne "NONE"} {
+        dict set places $inst [$inst getLocation]
+    } else {
+        dict set places $inst $middle
+    }
+}
+for {set round 0} {$round < 12} {incr round} {
+    foreach inst $new_insts {
+        if {[$inst getPlacementStatus] ne "NONE"} continue
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $eco_net_reach} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $places $neighbour]} {
+                    lassign [dict get $places $neighbour] x y
+                    if {$round == 0 && [$neighbour getPlacementStatus] eq "NONE"} continue
+                } else {
+                    lassign [$neighbour getLocation] x y
+                }
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {$count} { dict set places $inst [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]] }
+    }
+}
+foreach inst $new_insts {
+    lassign [dict get $places $inst] x y
+    $inst setLocation $x $y
+    if {[$inst getPlacementStatus] eq "NONE"} { $inst setPlacementStatus PLACED }
+}
+
+# Clock the new registers
+# A register goes on the nearest leaf net of its clock with room under the
+# fanout limit; the rest get a leaf buffer of their own, fed like the nearest
+# leaf buffer of that clock.
+proc leaf_nets {root} {
+    set leaves {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_tree_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[[$inst getMaster] isSequential]} {
+                incr sinks
+            }
+        }
+        if {$sinks} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc net_center {net} {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+        return [list $x $y]
+    }
+    return {0 0}
+}
+
+set leaf_cache {}
+set clock_buffers 0
+set direct 0
+foreach inst $new_registers {
+    set root [tree_root [dict get $register_roots [$inst getName]]]
+    if {![dict exists $leaf_cache $root]} { dict set leaf_cache $root [leaf_nets $root] }
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e30
+    foreach leaf [dict get $leaf_cache $root] {
+        if {[llength [$leaf getITerms]] - 1 >= $clock_leaf_fanout} continue
+        lassign [net_center $leaf] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best ne "" && $best_distance <= $clock_leaf_reach * $dbu} {
+        [$inst findITerm CLK] connect $best
+        incr direct
+        continue
+    }
+
+    # a leaf buffer of its own, beside the nearest leaf buffer
+    set nearest ""
+    set nearest_distance 1e30
+    foreach leaf [dict get $leaf_cache $root] {
+        set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+        if {[llength [$parent getITerms]] - 1 >= $clock_leaf_fanout} continue
+        lassign [net_center $leaf] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} { error "eco: no leaf buffer of [$root getName] has room for another" }
+    set sibling [[$nearest getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$sibling getMaster] "eco_clock_buffer_$clock_buffers"]
+    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
+    set leaf [odb::dbNet_create $block "eco_clock_net_$clock_buffers"]
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    lappend new_nets $leaf
+    dict set leaf_cache $root [concat [dict get $leaf_cache $root] [list $leaf]]
+    [$inst findITerm CLK] connect $leaf
+    incr clock_buffers
+}
+puts "eco: $direct new registers on existing leaves, $clock_buffers new leaf buffers"
+
+# Legalize the new cells with every other cell held
+# The fillers are noted and put back under their names, but for those that a
+# new cell now covers, so that the start's cells stay as they were.
+set fillers [take_fillers $block]
+foreach inst $new_insts { dict set ::eco_movable $inst 1 }
+legalize_new $block $eco_displacement
+keep_fillers $block $fillers $new_insts
+check_placement -verbose
+
+# Take the removed registers' places in the chains first, then join the
+# rest behind the nearest chain flop of their clock
+proc distance {inst x y} {
+    lassign [$inst getLocation] ix iy
+    return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+proc join_chain {scan_in sinks members} {
+    foreach inst $members {
+        [$inst findITerm SCD] connect $scan_in
+        set scan_in [[$inst findITerm Q] getNet]
+    }
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $scan_in
+    }
+}
+
+set waiting $new_registers
+set taken 0
+foreach slot $slots {
+    lassign $slot root scan_in sinks x y
+    set match ""
+    foreach inst $waiting {
+        if {[tree_root [[$inst findITerm CLK] getNet]] ne $root} continue
+        if {$match eq "" || [distance $inst $x $y] < [distance $match $x $y]} { set match $inst }
+    }
+    if {$match eq ""} {
+        # no new register of this clock: the chain closes over the gap
+        join_chain $scan_in $sinks {}
+        continue
+    }
+    join_chain $scan_in $sinks [list $match]
+    set waiting [lsearch -all -inline -not -exact $waiting $match]
+    incr taken
+}
+
+set joined 0
+while {[llength $waiting]} {
+    set first [lindex $waiting 0]
+    set root [tree_root [[$first findITerm CLK] getNet]]
+    set group {}
+    foreach inst $waiting {
+        if {[tree_root [[$inst findITerm CLK] getNet]] eq $root} { lappend group $inst }
+    }
+    set rest {}
+    foreach inst $waiting {
+        if {$inst ni $group} { lappend rest $inst }
+    }
+    set waiting $rest
+
+    # order the group by a walk to the nearest next register
+    lassign [$first getLocation] x y
+    set order {}
+    while {[llength $group]} {
+        set next [lindex $group 0]
+        foreach inst $group {
+            if {[distance $inst $x $y] < [distance $next $x $y]} { set next $inst }
+        }
+        lappend order $next
+        set group [lsearch -all -inline -not -exact $group $next]
+        lassign [$next getLocation] x y
+    }
+
+    # behind the nearest chain flop of the same clock
+    lassign [[lindex $order 0] getLocation] x y
+    set host ""
+    foreach iterm [$block getITerms] {
+        if {[[$iterm getMTerm] getName] ne "SCD" || [$iterm getNet] eq "NULL"} continue
+        set inst [$iterm getInst]
+        if {$inst in $order || [tree_root [[$inst findITerm CLK] getNet]] ne $root} continue
+        if {$host eq "" || [distance $inst $x $y] < [distance $host $x $y]} { set host $inst }
+    }
+    if {$host eq ""} { error "eco: no chain flop on [$root getName]" }
+    set host_net [[$host findITerm Q] getNet]
+    join_chain $host_net [scan_sinks $host_net] $order
+    incr joined [llength $order]
+}
+puts "eco: $taken new registers in removed registers' places, $joined behind chain flops"
+
+# Route the nets whose pins changed or moved
+global_connect
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal2-$max_route_layer
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+set changed [reroute_changed $block $before $::env(STAGE_DIR)/1_patch.nets]
+global_route -end_incremental
+filler_placement -prefix ECO_FILLER_ $fill_cells
+global_connect
+route_detail 1_patch $changed
+
+# List the new cells for the repairs
+set handle [open $::env(STAGE_DIR)/1_patch.cells w]
+foreach inst $new_insts { puts $handle [$inst getName] }
+close $handle
+
+save_stage 1_patch

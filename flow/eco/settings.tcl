@@ -1,0 +1,21 @@
+# ECO settings of the routed top
+
+# Placement of new cells
+# A new cell starts at the mean of its neighbours on nets of up to this many
+# pins, then moves at most this far (um) to a free site.
+set eco_net_reach 16
+set eco_displacement {150 40}
+
+# Clock of new registers
+set clock_leaf_fanout 8
+set clock_leaf_reach 60.0
+
+# Lockup latches where chains leave u_quad3
+set lockup_quad u_quad3
+set lockup_quad_clock clk_core
+set lockup_chains {0 1}
+
+# Repair
+set eco_setup_margin 0.0
+set eco_hold_margin 0.05
+set eco_shift_hold_margin 0.05
