@@ -22,9 +22,11 @@ SIM_MODELS = $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 # Sources, from a copy when a bad case is run
 SIM_RTL_ROOT ?= .
+SIM_DESIGN_DIR ?= designs
+SIM_BENCH_DIR ?= checks/sim
 sim_design_files = $(addprefix $(SIM_RTL_ROOT)/,$(shell $(SIM_PYTHON) -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))'))
-SIM_TOP_RTL = $(call sim_design_files,designs/dpe_top.json)
-SIM_QUAD_RTL = $(call sim_design_files,designs/dpe_quad.json)
+SIM_TOP_RTL = $(call sim_design_files,$(SIM_DESIGN_DIR)/dpe_top.json)
+SIM_QUAD_RTL = $(call sim_design_files,$(SIM_DESIGN_DIR)/dpe_quad.json)
 SIM_QUAD_SYNTH ?= build/dpe_quad/1_synth.v
 SIM_TOP_SYNTH ?= build/dpe_top/1_synth.v
 SIM_QUAD_SCAN ?= build/dpe_quad/final.v
@@ -42,17 +44,17 @@ sim_verdict = if [ $$status = 0 ]; then echo "PASS $(1)"; else echo "FAIL $(1)";
 check-xprop:
 	@mkdir -p $(SIM_OUT)
 	@status=0; \
-	$(call sim_run,xprop_top_rtl,$(SIM_TOP_RTL) checks/sim/xprop_top_tb.sv) || status=1; \
+	$(call sim_run,xprop_top_rtl,$(SIM_TOP_RTL) $(SIM_BENCH_DIR)/xprop_top_tb.sv) || status=1; \
 	$(call sim_run,xprop_quad_rtl,$(SIM_QUAD_RTL) checks/sim/xprop_quad_tb.sv) || status=1; \
 	$(call sim_run,xprop_quad_synth,$(SIM_QUAD_SYNTH) checks/sim/xprop_quad_tb.sv) || status=1; \
-	$(call sim_run,xprop_top_synth,$(SIM_TOP_SYNTH) $(SIM_QUAD_SYNTH) checks/sim/xprop_top_tb.sv) || status=1; \
+	$(call sim_run,xprop_top_synth,$(SIM_TOP_SYNTH) $(SIM_QUAD_SYNTH) $(SIM_BENCH_DIR)/xprop_top_tb.sv) || status=1; \
 	$(call sim_verdict,check-xprop)
 
 # Gate latencies, pulse widths and event counts, one run a seed
 check-stop-restart:
 	@mkdir -p $(SIM_OUT)
 	@status=0; \
-	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_$(seed),$(SIM_TOP_RTL) checks/sim/stop_restart_tb.sv,,--quiet,$(seed)) \
+	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_$(seed),$(SIM_TOP_RTL) $(SIM_BENCH_DIR)/stop_restart_tb.sv,,--quiet,$(seed)) \
 	    || status=1;) \
 	$(SIM_PYTHON) checks/sim/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_$(seed).log) || status=1; \
 	$(call sim_verdict,check-stop-restart)
@@ -70,9 +72,9 @@ check-stop-restart-gates:
 	    [ -f $$netlist ] && echo "netlist $$netlist, md5 $$(md5sum < $$netlist | cut -c 1-12), written $$(date -r $$netlist '+%F %T')"; \
 	done; \
 	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_partition_netlist_$(seed),$(SIM_TOP_SHELL) $(SIM_QUAD_FINAL) \
-	    checks/sim/stop_restart_tb.sv,,--quiet,$(seed)) || status=1;) \
+	    $(SIM_BENCH_DIR)/stop_restart_tb.sv,,--quiet,$(seed)) || status=1;) \
 	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_netlists_$(seed),$(SIM_TOP_FINAL) $(SIM_QUAD_FINAL) \
-	    checks/sim/stop_restart_tb.sv,+define+GATES_TOP,--quiet,$(seed)) || status=1;) \
+	    $(SIM_BENCH_DIR)/stop_restart_tb.sv,+define+GATES_TOP,--quiet,$(seed)) || status=1;) \
 	echo "partition's netlist in the top's RTL:"; \
 	$(SIM_PYTHON) checks/sim/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_partition_netlist_$(seed).log) || status=1; \
 	echo "netlists of both levels:"; \
