@@ -56,13 +56,20 @@ has one set of extraction rules, which is nominal, and each corner takes its
 capacitance scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast).
 
 The setup and hold arcs of the views include the block's 5% on-chip
-variation. The clock-to-output arcs do not: your timing must derate them like
-any cell's delay, by 0.95 early and 1.05 late. ``make check-liberty`` compares
-the top's slow and fast views, port by port, with the signed-off timing of the
-routed top read that way, and fails on a difference above 20 ps or 0.5% of the
-arc, whichever is larger. All arcs agree within that tolerance except five
-arcs of ``ts1_time[0]``, whose setup arc at the fast corner is 22.9 ps
-optimistic (run record liberty-02): keep 25 ps of setup margin on that port.
+variation. The clock-to-output arcs do not, so your timing must derate them
+like any cell's delay, by 0.95 early and 1.05 late. Each port arc is timed on a
+grid of the kit's table slews and loads, and each table also holds the point
+of the port budget below, an ``sg13g2_buf_4`` on the input or 10 fF on the
+output. ``make check-liberty`` compares the top's slow and fast views, port by
+port, with the signed-off timing of the routed top read that way, and fails on
+a difference above 20 ps or 0.5% of the arc, whichever is larger. Every arc
+agrees within 12 ps, and no setup arc is more than 2.6 ps optimistic (run
+record liberty-03), so no port needs a margin of its own. Away from the
+budget's point the tables give the timing behind an ideal ramp. On
+``ts1_time[0]``, ``ts1_time[1]`` and ``ts1_time[3]``, whose nets inside the
+block load 0.18 to 0.20 pF, that differs from a buffer's timing by up to
+29 ps, so drive these three ports close to the budget or have the views
+written for your driver.
 
 The LEF gives the bounding box, 3951.36 x 2536.38 um, as its ``SIZE``. Its
 ``OVERLAP`` polygon and its obstructions cover the L only, so the notch from

@@ -38,3 +38,8 @@ if {[info exists ::env(ABSTRACT_SPEF)]} {
 file mkdir $views
 if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $views/dpe_top_box.lef }
 write_timing_model -library_name dpe_top_$corner $views/dpe_top_$corner.lib
+
+# Time the port arcs at the budget's drive and load
+# This leaves the session's drive, loads and derates changed, so it comes last.
+set port_tables $::env(ABSTRACT_TABLES)
+source $::env(FLOW_TOP)/port_tables.tcl

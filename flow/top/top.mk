@@ -122,17 +122,23 @@ ci-top: top-6_detail_place
 .PHONY: ci-top
 
 # Abstract of the top: one LEF, and a timing view for each corner from a session of its own
+# The session times the port arcs again at the budget's drive and load, and
+# port_tables.py puts those tables into the view.
 TOP_CORNERS := slow typ fast
+TOP_VIEWS_FLOW := flow/top/14_abstract.tcl flow/top/port_tables.tcl flow/top/port_tables.py
 export QUAD_VIEWS
 abstract-views-top: top-12_final
 	sed '/^\s*set_driving_cell/d' $(TOP_SDC) > $(TOP)/abstract.sdc
 	$(PYTHON) flow/common/spef_corners.py $(TOP)/12_final.spef --prefix $(TOP)/12_final
 	$(foreach corner,$(TOP_CORNERS),\
-	$(top_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(TOP)/abstract.sdc $(STAMP) $(TOP)/stamps/14_abstract_$(corner) \
-	    --in flow/top/14_abstract.tcl $(TOP_FLOW) $(TOP)/abstract.sdc $(TOP)/final.odb $(TOP)/12_final_$(corner).spef $(QUAD_LEF) \
+	$(top_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(TOP)/abstract.sdc ABSTRACT_TABLES=$(TOP)/views/port_tables_$(corner).tsv \
+	$(STAMP) $(TOP)/stamps/14_abstract_$(corner) \
+	    --in $(TOP_VIEWS_FLOW) $(TOP_FLOW) $(TOP_SDC) $(TOP)/abstract.sdc $(TOP)/final.odb $(TOP)/12_final_$(corner).spef $(QUAD_LEF) \
 	        $(QUAD_VIEWS)/dpe_quad_$(corner).lib \
 	    --out $(TOP)/views/dpe_top_$(corner).lib --env ABSTRACT_CORNER -- \
-	    '$(top_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(TOP)/abstract.sdc $(call pnr_run,flow/top/14_abstract.tcl,$(TOP)/logs/14_abstract_$(corner).log)' &&) true
+	    '$(top_env) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(TOP)/abstract.sdc ABSTRACT_TABLES=$(TOP)/views/port_tables_$(corner).tsv \
+	     $(call pnr_run,flow/top/14_abstract.tcl,$(TOP)/logs/14_abstract_$(corner).log) && \
+	     $(PYTHON) flow/top/port_tables.py $(TOP)/views/dpe_top_$(corner).lib --points $(TOP)/views/port_tables_$(corner).tsv' &&) true
 	$(PYTHON) flow/top/lef_outline.py --def $(TOP)/final.def --lef $(TOP)/views/dpe_top_box.lef --out $(TOP)/views/dpe_top.lef
 
 .PHONY: abstract-views-top
