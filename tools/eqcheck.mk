@@ -7,7 +7,8 @@ EQ_JOB := tools/eqcheck/job.yaml.in
 EQ_WRITE := tools/eqcheck/write_netlist.tcl
 EQ_STAGES := tools/eqcheck/synth_stages.tcl
 EQ_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
-EQ_QUAD_CASE := tests/cases/eq_inverted_gate.py
+EQ_CASE := tests/cases/eq_inverted_gate.py
+EQ_REPORT := $(CURDIR)/tools/eqcheck/report.py
 
 # Every path that the checker reads must be free of links, build/ included
 eq_real = $$(readlink -f $(1))
@@ -44,10 +45,25 @@ eq_prove = echo "-- $(1): proof, at most $(EQ_BUDGET_S) s"; \
     echo "exit $$status after $$(( $$(date +%s) - start )) s" >> run.out; \
     grep -E 'diagnosis|Verdict' run.out | head -8 | cut -c1-400; tail -1 run.out
 
-# Pass only on a full proof
+# Pass only on a full proof, and name the points that stayed open
 eq_run = @$(call eq_prove,$(1),$(2)); \
+    python3 $(EQ_REPORT) report.json in/ref.v; \
     if [ $$status = 0 ] && grep -q 'Verdict: EQUIVALENT' run.out; then echo "PASS $(1)"; \
     else echo "FAIL $(1): exit $$status, see $(2)/run.out"; exit 1; fi
+
+# A copy of a check's inputs with one gate inverted
+define eq_bad_copy
+@rm -rf $(2) && mkdir -p $(2)/in
+@cp -r $(1)/in/ref.v $(1)/in/ref.v.boxes $(1)/in/stages $(2)/in/
+@cp $(1)/job.yaml $(2)/
+@python3 $(EQ_CASE) $(1)/in/net.v $(2)/in/net.v
+endef
+
+# Passes when the copy fails as not equivalent, not for want of an answer
+eq_cases = @$(call eq_prove,$(1)-bad,$(2)); \
+    if [ $$status = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' run.out; then \
+        echo "PASS $(1) rejects $(EQ_CASE)"; \
+    else echo "FAIL $(1)-bad ended with exit $$status, not as a difference"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # dpe_quad after global placement, with the chains stitched
@@ -70,45 +86,79 @@ eqcheck-quad: eqcheck-quad-inputs
 
 # The same check on a copy with one gate inverted, which must fail
 EQ_QUAD_BAD := $(EQ_OUT)/dpe_quad_bad
-define eq_quad_bad_copy
-@rm -rf $(EQ_QUAD_BAD) && mkdir -p $(EQ_QUAD_BAD)/in
-@cp -r $(EQ_QUAD)/in/ref.v $(EQ_QUAD)/in/ref.v.boxes $(EQ_QUAD)/in/stages $(EQ_QUAD_BAD)/in/
-@cp $(EQ_QUAD)/job.yaml $(EQ_QUAD_BAD)/
-@python3 $(EQ_QUAD_CASE) $(EQ_QUAD)/in/net.v $(EQ_QUAD_BAD)/in/net.v
-endef
 
 eqcheck-quad-bad: eqcheck-quad-inputs
-	$(eq_quad_bad_copy)
+	$(call eq_bad_copy,$(EQ_QUAD),$(EQ_QUAD_BAD))
 	$(call eq_run,eqcheck-quad-bad,$(EQ_QUAD_BAD))
 
-# Passes when the copy fails as not equivalent, not for want of an answer
 eqcheck-quad-cases: eqcheck-quad-inputs
-	$(eq_quad_bad_copy)
-	@$(call eq_prove,eqcheck-quad-bad,$(EQ_QUAD_BAD)); \
-	if [ $$status = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' run.out; then \
-	    echo "PASS eqcheck-quad rejects $(EQ_QUAD_CASE)"; \
-	else echo "FAIL eqcheck-quad-bad ended with exit $$status, not as a difference"; exit 1; fi
+	$(call eq_bad_copy,$(EQ_QUAD),$(EQ_QUAD_BAD))
+	$(call eq_cases,eqcheck-quad,$(EQ_QUAD_BAD))
 
 CI_TARGETS += eqcheck-quad
 
 # ---------------------------------------------------------------------------
+# dpe_quad at its last stage, as 12_fill wrote it
+
+# From 6_detail_place on, repair_timing rebuilds cones of logic, and the
+# synthesis stages no longer decide the u_em products. The search proves
+# them without the hints, so this proof takes minutes, not seconds.
+EQ_QUAD_FINAL := $(EQ_OUT)/dpe_quad_final
+EQ_QUAD_FINAL_BAD := $(EQ_OUT)/dpe_quad_final_bad
+
+eqcheck-quad-final-inputs: quad-12_fill
+	$(call eq_inputs,dpe_quad,$(QUAD)/1_synth.v,$(QUAD)/final.odb,$(EQ_QUAD_FINAL),$(EQ_QUAD_SYNTH),$(EQ_QUAD_LIBS),$(QUAD_RTL),,$(EQ_QUAD_CLOCKS))
+
+eqcheck-quad-final: eqcheck-quad-final-inputs
+	$(call eq_run,eqcheck-quad-final,$(EQ_QUAD_FINAL))
+
+eqcheck-quad-final-cases: eqcheck-quad-final-inputs
+	$(call eq_bad_copy,$(EQ_QUAD_FINAL),$(EQ_QUAD_FINAL_BAD))
+	$(call eq_cases,eqcheck-quad-final,$(EQ_QUAD_FINAL_BAD))
+
+# ---------------------------------------------------------------------------
 # dpe_top at its last stage, the partitions compared at their pins
 
-# The top stitches its own flops in front of u_quad0, so the copy takes
-# that partition's chain entry back to the scan_in port as the RTL has it.
-EQ_TOP := $(EQ_OUT)/dpe_top
+# Another top, such as a functional ECO, is proved by the same recipe from
+# its own RTL folder, synthesis netlist and database:
+#   make eqcheck-top EQ_TOP_RTL_ROOT=build/eco/src/rtl \
+#       EQ_TOP_NETLIST=build/eco/dpe_top/1_synth.v EQ_TOP_DB=build/eco/dpe_top/final.odb
+# Its work folder follows the database (build/eqcheck/eco/dpe_top here).
+# Only the flow's own database brings in the layout stages.
+EQ_TOP_RTL_ROOT ?= rtl
+EQ_TOP_NETLIST ?= $(TOP)/1_synth.v
+EQ_TOP_DB ?= $(TOP)/final.odb
+EQ_TOP_RTL = $(patsubst rtl/%,$(EQ_TOP_RTL_ROOT)/%,$(TOP_RTL))
+EQ_TOP ?= $(EQ_OUT)/$(or $(patsubst build/%/final.odb,%,$(filter build/%/final.odb,$(EQ_TOP_DB))),dpe_top)
+EQ_TOP_BAD = $(EQ_TOP)_bad
+EQ_TOP_LAYOUT = $(if $(filter $(TOP)/final.odb,$(EQ_TOP_DB)),top-12_final)
+
 EQ_TOP_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach m,$(TOP_SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) $(QUAD_LIB_SLOW)
 EQ_TOP_SYNTH = DESIGN_TOP=dpe_top SDC_FILE=$(TOP_SDC) TECH_LEF=$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
     SLOW_LIBS="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
     SRAM_SLOW_LIBS="$(foreach m,$(TOP_SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) $(QUAD_LIB_SLOW)" \
-    DONT_USE_CELLS="$(EQ_DONT_USE)" RTL_FILES="$(TOP_RTL)"
+    DONT_USE_CELLS="$(EQ_DONT_USE)" RTL_FILES="$(EQ_TOP_RTL)"
 
+# The top stitches its own flops in front of u_quad0, so the copy takes
+# that partition's chain entry back to the scan_in port as the RTL has it.
 EQ_TOP_CLOCKS := clk_core, clk_tdc, clk_ro, pclk, scan_clk
 EQ_TOP_EDIT = EQ_BLOCK_LEFS=$(QUAD_LEF) EQ_CHAIN_ENTRY=u_quad0
 
-eqcheck-top: top-12_final
-	$(call eq_inputs,dpe_top,$(TOP)/1_synth.v,$(TOP)/final.odb,$(EQ_TOP),$(EQ_TOP_SYNTH),$(EQ_TOP_LIBS),$(TOP_RTL),$(EQ_TOP_EDIT),$(EQ_TOP_CLOCKS))
+eqcheck-top-inputs: $(EQ_TOP_LAYOUT)
+	@test -d $(EQ_TOP_RTL_ROOT) || { echo "FAIL dpe_top: no RTL folder $(EQ_TOP_RTL_ROOT)"; false; }
+	$(call eq_inputs,dpe_top,$(EQ_TOP_NETLIST),$(EQ_TOP_DB),$(EQ_TOP),$(EQ_TOP_SYNTH),$(EQ_TOP_LIBS),$(EQ_TOP_RTL),$(EQ_TOP_EDIT),$(EQ_TOP_CLOCKS))
+
+eqcheck-top: eqcheck-top-inputs
 	$(call eq_run,eqcheck-top,$(EQ_TOP))
 
-.PHONY: eqcheck-quad-inputs eqcheck-quad eqcheck-quad-bad eqcheck-quad-cases eqcheck-top
+eqcheck-top-cases: eqcheck-top-inputs
+	$(call eq_bad_copy,$(EQ_TOP),$(EQ_TOP_BAD))
+	$(call eq_cases,eqcheck-top,$(EQ_TOP_BAD))
+
+# Proofs of the final netlists, run by the sign-off
+EQUIVALENCE_CHECKS := eqcheck-quad-final eqcheck-top
+
+.PHONY: eqcheck-quad-inputs eqcheck-quad eqcheck-quad-bad eqcheck-quad-cases \
+    eqcheck-quad-final-inputs eqcheck-quad-final eqcheck-quad-final-cases \
+    eqcheck-top-inputs eqcheck-top eqcheck-top-cases
