@@ -124,9 +124,9 @@ address    name           type  fields (reset value)
 0x048+16q  PERF_LAT q     RO    [4:0] largest pop-to-write latency,
                                 [31:16] entries discarded outside a frame
 0x04C+16q  OVF q          RO    [15:0] timestamps lost to overflow since reset
-0x080+4g   CLK_LAT g      RO    [3:0] last stop latency, [11:8] last restart latency;
-                                g 0 to 3 partitions in clk_core cycles, 4 clk_tdc and
-                                5 clk_ro in their own cycles from the synchronized bit
+0x080+4g   CLK_LAT g      RO    [11:0] last stop latency (0), [27:16] last restart
+                                latency (0), in clk_core cycles, 4095 for 4095 or
+                                more; g 0 to 3 partitions, 4 clk_tdc, 5 clk_ro
 =========  =============  ====  ====================================================
 
 The shape table resets to zero, so software loads it before the first frame.

@@ -475,8 +475,9 @@ for clk_tdc and one for clk_ro, and the reset synchronizers.
 - Partition q runs while its ``CTRL`` stop bit is clear, or while it has work:
   a frame or configuration request, FIFO entries in an open frame (the top's
   synchronized write pointer differs from ``stat_rd_ptr``), or ``stat_idle``
-  low. The enable is a register on the ungated clk_core. Stop takes 1 to 3
-  cycles from an idle partition; restart takes about 5 cycles to the first pop.
+  low. The enable is a register on the ungated clk_core. An idle partition
+  stops one cycle after the request, and a timestamp that wakes a stopped
+  partition is popped about 9 cycles after its write.
 - clk_tdc runs while its stop bit, synchronized to the ungated clk_tdc, is clear,
   or while any ``ts*_valid`` is high, or while any partition's
   ``stat_tdc_busy`` is high. The edge that samples a timestamp therefore always
@@ -492,51 +493,84 @@ for clk_tdc and one for clk_ro, and the reset synchronizers.
 Stop and restart latency
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Latencies are counted in clk_core cycles for every gate, including clk_tdc and
-clk_ro. A time span between two events is rounded up to whole cycles of
-8.5106 ns.
+Every gate's latencies are counted by one rule, in clk_core cycles, for the
+four partitions as well as for clk_tdc and clk_ro. A latency runs from a
+request to an event, and each of them is taken at a clk_core edge:
 
-A stop request is the clk_core edge that sets a gate's stop bit in ``CTRL``. A
-stop takes effect when the domain is idle: a partition once its run request
-falls, clk_tdc once no ``ts*_valid`` and no ``stat_tdc_busy`` is high, and
-clk_ro at once, because the readout parks its beat in the skid buffer. The
-stop latency runs from the later of the stop request and the moment the domain
-becomes idle to the last edge that passes the gate. It is at most 8 cycles.
+- a request or event on clk_core at its own edge,
+- an event on clk_tdc or clk_ro at the first clk_core edge at or after it,
+- a request on clk_tdc (the timestamp write that wakes a partition) at the
+  last clk_core edge at or before it.
 
-A stop requested while the domain has work is a busy stop. Its latency runs
-from the stop request to the last passed edge. When no new work arrives after
-the request, a partition stops within the time it needs for the work at hand
-plus 8 cycles. That work is at most the rest of a sweep or clearing (1,030
-cycles), then the entries in its FIFO and holding stage (34, taken one every
-12 cycles when they all hit one pixel), the pipeline (14 cycles) and a pending
-command or configuration request. clk_tdc stops within 8 cycles of the end of
-the burst, which is the fall of the last ``ts*_valid``. New work in an open
-frame extends the wait, and the stop completes once the domain is idle.
+The latency is the number of clk_core cycles between the two edges, which is
+the time from request to event rounded up to whole cycles of 8.5106 ns. In
+silicon a synchronizer that resolves late can move a clk_tdc or clk_ro moment
+by one edge.
 
-A restart request is the clk_core edge that clears the stop bit or, for a
-partition woken by a timestamp while its stop bit stays set, the clk_tdc edge
-that writes that timestamp into its FIFO. The restart latency runs from the
-request to the first accepted event and is at most 10 cycles. The event is the
+A stop request is the clk_core edge that sets the gate's bit in ``CTRL``, and
+the stop event is the last edge that passes the gate. A gate closes once its
+domain is idle: a partition when its run request falls, clk_tdc when no
+``ts*_valid`` and no ``stat_tdc_busy`` is high, and clk_ro at once, because
+the readout parks its beat in the skid buffer. A stop requested while the
+domain is idle takes at most 8 cycles. When a partition that has stopped runs
+again with its bit still set (woken by a timestamp, a frame command or a
+configuration write), its next stop request is the edge at which its run
+request falls again.
+
+A stop requested while the domain has work is a busy stop, and it is recorded
+like any other. When no new work arrives after the request, a partition stops
+within the time it needs for the work at hand plus 8 cycles. That work is at
+most the rest of a sweep or clearing (1,030 cycles), then the entries in its
+FIFO and holding stage (34, taken one every 12 cycles when they all hit one
+pixel) and the pipeline (14 cycles), which gives 1,030 + 34 x 12 + 14 + 8 =
+1,460 cycles, plus a pending command or configuration request. The longest
+such request, a frame end, adds one sweep of 1,030 cycles. clk_tdc stops within
+8 cycles of the end of the burst, which is the fall of the last ``ts*_valid``.
+New work in an open frame extends the wait, and the stop completes once the
+domain is idle.
+
+A stop is complete once the gate has held back an edge. If you clear the bit
+before that, the stop is cancelled and neither it nor the clear is recorded.
+The clk_tdc and clk_ro gates see the bit through a two-stage synchronizer on
+their own clock, so a clear that reaches such a gate after it has closed does
+not cancel the stop, and the clear then counts as a restart.
+
+A restart request is the clk_core edge that clears the bit of a stopped gate
+or, for a partition woken by a timestamp while its bit stays set, the clk_tdc
+edge that writes that timestamp into its FIFO. The restart event is the
 partition's first pop, the first edge that passes the clk_tdc gate, or the
-first beat that a host holding ``depth_ready`` high takes on the ungated clk_ro.
-A partition or clk_ro with nothing waiting has no event, and its restart is not
-counted.
+first beat (header word or payload) that the host takes on clk_ro. The restart
+latency is at most 10 cycles, for clk_ro with a host that holds
+``depth_ready`` and ``depth_hdr_ready`` high. A slower host adds its own wait.
+
+A partition or clk_ro with nothing waiting at the restart has no event, and
+the restart is not recorded. Neither is a restart whose gate is stopped again
+before its event. In both cases the field keeps its value.
+
+- The top sees a timestamp two clk_core edges after the edge at or before its
+  write, and a partition wakes when the top sees a timestamp in an open frame.
+  A timestamp written just before the partition's last passed edge can
+  therefore wake it after the stop, and its restart still counts from the
+  write.
+- A stopped partition has nothing waiting in an open frame, because a
+  timestamp there wakes it. Clearing the bit of a stopped partition therefore
+  records no restart. Timestamps that wait between frames do not wake it, and
+  the next frame start discards them, so a restart whose first waiting
+  timestamp is discarded is not recorded either.
+- clk_ro has something waiting when the readout holds a header word or a
+  beat, or the header FIFO holds a header, at the clk_ro edge at which the
+  cleared bit leaves the synchronizer.
+- Edges that the clk_tdc gate passes for timestamps while its bit stays set
+  are neither a stop nor a restart.
 
 While a gate passes edges, each high and each low phase of its output lasts
 at least 45% of the clock's period.
 
-``CLK_LAT`` holds each gate's last stop and restart latency as the hardware
-counts them, in 4-bit fields that saturate at 15. A partition's stop count
-starts when its run request falls, so it equals the stop latency defined above.
-Its restart count starts when the run request rises, which the two-stage
-synchronizer of the write pointer puts two cycles after the FIFO write, so the
-restart field is two cycles less than the restart latency. The clk_tdc and
-clk_ro counts run in the gate's own cycles from the synchronized bit. Scaled by
-the ratio of the periods, they fall short of the latencies by at most 3.00
-cycles (clk_tdc) and 4.24 cycles (clk_ro). An upper bound on each latency is
-therefore the field with two cycles added for a partition's restart, or with
-two of the gate's own cycles and one clk_core cycle added for clk_tdc and
-clk_ro.
+``CLK_LAT`` holds, for each gate, the latency of its last recorded stop and of
+its last recorded restart, in 12-bit fields that read 4095 for 4,095 cycles or
+more. The longest busy stop above, about 2,500 cycles, fits with room to
+spare. A core reset clears every field, and rst_tdc_n and rst_ro_n clear the
+fields of the clk_tdc and the clk_ro gate.
 
 Resets
 ~~~~~~
