@@ -81,16 +81,6 @@ proc eco_swept {name} {
     lappend ::planned_sweep $name
 }
 
-proc eco_remove {name} {
-    global block removed_registers
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "eco: no register $name to remove" }
-    lappend removed_registers $inst
-}
-
-source $::env(ECO_PLAN)
-puts "eco: plan gives [llength $new_insts] cells, [llength $new_registers] of them registers, and removes [llength $removed_registers] registers"
-
 # Find the clock root of a placed register through its tree
 proc tree_root {net} {
     while {1} {
@@ -127,16 +117,50 @@ proc scan_sinks {net} {
     return $sinks
 }
 
-# Note each removed register's chain place and clock
+# Walk back from a scan input through buffers to the net that a register,
+# latch, port or partition pin drives
+proc scan_source {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} { return $net }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+
+# A removed register leaves its chain place and clock for a new one. Runs of
+# removed registers in one chain merge into one place.
 set slots {}
-foreach inst $removed_registers {
-    set scan_in [[$inst findITerm SCD] getNet]
-    set sinks [scan_sinks [[$inst findITerm Q] getNet]]
+proc eco_remove {name} {
+    global block removed_registers slots
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no register $name to remove" }
+    set scan_in [scan_source [[$inst findITerm SCD] getNet]]
+    set scan_out [[$inst findITerm Q] getNet]
     set root [tree_root [[$inst findITerm CLK] getNet]]
     lassign [$inst getLocation] x y
-    lappend slots [list $root $scan_in $sinks $x $y]
+    set upstream -1
+    set downstream -1
+    for {set index 0} {$index < [llength $slots]} {incr index} {
+        set slot [lindex $slots $index]
+        if {[dict get $slot scan_out] eq $scan_in} { set upstream $index }
+        if {[dict get $slot scan_in] eq $scan_out} { set downstream $index }
+    }
+    if {$upstream >= 0 && $downstream >= 0} {
+        lset slots $upstream [dict replace [lindex $slots $upstream] scan_out [dict get [lindex $slots $downstream] scan_out]]
+        set slots [lreplace $slots $downstream $downstream]
+    } elseif {$upstream >= 0} {
+        lset slots $upstream [dict replace [lindex $slots $upstream] scan_out $scan_out]
+    } elseif {$downstream >= 0} {
+        lset slots $downstream [dict replace [lindex $slots $downstream] scan_in $scan_in]
+    } else {
+        lappend slots [dict create root $root scan_in $scan_in scan_out $scan_out x $x y $y]
+    }
+    lappend removed_registers $name
+    odb::dbInst_destroy $inst
 }
-foreach inst $removed_registers { odb::dbInst_destroy $inst }
+
+source $::env(ECO_PLAN)
+puts "eco: plan gives [llength $new_insts] cells, [llength $new_registers] of them registers, and removes [llength $removed_registers] registers"
 
 # Insert the lockup latches where chains leave u_quad3
 # The partition's last chain flops run on its own tree, which the top's pclk
@@ -227,73 +251,49 @@ if {[llength $unplanned] || [llength $missed]} {
 }
 puts "eco: swept $swept cells that drove nothing, as planned"
 
-# Start the new cells where their placed neighbours are
-# Each cell moves to the mean of its neighbours on small nets, a few rounds.
-set core [$block getCoreArea]
-set middle [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
-set places {}
+# Place the new cells among the held ones
+# The fillers are noted and taken out, so that the placer sees the free
+# sites, and every start cell is locked where it stands.
+set fillers [take_fillers $block]
+foreach inst $new_insts { dict set ::eco_movable $inst 1 }
 foreach inst $new_insts {
-    if {[$inst getPlacementStatus] ne "NONE"} {
-        dict set places $inst [$inst getLocation]
-    } else {
-        dict set places $inst $middle
-    }
+    if {[$inst getPlacementStatus] ne "NONE"} { $inst setPlacementStatus NONE }
 }
-for {set round 0} {$round < 12} {incr round} {
-    foreach inst $new_insts {
-        if {[$inst getPlacementStatus] ne "NONE"} continue
-        set sum_x 0.0
-        set sum_y 0.0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $eco_net_reach} continue
-            foreach other [$net getITerms] {
-                set neighbour [$other getInst]
-                if {$neighbour eq $inst} continue
-                if {[dict exists $places $neighbour]} {
-                    lassign [dict get $places $neighbour] x y
-                    if {$round == 0 && [$neighbour getPlacementStatus] eq "NONE"} continue
-                } else {
-                    lassign [$neighbour getLocation] x y
-                }
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
-            }
-        }
-        if {$count} { dict set places $inst [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]] }
-    }
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::eco_movable $inst]} { $inst setPlacementStatus LOCKED }
 }
-foreach inst $new_insts {
-    lassign [dict get $places $inst] x y
-    $inst setLocation $x $y
-    if {[$inst getPlacementStatus] eq "NONE"} { $inst setPlacementStatus PLACED }
+global_placement -incremental -density $eco_place_density
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 
 # Clock the new registers
 # A register goes on the nearest leaf net of its clock with room under the
-# fanout limit; the rest get a leaf buffer of their own, fed like the nearest
-# leaf buffer of that clock.
-proc leaf_nets {root} {
-    set leaves {}
-    set nets [list $root]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
+# fanout limit. The rest get a leaf of their own, behind as many new buffers
+# as the nearest leaf has from the root, hung on the nearest net of the tree
+# with room, so that their clock arrives with their neighbours'.
+proc tree_nets {root} {
+    set nets {}
+    set queue [list $root 0]
+    while {[llength $queue]} {
+        lassign $queue net depth
+        set queue [lrange $queue 2 end]
         set sinks 0
+        set plain 1
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             if {[is_tree_buffer $inst]} {
-                lappend nets [[$inst findITerm X] getNet]
-            } elseif {[[$inst getMaster] isSequential]} {
+                lappend queue [[$inst findITerm X] getNet] [expr {$depth + 1}]
+            } elseif {[[$inst getMaster] getType] eq "CORE" && [[$inst getMaster] isSequential] && [$inst findITerm Q] ne "NULL"} {
                 incr sinks
+            } else {
+                set plain 0
             }
         }
-        if {$sinks} { lappend leaves $net }
+        lappend nets [list $net $depth $sinks $plain]
     }
-    return $leaves
+    return $nets
 }
 
 proc net_center {net} {
@@ -305,63 +305,91 @@ proc net_center {net} {
     return {0 0}
 }
 
-set leaf_cache {}
-set clock_buffers 0
-set direct 0
-foreach inst $new_registers {
-    set root [tree_root [dict get $register_roots [$inst getName]]]
-    if {![dict exists $leaf_cache $root]} { dict set leaf_cache $root [leaf_nets $root] }
-    lassign [$inst getLocation] x y
+proc has_room {net} {
+    return [expr {[llength [$net getITerms]] - 1 < $::clock_leaf_fanout}]
+}
+
+# nearest net of the list, by its driver, that passes the test
+proc nearest_net {nets x y test} {
     set best ""
     set best_distance 1e30
-    foreach leaf [dict get $leaf_cache $root] {
-        if {[llength [$leaf getITerms]] - 1 >= $clock_leaf_fanout} continue
-        lassign [net_center $leaf] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    foreach item $nets {
+        lassign $item net depth sinks
+        if {![{*}$test $item]} continue
+        lassign [net_center $net] nx ny
+        set distance [expr {abs($nx - $x) + abs($ny - $y)}]
         if {$distance < $best_distance} {
-            set best $leaf
+            set best $item
             set best_distance $distance
         }
     }
-    if {$best ne "" && $best_distance <= $clock_leaf_reach * $dbu} {
-        [$inst findITerm CLK] connect $best
+    return [list $best $best_distance]
+}
+
+# Nets that clock a macro, a partition or a clock gate are left alone,
+# since a macro's hold time follows the slew at its clock pin.
+proc is_open_leaf {item} {
+    lassign $item net depth sinks plain
+    return [expr {$sinks > 0 && $plain && [has_room $net]}]
+}
+
+proc is_leaf {item} {
+    return [expr {[lindex $item 2] > 0}]
+}
+
+set tree_cache {}
+set clock_buffers 0
+set new_leaves 0
+set direct 0
+foreach inst $new_registers {
+    set root [tree_root [dict get $register_roots [$inst getName]]]
+    if {![dict exists $tree_cache $root]} { dict set tree_cache $root [tree_nets $root] }
+    set nets [dict get $tree_cache $root]
+    lassign [$inst getLocation] x y
+    lassign [nearest_net $nets $x $y is_open_leaf] best distance
+    if {$best ne "" && $distance <= $clock_leaf_reach * $dbu} {
+        [$inst findITerm CLK] connect [lindex $best 0]
         incr direct
         continue
     }
 
-    # a leaf buffer of its own, beside the nearest leaf buffer
-    set nearest ""
-    set nearest_distance 1e30
-    foreach leaf [dict get $leaf_cache $root] {
-        set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
-        if {[llength [$parent getITerms]] - 1 >= $clock_leaf_fanout} continue
-        lassign [net_center $leaf] lx ly
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $distance
-        }
+    # depth of the nearest leaf, and the nearest shallower net with room
+    lassign [nearest_net $nets $x $y is_leaf] leaf distance
+    set leaf_depth [lindex $leaf 1]
+    set sibling [[[lindex $leaf 0] getFirstOutput] getInst]
+    set master [expr {[is_tree_buffer $sibling] ? [$sibling getMaster] : [$db findMaster [lindex $cts_buffers 0]]}]
+    set host ""
+    for {set depth [expr {$leaf_depth - 1}]} {$depth >= 0 && $host eq ""} {incr depth -1} {
+        lassign [nearest_net $nets $x $y [list apply {{depth item} {
+            expr {[lindex $item 1] == $depth && [lindex $item 3] && [has_room [lindex $item 0]]}
+        }} $depth]] host distance
     }
-    if {$nearest eq ""} { error "eco: no leaf buffer of [$root getName] has room for another" }
-    set sibling [[$nearest getFirstOutput] getInst]
-    set buffer [odb::dbInst_create $block [$sibling getMaster] "eco_clock_buffer_$clock_buffers"]
-    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
-    set leaf [odb::dbNet_create $block "eco_clock_net_$clock_buffers"]
-    [$buffer findITerm X] connect $leaf
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend new_insts $buffer
-    lappend new_nets $leaf
-    dict set leaf_cache $root [concat [dict get $leaf_cache $root] [list $leaf]]
-    [$inst findITerm CLK] connect $leaf
-    incr clock_buffers
+    if {$host eq ""} { error "eco: no net of the tree of [$root getName] above depth $leaf_depth has room for another buffer ([llength $nets] nets, nearest leaf [lindex $leaf 0])" }
+
+    # a chain of buffers down to the leaf's depth
+    set net [lindex $host 0]
+    for {set depth [lindex $host 1]} {$depth < $leaf_depth} {incr depth} {
+        set buffer [odb::dbInst_create $block $master "eco_clock_buffer_$clock_buffers"]
+        [$buffer findITerm A] connect $net
+        set net [odb::dbNet_create $block "eco_clock_net_$clock_buffers"]
+        [$buffer findITerm X] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        lappend new_nets $net
+        lappend nets [list $net [expr {$depth + 1}] 0 1]
+        incr clock_buffers
+    }
+    [$inst findITerm CLK] connect $net
+    lset nets end 2 1
+    dict set tree_cache $root $nets
+    incr new_leaves
 }
-puts "eco: $direct new registers on existing leaves, $clock_buffers new leaf buffers"
+puts "eco: $direct new registers on existing leaves, $new_leaves new leaves behind $clock_buffers new buffers"
 
 # Legalize the new cells with every other cell held
-# The fillers are noted and put back under their names, but for those that a
-# new cell now covers, so that the start's cells stay as they were.
-set fillers [take_fillers $block]
+# The fillers go back under their names, but for those that a new cell now
+# covers, so that the start's cells stay as they were.
 foreach inst $new_insts { dict set ::eco_movable $inst 1 }
 legalize_new $block $eco_displacement
 keep_fillers $block $fillers $new_insts
@@ -388,7 +416,8 @@ proc join_chain {scan_in sinks members} {
 set waiting $new_registers
 set taken 0
 foreach slot $slots {
-    lassign $slot root scan_in sinks x y
+    dict with slot {}
+    set sinks [scan_sinks $scan_out]
     set match ""
     foreach inst $waiting {
         if {[tree_root [[$inst findITerm CLK] getNet]] ne $root} continue
@@ -446,6 +475,15 @@ while {[llength $waiting]} {
     incr joined [llength $order]
 }
 puts "eco: $taken new registers in removed registers' places, $joined behind chain flops"
+
+# Drop the nets that the patch left with no pin
+set empty 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] || [llength [$net getBTerms]]} continue
+    odb::dbNet_destroy $net
+    incr empty
+}
+puts "eco: $empty nets left with no pin dropped"
 
 # Route the nets whose pins changed or moved
 global_connect

@@ -10,10 +10,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design")
     parser.add_argument("--root", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--top-rtl", action="store_true", help="print the top's own sources in the copy")
     args = parser.parse_args()
 
     design = json.load(open(args.design))
+    if args.top_rtl:
+        partition = ("rtl/dpe_quad.sv", "rtl/quad_", "rtl/sram_sp_")
+        print(" ".join(os.path.join(args.root, path) for path in design["files"] if not path.startswith(partition)))
+        return
 
     # point the sources and the testbench into the copy
     def moved(path):

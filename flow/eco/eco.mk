@@ -10,7 +10,7 @@ ECO_SRC := $(ECO)/src
 ECO_TOP := $(ECO)/dpe_top
 ECO_PATCH := eco/clk_lat.patch
 ECO_TREES := rtl tb model designs checks/sim
-ECO_SOURCES = $(shell find $(ECO_TREES) -type f \( -name '*.sv' -o -name '*.json' \) | sort)
+ECO_SOURCES = $(shell find $(ECO_TREES) -type f \( -name '*.sv' -o -name '*.json' -o -name '*.py' \) | sort)
 ECO_DESIGN := $(ECO_SRC)/dpe_top_eco.json
 ECO_START := $(TOP)/final.odb
 ECO_FLOW := flow/common/platform.tcl flow/top/settings.tcl flow/top/summary.tcl flow/eco/settings.tcl flow/eco/eco.tcl
@@ -82,12 +82,15 @@ abstract-views-eco: gds-eco
 	$(PYTHON) flow/common/spef_corners.py $(ECO_TOP)/12_final.spef --prefix $(ECO_TOP)/12_final
 	$(foreach corner,$(TOP_CORNERS),\
 	STAGE_DIR=$(ECO_TOP) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(ECO_TOP)/abstract.sdc \
+	ABSTRACT_TABLES=$(ECO_TOP)/views/port_tables_$(corner).tsv \
 	$(STAMP) $(ECO_TOP)/stamps/6_abstract_$(corner) \
-	    --in flow/top/14_abstract.tcl $(TOP_FLOW) $(ECO_TOP)/abstract.sdc $(ECO_TOP)/final.odb $(ECO_TOP)/12_final_$(corner).spef \
+	    --in $(TOP_VIEWS_FLOW) $(TOP_FLOW) $(TOP_SDC) $(ECO_TOP)/abstract.sdc $(ECO_TOP)/final.odb $(ECO_TOP)/12_final_$(corner).spef \
 	        $(QUAD_LEF) $(QUAD_VIEWS)/dpe_quad_$(corner).lib \
 	    --out $(ECO_TOP)/views/dpe_top_$(corner).lib --env ABSTRACT_CORNER -- \
 	    'STAGE_DIR=$(ECO_TOP) SDC_FILE=$(TOP_SDC) THREADS=$(TOP_THREADS) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(ECO_TOP)/abstract.sdc \
-	     $(call pnr_run,flow/top/14_abstract.tcl,$(ECO_TOP)/logs/6_abstract_$(corner).log)' &&) true
+	     ABSTRACT_TABLES=$(ECO_TOP)/views/port_tables_$(corner).tsv \
+	     $(call pnr_run,flow/top/14_abstract.tcl,$(ECO_TOP)/logs/6_abstract_$(corner).log) && \
+	     $(PYTHON) flow/top/port_tables.py $(ECO_TOP)/views/dpe_top_$(corner).lib --points $(ECO_TOP)/views/port_tables_$(corner).tsv' &&) true
 	$(PYTHON) flow/top/lef_outline.py --def $(ECO_TOP)/final.def --lef $(ECO_TOP)/views/dpe_top_box.lef --out $(ECO_TOP)/views/dpe_top.lef
 
 eco: abstract-views-eco

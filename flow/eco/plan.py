@@ -397,11 +397,20 @@ def main():
     old_registers = {register_key(n): n for n in old.cells if old.is_register(n)}
     new_registers = {register_key(n): n for n in new.cells if new.is_register(n)}
     routed_registers = {register_key(n): n for n in routed.cells if routed.is_register(n)}
-    added = sorted(set(new_registers) - set(old_registers))
-    removed = sorted(set(old_registers) - set(new_registers))
+    added = set(new_registers) - set(old_registers)
+    removed = set(old_registers) - set(new_registers)
     for key in set(old_registers) & set(new_registers):
         if key not in routed_registers:
             raise SystemExit(f"plan: register {key} is not in the routed top")
+
+        # a register that moves to another clock is made anew
+        old_root = clock_root(old, old.cells[old_registers[key]]["pins"]["CLK"][0], macro_outputs)
+        new_root = clock_root(new, new.cells[new_registers[key]]["pins"]["CLK"][0], macro_outputs)
+        if old_root != new_root:
+            added.add(key)
+            removed.add(key)
+    added = sorted(added)
+    removed = sorted(removed)
     print(f"plan: {len(changed)} endpoints changed, {len(removed_points)} gone; "
           f"{len(added)} registers added, {len(removed)} removed")
 
@@ -460,6 +469,8 @@ def main():
     lines = ["# Functional patch, written by flow/eco/plan.py", ""]
     lines.append(f"# {len(changed)} changed endpoints, {len(copied)} cells copied, "
                  f"{len(added)} registers added, {len(removed)} removed")
+    for key in removed:
+        lines.append(f"eco_remove {{{routed_registers[key]}}}")
     for key in added:
         name = new_registers[key]
         cell = new.cells[name]
@@ -488,17 +499,11 @@ def main():
             continue
         if kind == "register":
             routed_name = routed_registers[name]
-            old_root = clock_root(old, old.cells[old_registers[name]]["pins"]["CLK"][0], macro_outputs)
-            new_root = clock_root(new, new.cells[new_registers[name]]["pins"]["CLK"][0], macro_outputs)
-            if old_root != new_root:
-                raise SystemExit(f"plan: register {name} changes its clock, which the patch does not do")
             lines.append(f"eco_connect {{{routed_name}}} {pin} {net_word(new_points[key])}")
         elif kind == "instance":
             lines.append(f"eco_connect {{{name}}} {pin} {net_word(new_points[key])}")
         else:
             raise SystemExit(f"plan: output port {name} changes its logic, which the patch does not do")
-    for key in removed:
-        lines.append(f"eco_remove {{{routed_registers[key]}}}")
 
     # Cells of the routed top that the patch leaves with nothing to drive
     cut = [(routed_registers[k[1]], k[2]) for k in changed if k[0] == "register" and k[1] not in added]

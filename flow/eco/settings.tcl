@@ -1,9 +1,9 @@
 # ECO settings of the routed top
 
 # Placement of new cells
-# A new cell starts at the mean of its neighbours on nets of up to this many
-# pins, then moves at most this far (um) to a free site.
-set eco_net_reach 16
+# The placer spreads them to this density among the held cells, and the
+# legalizer then moves a cell at most this far (um) to a free site.
+set eco_place_density 0.6
 set eco_displacement {150 40}
 
 # Clock of new registers
