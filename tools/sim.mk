@@ -56,7 +56,7 @@ check-stop-restart:
 	@status=0; \
 	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_$(seed),$(SIM_TOP_RTL) $(SIM_BENCH_DIR)/stop_restart_tb.sv,,--quiet,$(seed)) \
 	    || status=1;) \
-	$(SIM_PYTHON) checks/sim/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_$(seed).log) || status=1; \
+	$(SIM_PYTHON) $(SIM_BENCH_DIR)/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_$(seed).log) || status=1; \
 	$(call sim_verdict,check-stop-restart)
 
 # The same runs on the partition's netlist inside the top's RTL, then on the
@@ -76,9 +76,9 @@ check-stop-restart-gates:
 	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_netlists_$(seed),$(SIM_TOP_FINAL) $(SIM_QUAD_FINAL) \
 	    $(SIM_BENCH_DIR)/stop_restart_tb.sv,+define+GATES_TOP,--quiet,$(seed)) || status=1;) \
 	echo "partition's netlist in the top's RTL:"; \
-	$(SIM_PYTHON) checks/sim/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_partition_netlist_$(seed).log) || status=1; \
+	$(SIM_PYTHON) $(SIM_BENCH_DIR)/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_partition_netlist_$(seed).log) || status=1; \
 	echo "netlists of both levels:"; \
-	$(SIM_PYTHON) checks/sim/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_netlists_$(seed).log) || status=1; \
+	$(SIM_PYTHON) $(SIM_BENCH_DIR)/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_netlists_$(seed).log) || status=1; \
 	$(call sim_verdict,check-stop-restart-gates)
 
 # Shift through every chain of the stitched netlists
