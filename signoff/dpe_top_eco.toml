@@ -26,10 +26,13 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "functional ECO of release 1.1: CLK_LAT by the specification's latency, and lockup latches where chains 0 and 1 leave u_quad3"
 
 # Bounds from the ECO's plan (build/eco/dpe_top/reports/plan.txt), set before
-# the layout stages ran: 1,688 copied cells, 324 new registers and 2 lockup
-# latches, with room for one clock leaf buffer per four new registers and for
-# repair buffers on a fifth of the new cells; 864 swept cells and 94 removed
-# registers; no start cell moved or resized, since every one is held.
+# the layout stages ran. Added: 1,688 copied cells, 324 new registers and 2
+# lockup latches, with room for one clock leaf buffer per four new registers
+# and for 400 repair buffers. Removed: 864 swept cells and 94 registers. Moved:
+# the 32 registers that the patch puts on another clock keep their names, so
+# they read as moved; every other start cell is held. Rerouted: the 3,369 nets
+# whose pins the plan changes, three more for each new register (its output,
+# scan link and clock leaf) and one for each repair buffer.
 [[goal]]
 figure = "cells_added"
 max = 2500
@@ -40,7 +43,7 @@ max = 958
 
 [[goal]]
 figure = "cells_moved"
-max = 0
+max = 32
 
 [[goal]]
 figure = "cells_resized"
@@ -48,7 +51,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3500
+max = 4750
 
 [[mode]]
 name = "func"

@@ -26,6 +26,19 @@ set new_registers {}
 set register_roots {}
 set removed_registers {}
 
+# The database keeps a bracket inside an instance name escaped, as the
+# netlist reader wrote it, so that a register bit is not taken for a bus.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} $name]
+}
+
+proc find_inst {name} {
+    global block
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $name] }
+    return $inst
+}
+
 proc eco_net {word} {
     global block new_nets
     lassign $word kind name pin
@@ -44,7 +57,7 @@ proc eco_net {word} {
             return $net
         }
         register {
-            set inst [$block findInst $name]
+            set inst [find_inst $name]
             if {$inst eq "NULL"} { error "eco: register $name was not created" }
             return [[$inst findITerm $pin] getNet]
         }
@@ -53,13 +66,13 @@ proc eco_net {word} {
 
 proc eco_register {master name root_inst root_pin} {
     global db block enable_net new_insts new_registers register_roots
-    if {[$block findInst $name] ne "NULL"} { error "eco: register $name exists already" }
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    if {[find_inst $name] ne "NULL"} { error "eco: register $name exists already" }
+    set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
     [$inst findITerm Q] connect [eco_net [list new "eco_q_[llength $new_registers]"]]
     [$inst findITerm SCE] connect $enable_net
     lappend new_insts $inst
     lappend new_registers $inst
-    dict set register_roots $name [[[$block findInst $root_inst] findITerm $root_pin] getNet]
+    dict set register_roots [$inst getName] [[[find_inst $root_inst] findITerm $root_pin] getNet]
 }
 
 proc eco_cell {master name pins} {
@@ -71,7 +84,7 @@ proc eco_cell {master name pins} {
 
 proc eco_connect {name pin word} {
     global block
-    set iterm [[$block findInst $name] findITerm $pin]
+    set iterm [[find_inst $name] findITerm $pin]
     if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
     $iterm connect [eco_net $word]
 }
@@ -99,8 +112,19 @@ proc is_tree_buffer {inst} {
 }
 
 # Follow a register's scan output to the next chain element
-# Returns the pins on the net that lead to a scan input or a scan output port,
-# directly or through buffers.
+# Returns the pins to move to another driver: a scan input or a lockup latch
+# that the net reaches, directly or through buffers and inverters, or the
+# buffer or inverter in front of them where all that it drives is scan.
+proc single_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} $master] || [$inst findITerm A] eq "NULL"} { return "NULL" }
+    foreach pin {X Y} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} { return [$iterm getNet] }
+    }
+    return "NULL"
+}
+
 proc scan_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -109,20 +133,35 @@ proc scan_sinks {net} {
         set inst [$iterm getInst]
         if {$pin eq "SCD" || $pin eq "D" && [string match scan_lockup* [$inst getName]]} {
             lappend sinks $iterm
-        } elseif {[is_tree_buffer $inst]} {
-            set out [[$inst findITerm X] getNet]
-            if {$out ne "NULL" && ([llength [$out getBTerms]] || [llength [scan_sinks $out]])} { lappend sinks $iterm }
+            continue
+        }
+        set out [single_output $inst]
+        if {$out eq "NULL"} continue
+        if {[llength [$out getBTerms]]} {
+            lappend sinks $iterm
+            continue
+        }
+        set deeper [scan_sinks $out]
+        if {![llength $deeper]} continue
+        set loads 0
+        foreach load [$out getITerms] {
+            if {![$load isOutputSignal]} { incr loads }
+        }
+        if {[llength $deeper] == $loads && [lsearch -not -exact [lmap item $deeper {$item getNet}] $out] < 0} {
+            lappend sinks $iterm
+        } else {
+            lappend sinks {*}$deeper
         }
     }
     return $sinks
 }
 
-# Walk back from a scan input through buffers to the net that a register,
+# Walk back from a scan input through buffers and inverters to the net that a register,
 # latch, port or partition pin drives
 proc scan_source {net} {
     while {1} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} { return $net }
+        if {$driver eq "NULL" || [single_output [$driver getInst]] eq "NULL"} { return $net }
         set net [[[$driver getInst] findITerm A] getNet]
     }
 }
@@ -132,7 +171,7 @@ proc scan_source {net} {
 set slots {}
 proc eco_remove {name} {
     global block removed_registers slots
-    set inst [$block findInst $name]
+    set inst [find_inst $name]
     if {$inst eq "NULL"} { error "eco: no register $name to remove" }
     set scan_in [scan_source [[$inst findITerm SCD] getNet]]
     set scan_out [[$inst findITerm Q] getNet]

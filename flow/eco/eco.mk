@@ -96,3 +96,14 @@ abstract-views-eco: gds-eco
 eco: abstract-views-eco
 
 .PHONY: eco-src eco-synth eco-plan eco-1_patch eco-2_repair eco-3_shift_hold eco-4_final gds-eco abstract-views-eco eco
+
+# Pictures of the ECO's top with the new cells marked, the whole die and the
+# spine where most of them stand
+doc/img/dpe_top_eco.png: gds-eco
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_TOP)/final.def IMAGE=$@ IMAGE_ZOOM=doc/img/dpe_top_eco_zoom.png QUAD_LEF=$(QUAD_LEF) \
+	    ECO_CELLS=$(ECO_TOP)/3_shift_hold.cells \
+	    openroad -gui -no_init -no_splash -threads $(TOP_THREADS) -log $(ECO_TOP)/logs/image.log flow/eco/image.tcl > /dev/null 2>&1
+
+image-eco: doc/img/dpe_top_eco.png
+
+.PHONY: image-eco

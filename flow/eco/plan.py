@@ -399,6 +399,7 @@ def main():
     routed_registers = {register_key(n): n for n in routed.cells if routed.is_register(n)}
     added = set(new_registers) - set(old_registers)
     removed = set(old_registers) - set(new_registers)
+    reclocked = set()
     for key in set(old_registers) & set(new_registers):
         if key not in routed_registers:
             raise SystemExit(f"plan: register {key} is not in the routed top")
@@ -409,6 +410,7 @@ def main():
         if old_root != new_root:
             added.add(key)
             removed.add(key)
+            reclocked.add(key)
     added = sorted(added)
     removed = sorted(removed)
     print(f"plan: {len(changed)} endpoints changed, {len(removed_points)} gone; "
@@ -440,10 +442,22 @@ def main():
                      if not Netlist.is_output(cell["master"], p, macro_outputs))
 
     # Find each boundary net in the routed top
+    # An input port reaches the logic through the buffer that the layout
+    # put behind it, so new loads go on that buffer's output
+    def port_net(port):
+        loads = [item for item in routed.loads.get(port, ()) if item[0] == "cell"]
+        buffers = [name for kind, name, pin in loads if routed.cells[name]["master"].startswith("sg13g2_buf_")]
+        named = [name for name in buffers if name.startswith("input")]
+        if named:
+            return routed.cells[named[0]]["pins"]["X"][0]
+        if len(loads) == 1 and buffers:
+            return routed.cells[buffers[0]]["pins"]["X"][0]
+        return port
+
     def routed_net(net):
         stop = boundary[net]
         if stop[0] == "port":
-            return ("net", stop[1])
+            return ("net", port_net(stop[1]))
         if stop[0] == "register":
             if stop[1] in added:
                 return ("register", new_registers[stop[1]], stop[2])
@@ -510,6 +524,15 @@ def main():
     cut += [(k[1], k[2]) for k in changed if k[0] == "instance"]
     swept = predict_removed(routed, macro_outputs, cut, [routed_registers[k] for k in removed])
     swept -= {routed_registers[k] for k in removed}
+
+    # Nets whose pins the patch changes: the new ones, the routed nets that
+    # gain a load, and those that lose a pin to a cut or a removed cell
+    touched = set(net_names.values())
+    touched |= {routed_net(net)[1] for net in boundary if routed_net(net)[0] == "net"}
+    for name in swept | {routed_registers[k] for k in removed}:
+        touched |= {nets[0] for nets in routed.cells[name]["pins"].values()}
+    for name, pin in cut:
+        touched.add(routed.cells[name]["pins"][pin][0])
     for name in sorted(swept):
         lines.append(f"eco_swept {{{name}}}")
     open(args.out, "w").write("\n".join(lines) + "\n")
@@ -529,6 +552,8 @@ def main():
         changed_registers = sorted({k[1] for k in changed if k[0] == "register" and k[1] not in added})
         handle.write(f"registers_changed {len(changed_registers)}\n")
         handle.write(f"cells_swept {len(swept)}\n")
+        handle.write(f"registers_reclocked {len(reclocked)}\n")
+        handle.write(f"nets_touched {len(touched)}\n")
         for name in changed_registers:
             handle.write(f"changed {name}\n")
         for name in added:
