@@ -208,7 +208,17 @@ QUAD_RELEASE_DIGEST := eco/dpe_quad_release_1.0.sha256
 check-quad-release: gds-quad
 	@$(PYTHON) flow/eco/layout_digest.py $(QUAD)/final.gds --top dpe_quad --expect $(QUAD_RELEASE_DIGEST)
 
-.PHONY: ci-signoff ci-early-quad ci-early-top signoff check-quad-release
+# The same check on a copy with one shape moved, which must fail
+QUAD_RELEASE_CASE := tests/cases/quad_shape_moved.py
+check-quad-release-case: gds-quad
+	@mkdir -p build/quad-release-case
+	@$(PYTHON) $(QUAD_RELEASE_CASE) $(QUAD)/final.gds build/quad-release-case/dpe_quad.gds
+	@if $(PYTHON) flow/eco/layout_digest.py build/quad-release-case/dpe_quad.gds --top dpe_quad \
+	    --expect $(QUAD_RELEASE_DIGEST); then \
+	    echo "FAIL check-quad-release passed $(QUAD_RELEASE_CASE)"; false; \
+	else echo "PASS check-quad-release rejects $(QUAD_RELEASE_CASE)"; fi
+
+.PHONY: ci-signoff ci-early-quad ci-early-top signoff check-quad-release check-quad-release-case
 
 # Antennas across the partition edge, on the top's merged GDS, with a stricter
 # copy of the kit's deck made at run time
