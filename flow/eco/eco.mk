@@ -107,3 +107,12 @@ doc/img/dpe_top_eco.png: gds-eco
 image-eco: doc/img/dpe_top_eco.png
 
 .PHONY: image-eco
+
+# CI: the patched stop-and-restart testbench on the patched RTL
+ci-eco: eco-src
+	$(MAKE) check-stop-restart SIM_RTL_ROOT=$(ECO_SRC) SIM_DESIGN_DIR=$(ECO_SRC)/designs SIM_BENCH_DIR=$(ECO_SRC)/checks/sim \
+	    SIM_OUT=build/simchecks-eco
+
+CI_TARGETS += ci-eco
+
+.PHONY: ci-eco
