@@ -201,30 +201,6 @@ proc eco_remove {name} {
 source $::env(ECO_PLAN)
 puts "eco: plan gives [llength $new_insts] cells, [llength $new_registers] of them registers, and removes [llength $removed_registers] registers"
 
-# Insert the lockup latches where chains leave u_quad3
-# The partition's last chain flops run on its own tree, which the top's pclk
-# and clk_ro flops that follow see only through its skew. A latch open in the
-# low phase of the partition's clock keeps their shift hold clear of it.
-set quad [$block findInst $lockup_quad]
-set quad_clock [[$quad findITerm $lockup_quad_clock] getNet]
-set high_net [$block findNet scan_lockup_high]
-foreach id $lockup_chains {
-    set pin [$quad findITerm "${scan_port_out}\[$id\]"]
-    set chain_net [$pin getNet]
-    $pin disconnect
-    set latch_in [odb::dbNet_create $block "scan_lockup_quad_in_$id"]
-    $pin connect $latch_in
-    set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_quad_$id"]
-    [$latch findITerm D] connect $latch_in
-    [$latch findITerm GATE_N] connect $quad_clock
-    [$latch findITerm RESET_B] connect $high_net
-    [$latch findITerm Q] connect $chain_net
-    lassign [$pin getAvgXY] found x y
-    $latch setLocation [expr {int($x)}] [expr {int($y)}]
-    lappend new_insts $latch
-    puts "eco: lockup latch on chain $id, clocked by [$quad_clock getName]"
-}
-
 # Sweep the logic that drives nothing
 # Antenna diodes on a dead net go with it.
 proc is_loaded {net} {
@@ -425,6 +401,41 @@ foreach inst $new_registers {
     incr new_leaves
 }
 puts "eco: $direct new registers on existing leaves, $new_leaves new leaves behind $clock_buffers new buffers"
+
+# Insert the lockup latches where chains leave u_quad3
+# The partition's last chain flops run on its own tree, which the top's pclk
+# and clk_ro flops that follow see only through its skew. A latch open in the
+# low phase of the launching clock keeps their shift hold clear of it. Its
+# clock comes from the nearest leaf of the top's clk_core tree, whose edge
+# reaches the top's flops when the partition's inner tree brings the same
+# edge to its own flops, about 2.4 ns after the partition's clock pin. The
+# latch stands by that leaf's buffer, so the long wire is the scan data's.
+set quad [find_inst $lockup_quad]
+set lockup_root [tree_root [[[find_inst $lockup_clock_cell] findITerm $lockup_clock_pin] getNet]]
+if {![dict exists $tree_cache $lockup_root]} { dict set tree_cache $lockup_root [tree_nets $lockup_root] }
+set high_net [$block findNet scan_lockup_high]
+foreach id $lockup_chains {
+    set pin [$quad findITerm "${scan_port_out}\[$id\]"]
+    lassign [$pin getAvgXY] found x y
+    lassign [nearest_net [dict get $tree_cache $lockup_root] $x $y is_open_leaf] leaf distance
+    if {$leaf eq ""} { error "eco: no leaf of [$lockup_root getName] has room for the lockup latch of chain $id" }
+    set latch_clock [lindex $leaf 0]
+    set chain_net [$pin getNet]
+    $pin disconnect
+    set latch_in [odb::dbNet_create $block "scan_lockup_quad_in_$id"]
+    $pin connect $latch_in
+    set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_quad_$id"]
+    [$latch findITerm D] connect $latch_in
+    [$latch findITerm GATE_N] connect $latch_clock
+    [$latch findITerm RESET_B] connect $high_net
+    [$latch findITerm Q] connect $chain_net
+    lassign [net_center $latch_clock] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    lappend new_insts $latch
+    dict set ::eco_movable $latch 1
+    puts "eco: lockup latch on chain $id, clocked by [$latch_clock getName], [format %.0f [expr {$distance / double($dbu)}]] um away"
+}
 
 # Legalize the new cells with every other cell held
 # The fillers go back under their names, but for those that a new cell now

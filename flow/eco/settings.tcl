@@ -12,7 +12,8 @@ set clock_leaf_reach 60.0
 
 # Lockup latches where chains leave u_quad3
 set lockup_quad u_quad3
-set lockup_quad_clock clk_core
+set lockup_clock_cell u_clkrst.u_mux_core.u_cell
+set lockup_clock_pin X
 set lockup_chains {0 1}
 
 # Repair
