@@ -189,6 +189,7 @@ CI_TARGETS += ci-early-quad ci-early-top ci-signoff
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-clocks check-flat-timing \
     check-stop-restart-gates check-liberty check-antenna-strict check-quad-release $(EQUIVALENCE_CHECKS)
 OWN_CHECKS_START := check-utilization check-channels
+$(OWN_CHECKS_START): override PHYS_TOP := $(TOP)
 ECO_CHECK_VARS = PHYS_TOP=$(ECO_TOP) LIBERTY_SIGNOFF=build/signoff/dpe_top_eco ANTENNA_TOP=$(ECO_TOP) \
     SIM_RTL_ROOT=$(ECO_SRC) SIM_DESIGN_DIR=$(ECO_SRC)/designs SIM_BENCH_DIR=$(ECO_SRC)/checks/sim \
     SIM_TOP_SYNTH=$(ECO_TOP)/1_synth.v SIM_TOP_FINAL=$(ECO_TOP)/final.v SIM_TOP_SCAN=$(ECO_TOP)/final.v \
@@ -201,7 +202,7 @@ signoff: views
 	-$(SIGNOFF) run signoff/dpe_top.toml $(SIGNOFF_ARGS)
 	-$(SIGNOFF) run signoff/dpe_top_eco.toml $(SIGNOFF_ARGS)
 	$(MAKE) views-signoff
-	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECK_VARS) && $(MAKE) -k $(OWN_CHECKS_START)
+	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_START) $(ECO_CHECK_VARS)
 
 # The partition of this release is the layout of release 1.0
 QUAD_RELEASE_DIGEST := eco/dpe_quad_release_1.0.sha256
