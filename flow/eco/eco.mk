@@ -103,6 +103,8 @@ doc/img/dpe_top_eco.png: gds-eco
 	QT_QPA_PLATFORM=offscreen DEF=$(ECO_TOP)/final.def IMAGE=$@ IMAGE_ZOOM=doc/img/dpe_top_eco_zoom.png QUAD_LEF=$(QUAD_LEF) \
 	    ECO_CELLS=$(ECO_TOP)/3_shift_hold.cells \
 	    openroad -gui -no_init -no_splash -threads $(TOP_THREADS) -log $(ECO_TOP)/logs/image.log flow/eco/image.tcl > /dev/null 2>&1
+	convert $@ -colors 64 $@
+	convert doc/img/dpe_top_eco_zoom.png -colors 64 doc/img/dpe_top_eco_zoom.png
 
 image-eco: doc/img/dpe_top_eco.png
 

@@ -42,6 +42,6 @@ set low [expr {[llength $xs] / 10}]
 set high [expr {[llength $xs] * 9 / 10}]
 set area [list [expr {[lindex $xs $low] / double($dbu) - 40}] [expr {[lindex $ys $low] / double($dbu) - 40}] \
     [expr {[lindex $xs $high] / double($dbu) + 40}] [expr {[lindex $ys $high] / double($dbu) + 40}]]
-save_image -area $area -width 1600 $::env(IMAGE_ZOOM)
+save_image -area $area -width 700 $::env(IMAGE_ZOOM)
 puts "wrote $::env(IMAGE_ZOOM) over $area"
 exit
