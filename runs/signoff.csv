@@ -35,3 +35,21 @@ dpe_top,setup_slack_ns,0.759826
 dpe_top,synth_cells,9371
 dpe_top,timed_endpoints,16369
 dpe_top,wire_length_um,1.34634e+06
+dpe_top_eco,bench_busy_stop_cycles,1028
+dpe_top_eco,bench_event_interval_cycles,2
+dpe_top_eco,bench_restart_cycles,9
+dpe_top_eco,bench_stop_cycles,1
+dpe_top_eco,bench_update_latency_cycles,14
+dpe_top_eco,cell_area_um2,304349
+dpe_top_eco,core_area_um2,9.88186e+06
+dpe_top_eco,die_area_um2,1.00222e+07
+dpe_top_eco,excepted_endpoints,6054
+dpe_top_eco,exceptions,20
+dpe_top_eco,hold_slack_ns,0.082296
+dpe_top_eco,max_delays_ns,18.5106
+dpe_top_eco,period_ns,8.5106
+dpe_top_eco,power_mw,108.141
+dpe_top_eco,setup_slack_ns,0.572141
+dpe_top_eco,synth_cells,10401
+dpe_top_eco,timed_endpoints,17758
+dpe_top_eco,wire_length_um,1.46488e+06
