@@ -340,7 +340,8 @@ it, with the state of that cover at the commit of this file.
        shift-mode output hold at the fast corner by 6.6 ps on three
        ``depth_data`` outputs, which the top's routed repair does not cover
        in that mode, so the layout without it was kept.
-     - sign-off shift-mode hold at every corner: passes; listed as open
+     - sign-off shift-mode hold at every corner: passes at release 1.0;
+       closed in release 1.1 by T2
    * - S15
      - The specification said that ``CLK_LAT`` fields are always smaller than
        the defined latencies, but a partition's restart field is 2 cycles
@@ -361,6 +362,93 @@ it, with the state of that cover at the commit of this file.
      - testbench run ``stop_ro``: ``CLK_LAT`` restart 2 own cycles, 8 core
        cycles at most, pass; on the RTL before the fix the field kept 15 and
        the check fails
+
+Release 1.1
+-----------
+
+Release 1.1 changes the routed top of release 1.0 by an ECO. The change was
+reviewed like the plan, and the findings below came from reading release 1.0
+and from the ECO's own runs. Run record eco-01 gives the ECO's figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - T1
+     - A partition stopped during its clearing sweep reads a ``CLK_LAT``
+       stop field counted from the fall of its run request, a few cycles,
+       against a busy stop of about 1,050 cycles from the request. The
+       clk_tdc and clk_ro fields count their own cycles from the
+       synchronized bit and saturate at 15, so no field gives the latency
+       that the specification defines.
+     - serious
+     - ``CLK_LAT`` counts every gate in clk_core cycles by one rule, busy
+       stops included, in 12-bit fields (specification, section "Stop and
+       restart latency"). The RTL change is the patch of the ECO.
+     - ``check-stop-restart`` asserts every field equal to its exact figure
+       (RTL and the ECO's netlists); it fails on the release 1.0 RTL at the
+       first read. Testbench runs ``stop_quad``, ``stop_tdc`` and
+       ``stop_ro``
+   * - T2
+     - Design review S14: top chains 0 and 1 leave u_quad3's clk_core flops
+       for the top's pclk and clk_ro flops with no lockup latch.
+     - minor
+     - The ECO puts ``scan_lockup_quad_0`` and ``scan_lockup_quad_1`` at
+       u_quad3's scan outputs, open in the low phase of its clock, and
+       repairs shift-mode hold on the routed wires of the changed nets.
+     - ``make scan-chains`` lists no boundary without a latch,
+       ``make check-scan-shift`` flushes every chain, sign-off shift-mode
+       hold of ``dpe_top_eco``
+   * - T3
+     - The sign-off's rtl check of ``dpe_quad`` leaves 205 of 10,484 compare
+       points (the EM products) to random runs, and the project proved the
+       partition only after global placement.
+     - serious
+     - The final netlists are proved with the equivalence checker in
+       ``make signoff``: the partition's routed netlist, and the ECO's top
+       with the partitions at their pins. A proof that does not finish fails
+       and lists its undecided points.
+     - ``eqcheck-quad-final`` and ``eqcheck-top``; each fails on a copy with
+       one gate inverted
+   * - T4
+     - ``check-liberty`` missed on five arcs of ``ts1_time[0]`` by up to
+       3.8 ps over 20 ps.
+     - minor
+     - The views' port arcs are timed again behind the budget's driver and
+       load and merged into each view (run record liberty-03).
+     - ``make check-liberty``: every arc within tolerance
+   * - T5
+     - The first layout of the patch missed the 8.5 ns bound from the
+       clk_tdc stamp to the clk_core latency by 2.1 ns, because the age
+       correction read the foreign stamp through a 13-bit subtraction.
+     - serious
+     - The stamp is taken into a clk_core register first and corrected a
+       cycle later, when counter and cycle count have both moved by one.
+     - sign-off slack of ``dpe_top_eco``
+   * - T6
+     - Clearing the bit of a stopped partition never records a restart,
+       because in an open frame a waiting timestamp wakes the partition
+       first, and the clk_ro restart bound of 10 cycles holds only for a
+       host that takes every beat at once (24 cycles at 40% ready).
+     - minor
+     - The specification states both, and which wakes (timestamp, frame
+       command, configuration write) make the next stop count from the fall
+       of the run request.
+     - ``check-stop-restart`` runs each case
+   * - T7
+     - The ECO's first clock attachment hung new buffers on the net that
+       clocks a depth SRAM, whose hold time follows the slew at its clock
+       pin: SRAM input hold fell from +0.104 to -0.023 ns.
+     - serious
+     - New registers go only on clock nets that clock nothing but flops and
+       tree buffers.
+     - the ECO's own report (``sram_hold_slack_ns``), sign-off hold of
+       ``dpe_top_eco``
 
 Reset coverage
 --------------

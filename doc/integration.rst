@@ -8,9 +8,13 @@ around the TDC reference and bias block, connect its ports as the interface
 description (doc/interface.rst) lists them, and join its TopMetal2 supply
 straps to the chip grid.
 
-Figures in these notes come from the build of a clean checkout and its
-sign-off runs in run record signoff-02, in which both levels gave SIGNOFF
-PASS, unless a line names another run.
+In release 1.1 the top is release 1.0's routed top changed by an ECO (run
+record eco-01): ``CLK_LAT`` gives every gate's latencies by the
+specification's definition, and two lockup latches stand where scan chains 0
+and 1 leave u_quad3. The partition is release 1.0's layout. Figures in these
+notes come from the build of a clean checkout and its sign-off runs in run
+record signoff-03, in which both levels and the ECO gave SIGNOFF PASS, unless
+a line names another run.
 
 Configuration
 -------------
@@ -40,9 +44,11 @@ SPEF               dpe_top_slow.spef, dpe_top_typ.spef, dpe_top_fast.spef (the
 SDC                dpe_top_func.sdc, dpe_top_shift.sdc
 =================  ============================================================
 
-The partition has the same set in build/views/dpe_quad/. Take the views after
+The top's views are those of the ECO's layout (build/eco/dpe_top/). The
+partition has the same set in build/views/dpe_quad/. Take the views after
 ``make signoff``, which writes the top's Liberty and SPEF again from the
-sign-off's own extraction of the same layout (``make views-signoff``, which
+sign-off's own extraction of the same layout (the sign-off run of
+``dpe_top_eco``) (``make views-signoff``, which
 refuses a sign-off run that read another layout). ``make views`` alone gives
 the flow's extraction, which spreads each net's capacitance differently and
 moved the top's port arcs by up to 175 ps (run record liberty-02).

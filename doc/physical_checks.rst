@@ -190,9 +190,17 @@ Two more checks read what the chip team receives. ``make check-liberty``
 times the routed top at the slow and fast corners on the sign-off's
 parasitics and compares every port's setup, hold and clock-to-output with the
 top's Liberty views, which must agree within 20 ps or 0.5% of the arc, the
-delay arcs derated by 5% as the integration notes ask (run records liberty-01
-and liberty-02). ``make check-liberty-cases`` runs it on six broken copies of
-the slow view. ``make check-antenna-strict`` runs a stricter copy of the kit's
-antenna deck, made at run time, on the top's merged GDS, and
+delay arcs derated by 5% as the integration notes ask (run records
+liberty-01 to liberty-03). ``make check-liberty-cases`` runs it on six broken
+copies of the slow view. ``make check-antenna-strict`` runs a stricter copy of
+the kit's antenna deck, made at run time, on the top's merged GDS, and
 ``make check-antenna-strict-case`` on a drawn case that the kit's deck passes
-(run record antenna-01). Both run in ``make signoff``.
+(run record antenna-01). ``make check-quad-release`` holds the partition's GDS
+to the layout digest of release 1.0, and ``make check-quad-release-case``
+moves one shape, which must fail it. All of them run in ``make signoff``.
+
+In release 1.1 the hand-off top is the ECO's (run record eco-01), so
+``make signoff`` runs the clock, flat timing, Liberty and antenna checks on
+build/eco/dpe_top (``PHYS_TOP`` and ``ANTENNA_TOP``), and the utilization and
+channel checks on release 1.0's top, whose placement the ECO started from and
+kept.

@@ -11,10 +11,12 @@ write, and a stopped clk_tdc passes every edge that samples a timestamp.
 The stop-and-restart simulation drives ``dpe_top`` through APB, watches every
 gate from inside the design and measures its latencies exactly as the
 specification defines them (section "Stop and restart latency"), in clk_core
-cycles of 8.5106 ns, each time span rounded up. It also reads ``CLK_LAT`` after
-every stop and restart, measures the narrowest gated pulse and counts every
-event that is lost or taken twice. The same testbench runs on the RTL and on
-the final netlists.
+cycles of 8.5106 ns, each time span rounded up. It reads ``CLK_LAT`` after
+every stop and restart and requires each field to equal the exact figure, or
+to keep its value where nothing is recorded. It also measures the narrowest
+gated pulse and counts every event that is lost or taken twice. The same
+testbench runs on the RTL and on the final netlists. These figures are those
+of release 1.1, whose ``CLK_LAT`` follows the specification's definition.
 
 Measured figures
 ----------------
@@ -28,17 +30,19 @@ line apart from the line that names the probes. Each gate was stopped and restar
 ==============  ====  =======  =========  ===========  ======  ======  ============
 gate            stop  restart  busy stop  busy margin  high    low     lost or dup.
 ==============  ====  =======  =========  ===========  ======  ======  ============
-u_gate_core0    1     9        963        7            50.0 %  50.0 %  0
-u_gate_core1    1     9        963        9            50.0 %  50.0 %  0
-u_gate_core2    1     9        963        9            50.0 %  50.0 %  0
-u_gate_core3    1     9        963        11           50.0 %  50.0 %  0
-u_gate_tdc      3     4        42         5            50.0 %  50.0 %  0
+u_gate_core0    1     9        904        8            50.0 %  50.0 %  0
+u_gate_core1    1     9        4926       9            50.0 %  50.0 %  0
+u_gate_core2    1     9        904        10           50.0 %  50.0 %  0
+u_gate_core3    1     9        904        12           50.0 %  50.0 %  0
+u_gate_tdc      3     4        4905       5            50.0 %  50.0 %  0
 u_gate_ro       6     8        none       none         50.0 %  50.0 %  0
 limit           8     10       bound      0            45 %    45 %    0
 ==============  ====  =======  =========  ===========  ======  ======  ============
 
 Stop, restart and busy stop are the worst latencies in clk_core cycles. Busy
 margin is the smallest number of cycles left between a busy stop and its bound.
+The busy stops of u_gate_core1 and u_gate_tdc of over 4,900 cycles are held
+open on purpose by a long burst, so that ``CLK_LAT`` must read 4095.
 High and low are the narrowest phases of the gated clock as a percentage of its
 own period. The last column counts events lost or duplicated in all 24 runs.
 
@@ -52,19 +56,11 @@ netlists of both levels  netlists of ``dpe_top`` and ``dpe_quad``  PASS
 =======================  ========================================  ======
 
 The RTL set is ``make check-stop-restart``, and the two netlist sets are
-``make check-stop-restart-gates``, both run by ``make signoff`` in the build of
-a clean checkout of run record signoff-02 (layouts quad-07 and top-11). The
-target prints a checksum of each netlist, and these runs read
-build/dpe_quad/final.v with md5 ``0ff2b8dadf88...`` and build/dpe_top/final.v
-with md5 ``69ed62b26c40...``. The netlist runs carry no delays, because the
-specify blocks of the cell models are switched off. The SRAMs are the kit's
-models without their timing checks. The figures were the same in the first
-runs on the netlists of commit ``d5b2114``, before the top was built again.
-
-A clk_ro restart with a frame written while the gate was shut is not among
-these runs. The testbench's run ``stop_ro`` covers it through ``CLK_LAT``
-(restart field 2, at most 8 core cycles), after the RTL change of run record
-top-11 that made it count.
+``make check-stop-restart-gates``, both run by ``make signoff`` on the patched
+sources and the ECO's top of release 1.1 (run record signoff-03). The target
+prints a checksum of each netlist. The netlist runs carry no delays, because
+the specify blocks of the cell models are switched off. The SRAMs are the
+kit's models without their timing checks.
 
 Over the eight RTL runs, the partitions stopped 584 times and restarted 136
 times, clk_tdc stopped 160 times and restarted 56 times, and clk_ro stopped 56
@@ -157,34 +153,29 @@ burst.
 CLK_LAT against the exact figures
 ---------------------------------
 
-After every stop and restart that the hardware meters measure, the run reads
-``CLK_LAT`` over APB and logs the field next to the exact latency, as in
-``CLK_LAT u_gate_ro restart: field 2 (3.76 core cycles), exact 8, exact minus
-field 4.24``. The field is scaled to clk_core cycles by the ratio of the periods
-alone, so the difference shows what a conversion into an upper bound has to
-add.
+After every stop and restart, the run reads ``CLK_LAT`` over APB. A field that
+the last stop or restart should have recorded must equal its exact figure
+(4095 for 4,095 cycles or more), and a field of a stop or restart that is not
+recorded (cancelled, nothing waiting, stopped again before the event) must
+keep its value. Any other value is an error of the run. Summed over the eight
+RTL runs:
 
-==============  ==========  ==========  ==========  ===========  ============  ==========
-gate            stop field  stop exact  difference  restart      restart       difference
-                                                    field        exact
-==============  ==========  ==========  ==========  ===========  ============  ==========
-u_gate_core0-3  1           1           0.00        6 - 7        8 - 9         2.00
-u_gate_tdc      0           2 - 3       3.00        1 (1.18)     3 - 4         2.82
-u_gate_ro       1 (1.88)    4 - 6       4.12        2 (3.76)     6 - 8         4.24
-==============  ==========  ==========  ==========  ===========  ============  ==========
+==============  ========  ===========  ====  ============  ==========
+gate            new stop  new restart  kept  not recorded  mismatches
+==============  ========  ===========  ====  ============  ==========
+u_gate_core0    120       32           104   88            0
+u_gate_core1    136       40           128   96            0
+u_gate_core2    128       32           112   96            0
+u_gate_core3    120       32           104   88            0
+u_gate_tdc      64        64           144   8             0
+u_gate_ro       72        64           168   8             0
+==============  ========  ===========  ====  ============  ==========
 
-The difference column gives the largest value over all 24 runs. A partition's
-stop field equals the exact stop, and its restart field is always two cycles
-short, because its count starts at the rise of the run request, which comes
-after the write pointer's synchronizer. To turn a field into an upper bound you
-must therefore add 2 cycles to a partition's restart field, and at least 3.00
-and 4.24 cycles to the clk_tdc and clk_ro fields. Two of the gate's own cycles
-and one clk_core cycle (3.35 and 4.76) are enough for both.
-
-For busy stops the fields measure something else. A partition's stop field
-still counts from the fall of its run request, so it reads 1 after a busy stop
-of up to 963 cycles. The clk_tdc stop field counts from the synchronized bit
-through the rest of the burst and saturated at 15 in every busy stop.
+New stop and new restart count the reads that found a newly recorded figure,
+kept the reads that found a field unchanged, as they must, and not recorded
+the stops and restarts that the definition leaves out. On the RTL of release
+1.0 the first paired read fails (``CLK_LAT u_gate_core0 stop field 1793,
+expected 1``).
 
 What each run does
 ------------------
@@ -246,10 +237,11 @@ What is not covered
 - A partition whose bit is cleared while entries are waiting does not occur,
   because entries of an open frame wake it first. A partition woken by a frame
   command has no restart event.
-- The restart with a stalling host is only checked for lost or repeated
-  beats. It took 6 to 22 cycles to the first beat and is not counted.
-- The relation between ``CLK_LAT`` and the exact figures is logged and
-  reported, not checked.
+- A clk_ro restart with a host that stalls is compared with ``CLK_LAT`` but
+  held to no limit, since the bound of 10 cycles assumes a host that takes
+  every beat at once. Such restarts took up to 24 cycles at 40% ready.
+- A partition that wakes and stops again before its first pop is not
+  exercised.
 - Each set ran eight seeds, so eight phases of each clock against clk_core.
 
 Running the checks
