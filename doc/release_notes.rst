@@ -1,6 +1,58 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 changes the routed top of release 1.0 by an ECO and keeps the
+partition's layout. It is declared at the commit named in the README, and its
+figures come from run record signoff-03: a clean checkout, every level laid
+out from an empty build folder, the ECO on the top, the sign-off of the
+partition, of release 1.0's top and of the ECO's top in the normal and the
+release run, and every own check of ``make signoff``.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- ``CLK_LAT`` gives every gate's last stop and restart latency by the
+  specification's one definition, in clk_core cycles, busy stops included, in
+  12-bit fields that read 4095 for 4,095 cycles or more. Before, the fields
+  counted what each gate's hardware saw, in 4-bit fields, and a busy stop
+  could not be read (design review T1). Software that reads ``CLK_LAT`` must
+  take the new field positions (doc/interface.rst).
+- Lockup latches ``scan_lockup_quad_0`` and ``scan_lockup_quad_1`` stand where
+  scan chains 0 and 1 leave u_quad3, so no chain passes between clocks without
+  one (design review S14, T2). Shift length is unchanged.
+- The change is a scripted ECO (flow/eco/, eco/clk_lat.patch): 2,243 cells
+  added and 926 removed, no cell of release 1.0 moved or resized but the 32
+  registers that the change puts on another clock (run record eco-01).
+- The top's Liberty views time each port arc behind the budget's driver and
+  load, and every arc is within 20 ps of the signed-off timing (run record
+  liberty-03, design review T4). The integration notes no longer ask for a
+  margin on ``ts1_time[0]``.
+- ``make signoff`` proves the partition's routed netlist and the ECO's top
+  equal to the RTL (design review T3), and holds the partition's GDS to the
+  layout digest of release 1.0.
+
+Figures of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ============  ============
+figure                                 dpe_quad      dpe_top
+=====================================  ============  ============
+sign-off verdict                       PASS          PASS
+release run verdict                    PASS          PASS
+setup slack, slow (ns)                 +0.919        +0.572
+hold slack (ns)                        +0.054        +0.082
+static IR drop (%)                     0.05          0.12
+workload power (mW)                    21.69         108.14
+logic cells (buffers and ties aside)   21,958        9,849
+die area (um2)                         1,447,563     10,022,150
+mutants caught, of 30                  27            27
+=====================================  ============  ============
+
+The open items are the README's.
+
 Release 1.0
 -----------
 
