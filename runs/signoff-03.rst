@@ -7,9 +7,9 @@ were laid out from nothing, the ECO of release 1.1 was applied to that top
 (run record eco-01), the three sign-off runs were made, the top's hand-off
 views were written again from the ECO's sign-off extraction, and every own
 check ran on the hand-off top. Building every level and the ECO took about
-15 minutes at 4 threads, and the whole target 56 minutes. In the same
-clone, after only runs/ and doc/ had changed, the release run was made on each
-configuration.
+15 minutes at 4 threads, and the whole target 56 minutes. In the same clone,
+with runs/signoff.csv as the record run wrote it, the release run was made on
+each configuration, each into a folder of its own (build/release/).
 
 The commit after it (``b2d7d64``) changes only how ``make signoff`` calls its
 own checks: one ``make -k`` runs them all, so that a failing check no longer
@@ -34,7 +34,14 @@ Sign-off
              nets_rerouted=4489 ... power_mw=108.14 setup_slack_ns=0.57214 hold_slack_ns=0.082296 ...
     SIGNOFF PASS dpe_top_eco: 31 passed; not applicable: rebuilt, faults, record
 
-@RELEASE_RUNS@
+    dpe_quad, --release
+    SIGNOFF PASS dpe_quad: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    dpe_top, --release
+    SIGNOFF PASS dpe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+    dpe_top_eco, --release
+    SIGNOFF PASS dpe_top_eco: 32 passed; not applicable: rebuilt, faults
 
 runs/signoff.csv holds the recorded figures of all three.
 
