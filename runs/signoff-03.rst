@@ -102,5 +102,6 @@ Density was not checked by the DRC runs, because no metal fill is drawn.
 Continuous integration
 ----------------------
 
-``.ci/run`` (``make ci``) passed in a fresh clone of commit ``b2d7d64`` with an
-empty HOME, in 6.5 minutes, the patched stop-and-restart testbench included.
+``.ci/run`` (``make ci``) passed in fresh clones of commits ``b2d7d64`` and
+``2fc9ef9`` with an empty HOME, in 6.5 minutes each, the patched
+stop-and-restart testbench included.
