@@ -86,7 +86,10 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the sign-off's lock, design, bench, coverage and mutants checks
 of both levels, the partition and top flows through placement with their
 constraint, macro, supply and floorplan checks, the equivalence check of the
-placed partition netlist, and the sign-off's early constraint runs.
+placed partition netlist, the sign-off's early constraint runs, and the
+stop-and-restart simulation on the patched sources of release 1.1. The
+sign-off checks that CI runs read release 1.0's testbench; the patched one
+runs in the ECO's sign-off in `make signoff`.
 
 | target | what it does |
 |---|---|
