@@ -23,10 +23,10 @@ For each marked endpoint it copies the new netlist's logic back to registers,
 ports and macro pins, and it lists the routed top's cells that the patch
 leaves with nothing to drive. The sign-off's equivalence checks and the
 project's proof of the final netlist (``eqcheck-top``) stand behind the random
-comparison.
+comparison. The plan's counts, from build/eco/dpe_top/reports/plan.txt:
 
 ========================================  ======
-plan (build/eco/dpe_top/reports/plan.txt)
+item of the plan                          count
 ========================================  ======
 changed endpoints                         725
 cells copied from the new netlist         1,688
