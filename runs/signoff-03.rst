@@ -11,10 +11,15 @@ check ran on the hand-off top. Building every level and the ECO took about
 with runs/signoff.csv as the record run wrote it, the release run was made on
 each configuration, each into a folder of its own (build/release/).
 
-The commit after it (``b2d7d64``) changes only how ``make signoff`` calls its
-own checks: one ``make -k`` runs them all, so that a failing check no longer
-skips the utilization and channel checks. With every check passing, as here,
-both recipes run the same checks.
+The commits after it changed how ``make signoff`` calls its own checks (one
+``make -k`` runs them all, so that a failing check no longer skips the
+utilization and channel checks), the ECO's picture script, documents and run
+records. A second fresh clone, of the release commit ``9d9bc50``, with an
+empty build folder, then ran ``make signoff SIGNOFF_ARGS=--record`` again in
+57 minutes and ended with exit 0: the same three verdicts, a record identical
+to runs/signoff.csv line for line, every own check passing with the same
+figures as below, and the three release runs again SIGNOFF PASS (30, 31 and 32
+passed). Commits after ``9d9bc50`` change only documents and run records.
 
 Sign-off
 --------

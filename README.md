@@ -14,10 +14,9 @@ reference block.
 **Release 1.1 is declared, and the design is signed off.** The partition,
 the top of release 1.0 and the top of release 1.1 each give SIGNOFF PASS, in
 the normal run and in the release run, from a build of a clean checkout of
-commit `b7bf57d` (run record [signoff-03](runs/signoff-03.rst)), and every
-own check of `make signoff` passes. Commits after it change documents, run
-records, the script of the ECO's pictures and the way `make signoff` calls its
-own checks, which runs the same checks when all of them pass. Release 1.1 is an ECO on the routed top of release 1.0 (run
+commit `9d9bc50` (run record [signoff-03](runs/signoff-03.rst)), and every
+own check of `make signoff` passes, with `make signoff` ending with exit 0.
+Commits after it change only documents and run records. Release 1.1 is an ECO on the routed top of release 1.0 (run
 record [eco-01](runs/eco-01.rst)): `CLK_LAT` gives every gate's stop and
 restart latency by the specification's one definition, busy stops included,
 and two lockup latches stand where scan chains 0 and 1 leave u_quad3. The
