@@ -78,24 +78,24 @@ EQ_QUAD_SYNTH = DESIGN_TOP=dpe_quad SDC_FILE=$(QUAD_SDC) TECH_LEF=$(call view,le
 
 EQ_QUAD_CLOCKS := clk_core, clk_tdc
 
-eqcheck-quad-inputs: quad-5_global_place
+check-equiv-quad-placed-inputs: quad-5_global_place
 	$(call eq_inputs,dpe_quad,$(QUAD)/1_synth.v,$(QUAD)/5_global_place.odb,$(EQ_QUAD),$(EQ_QUAD_SYNTH),$(EQ_QUAD_LIBS),$(QUAD_RTL),,$(EQ_QUAD_CLOCKS))
 
-eqcheck-quad: eqcheck-quad-inputs
-	$(call eq_run,eqcheck-quad,$(EQ_QUAD))
+check-equiv-quad-placed: check-equiv-quad-placed-inputs
+	$(call eq_run,check-equiv-quad-placed,$(EQ_QUAD))
 
 # The same check on a copy with one gate inverted, which must fail
 EQ_QUAD_BAD := $(EQ_OUT)/dpe_quad_bad
 
-eqcheck-quad-bad: eqcheck-quad-inputs
+check-equiv-quad-placed-bad: check-equiv-quad-placed-inputs
 	$(call eq_bad_copy,$(EQ_QUAD),$(EQ_QUAD_BAD))
-	$(call eq_run,eqcheck-quad-bad,$(EQ_QUAD_BAD))
+	$(call eq_run,check-equiv-quad-placed-bad,$(EQ_QUAD_BAD))
 
-eqcheck-quad-cases: eqcheck-quad-inputs
+check-equiv-quad-placed-cases: check-equiv-quad-placed-inputs
 	$(call eq_bad_copy,$(EQ_QUAD),$(EQ_QUAD_BAD))
-	$(call eq_cases,eqcheck-quad,$(EQ_QUAD_BAD))
+	$(call eq_cases,check-equiv-quad-placed,$(EQ_QUAD_BAD))
 
-CI_TARGETS += eqcheck-quad
+CI_TARGETS += check-equiv-quad-placed
 
 # ---------------------------------------------------------------------------
 # dpe_quad at its last stage, as 12_fill wrote it
@@ -106,24 +106,22 @@ CI_TARGETS += eqcheck-quad
 EQ_QUAD_FINAL := $(EQ_OUT)/dpe_quad_final
 EQ_QUAD_FINAL_BAD := $(EQ_OUT)/dpe_quad_final_bad
 
-eqcheck-quad-final-inputs: quad-12_fill
+check-equiv-quad-inputs: quad-12_fill
 	$(call eq_inputs,dpe_quad,$(QUAD)/1_synth.v,$(QUAD)/final.odb,$(EQ_QUAD_FINAL),$(EQ_QUAD_SYNTH),$(EQ_QUAD_LIBS),$(QUAD_RTL),,$(EQ_QUAD_CLOCKS))
 
-eqcheck-quad-final: eqcheck-quad-final-inputs
-	$(call eq_run,eqcheck-quad-final,$(EQ_QUAD_FINAL))
+check-equiv-quad: check-equiv-quad-inputs
+	$(call eq_run,check-equiv-quad,$(EQ_QUAD_FINAL))
 
-eqcheck-quad-final-cases: eqcheck-quad-final-inputs
+check-equiv-quad-cases: check-equiv-quad-inputs
 	$(call eq_bad_copy,$(EQ_QUAD_FINAL),$(EQ_QUAD_FINAL_BAD))
-	$(call eq_cases,eqcheck-quad-final,$(EQ_QUAD_FINAL_BAD))
+	$(call eq_cases,check-equiv-quad,$(EQ_QUAD_FINAL_BAD))
 
 # ---------------------------------------------------------------------------
 # dpe_top at its last stage, the partitions compared at their pins
 
-# Another top, such as a functional ECO, is proved by the same recipe from
-# its own RTL folder, synthesis netlist and database:
-#   make eqcheck-top EQ_TOP_RTL_ROOT=build/eco/src/rtl \
-#       EQ_TOP_NETLIST=build/eco/dpe_top/1_synth.v EQ_TOP_DB=build/eco/dpe_top/final.odb
-# Its work folder follows the database (build/eqcheck/eco/dpe_top here).
+# Another top is proved by the same recipe from its own RTL folder, synthesis
+# netlist and database (EQ_TOP_RTL_ROOT, EQ_TOP_NETLIST, EQ_TOP_DB). Its work
+# folder follows the database.
 # Only the flow's own database brings in the layout stages.
 EQ_TOP_RTL_ROOT ?= rtl
 EQ_TOP_NETLIST ?= $(TOP)/1_synth.v
@@ -145,20 +143,20 @@ EQ_TOP_SYNTH = DESIGN_TOP=dpe_top SDC_FILE=$(TOP_SDC) TECH_LEF=$(KIT)/sg13g2_std
 EQ_TOP_CLOCKS := clk_core, clk_tdc, clk_ro, pclk, scan_clk
 EQ_TOP_EDIT = EQ_BLOCK_LEFS=$(QUAD_LEF) EQ_CHAIN_ENTRY=u_quad0
 
-eqcheck-top-inputs: $(EQ_TOP_LAYOUT)
+check-equiv-top-inputs: $(EQ_TOP_LAYOUT)
 	@test -d $(EQ_TOP_RTL_ROOT) || { echo "FAIL dpe_top: no RTL folder $(EQ_TOP_RTL_ROOT)"; false; }
 	$(call eq_inputs,dpe_top,$(EQ_TOP_NETLIST),$(EQ_TOP_DB),$(EQ_TOP),$(EQ_TOP_SYNTH),$(EQ_TOP_LIBS),$(EQ_TOP_RTL),$(EQ_TOP_EDIT),$(EQ_TOP_CLOCKS))
 
-eqcheck-top: eqcheck-top-inputs
-	$(call eq_run,eqcheck-top,$(EQ_TOP))
+check-equiv-top: check-equiv-top-inputs
+	$(call eq_run,check-equiv-top,$(EQ_TOP))
 
-eqcheck-top-cases: eqcheck-top-inputs
+check-equiv-top-cases: check-equiv-top-inputs
 	$(call eq_bad_copy,$(EQ_TOP),$(EQ_TOP_BAD))
-	$(call eq_cases,eqcheck-top,$(EQ_TOP_BAD))
+	$(call eq_cases,check-equiv-top,$(EQ_TOP_BAD))
 
 # Proofs of the final netlists, run by the sign-off
-EQUIVALENCE_CHECKS := eqcheck-quad-final eqcheck-top
+EQUIVALENCE_CHECKS := check-equiv-quad check-equiv-top
 
-.PHONY: eqcheck-quad-inputs eqcheck-quad eqcheck-quad-bad eqcheck-quad-cases \
-    eqcheck-quad-final-inputs eqcheck-quad-final eqcheck-quad-final-cases \
-    eqcheck-top-inputs eqcheck-top eqcheck-top-cases
+.PHONY: check-equiv-quad-placed-inputs check-equiv-quad-placed check-equiv-quad-placed-bad check-equiv-quad-placed-cases \
+    check-equiv-quad-inputs check-equiv-quad check-equiv-quad-cases \
+    check-equiv-top-inputs check-equiv-top check-equiv-top-cases
