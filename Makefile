@@ -154,7 +154,6 @@ ci-quad: quad-5_global_place
 # Other levels and checks
 
 -include flow/top/top.mk
-include flow/eco/eco.mk
 include tools/sim.mk
 include tools/phys.mk
 include tools/eqcheck.mk
@@ -183,43 +182,19 @@ ci-early-top: top-6_detail_place
 CI_TARGETS += ci-early-quad ci-early-top ci-signoff
 
 # Every level from a clean checkout, then the sign-off and the project's own checks
-# The hand-off top is the ECO's, so the checks of the top read it, but for
-# utilization and channels, which judge the placement that the ECO started from.
 # The equivalence checks prove both levels' final netlists equal to the RTL.
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-clocks check-flat-timing \
-    check-stop-restart-gates check-liberty check-antenna-strict check-quad-release $(EQUIVALENCE_CHECKS)
-OWN_CHECKS_START := check-utilization check-channels
-$(OWN_CHECKS_START): override PHYS_TOP := $(TOP)
-ECO_CHECK_VARS = PHYS_TOP=$(ECO_TOP) LIBERTY_SIGNOFF=build/signoff/dpe_top_eco ANTENNA_TOP=$(ECO_TOP) \
-    SIM_RTL_ROOT=$(ECO_SRC) SIM_DESIGN_DIR=$(ECO_SRC)/designs SIM_BENCH_DIR=$(ECO_SRC)/checks/sim \
-    SIM_TOP_SYNTH=$(ECO_TOP)/1_synth.v SIM_TOP_FINAL=$(ECO_TOP)/final.v SIM_TOP_SCAN=$(ECO_TOP)/final.v \
-    EQ_TOP_RTL_ROOT=$(ECO_SRC)/rtl EQ_TOP_NETLIST=$(ECO_TOP)/1_synth.v EQ_TOP_DB=$(ECO_TOP)/final.odb \
-    EQ_TOP_RTL="$$($(PYTHON) flow/eco/design_json.py $(ECO_SRC)/designs/dpe_top.json --root $(ECO_SRC) --top-rtl)"
+    check-stop-restart-gates check-liberty check-antenna-strict check-utilization check-channels \
+    $(EQUIVALENCE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the release bars
 signoff: views
 	-$(SIGNOFF) run signoff/dpe_quad.toml $(SIGNOFF_ARGS)
 	-$(SIGNOFF) run signoff/dpe_top.toml $(SIGNOFF_ARGS)
-	-$(SIGNOFF) run signoff/dpe_top_eco.toml $(SIGNOFF_ARGS)
 	$(MAKE) views-signoff
-	$(MAKE) -k $(OWN_CHECKS) $(OWN_CHECKS_START) $(ECO_CHECK_VARS)
+	$(MAKE) -k $(OWN_CHECKS)
 
-# The partition of this release is the layout of release 1.0
-QUAD_RELEASE_DIGEST := eco/dpe_quad_release_1.0.sha256
-check-quad-release: gds-quad
-	@$(PYTHON) flow/eco/layout_digest.py $(QUAD)/final.gds --top dpe_quad --expect $(QUAD_RELEASE_DIGEST)
-
-# The same check on a copy with one shape moved, which must fail
-QUAD_RELEASE_CASE := tests/cases/quad_shape_moved.py
-check-quad-release-case: gds-quad
-	@mkdir -p build/quad-release-case
-	@$(PYTHON) $(QUAD_RELEASE_CASE) $(QUAD)/final.gds build/quad-release-case/dpe_quad.gds
-	@if $(PYTHON) flow/eco/layout_digest.py build/quad-release-case/dpe_quad.gds --top dpe_quad \
-	    --expect $(QUAD_RELEASE_DIGEST); then \
-	    echo "FAIL check-quad-release passed $(QUAD_RELEASE_CASE)"; false; \
-	else echo "PASS check-quad-release rejects $(QUAD_RELEASE_CASE)"; fi
-
-.PHONY: ci-signoff ci-early-quad ci-early-top signoff check-quad-release check-quad-release-case
+.PHONY: ci-signoff ci-early-quad ci-early-top signoff
 
 # Antennas across the partition edge, on the top's merged GDS, with a stricter
 # copy of the kit's deck made at run time
@@ -249,32 +224,31 @@ VIEWS := build/views
 # The top's make is started afresh once the partition's views exist, since
 # the choice between them and the provisional abstract is made when make reads
 # flow/top/top.mk.
-# The top of release 1.1 is the ECO's.
 views:
 	$(MAKE) gds-quad abstract-quad
-	$(MAKE) gds-top abstract-views-top eco
+	$(MAKE) gds-top abstract-views-top
 	rm -rf $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 	mkdir -p $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 	cp $(QUAD)/final.gds $(QUAD)/final.v $(QUAD)/abstract/dpe_quad.lef $(QUAD)/abstract/dpe_quad_*.lib $(VIEWS)/dpe_quad/
 	$(foreach corner,$(QUAD_CORNERS),cp $(QUAD)/12_fill_$(corner).spef $(VIEWS)/dpe_quad/dpe_quad_$(corner).spef &&) true
 	cp $(QUAD_SDC) $(QUAD_SHIFT_SDC) $(VIEWS)/dpe_quad/
-	cp $(ECO_TOP)/final.gds $(ECO_TOP)/final.v $(ECO_TOP)/views/dpe_top.lef $(ECO_TOP)/views/dpe_top_*.lib $(VIEWS)/dpe_top/
-	$(foreach corner,$(TOP_CORNERS),cp $(ECO_TOP)/12_final_$(corner).spef $(VIEWS)/dpe_top/dpe_top_$(corner).spef &&) true
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/views/dpe_top.lef $(TOP)/views/dpe_top_*.lib $(VIEWS)/dpe_top/
+	$(foreach corner,$(TOP_CORNERS),cp $(TOP)/12_final_$(corner).spef $(VIEWS)/dpe_top/dpe_top_$(corner).spef &&) true
 	cp $(TOP_SDC) $(TOP_SHIFT_SDC) $(VIEWS)/dpe_top/
 	ls -l $(VIEWS)/dpe_quad $(VIEWS)/dpe_top
 
 # The top's hand-off Liberty and SPEF from the sign-off's extraction of the
 # same layout, so that the views give the signed-off port timing
-TOP_SIGNOFF := build/signoff/dpe_top_eco
+TOP_SIGNOFF := build/signoff/dpe_top
 signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,$(if $(filter typ,$(1)),typ_1p20V_25C,fast_1p32V_m40C))
 views-signoff:
-	$(PYTHON) flow/common/signoff_layout.py $(TOP_SIGNOFF)/report.json $(ECO_TOP)/final.def
+	$(PYTHON) flow/common/signoff_layout.py $(TOP_SIGNOFF)/report.json $(TOP)/final.def
 	$(foreach corner,$(TOP_CORNERS),\
-	$(top_env) STAGE_DIR=$(ECO_TOP) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(ECO_TOP)/abstract.sdc \
+	$(top_env) STAGE_DIR=$(TOP) ABSTRACT_CORNER=$(corner) ABSTRACT_SDC=$(TOP)/abstract.sdc \
 	    ABSTRACT_SPEF=$(TOP_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef ABSTRACT_OUT=$(VIEWS)/dpe_top \
-	    ABSTRACT_TABLES=$(ECO_TOP)/views/port_tables_signoff_$(corner).tsv \
-	    $(call pnr_run,flow/top/14_abstract.tcl,$(ECO_TOP)/logs/views_signoff_$(corner).log) && \
-	$(PYTHON) flow/top/port_tables.py $(VIEWS)/dpe_top/dpe_top_$(corner).lib --points $(ECO_TOP)/views/port_tables_signoff_$(corner).tsv && \
+	    ABSTRACT_TABLES=$(TOP)/views/port_tables_signoff_$(corner).tsv \
+	    $(call pnr_run,flow/top/14_abstract.tcl,$(TOP)/logs/views_signoff_$(corner).log) && \
+	$(PYTHON) flow/top/port_tables.py $(VIEWS)/dpe_top/dpe_top_$(corner).lib --points $(TOP)/views/port_tables_signoff_$(corner).tsv && \
 	cp $(TOP_SIGNOFF)/parasitics/$(call signoff_corner,$(corner)).spef $(VIEWS)/dpe_top/dpe_top_$(corner).spef &&) true
 	rm -f $(VIEWS)/dpe_top/dpe_top_box.lef
 	ls -l $(VIEWS)/dpe_top
@@ -285,7 +259,7 @@ views-signoff:
 SCAN_DOC := doc/scan_chains.rst
 SCAN_WORK := build/scan-work
 SCAN_CASE := tests/cases/scan_chains_cut.txt
-SCAN_TOP ?= $(ECO_TOP)
+SCAN_TOP ?= $(TOP)
 describe_scan = $(PYTHON) flow/common/describe_scan.py --quad $(QUAD) --top $(SCAN_TOP) --constraints constraints
 
 scan-chains:

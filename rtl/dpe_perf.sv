@@ -11,16 +11,19 @@ module dpe_perf (
   input  logic [3:0]       quad_run,
   input  logic [3:0]       quad_enable,
   input  logic [3:0]       quad_waiting,
+  input  logic [3:0]       quad_stop,
 
   input  logic             tdc_clk,
   input  logic             tdc_rst_n,
   input  logic             core_tdc_rst_n,
+  input  logic             tdc_stop,
   input  logic             tdc_stop_sync,
   input  logic             tdc_enable,
 
   input  logic             ro_clk,
   input  logic             ro_rst_n,
   input  logic             core_ro_rst_n,
+  input  logic             ro_stop,
   input  logic             ro_stop_sync,
   input  logic             ro_enable,
   input  logic             ro_holding,
@@ -30,7 +33,7 @@ module dpe_perf (
   output logic [3:0][23:0] span,
   output logic [3:0][4:0]  latency,
   output logic [3:0][15:0] discards,
-  output logic [5:0][7:0]  clock_latency
+  output logic [5:0][23:0] clock_latency
 );
 
   logic [3:0]      pop;
@@ -43,13 +46,20 @@ module dpe_perf (
   logic [3:0][3:0] in_flight;
   logic [3:0]      popped_once;
   logic [3:0][23:0] since_first;
-  logic [3:0]      stopping;
-  logic [3:0]      restarting;
-  logic [3:0][3:0] stop_count;
-  logic [3:0][3:0] restart_count;
-  logic [3:0][7:0] quad_latency;
-  logic [7:0]      tdc_latency;
-  logic [7:0]      ro_latency;
+  logic [3:0]       stop_seen;
+  logic [3:0]       stop_prev;
+  logic [3:0]       run_prev;
+  logic [3:0]       enable_prev;
+  logic [3:0]       waiting_prev;
+  logic [3:0]       stopped;
+  logic [3:0]       restarting;
+  logic [3:0][11:0] gate_count;
+  logic [3:0][23:0] quad_latency;
+  logic [3:0]       cycle_count;
+  logic [3:0]       cycle_gray;
+  logic [3:0]       cycle_next;
+  logic [23:0]      tdc_latency;
+  logic [23:0]      ro_latency;
 
   logic [3:0]      run;
   logic [3:0]      enable;
@@ -141,72 +151,103 @@ module dpe_perf (
   end
 
   // partition gate latency
-  // Stop counts from the cycle in which run falls to the last passed edge,
-  // restart from the cycle in which run rises to the first pop, and only when
-  // an entry was waiting.
+  // Each event reaches this block two edges after it happens, so a request
+  // loads the counter with the cycles that have passed since it. A wake is
+  // counted from the timestamp's write, two edges before the synchronized
+  // write pointer shows it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stopping      <= '0;
-      restarting    <= '0;
-      stop_count    <= '0;
-      restart_count <= '0;
-      quad_latency  <= '0;
+      stop_seen    <= '0;
+      stop_prev    <= '0;
+      run_prev     <= 4'b1111;
+      enable_prev  <= 4'b1111;
+      waiting_prev <= '0;
+      stopped      <= '0;
+      restarting   <= '0;
+      gate_count   <= '0;
+      quad_latency <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
-        if (!stopping[q] && enable[q] && !run[q]) begin
-          stopping[q]   <= 1'b1;
-          stop_count[q] <= 4'd1;
-        end else if (stopping[q]) begin
-          if (run[q] && enable[q]) begin
-            stopping[q] <= 1'b0;
-          end else if (enable[q]) begin
-            if (stop_count[q] != 4'd15) stop_count[q] <= stop_count[q] + 4'd1;
-          end else begin
-            stopping[q]          <= 1'b0;
-            quad_latency[q][3:0] <= stop_count[q];
-          end
-        end
+        logic request;
+        logic closed;
+        logic woken;
+        logic again;
 
-        if (!restarting[q] && !enable[q] && run[q] && waiting[q]) begin
-          restarting[q]    <= 1'b1;
-          restart_count[q] <= 4'd1;
-        end else if (restarting[q]) begin
-          if (pop[q]) begin
-            restarting[q]         <= 1'b0;
-            quad_latency[q][7:4] <= restart_count[q];
-          end else if (!run[q] && !enable[q]) begin
-            restarting[q] <= 1'b0;
-          end else if (restart_count[q] != 4'd15) begin
-            restart_count[q] <= restart_count[q] + 4'd1;
-          end
-        end
+        request = stop_seen[q] && !stop_prev[q];
+        closed  = enable_prev[q] && !enable[q];
+        woken   = waiting[q] && !waiting_prev[q] && !enable[q];
+        again   = run_prev[q] && !run[q] && stopped[q];
+
+        stop_seen[q]    <= quad_stop[q];
+        stop_prev[q]    <= stop_seen[q];
+        run_prev[q]     <= run[q];
+        enable_prev[q]  <= enable[q];
+        waiting_prev[q] <= waiting[q];
+
+        if (request) gate_count[q] <= 12'd1;
+        else if (woken) gate_count[q] <= 12'd3;
+        else if (again) gate_count[q] <= 12'd1;
+        else if (gate_count[q] != 12'hfff) gate_count[q] <= gate_count[q] + 12'd1;
+
+        if (request) stopped[q] <= 1'b0;
+        else if (closed) stopped[q] <= 1'b1;
+
+        // A stop request drops a restart that still waits for its pop. Only a
+        // clear and a new set of the bit within the few cycles before that pop
+        // could lose one, and two CTRL writes are further apart than that.
+        if (request) restarting[q] <= 1'b0;
+        else if (woken) restarting[q] <= 1'b1;
+        else if (closed || pop[q] || disc[q]) restarting[q] <= 1'b0;
+
+        if (closed) quad_latency[q][11:0] <= gate_count[q];
+        if (pop[q] && restarting[q]) quad_latency[q][23:12] <= gate_count[q];
       end
     end
   end
 
-  // clk_tdc and clk_ro gates, in their own cycles
+  // clk_core count for the clk_tdc and clk_ro stamps
+  // The Gray copy crosses, and the binary one is the count now.
+  assign cycle_next = cycle_count + 4'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+      cycle_gray  <= '0;
+    end else begin
+      cycle_count <= cycle_next;
+      cycle_gray  <= cycle_next ^ (cycle_next >> 1);
+    end
+  end
+
+  // clk_tdc and clk_ro gates
   dpe_gate_meter u_meter_tdc (
-    .clk        (tdc_clk),
-    .rst_n      (tdc_rst_n),
-    .stop_sync  (tdc_stop_sync),
-    .enable     (tdc_enable),
-    .waiting    (1'b1),
-    .event_seen (1'b1),
-    .core_clk   (clk),
-    .core_rst_n (core_tdc_rst_n),
-    .latency    (tdc_latency)
+    .clk         (tdc_clk),
+    .rst_n       (tdc_rst_n),
+    .stop_sync   (tdc_stop_sync),
+    .enable      (tdc_enable),
+    .waiting     (1'b1),
+    .event_seen  (tdc_enable),
+    .core_clk    (clk),
+    .core_rst_n  (core_tdc_rst_n),
+    .stop        (tdc_stop),
+    .cycle_gray  (cycle_gray),
+    .cycle_count (cycle_count),
+    .latency     (tdc_latency)
   );
 
   dpe_gate_meter u_meter_ro (
-    .clk        (ro_clk),
-    .rst_n      (ro_rst_n),
-    .stop_sync  (ro_stop_sync),
-    .enable     (ro_enable),
-    .waiting    (ro_holding),
-    .event_seen (ro_accepted),
-    .core_clk   (clk),
-    .core_rst_n (core_ro_rst_n),
-    .latency    (ro_latency)
+    .clk         (ro_clk),
+    .rst_n       (ro_rst_n),
+    .stop_sync   (ro_stop_sync),
+    .enable      (ro_enable),
+    .waiting     (ro_holding),
+    .event_seen  (ro_accepted),
+    .core_clk    (clk),
+    .core_rst_n  (core_ro_rst_n),
+    .stop        (ro_stop),
+    .cycle_gray  (cycle_gray),
+    .cycle_count (cycle_count),
+    .latency     (ro_latency)
   );
 
   assign clock_latency = {ro_latency, tdc_latency, quad_latency};

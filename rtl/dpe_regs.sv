@@ -42,7 +42,7 @@ module dpe_regs (
   input  logic [3:0][4:0]  latency,
   input  logic [3:0][15:0] discards,
   input  logic [3:0][15:0] overflow,
-  input  logic [5:0][7:0]  clock_latency
+  input  logic [5:0][23:0] clock_latency
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4450_4501;
@@ -85,9 +85,9 @@ module dpe_regs (
   logic [1:0]  cfg_byte;
   logic        cfg_em;
   logic [1:0]  running_sync;
-  logic [7:0][7:0] latency_table;
+  logic [7:0][23:0] latency_table;
 
-  assign latency_table = {16'd0, clock_latency};
+  assign latency_table = {48'd0, clock_latency};
 
   // APB side
   // Only ID is answered here. Every other access crosses to the core
@@ -185,7 +185,7 @@ module dpe_regs (
             default: read_value = {16'd0, overflow[request_addr[3:2]]};
           endcase
         end else if (request_addr[9:3] == 7'h04) begin
-          read_value = {20'd0, latency_table[request_addr[2:0]][7:4], 4'd0, latency_table[request_addr[2:0]][3:0]};
+          read_value = {4'd0, latency_table[request_addr[2:0]][23:12], 4'd0, latency_table[request_addr[2:0]][11:0]};
         end
       end
     endcase

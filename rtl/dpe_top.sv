@@ -112,7 +112,7 @@ module dpe_top (
   logic [3:0][15:0] discards;
   logic [3:0][15:0] overflow;
   logic [3:0][15:0] overflow_delta;
-  logic [5:0][7:0]  clock_latency;
+  logic [5:0][23:0] clock_latency;
 
   logic             ovf_snap;
   logic             sweep_start;
@@ -282,14 +282,17 @@ module dpe_top (
     .quad_run       (quad_run),
     .quad_enable    (quad_enable),
     .quad_waiting   (quad_waiting),
+    .quad_stop      (quad_stop),
     .tdc_clk        (tdc_root_clk),
     .tdc_rst_n      (tdc_rst_n),
     .core_tdc_rst_n (core_tdc_rst_n),
+    .tdc_stop       (tdc_stop),
     .tdc_stop_sync  (tdc_stop_sync),
     .tdc_enable     (tdc_enable),
     .ro_clk         (ro_root_clk),
     .ro_rst_n       (ro_rst_n),
     .core_ro_rst_n  (core_ro_rst_n),
+    .ro_stop        (ro_stop),
     .ro_stop_sync   (ro_stop_sync),
     .ro_enable      (ro_enable),
     .ro_holding     (ro_waiting),

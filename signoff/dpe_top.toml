@@ -71,17 +71,17 @@ load_ff = 10
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches between clock domains on a scan chain, added by the stitching step"
+reason = "lockup latches between clock domains on a scan chain and where chains 0 and 1 leave u_quad3, added by the stitching step"
 
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clkrst.ro_running", "u_clkrst.tdc_running", "u_hdr_fifo.rd_gray", "u_hdr_fifo.wr_gray", "u_ovf.count_gray", "u_perf.u_meter_ro.update", "u_perf.u_meter_tdc.update", "u_quad*.stat_wr_gray", "u_readout.done_toggle", "u_regs.ack", "u_regs.ctrl", "u_regs.request"]
+from = ["u_clkrst.ro_running", "u_clkrst.tdc_running", "u_hdr_fifo.rd_gray", "u_hdr_fifo.wr_gray", "u_ovf.count_gray", "u_perf.cycle_gray", "u_perf.u_meter_ro.restart_toggle", "u_perf.u_meter_ro.stop_toggle", "u_perf.u_meter_tdc.restart_toggle", "u_perf.u_meter_tdc.stop_toggle", "u_quad*.stat_wr_gray", "u_readout.done_toggle", "u_regs.ack", "u_regs.ctrl", "u_regs.request"]
 reason = "Gray pointers and counters, gate-running flags, toggles, stop bits and the four-phase request and acknowledge, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.read_data", "u_regs.request_addr", "u_regs.request_data", "u_regs.request_write", "u_hdr_fifo.entry", "u_perf.u_meter_tdc.restart_latency", "u_perf.u_meter_tdc.stop_latency", "u_perf.u_meter_ro.restart_latency", "u_perf.u_meter_ro.stop_latency"]
+from = ["u_regs.read_data", "u_regs.request_addr", "u_regs.request_data", "u_regs.request_write", "u_hdr_fifo.entry", "u_perf.u_meter_tdc.restart_stamp", "u_perf.u_meter_tdc.stop_stamp", "u_perf.u_meter_ro.restart_stamp", "u_perf.u_meter_ro.stop_stamp"]
 reason = "held while the request or acknowledge that qualifies them crosses, or FIFO words read only below the synchronized write pointer"
 
 # The partitions synchronize their raw resets on their own clocks; their own sign-off judges those chains

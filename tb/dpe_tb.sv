@@ -117,6 +117,20 @@ module dpe_tb;
 
   // Clocks
 
+  // Every rising edge of the functional clocks is counted and its time kept,
+  // so that a moment on any clock can be placed on the clk_core edges.
+  localparam int  EDGE_RING = 16384;
+  localparam real TIE_NS    = 0.002;
+
+  longint core_edges = 0;
+  longint tdc_edges = 0;
+  longint ro_edges = 0;
+  longint apb_edges = 0;
+  real    core_edge_time [EDGE_RING];
+  real    tdc_edge_time [EDGE_RING];
+  real    ro_edge_time [EDGE_RING];
+  real    apb_edge_time [EDGE_RING];
+
   // Each clock raises up to three events: edge just after its rising edge
   // (resets and modes), drive a little later (inputs), and sample just before
   // the next rising edge (outputs).
@@ -136,6 +150,8 @@ module dpe_tb;
       #(next_edge - $realtime);
       if (!core_hold) begin
         clk_core = 1'b1;
+        core_edge_time[core_edges % EDGE_RING] = $realtime;
+        core_edges++;
         #(EDGE_DELAY) -> core_edge;
         #(DRIVE_DELAY - EDGE_DELAY) -> core_drive;
         #(core_period / 2.0 - DRIVE_DELAY) clk_core = 1'b0;
@@ -150,6 +166,8 @@ module dpe_tb;
     forever begin
       #(next_edge - $realtime);
       clk_tdc = 1'b1;
+      tdc_edge_time[tdc_edges % EDGE_RING] = $realtime;
+      tdc_edges++;
       #(EDGE_DELAY) -> tdc_edge;
       #(DRIVE_DELAY - EDGE_DELAY) -> tdc_drive;
       #(TDC_PERIOD / 2.0 - DRIVE_DELAY) clk_tdc = 1'b0;
@@ -164,6 +182,8 @@ module dpe_tb;
     forever begin
       #(next_edge - $realtime);
       clk_ro = 1'b1;
+      ro_edge_time[ro_edges % EDGE_RING] = $realtime;
+      ro_edges++;
       #(EDGE_DELAY) -> ro_edge;
       #(DRIVE_DELAY - EDGE_DELAY) -> ro_drive;
       #(RO_PERIOD / 2.0 - DRIVE_DELAY) clk_ro = 1'b0;
@@ -178,6 +198,8 @@ module dpe_tb;
     forever begin
       #(next_edge - $realtime);
       pclk = 1'b1;
+      apb_edge_time[apb_edges % EDGE_RING] = $realtime;
+      apb_edges++;
       #(EDGE_DELAY) -> apb_edge;
       #(DRIVE_DELAY - EDGE_DELAY) -> apb_drive;
       #(APB_PERIOD / 2.0 - DRIVE_DELAY) pclk = 1'b0;
@@ -218,6 +240,8 @@ module dpe_tb;
   ts_item_t ts_queue [4][$];
   fate_t    ts_fate = FATE_FRAME;
   real      last_ts_time = 0.0;
+  longint   last_ts_edge [4] = '{-1, -1, -1, -1};
+  longint   last_burst_edge = -1;
   real      ts_fall_time = 0.0;
   bit       ts_driving = 1'b0;
   int       fresh_used [4];
@@ -303,6 +327,71 @@ module dpe_tb;
     $display("BENCH FAIL");
     $finish;
   end
+
+  // Moments on clk_core edges
+
+  typedef enum int {CLOCK_CORE, CLOCK_TDC, CLOCK_RO, CLOCK_APB} clock_t;
+
+  function automatic longint edge_count(clock_t clock);
+    case (clock)
+      CLOCK_CORE: return core_edges;
+      CLOCK_TDC:  return tdc_edges;
+      CLOCK_RO:   return ro_edges;
+      default:    return apb_edges;
+    endcase
+  endfunction
+
+  function automatic real recorded_time(clock_t clock, longint index);
+    case (clock)
+      CLOCK_CORE: return core_edge_time[index % EDGE_RING];
+      CLOCK_TDC:  return tdc_edge_time[index % EDGE_RING];
+      CLOCK_RO:   return ro_edge_time[index % EDGE_RING];
+      default:    return apb_edge_time[index % EDGE_RING];
+    endcase
+  endfunction
+
+  // time of an edge, projected at the nominal period for one still to come
+  function automatic real edge_time(clock_t clock, longint index);
+    longint count;
+    real period;
+    count = edge_count(clock);
+    if (index < count) return recorded_time(clock, index);
+    case (clock)
+      CLOCK_CORE: period = core_period;
+      CLOCK_TDC:  period = TDC_PERIOD;
+      CLOCK_RO:   period = RO_PERIOD;
+      default:    period = APB_PERIOD;
+    endcase
+    return recorded_time(clock, count - 1) + real'(index - count + 1) * period;
+  endfunction
+
+  // index of the first edge of a clock later than a moment
+  function automatic longint first_after(clock_t clock, real moment);
+    longint index;
+    longint oldest;
+    index = edge_count(clock);
+    oldest = index > EDGE_RING ? index - EDGE_RING + 1 : 0;
+    if (edge_time(clock, index - 1) <= moment) begin
+      while (edge_time(clock, index) <= moment) index++;
+      return index;
+    end
+    while (index > oldest && edge_time(clock, index - 1) > moment) index--;
+    return index;
+  endfunction
+
+  // An event on clk_tdc or clk_ro is taken at the first clk_core edge at or
+  // after it, and a timestamp write at the last one at or before it. When
+  // the two clocks meet within TIE_NS, the simulator may order them either
+  // way, so both edges are allowed.
+  function automatic void core_at_or_after(real moment, output longint low, output longint high);
+    low = first_after(CLOCK_CORE, moment - TIE_NS);
+    high = first_after(CLOCK_CORE, moment + TIE_NS);
+  endfunction
+
+  function automatic void core_at_or_before(real moment, output longint low, output longint high);
+    low = first_after(CLOCK_CORE, moment - TIE_NS) - 1;
+    high = first_after(CLOCK_CORE, moment + TIE_NS) - 1;
+  endfunction
 
   // Random numbers and photon times
 
@@ -406,6 +495,8 @@ module dpe_tb;
         ts_pixel[q] = item.pixel;
         ts_time[q] = item.t;
         last_ts_time = $realtime;
+        last_ts_edge[q] = tdc_edges;
+        last_burst_edge = tdc_edges;
         any_valid = 1'b1;
         account(q, item, fate);
       end
@@ -477,6 +568,10 @@ module dpe_tb;
   // APB master
 
   bit          apb_pending = 1'b0;
+  longint      apb_setup_edge = 0;
+  longint      apb_ready_edge = 0;
+  longint      access_low = 0;
+  longint      access_high = 0;
   bit          apb_request_write;
   logic [11:0] apb_request_address;
   logic [31:0] apb_request_data;
@@ -497,12 +592,16 @@ module dpe_tb;
       apb_pwdata = apb_request_write ? apb_request_data : random_word();
       apb_phase = 1;
       apb_setup_time = $realtime;
+      apb_setup_edge = apb_edges - 1;
       @(apb_drive);
       apb_penable = 1'b1;
       apb_phase = 2;
       forever begin
         @(apb_sample);
-        if (apb_pready === 1'b1) break;
+        if (apb_pready === 1'b1) begin
+          apb_ready_edge = apb_edges - 1;
+          break;
+        end
         apb_response_waits++;
         if (apb_response_waits > APB_TIMEOUT) begin
           fail($sformatf("APB access to 0x%03h got no pready", apb_request_address));
@@ -512,6 +611,13 @@ module dpe_tb;
       apb_response_data = apb_prdata;
       apb_response_error = apb_pslverr;
       apb_done_time = $realtime;
+
+      // The request rises at the second pclk edge after the setup phase and
+      // passes two clk_core stages, and the core makes the access at the
+      // edge after them.
+      core_at_or_after(edge_time(CLOCK_APB, apb_setup_edge + 2), access_low, access_high);
+      access_low += 2;
+      access_high += 2;
       @(apb_drive);
       apb_psel = 1'b0;
       apb_penable = 1'b0;
@@ -711,99 +817,474 @@ module dpe_tb;
     fail("the partitions kept popping");
   endtask
 
-  // Bounds on CLK_LAT in each gate's own cycles. A partition's enable is a
-  // register and its pop is seen through a register, so a restart to the
-  // first pop takes at least 2 cycles, and about 5 is allowed up to 9. An idle
-  // clk_tdc closes at its synchronized bit and opens at its clear. clk_ro
-  // passes exactly one edge after its bit, and its first beat is taken at the
-  // first or second gated edge while the host is ready.
+  // Gate latencies
+
+  localparam int     LAT_FULL   = 4095;
+  localparam int     STOP_LIMIT    = 8;
+  localparam int     RESTART_LIMIT = 10;
+  localparam real    BUSY_GRACE_NS = 2_000.0;
+  localparam longint NEVER      = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam real    FOLLOW_NS  = 20_000.0;
+  localparam int     WAKE_AHEAD = 12;
+  localparam int     WAKE_EARLIEST = 4;
+  localparam int     POP_SEEN   = 3;
+
+  typedef enum int {WATCH_NONE, WATCH_STOP, WATCH_START} watch_t;
+
+  // Each field must lie in the window of clk_core cycles that the bench
+  // measured at the ports for the gate's last recorded stop and restart. A
+  // moment that a port shows gives a window of width 0.
+  int stop_low [6];
+  int stop_high [6];
+  int restart_low [6];
+  int restart_high [6];
+  int clk_lat_stop [6];
+  int clk_lat_restart [6];
   bit lat_stop_checked = 1'b0;
   bit lat_restart_checked = 1'b0;
 
-  function automatic void check_clk_lat(int g, int stop_own, int restart_own);
-    int stop_low;
-    int stop_high;
-    int restart_low;
-    int restart_high;
-    string gate;
-    case (g)
-      4: begin
-        gate = "clk_tdc";
-        stop_low = 0;
-        stop_high = 1;
-        restart_low = 1;
-        restart_high = 2;
-      end
-      5: begin
-        gate = "clk_ro";
-        stop_low = 1;
-        stop_high = 1;
-        restart_low = 1;
-        restart_high = 3;
-      end
-      default: begin
-        gate = $sformatf("partition %0d", g);
-        stop_low = 1;
-        stop_high = 3;
-        restart_low = 2;
-        restart_high = 9;
-      end
-    endcase
-    if (lat_stop_checked && (stop_own < stop_low || stop_own > stop_high))
-      fail($sformatf("%s stopped from idle in %0d of its cycles, expected %0d to %0d", gate, stop_own, stop_low,
-                     stop_high));
-    if (lat_restart_checked && (restart_own < restart_low || restart_own > restart_high))
-      fail($sformatf("%s restarted in %0d of its cycles, expected %0d to %0d", gate, restart_own, restart_low,
-                     restart_high));
+  // stop or restart being followed, its request and the clk_core edges
+  // between which its event lies
+  watch_t watch [6];
+  longint request_low [6];
+  longint request_high [6];
+  longint event_low [6];
+  longint event_high [6];
+  bit     request_open [6];
+  logic [31:0] ctrl_now = '0;
+  longint stop_request_edge = 0;
+
+  // a timestamp that shows the restart of clk_tdc
+  longint tdc_probe_edge = -1;
+  int     probe_quadrant = 0;
+
+  // clk_ro edges as the host sees them: the last one after which a valid
+  // was high, the last one at which a valid fell with its transfer
+  // unfinished, and the first one that took a beat after ro_take_from
+  longint ro_high_edge = -1;
+  longint ro_drop_edge = -1;
+  longint ro_take_edge = -1;
+  real    ro_take_from = 1.0e30;
+
+  function automatic string gate_name(int g);
+    if (g == 4) return "clk_tdc";
+    if (g == 5) return "clk_ro";
+    return $sformatf("partition %0d", g);
   endfunction
 
-  // last fields read, in each gate's own cycles
-  int clk_lat_stop [6];
-  int clk_lat_restart [6];
+  function automatic clock_t gate_clock(int g);
+    if (g == 4) return CLOCK_TDC;
+    if (g == 5) return CLOCK_RO;
+    return CLOCK_CORE;
+  endfunction
 
-  // Upper bounds in clk_core cycles. A partition's stop count starts when its
-  // run request falls, which is the later of the CTRL edge and idle, and
-  // dpe_perf delays run and enable alike, so the field is the latency. Its
-  // restart count loads 1 at the fourth clk_core edge after the FIFO write
-  // (u_sync_wr in dpe_seq, then the run register of dpe_perf) and latches two
-  // edges after the pop (stat_pop, then the pop register), so the pop is edge
-  // field + 2 after the write. clk_tdc and clk_ro: see to_core_cycles.
+  // clk_core edge of an edge of the gate's own clock, earliest or latest
+  function automatic longint core_of(int g, longint index, bit latest);
+    longint low;
+    longint high;
+    if (g < 4) return index;
+    core_at_or_after(edge_time(gate_clock(g), index), low, high);
+    return latest ? high : low;
+  endfunction
+
+  function automatic int saturate(longint cycles);
+    if (cycles < 0) return 0;
+    if (cycles > LAT_FULL) return LAT_FULL;
+    return int'(cycles);
+  endfunction
+
+  function automatic longint larger(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  function automatic longint smaller(longint a, longint b);
+    return a < b ? a : b;
+  endfunction
+
+  // fields after a core reset
+  function automatic void forget_latencies();
+    for (int g = 0; g < 6; g++) clear_gate(g);
+    ctrl_now = '0;
+  endfunction
+
+  // fields after a reset of the gate's own domain
+  function automatic void clear_gate(int g);
+    stop_low[g] = 0;
+    stop_high[g] = 0;
+    restart_low[g] = 0;
+    restart_high[g] = 0;
+    watch[g] = WATCH_NONE;
+  endfunction
+
+  // a stop and a restart that the bench did not follow
+  function automatic void unmeasured_gate(int g);
+    stop_low[g] = 1;
+    stop_high[g] = LAT_FULL;
+    restart_low[g] = 1;
+    restart_high[g] = LAT_FULL;
+    watch[g] = WATCH_NONE;
+  endfunction
+
+  // follow a gate from a request at a clk_core edge
+  function automatic void watch_gate(int g, watch_t kind, longint low, longint high);
+    watch[g] = kind;
+    request_low[g] = low;
+    request_high[g] = high;
+    request_open[g] = 1'b0;
+    event_low[g] = low + 1;
+    event_high[g] = NEVER;
+  endfunction
+
+  // A partition's running bit in STATUS is its gate enable at the access
+  // edge. The clk_tdc and clk_ro bits are registered from the enable on
+  // their own clock and pass a two-stage synchronizer, so they tell whether
+  // the last own edge before clk_core edge access - 2 passed.
+  function automatic void observe_status(logic [31:0] status);
+    for (int g = 0; g < 6; g++) begin
+      longint probe_low;
+      longint probe_high;
+      bit running;
+      if (watch[g] == WATCH_NONE) continue;
+      if (g < 4) begin
+        running = status[STATUS_QUAD_RUN + g];
+        probe_low = access_low;
+        probe_high = access_high;
+      end else begin
+        running = status[g == 4 ? STATUS_TDC_RUN : STATUS_RO_RUN];
+        probe_low = first_after(gate_clock(g), edge_time(CLOCK_CORE, access_low - 2) - TIE_NS) - 1;
+        probe_high = first_after(gate_clock(g), edge_time(CLOCK_CORE, access_high - 2) + TIE_NS) - 1;
+      end
+      if (watch[g] == WATCH_STOP && running) event_low[g] = larger(event_low[g], core_of(g, probe_low, 1'b0));
+      if (watch[g] == WATCH_STOP && !running) event_high[g] = smaller(event_high[g], core_of(g, probe_high - 1, 1'b1));
+      if (watch[g] == WATCH_START && running) event_high[g] = smaller(event_high[g], core_of(g, probe_high, 1'b1));
+      if (watch[g] == WATCH_START && !running) event_low[g] = larger(event_low[g], core_of(g, probe_low + 1, 1'b0));
+    end
+  endfunction
+
+  // The acknowledge returns through two pclk stages, so pready comes at the
+  // third pclk edge after the core access. Any other distance means that
+  // the access edges are computed from the wrong crossing.
+  function automatic void check_access_edge(string what);
+    real earliest;
+    real latest;
+    earliest = edge_time(CLOCK_APB, apb_ready_edge - 3) - TIE_NS;
+    latest = edge_time(CLOCK_APB, apb_ready_edge - 2) + TIE_NS;
+    if (edge_time(CLOCK_CORE, access_high) < earliest || edge_time(CLOCK_CORE, access_low) > latest)
+      fail($sformatf("bench: %s taken at clk_core edge %0d (%.3f ns), but answered at the pclk edge of %.3f ns",
+                     what, access_low, edge_time(CLOCK_CORE, access_low), edge_time(CLOCK_APB, apb_ready_edge)));
+  endfunction
+
+  // hold the next access back until the core takes it at or after an edge
+  task automatic wait_access_from(longint earliest);
+    forever begin
+      longint taken;
+      @(apb_drive);
+      taken = first_after(CLOCK_CORE, edge_time(CLOCK_APB, apb_edges - 1) + 3.0 * APB_PERIOD) + 2;
+      if (taken >= earliest) break;
+    end
+  endtask
+
+  function automatic void close_watch(int g, string what);
+    longint low;
+    longint high;
+    string kind;
+    if (watch[g] == WATCH_NONE) return;
+    kind = "restart";
+    if (watch[g] == WATCH_STOP) kind = "stop";
+    if (event_high[g] == NEVER) begin
+      fail($sformatf("%s: bench saw no end of the %s of %s", what, kind, gate_name(g)));
+      low = 0;
+      high = LAT_FULL;
+    end else begin
+      if (event_low[g] > event_high[g])
+        fail($sformatf("%s: %s seen passing clk_core edge %0d after its last edge %0d", what, gate_name(g),
+                       event_low[g], event_high[g]));
+      low = request_open[g] ? 1 : event_low[g] - request_high[g];
+      high = event_high[g] - request_low[g];
+    end
+    if (watch[g] == WATCH_STOP) begin
+      stop_low[g] = saturate(low);
+      stop_high[g] = saturate(high);
+    end else begin
+      restart_low[g] = saturate(low);
+      restart_high[g] = saturate(high);
+    end
+    note($sformatf("%s: %s %s measured as %0d to %0d core cycles", what, gate_name(g), kind, low, high));
+    watch[g] = WATCH_NONE;
+  endfunction
+
+  // first edge of the gate's own clock that can see a CTRL edge
+  function automatic longint first_own_edge(int g);
+    return first_after(gate_clock(g), edge_time(CLOCK_CORE, request_low[g]) - TIE_NS);
+  endfunction
+
+  // Close a stop with what the other ports show. The clk_tdc and clk_ro bits
+  // pass two stages on the gate's own clock, so the gate passes at least the
+  // first two edges after the CTRL edge, and clk_ro also the third, at which
+  // the readout drops its valids. clk_ro drops them at its last passed edge,
+  // so a valid that falls there gives the edge itself. The clk_tdc gate
+  // passes every edge up to the FIFO write of the last timestamp, two edges
+  // after the edge that samples it.
+  function automatic void close_stop(int g, string what);
+    real requested;
+    requested = edge_time(CLOCK_CORE, request_high[g]);
+    if (g == 4) event_low[g] = larger(event_low[g], core_of(4, first_own_edge(4) + 1, 1'b0));
+    if (g == 5) event_low[g] = larger(event_low[g], core_of(5, first_own_edge(5) + 2, 1'b0));
+    if (g == 5 && ro_drop_edge >= 0 && edge_time(CLOCK_RO, ro_drop_edge) > requested) begin
+      event_low[g] = larger(event_low[g], core_of(5, ro_drop_edge, 1'b0));
+      event_high[g] = smaller(event_high[g], core_of(5, ro_drop_edge, 1'b1));
+    end else if (g == 5 && ro_high_edge >= 0 && edge_time(CLOCK_RO, ro_high_edge) > requested) begin
+      event_low[g] = larger(event_low[g], core_of(5, ro_high_edge, 1'b0));
+    end
+    if (g == 4 && last_burst_edge >= 0 && edge_time(CLOCK_TDC, last_burst_edge + 2) > requested)
+      event_low[g] = larger(event_low[g], core_of(4, last_burst_edge + 2, 1'b0));
+    close_watch(g, what);
+  endfunction
+
+  // The restarted clk_tdc gate opens at the third edge after the CTRL edge
+  // at the earliest, and a probe timestamp sampled there shows that it has.
+  function automatic void close_tdc_restart(string what);
+    event_low[4] = larger(event_low[4], core_of(4, first_own_edge(4) + 2, 1'b0));
+    if (tdc_probe_edge >= 0) event_high[4] = smaller(event_high[4], core_of(4, tdc_probe_edge, 1'b1));
+    close_watch(4, what);
+  endfunction
+
+  // The first beat taken after a clk_ro restart is its event.
+  function automatic void close_ro_restart(string what);
+    if (watch[5] != WATCH_START) return;
+    if (ro_take_edge < 0) begin
+      fail($sformatf("%s: no beat taken since the clk_ro restart", what));
+    end else begin
+      event_low[5] = core_of(5, ro_take_edge, 1'b0);
+      event_high[5] = core_of(5, ro_take_edge, 1'b1);
+    end
+    close_watch(5, what);
+  endfunction
+
+  // read STATUS back to back until every followed gate is seen stopped or
+  // running; a stop with a bound must not be seen passing an edge after it
+  task automatic do_follow_gates(longint from_edge, int bound_cycles, bit after_burst, string what);
+    real deadline;
+    real started;
+    bit late;
+    late = 1'b0;
+    started = $realtime;
+    deadline = bound_cycles >= 0 ? 1.0e30 : started + FOLLOW_NS;
+    forever begin
+      logic [31:0] status;
+      bit open;
+      longint due;
+      open = 1'b0;
+      for (int g = 0; g < 6; g++) begin
+        if (watch[g] == WATCH_STOP && event_high[g] == NEVER) open = 1'b1;
+        if (watch[g] == WATCH_START && g == 4 && event_high[g] == NEVER) open = 1'b1;
+      end
+      if (!open) break;
+
+      read_status(status);
+      check_access_edge("STATUS read");
+      observe_status(status);
+
+      // the work ends at the request, or when the last timestamp valid falls
+      due = NEVER;
+      if (bound_cycles >= 0) begin
+        if (!after_burst) begin
+          due = from_edge + bound_cycles;
+        end else if (queues_empty() && !ts_driving) begin
+          longint fall_low;
+          longint fall_high;
+          core_at_or_after(ts_fall_time, fall_low, fall_high);
+          due = fall_high + bound_cycles;
+        end
+      end
+      for (int g = 0; g < 6; g++) begin
+        if (!late && watch[g] == WATCH_STOP && event_low[g] > due) begin
+          string since;
+          since = "the stop request";
+          if (after_burst) since = "the end of the burst";
+          late = 1'b1;
+          fail($sformatf("%s: %s still passed clk_core edge %0d, %0d cycles after %s, allowed %0d (STATUS 0x%08h)",
+                         what, gate_name(g), event_low[g], event_low[g] - due + bound_cycles, since, bound_cycles,
+                         status));
+        end
+      end
+      if (due != NEVER) deadline = edge_time(CLOCK_CORE, due) + BUSY_GRACE_NS;
+      if ($realtime > deadline) begin
+        fail($sformatf("%s: the gates never settled (STATUS 0x%08h)", what, status));
+        break;
+      end
+      if ($realtime > started + WATCHDOG_NS / 4.0) begin
+        fail($sformatf("%s: the work before the stop never ended", what));
+        break;
+      end
+    end
+
+    for (int g = 0; g < 6; g++) begin
+      if (watch[g] == WATCH_STOP) close_stop(g, what);
+      if (watch[g] == WATCH_START && g == 4) close_tdc_restart(what);
+    end
+  endtask
+
+  // Drive one timestamp so that it is sampled at the third clk_tdc edge
+  // after the CTRL edge that restarts the gate. The edge that samples a
+  // timestamp always passes, so the restart's first passed edge is no later.
+  // The CTRL edge is known from the setup phase on.
+  task automatic probe_tdc_restart();
+    longint taken;
+    longint first;
+    real moment;
+    wait (apb_phase == 1);
+    taken = first_after(CLOCK_CORE, edge_time(CLOCK_APB, apb_setup_edge + 2)) + 2;
+    moment = edge_time(CLOCK_CORE, taken);
+    first = first_after(CLOCK_TDC, moment - TIE_NS);
+    if (first != first_after(CLOCK_TDC, moment + TIE_NS)) return;
+    while (tdc_edges < first + 2) @(tdc_edge);
+    probe_quadrant = (probe_quadrant + 1) % 4;
+    ts_queue[probe_quadrant].push_front('{1'b1, 10'd0, 14'd0, 1'b0, 1'b1, FATE_UNKNOWN});
+    @(tdc_sample);
+    if (last_ts_edge[probe_quadrant] == first + 2) tdc_probe_edge = first + 2;
+    else fail("bench: the clk_tdc probe was not sampled at its edge");
+  endtask
+
+  // Write CTRL and follow each gate whose bit changes. A partition or clk_ro
+  // restart with nothing waiting is not recorded, and the tests make them
+  // only with the FIFOs drained, so partitions are not followed; clk_ro is
+  // followed when a frame is still due to the host.
+  task automatic do_write_ctrl(logic [31:0] value);
+    logic [31:0] previous;
+    previous = ctrl_now;
+    ro_drop_edge = -1;
+    if (previous[5] && !value[5]) begin
+      ro_take_edge = -1;
+      ro_take_from = $realtime;
+    end
+    // A probe could wake a stopped partition, so it is left out then.
+    tdc_probe_edge = -1;
+    if (previous[4] && !value[4] && previous[3:0] == 4'h0 && value[3:0] == 4'h0) begin
+      fork
+        apb_write(REG_CTRL, value);
+        probe_tdc_restart();
+      join
+    end else begin
+      apb_write(REG_CTRL, value);
+    end
+    check_access_edge("CTRL write");
+    stop_request_edge = access_high;
+    for (int g = 0; g < 6; g++) begin
+      if (value[g] && !previous[g]) watch_gate(g, WATCH_STOP, access_low, access_high);
+      if (!value[g] && previous[g] && watch[g] == WATCH_STOP) begin
+        note($sformatf("stop of %s cancelled", gate_name(g)));
+        watch[g] = WATCH_NONE;
+      end else if (!value[g] && previous[g] && (g == 4 || (g == 5 && !readout_done()))) begin
+        watch_gate(g, WATCH_START, access_low, access_high);
+      end
+    end
+    ctrl_now = value;
+  endtask
+
+  task automatic do_set_ctrl(logic [31:0] value);
+    do_write_ctrl(value);
+    do_follow_gates(0, -1, 1'b0, $sformatf("CTRL 0x%02h", value[5:0]));
+  endtask
+
+  // Wake a stopped partition in an open frame with one timestamp. The
+  // restart runs from the last clk_core edge at or before the FIFO write,
+  // two clk_tdc edges after the sampling edge, to the first pop, which
+  // PERF_POPS shows from the third edge after it. The top sees the write two
+  // edges after the request and registers the enable, so the first passed
+  // edge, and any pop, comes four edges after the request at the earliest.
+  // The stop that follows runs from the fall of the run request, which
+  // comes after the event has left the pipeline, so only its end is seen.
+  task automatic do_wake_partition(int q, int pixel);
+    logic [31:0] pops_before;
+    logic [31:0] pops;
+    longint write_edge;
+    longint pop_low;
+    longint pop_high;
+    string what;
+    what = $sformatf("timestamp into stopped partition %0d", q);
+    apb_read(reg_perf_pops(q), pops_before);
+    queue_event(q, pixel);
+    wait_queues_empty();
+    write_edge = last_ts_edge[q] + 2;
+    while (tdc_edges <= write_edge) @(tdc_sample);
+    watch_gate(q, WATCH_START, 0, 0);
+    core_at_or_before(edge_time(CLOCK_TDC, write_edge), request_low[q], request_high[q]);
+    pop_low = request_low[q] + WAKE_EARLIEST;
+    pop_high = NEVER;
+
+    // find the pop
+    wait_access_from(request_high[q] + WAKE_AHEAD);
+    for (int round = 0; round < 20 && pop_high == NEVER; round++) begin
+      apb_read(reg_perf_pops(q), pops);
+      check_access_edge("PERF_POPS read");
+      if (pops != pops_before) pop_high = access_high - POP_SEEN;
+      else pop_low = larger(pop_low, access_low - POP_SEEN + 1);
+    end
+    event_low[q] = pop_low;
+    event_high[q] = pop_high;
+    close_watch(q, what);
+
+    // follow the stop after it
+    watch_gate(q, WATCH_STOP, pop_low + LATENCY, pop_low + LATENCY);
+    request_open[q] = 1'b1;
+    event_low[q] = pop_low + LATENCY + 1;
+    do_follow_gates(0, -1, 1'b0, what);
+  endtask
+
+  // Follow the stops of partitions that a frame command or a table write
+  // woke. Their requests, the falls of the run requests, are not seen, but
+  // come no earlier than the given edge.
+  task automatic do_follow_wake_stops(logic [3:0] quads, longint earliest, string what);
+    for (int q = 0; q < 4; q++) begin
+      if (!quads[q]) continue;
+      watch_gate(q, WATCH_STOP, earliest, earliest);
+      request_open[q] = 1'b1;
+    end
+    do_follow_gates(0, -1, 1'b0, what);
+  endtask
+
+  // the fields must lie in their windows
   task automatic do_read_clk_lat(int g);
     logic [31:0] value;
-    int stop_cycles;
-    int restart_cycles;
+    if (g == 5 && watch[5] == WATCH_START) begin
+      real deadline;
+      deadline = $realtime + FOLLOW_NS;
+      while (ro_take_edge < 0 && $realtime < deadline) @(ro_sample);
+      close_ro_restart("CLK_LAT read");
+    end
     apb_read(reg_clk_lat(g), value);
-    clk_lat_stop[g] = int'(value[3:0]);
-    clk_lat_restart[g] = int'(value[11:8]);
-    if (value & ~32'h0000_0F0F) fail($sformatf("CLK_LAT %0d = 0x%08h has bits outside its fields", g, value));
-    check_clk_lat(g, clk_lat_stop[g], clk_lat_restart[g]);
-    case (g)
-      4: begin
-        stop_cycles = to_core_cycles(clk_lat_stop[g], TDC_PERIOD, core_period);
-        restart_cycles = to_core_cycles(clk_lat_restart[g], TDC_PERIOD, core_period);
-      end
-      5: begin
-        stop_cycles = to_core_cycles(clk_lat_stop[g], RO_PERIOD, core_period);
-        restart_cycles = to_core_cycles(clk_lat_restart[g], RO_PERIOD, core_period);
-      end
-      default: begin
-        stop_cycles = clk_lat_stop[g];
-        restart_cycles = clk_lat_restart[g] + 2;
-      end
-    endcase
-    note($sformatf("CLK_LAT %0d = 0x%08h, stop at most %0d and restart at most %0d core cycles", g, value,
-                   stop_cycles, restart_cycles));
-    // A clk_tdc field from a stop requested during a burst counts from the
-    // request, not from the end of the burst, so such stops stay out of the
-    // stop figure and have a check of their own.
-    if (lat_stop_checked && stop_cycles > stop_max) stop_max = stop_cycles;
-    if (lat_restart_checked && restart_cycles > restart_max) restart_max = restart_cycles;
+    clk_lat_stop[g] = int'(value[11:0]);
+    clk_lat_restart[g] = int'(value[27:16]);
+    note($sformatf("CLK_LAT %0d = 0x%08h, stop %0d (window %0d to %0d), restart %0d (window %0d to %0d)", g, value,
+                   clk_lat_stop[g], stop_low[g], stop_high[g], clk_lat_restart[g], restart_low[g], restart_high[g]));
+    if (value & ~CLK_LAT_MASK) fail($sformatf("CLK_LAT %0d = 0x%08h has bits outside its fields", g, value));
+    if (clk_lat_stop[g] < stop_low[g] || clk_lat_stop[g] > stop_high[g])
+      fail($sformatf("CLK_LAT %0d gives a stop of %0d cycles, measured %0d to %0d", g, clk_lat_stop[g], stop_low[g],
+                     stop_high[g]));
+    if (clk_lat_restart[g] < restart_low[g] || clk_lat_restart[g] > restart_high[g])
+      fail($sformatf("CLK_LAT %0d gives a restart of %0d cycles, measured %0d to %0d", g, clk_lat_restart[g],
+                     restart_low[g], restart_high[g]));
+
+    // the specification's figures from idle, where an idle partition stops
+    // one cycle after the request
+    if (lat_stop_checked && clk_lat_stop[g] > STOP_LIMIT)
+      fail($sformatf("%s stopped from idle in %0d cycles, allowed %0d", gate_name(g), clk_lat_stop[g], STOP_LIMIT));
+    if (lat_stop_checked && g < 4 && clk_lat_stop[g] != 1)
+      fail($sformatf("%s stopped from idle in %0d cycles, expected 1", gate_name(g), clk_lat_stop[g]));
+    if (lat_restart_checked && clk_lat_restart[g] > RESTART_LIMIT)
+      fail($sformatf("%s restarted in %0d cycles, allowed %0d", gate_name(g), clk_lat_restart[g], RESTART_LIMIT));
+    if (lat_stop_checked && clk_lat_stop[g] > stop_max) stop_max = clk_lat_stop[g];
+    if (lat_restart_checked && clk_lat_restart[g] > restart_max) restart_max = clk_lat_restart[g];
   endtask
 
   // Frames
 
+  longint frame_edge = 0;
+
   task automatic pulse_frame(bit end_edge);
     @(core_drive);
+    frame_edge = core_edges;
     if (end_edge) frame_end = 1'b1;
     else frame_start = 1'b1;
     repeat (2) @(core_drive);
@@ -1056,8 +1537,24 @@ module dpe_tb;
 
   // take beats on the ungated clk_ro
   initial begin : host
+    bit valid_before;
+    bit finished_before;
+    valid_before = 1'b0;
+    finished_before = 1'b0;
     forever begin
+      bit header_taken;
+      bit beat_taken;
       @(ro_sample);
+
+      // track the valids and the takes
+      header_taken = depth_hdr_valid === 1'b1 && depth_hdr_ready;
+      beat_taken = depth_valid === 1'b1 && depth_ready;
+      if (depth_hdr_valid === 1'b1 || depth_valid === 1'b1) ro_high_edge = ro_edges - 1;
+      else if (valid_before && !finished_before) ro_drop_edge = ro_edges - 1;
+      if ((header_taken || beat_taken) && ro_take_edge < 0 && $realtime > ro_take_from) ro_take_edge = ro_edges;
+      valid_before = depth_hdr_valid === 1'b1 || depth_valid === 1'b1;
+      finished_before = (header_taken && depth_hdr_last === 1'b1) || (beat_taken && depth_last === 1'b1);
+
       if (host_armed) begin
         if ((host_quiet || ro_stopped) && (depth_valid === 1'b1 || depth_hdr_valid === 1'b1))
           fail($sformatf("readout valid while %s", host_quiet ? "the readout should be idle" : "clk_ro is stopped"));
@@ -1113,6 +1610,7 @@ module dpe_tb;
 
   task automatic power_up();
     reset_bench_state();
+    forget_latencies();
     model = new();
     model.reset_core();
     #(150.0);
@@ -1171,13 +1669,18 @@ module dpe_tb;
     CALL_STOP_READOUT,
     CALL_READ_OVF_BASE,
     CALL_WAIT_CLEARING,
-    CALL_WAIT_BUSY_STOP
+    CALL_WAIT_BUSY_STOP,
+    CALL_SET_CTRL,
+    CALL_REQUEST_STOP,
+    CALL_WAKE_PARTITION,
+    CALL_FOLLOW_WAKE_STOPS
   } call_t;
 
   call_t   call_code;
   bit    call_pending = 1'b0;
   int    call_int [4];
   real   call_real;
+  longint call_long;
   string call_text;
 
   initial begin : step_server
@@ -1210,7 +1713,11 @@ module dpe_tb;
         CALL_STOP_READOUT: do_stop_readout(call_text);
         CALL_READ_OVF_BASE: do_read_ovf_base();
         CALL_WAIT_CLEARING: do_wait_clearing();
-        CALL_WAIT_BUSY_STOP: do_wait_busy_stop(32'(call_int[0]), call_int[1], call_int[2] != 0, call_real, call_text);
+        CALL_WAIT_BUSY_STOP: do_wait_busy_stop(32'(call_int[0]), call_int[1], call_int[2] != 0, call_text);
+        CALL_SET_CTRL: do_set_ctrl(32'(call_int[0]));
+        CALL_REQUEST_STOP: do_write_ctrl(32'(call_int[0]));
+        CALL_WAKE_PARTITION: do_wake_partition(call_int[0], call_int[1]);
+        CALL_FOLLOW_WAKE_STOPS: do_follow_wake_stops(4'(call_int[0]), call_long, call_text);
         default: fail("unknown step request");
       endcase
       call_pending = 1'b0;
@@ -1435,12 +1942,11 @@ module dpe_tb;
     wait (!call_pending);
   endtask
 
-  task automatic wait_busy_stop(logic [31:0] mask, int bound_cycles, bit after_burst, real seen_after, string what);
+  task automatic wait_busy_stop(logic [31:0] mask, int bound_cycles, bit after_burst, string what);
     wait (!call_pending);
     call_int[0] = int'(mask);
     call_int[1] = bound_cycles;
     call_int[2] = int'(after_burst);
-    call_real = seen_after;
     call_text = what;
     call_code = CALL_WAIT_BUSY_STOP;
     call_pending = 1'b1;
@@ -1488,7 +1994,38 @@ module dpe_tb;
   endtask
 
   task automatic set_ctrl(logic [31:0] value);
-    apb_write(REG_CTRL, value);
+    wait (!call_pending);
+    call_int[0] = int'(value);
+    call_code = CALL_SET_CTRL;
+    call_pending = 1'b1;
+    wait (!call_pending);
+  endtask
+
+  task automatic request_stop(logic [31:0] value);
+    wait (!call_pending);
+    call_int[0] = int'(value);
+    call_code = CALL_REQUEST_STOP;
+    call_pending = 1'b1;
+    wait (!call_pending);
+  endtask
+
+  task automatic follow_wake_stops(logic [3:0] quads, longint earliest, string what);
+    wait (!call_pending);
+    call_int[0] = int'(quads);
+    call_long = earliest;
+    call_text = what;
+    call_code = CALL_FOLLOW_WAKE_STOPS;
+    call_pending = 1'b1;
+    wait (!call_pending);
+  endtask
+
+  task automatic wake_partition(int q, int pixel);
+    wait (!call_pending);
+    call_int[0] = q;
+    call_int[1] = pixel;
+    call_code = CALL_WAKE_PARTITION;
+    call_pending = 1'b1;
+    wait (!call_pending);
   endtask
 
   // Sustained traffic and the event interval
@@ -1758,77 +2295,30 @@ module dpe_tb;
 
   // Busy stops
 
-  localparam int  STOP_LIMIT     = 8;
   localparam int  SWEEP_CYCLES   = 1030;
   localparam int  ENTRY_CYCLES   = 12;
-  localparam real BUSY_GRACE_NS  = 2_000.0;
   localparam int  HOT_BACKLOG    = 30;
   localparam int  TDC_BURST      = 40;
+  localparam int  LONG_BURST     = 3700;
+  localparam int  LONGER_BURST   = 7100;
 
-  int  busy_stop_max = -1;
-  real stop_request_start = 0.0;
-  real stop_request_done = 0.0;
-
-  // write CTRL and keep the window that holds its clk_core edge
-  task automatic request_stop(logic [31:0] value);
-    set_ctrl(value);
-    stop_request_start = apb_setup_time;
-    stop_request_done = apb_done_time;
-  endtask
+  int busy_stop_max = -1;
 
   // work that a partition may finish after a stop request, in clk_core cycles
   function automatic int quad_work(bit sweep, int entries);
     return (sweep ? SWEEP_CYCLES : 0) + ENTRY_CYCLES * entries + LATENCY;
   endfunction
 
-  // Poll STATUS until every running bit of the mask reads 0. The work ends at
-  // the CTRL write, or at the fall of the last timestamp valid after a burst.
-  // A read set up bound_cycles after that, plus seen_after for a running bit
-  // that is registered on its own clock, must find the gate stopped: STATUS
-  // is sampled at least two clk_core edges after the setup, which covers the
-  // synchronizer of that bit. The figure runs from the setup phase of the
-  // CTRL write, which comes before its clk_core edge, to the end of the first
-  // read that finds every gate stopped.
-  task automatic do_wait_busy_stop(logic [31:0] mask, int bound_cycles, bit after_burst, real seen_after, string what);
-    logic [31:0] status;
-    real quiet_from;
-    real due;
-    bit late;
-    late = 1'b0;
-    forever begin
-      real setup;
-      quiet_from = stop_request_done;
-      if (after_burst) quiet_from = (queues_empty() && !ts_driving) ? ts_fall_time : 1.0e30;
-      due = quiet_from + bound_cycles * core_period + seen_after;
-
-      // set one read up as soon as the gate must be stopped
-      if ($realtime < due && $realtime + 200.0 > due) #(due - $realtime);
-      read_status(status);
-      setup = apb_setup_time;
-
-      if ((status & mask) == 0 && setup >= quiet_from) begin
-        int cycles;
-        cycles = core_cycles_of(apb_done_time - stop_request_start, core_period);
-        note($sformatf("%s: stopped within %0d core cycles of the request (STATUS 0x%08h)", what, cycles, status));
-        if (cycles > busy_stop_max) busy_stop_max = cycles;
-        break;
-      end
-
-      if (!late && setup >= due) begin
-        string since;
-        since = after_burst ? "the end of the burst" : "the stop request";
-        late = 1'b1;
-        fail($sformatf("%s: still running %0d core cycles after %s, allowed %0d (STATUS 0x%08h)", what,
-                       core_cycles_of(setup - quiet_from, core_period), since, bound_cycles, status));
-      end
-      if (quiet_from < 1.0e29 && $realtime > due + BUSY_GRACE_NS) begin
-        fail($sformatf("%s: the stop never completed (STATUS 0x%08h)", what, status));
-        break;
-      end
-      if ($realtime > stop_request_done + WATCHDOG_NS / 4.0) begin
-        fail($sformatf("%s: the work before the stop never ended", what));
-        break;
-      end
+  // Follow the stopping gates of the STATUS mask and read their fields. The
+  // work ends at the CTRL edge, or at the fall of the last timestamp valid
+  // after a burst, and no gate may be seen passing an edge more than
+  // bound_cycles after that.
+  task automatic do_wait_busy_stop(logic [31:0] mask, int bound_cycles, bit after_burst, string what);
+    do_follow_gates(stop_request_edge, bound_cycles, after_burst, what);
+    for (int g = 0; g < 6; g++) begin
+      if (!mask[g < 4 ? STATUS_QUAD_RUN + g : (g == 4 ? STATUS_TDC_RUN : STATUS_RO_RUN)]) continue;
+      do_read_clk_lat(g);
+      if (clk_lat_stop[g] < LAT_FULL && clk_lat_stop[g] > busy_stop_max) busy_stop_max = clk_lat_stop[g];
     end
   endtask
 
@@ -1844,6 +2334,7 @@ module dpe_tb;
   endtask
 
   task automatic test_stop_quad();
+    int restart_kept [4];
     pool_base = 640;
     pool_size = 96;
 
@@ -1852,7 +2343,7 @@ module dpe_tb;
     power_up();
     note("partitions stopped during the clearing after reset");
     request_stop(32'hF);
-    wait_busy_stop(32'hF << STATUS_QUAD_RUN, quad_work(1'b1, 0) + STOP_LIMIT, 1'b0, 0.0, "stop during the clearing");
+    wait_busy_stop(32'hF << STATUS_QUAD_RUN, quad_work(1'b1, 0) + STOP_LIMIT, 1'b0, "stop during the clearing");
     configure(8'd8, 3'd3, 10'd128, 0);
     expect_quad_clocks(4'h0, "stopped after the table writes");
     wait_clearing();
@@ -1883,17 +2374,22 @@ module dpe_tb;
       offset_table[q][pixel] = value;
       model.write_offset(q, pixel, value);
       expect_quad_clocks(4'hF & ~(4'h1 << q), "stopped after a table write");
-      queue_event(q, pixel);
+      wake_partition(q, pixel);
       settle("photon after the table write");
-
-      // the last restart is the one that the traffic caused
-      set_ctrl(32'h0);
-      expect_quad_clocks(4'hF, "restart");
       lat_stop_checked = 1'b1;
       lat_restart_checked = 1'b1;
       read_clk_lat(q);
       lat_stop_checked = 1'b0;
       lat_restart_checked = 1'b0;
+
+      // nothing waits at this restart, so the field keeps the photon's
+      restart_kept[q] = clk_lat_restart[q];
+      set_ctrl(32'h0);
+      expect_quad_clocks(4'hF, "restart");
+      read_clk_lat(q);
+      if (clk_lat_restart[q] != restart_kept[q])
+        fail($sformatf("partition %0d restarted with nothing waiting, but CLK_LAT's restart changed from %0d to %0d",
+                       q, restart_kept[q], clk_lat_restart[q]));
     end
 
     // Each entry of one pixel waits for the one before it, so the backlog
@@ -1902,18 +2398,20 @@ module dpe_tb;
     for (int q = 0; q < 4; q++) repeat (HOT_BACKLOG) queue_event(q, pool_pixel(20 + q));
     wait_queues_empty();
     request_stop(32'hF);
-    wait_busy_stop(32'hF << STATUS_QUAD_RUN, quad_work(1'b0, HOT_BACKLOG) + STOP_LIMIT, 1'b0, 0.0,
+    wait_busy_stop(32'hF << STATUS_QUAD_RUN, quad_work(1'b0, HOT_BACKLOG) + STOP_LIMIT, 1'b0,
                    "stop with a hot-pixel backlog");
-    lat_stop_checked = 1'b1;
-    for (int q = 0; q < 4; q++) read_clk_lat(q);
-    lat_stop_checked = 1'b0;
     settle("hot-pixel backlog across the stop");
 
+    // The frame end wakes every partition for its sweep, which is no
+    // restart, so the restart fields keep the photons'.
     note("frame end with every partition stopped");
     expect_quad_clocks(4'h0, "all partitions stopped");
     traffic(100, 30);
     settle("traffic into stopped partitions");
+    for (int q = 0; q < 4; q++) wake_partition(q, pool_pixel(40 + q));
+    settle("photons before the frame end");
     end_frame(1'b1);
+    follow_wake_stops(4'hF, frame_edge + SWEEP_CYCLES, "stop after the frame-end sweep");
     wait_ending(1'b0);
     expect_quad_clocks(4'h0, "stopped after the frame end");
     lat_stop_checked = 1'b1;
@@ -1926,6 +2424,7 @@ module dpe_tb;
     wait_queues_empty();
     ts_fate = FATE_FRAME;
     expect_quad_clocks(4'h0, "timestamps between frames");
+    for (int q = 0; q < 4; q++) read_clk_lat(q);
 
     note("shape write to every stopped partition");
     apb_write(REG_TBL_ADDR, tbl_addr(1'b1, 1'b1, 0, 5));
@@ -1936,11 +2435,18 @@ module dpe_tb;
     end
     expect_quad_clocks(4'h0, "stopped after a shape write");
 
+    // The start discards the timestamps that waited, which is no restart.
     note("frame start with every partition stopped");
     start_frame();
+    follow_wake_stops(4'hF, frame_edge + 1, "stop after the frame start");
+    lat_stop_checked = 1'b1;
+    for (int q = 0; q < 4; q++) read_clk_lat(q);
+    lat_stop_checked = 1'b0;
     settle("discard while stopped");
     traffic(150, 30);
     settle("second frame while stopped");
+    for (int q = 0; q < 4; q++) wake_partition(q, pool_pixel(50 + q));
+    settle("photons before the restart");
     set_ctrl(32'h0);
     expect_quad_clocks(4'hF, "restart of all partitions");
     lat_restart_checked = 1'b1;
@@ -1948,17 +2454,39 @@ module dpe_tb;
     lat_restart_checked = 1'b0;
     traffic(100, 30);
     settle("second frame after restart");
+
+    // One timestamp every four clk_tdc cycles keeps each pipeline busy, so
+    // the stops complete only after the burst, beyond the field's range.
+    note("stop requested during a burst longer than the field's range");
+    queue_turns(LONG_BURST);
+    #(300.0);
+    request_stop(32'hF);
+    wait_busy_stop(32'hF << STATUS_QUAD_RUN, quad_work(1'b0, 2) + STOP_LIMIT, 1'b1, "stop during a long burst");
+    for (int q = 0; q < 4; q++)
+      if (stop_low[q] != LAT_FULL) fail("bench: the long burst ended before the partition stop fields saturate");
+    settle("long burst across the stop");
+    set_ctrl(32'h0);
+    wait_buffer_free();
+    end_frame(1'b1);
+
+    // A stop cleared during the sweep is cancelled and leaves the fields.
+    note("stop cancelled during the frame-end sweep");
+    request_stop(32'hF);
+    #(2_000.0);
+    set_ctrl(32'h0);
+    wait_ending(1'b0);
+    for (int q = 0; q < 4; q++) read_clk_lat(q);
+    start_frame();
+    traffic(100, 30);
+    settle("frame after the cancelled stop");
     wait_buffer_free();
     end_frame(1'b1);
 
     note("stop requested during the frame-end sweep");
     request_stop(32'hF);
-    wait_busy_stop(32'hF << STATUS_QUAD_RUN, quad_work(1'b1, 0) + STOP_LIMIT, 1'b0, 0.0,
+    wait_busy_stop(32'hF << STATUS_QUAD_RUN, quad_work(1'b1, 0) + STOP_LIMIT, 1'b0,
                    "stop during the frame-end sweep");
     wait_ending(1'b0);
-    lat_stop_checked = 1'b1;
-    for (int q = 0; q < 4; q++) read_clk_lat(q);
-    lat_stop_checked = 1'b0;
     set_ctrl(32'h0);
   endtask
 
@@ -1973,7 +2501,6 @@ module dpe_tb;
   endtask
 
   task automatic test_stop_tdc();
-    int closed_next;
     pool_base = 96;
     pool_size = 96;
     bring_up(8'd8, 3'd3, 10'd128, 2);
@@ -1985,6 +2512,7 @@ module dpe_tb;
     read_clk_lat(4);
     lat_stop_checked = 1'b0;
 
+    // Edges passed for timestamps while the bit is set leave the fields.
     for (int round = 0; round < 2; round++) begin
       note($sformatf("FIFO filled to %0d between frames", round == 0 ? 32 : FIFO_ROOM));
       for (int q = 0; q < 4; q++) begin
@@ -2023,35 +2551,44 @@ module dpe_tb;
     lat_restart_checked = 1'b0;
 
     // The quadrants take turns, so some valid is high in every clk_tdc cycle
-    // of the burst and the gate stays open until its end. The idle stop after
-    // it must not show the count of the busy one.
-    note("clk_tdc stopped during a burst, then from idle");
+    // of the burst and the gate stays open until its end.
+    note("clk_tdc stopped during a burst");
     start_frame();
     queue_turns(4 * TDC_BURST);
     #(300.0);
     request_stop(32'h10);
     if (queues_empty()) fail("bench: the burst ended before the clk_tdc stop request");
-    wait_busy_stop(32'h1 << STATUS_TDC_RUN, STOP_LIMIT, 1'b1, TDC_PERIOD, "clk_tdc stop during a burst");
+    wait_busy_stop(32'h1 << STATUS_TDC_RUN, STOP_LIMIT, 1'b1, "clk_tdc stop during a burst");
     settle("burst across the clk_tdc stop");
+
+    // A stop cleared while the burst holds the gate open is cancelled, and
+    // neither it nor the clear is recorded.
+    note("clk_tdc stop cancelled during a burst");
+    set_ctrl(32'h0);
+    queue_turns(4 * TDC_BURST);
+    #(300.0);
+    request_stop(32'h10);
+    set_ctrl(32'h0);
+    if (queues_empty()) fail("bench: the burst ended before the clk_tdc stop was cancelled");
+    settle("burst across the cancelled clk_tdc stop");
     read_clk_lat(4);
+    set_ctrl(32'h10);
 
-    // The count reaches 15 by clk_tdc edge 17 after the CTRL edge and holds.
-    if (ts_fall_time > stop_request_done + 17.0 * TDC_PERIOD) begin
-      if (clk_lat_stop[4] != 15)
-        fail($sformatf("clk_tdc stopped during a burst that outlasted its count, but CLK_LAT gives %0d cycles, expected 15",
-                       clk_lat_stop[4]));
-    end else if (clk_lat_stop[4] == 0) begin
-      fail("clk_tdc stopped during a burst, but CLK_LAT gives 0 cycles");
-    end
+    // A burst that outlasts the field's range after the request leaves the
+    // stop field at its top value, and this one also outlasts twice the
+    // range, where a wrapping count would read low again.
+    note("clk_tdc stopped during a burst longer than twice the field's range");
+    set_ctrl(32'h0);
+    queue_turns(LONGER_BURST);
+    #(300.0);
+    request_stop(32'h10);
+    wait_busy_stop(32'h1 << STATUS_TDC_RUN, STOP_LIMIT, 1'b1, "clk_tdc stop during a long burst");
+    if (stop_low[4] != LAT_FULL) fail("bench: the long burst ended before the clk_tdc stop field saturates");
+    settle("long burst across the clk_tdc stop");
 
-    // A burst whose last timestamp is sampled at the first synchronizer edge
-    // keeps the gate open for one edge after the bit, and the field must then
-    // read 1. Each trial follows a stop that left 15 in the field. The CTRL
-    // write is set up one pclk cycle after the burst starts, which puts its
-    // clk_core edge 77 to 85 ns later, so bursts of 7 to 10 cycles end
-    // around the edges that the bit can reach.
+    // Bursts of 7 to 10 cycles start one pclk cycle before the CTRL write is
+    // set up, so they end around the edges that the synchronized bit reaches.
     note("clk_tdc stops with bursts that end as the bit arrives");
-    closed_next = 0;
     for (int trial = 0; trial < 8; trial++) begin
       int length;
       set_ctrl(32'h0);
@@ -2060,8 +2597,9 @@ module dpe_tb;
       set_ctrl(32'h10);
       wait_queues_empty();
       #(200.0);
+      read_clk_lat(4);
       set_ctrl(32'h0);
-      #(100.0);
+      read_clk_lat(4);
       length = 7 + trial % 4;
       @(apb_drive);
       queue_turns(length);
@@ -2069,11 +2607,7 @@ module dpe_tb;
       wait_queues_empty();
       #(200.0);
       read_clk_lat(4);
-      if (clk_lat_stop[4] == 15)
-        fail($sformatf("clk_tdc stopped with a burst of %0d cycles, but CLK_LAT keeps 15 from the stop before", length));
-      if (clk_lat_stop[4] == 1) closed_next++;
     end
-    if (closed_next == 0) fail("bench: no clk_tdc stop in the trials passed exactly one edge after its bit");
     settle("bursts around the clk_tdc stop");
     set_ctrl(32'h0);
     expect_tdc_clock(1'b1, "restart after the burst");
@@ -2087,6 +2621,7 @@ module dpe_tb;
     lat_stop_checked = 1'b0;
     set_ctrl(32'h0);
     expect_tdc_clock(1'b1, "last restart");
+    read_clk_lat(4);
     traffic(100, 30);
     settle("traffic after the last restart");
     wait_buffer_free();
@@ -2099,8 +2634,7 @@ module dpe_tb;
   task automatic do_stop_readout(string where);
     int ready_percent;
     note($sformatf("clk_ro stopped %s", where));
-    set_ctrl(32'h20);
-    do_wait_status(STATUS_RO_RUN, 1'b0, 2_000.0, "clk_ro stop");
+    do_set_ctrl(32'h20);
     lat_stop_checked = 1'b1;
     do_read_clk_lat(5);
     ro_stopped = 1'b1;
@@ -2113,13 +2647,23 @@ module dpe_tb;
     payload_ready_percent = 100;
     #(800.0);
     ro_stopped = 1'b0;
-    set_ctrl(32'h0);
+    do_set_ctrl(32'h0);
     do_wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
     lat_restart_checked = 1'b1;
     do_read_clk_lat(5);
     lat_stop_checked = 1'b0;
     lat_restart_checked = 1'b0;
     payload_ready_percent = ready_percent;
+  endtask
+
+  // stop clk_ro with the host stalled, and restart it
+  task automatic pause_readout();
+    set_ctrl(32'h20);
+    ro_stopped = 1'b1;
+    #(300.0);
+    ro_stopped = 1'b0;
+    set_ctrl(32'h0);
+    wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
   endtask
 
   task automatic test_stop_ro();
@@ -2153,24 +2697,47 @@ module dpe_tb;
     wait_beat(1500);
     stop_readout("late in the payload");
 
-    // The restart count holds at 15 while the host keeps the beat waiting.
-    wait_beat(1700);
+    // The restart runs until the host takes a beat.
+    wait_beat(1600);
     note("clk_ro restarted while the host stalls");
     payload_stall = 1'b1;
-    set_ctrl(32'h20);
-    wait_status(STATUS_RO_RUN, 1'b0, 2_000.0, "clk_ro stop");
-    ro_stopped = 1'b1;
-    #(500.0);
-    ro_stopped = 1'b0;
-    set_ctrl(32'h0);
-    wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
+    pause_readout();
     #(17.0 * RO_PERIOD);
     payload_stall = 1'b0;
     #(200.0);
     read_clk_lat(5);
-    if (clk_lat_restart[5] != 15)
-      fail($sformatf("clk_ro restarted with the host stalled for 17 cycles, but CLK_LAT gives %0d cycles, expected 15",
-                     clk_lat_restart[5]));
+
+    // A restart whose gate stops again before its first beat is not
+    // recorded.
+    note("clk_ro stopped again before the first beat after its restart");
+    restart_kept = clk_lat_restart[5];
+    payload_stall = 1'b1;
+    pause_readout();
+    #(10.0 * RO_PERIOD);
+    set_ctrl(32'h20);
+    read_clk_lat(5);
+    if (clk_lat_restart[5] != restart_kept)
+      fail($sformatf("clk_ro stopped again before its first beat, but CLK_LAT's restart changed from %0d to %0d",
+                     restart_kept, clk_lat_restart[5]));
+    payload_stall = 1'b0;
+    ro_stopped = 1'b1;
+    #(300.0);
+    ro_stopped = 1'b0;
+    set_ctrl(32'h0);
+    wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
+    #(200.0);
+    read_clk_lat(5);
+
+    // A host that stalls longer than twice the field's range leaves the
+    // restart field at its top value.
+    note("clk_ro restarted while the host stalls longer than twice the field's range");
+    payload_stall = 1'b1;
+    pause_readout();
+    #((2 * LAT_FULL + 120) * core_period);
+    payload_stall = 1'b0;
+    #(200.0);
+    read_clk_lat(5);
+    if (restart_low[5] != LAT_FULL) fail("bench: the host stall ended before the clk_ro restart field saturates");
 
     // The readout is idle at the stop and its clock is shut when the header
     // is pushed. The header waits in its FIFO, so the restart runs to the
@@ -2182,8 +2749,10 @@ module dpe_tb;
     wait_buffer_free();
     note("clk_ro stopped while idle, then a frame is written");
     set_ctrl(32'h20);
-    wait_status(STATUS_RO_RUN, 1'b0, 2_000.0, "clk_ro stop");
     ro_stopped = 1'b1;
+    lat_stop_checked = 1'b1;
+    read_clk_lat(5);
+    lat_stop_checked = 1'b0;
     end_frame(1'b1);
     wait_ending(1'b0);
     #(300.0);
@@ -2194,16 +2763,13 @@ module dpe_tb;
     lat_restart_checked = 1'b1;
     read_clk_lat(5);
     lat_restart_checked = 1'b0;
-    if (clk_lat_restart[5] == 15)
-      fail("clk_ro restarted with a header waiting, but CLK_LAT kept the count of the stalled restart before it");
     restart_kept = clk_lat_restart[5];
 
-    // A restart with nothing waiting is not counted, so the next frame's
+    // A restart with nothing waiting is not recorded, so the next frame's
     // header must leave the field as it was.
     wait_readout_done();
     note("clk_ro stopped and restarted with nothing waiting");
     set_ctrl(32'h20);
-    wait_status(STATUS_RO_RUN, 1'b0, 2_000.0, "clk_ro stop");
     ro_stopped = 1'b1;
     #(300.0);
     ro_stopped = 1'b0;
@@ -2268,6 +2834,7 @@ module dpe_tb;
   // forget the core domain, and the overflow counts that its reset flushes
   task automatic forget_core();
     model.reset_core();
+    forget_latencies();
     clear_frame_checks();
     for (int q = 0; q < 4; q++) begin
       sent_exact[q] = 0;
@@ -2372,16 +2939,20 @@ module dpe_tb;
     settle("frame 1");
     ovf_allowed = 1'b0;
     set_ctrl(32'h30);
-    wait_status(STATUS_RO_RUN, 1'b0, 2_000.0, "clk_ro stop before the core reset");
     set_ctrl(32'h0);
     wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart before the core reset");
     end_frame(1'b1);
     wait_ending(1'b0);
 
+    // Partition 3 is woken by the traffic, at moments that the bench does
+    // not follow, so its fields need only hold counts.
     note("core reset in mid-traffic during the readout");
     start_frame();
     set_ctrl(32'h8);
     traffic(3000, 30);
+    #(2_000.0);
+    unmeasured_gate(3);
+    for (int g = 3; g < 6; g++) read_clk_lat(g);
     wait_beat(700);
     @(core_edge);
     rst_core_n = 1'b0;
@@ -2470,6 +3041,11 @@ module dpe_tb;
 
     // The readout of frame 1 runs across the reset, and the host checks
     // every beat of it.
+    note("clk_tdc and clk_ro stopped and restarted before the resets");
+    set_ctrl(32'h30);
+    set_ctrl(32'h0);
+    for (int g = 4; g < 6; g++) read_clk_lat(g);
+
     note("clk_tdc reset in mid-traffic");
     start_frame();
     traffic(1500, 30);
@@ -2488,6 +3064,8 @@ module dpe_tb;
       repeat (8) @(tdc_edge);
     join
     ts_fate = FATE_FRAME;
+    clear_gate(4);
+    for (int g = 4; g < 6; g++) read_clk_lat(g);
     for (int q = 0; q < 4; q++) begin
       ovf_base[q] = '0;
       ovf_last_end[q] = '0;
@@ -2614,6 +3192,10 @@ module dpe_tb;
     note("clk_ro reset in mid-traffic during the readout");
     start_frame();
     traffic(2000, 30);
+    wait_beat(400);
+    set_ctrl(32'h20);
+    set_ctrl(32'h0);
+    read_clk_lat(5);
     wait_beat(700);
     @(ro_edge);
     rst_ro_n = 1'b0;
@@ -2628,6 +3210,8 @@ module dpe_tb;
       ignored_start();
       expect_apb_answered("rst_ro_n");
     join
+    clear_gate(5);
+    for (int g = 4; g < 6; g++) read_clk_lat(g);
     expect_ignored_edges("after a frame start in the first cycle after rst_ro_n");
     settle("frame 2 across the clk_ro reset");
     wait_status(STATUS_FULL, 1'b0, 5_000.0, "buffer freed by the clk_ro reset");
@@ -2824,7 +3408,7 @@ module dpe_tb;
       apb_expect(reg_perf_lat(q), 32'h0, "PERF_LAT reset");
       apb_expect(reg_ovf(q), 32'h0, "OVF reset");
     end
-    for (int g = 0; g < 6; g++) apb_read(reg_clk_lat(g), rdata);
+    for (int g = 0; g < 6; g++) read_clk_lat(g);
 
     note("read and write fields");
     set_ctrl(32'hFFFF_FFFF);

@@ -38,6 +38,7 @@ package dpe_tb_pkg;
   localparam logic [31:0] CTRL_MASK     = 32'h0000_003F;
   localparam logic [31:0] EM_CFG_MASK   = 32'h03FF_07FF;
   localparam logic [31:0] TBL_ADDR_MASK = 32'h0000_3FFF;
+  localparam logic [31:0] CLK_LAT_MASK  = 32'h0FFF_0FFF;
 
   // STATUS fields
   localparam int STATUS_OPEN     = 0;
@@ -107,19 +108,6 @@ package dpe_tb_pkg;
     h *= 32'h85EB_CA6B;
     h ^= h >> 13;
     return h;
-  endfunction
-
-  // whole clk_core cycles that cover a span, rounded up
-  function automatic int core_cycles_of(real span_ns, real core_period);
-    return int'($ceil(span_ns / core_period - 1.0e-6));
-  endfunction
-
-  // CLK_LAT field of clk_tdc or clk_ro as clk_core cycles from the CTRL edge
-  // The last passed edge of a stop, or the first passed edge or taken beat of a
-  // restart, is edge field + 2 of the gate's own clock after the CTRL edge: two
-  // edges of the stop bit's synchronizer, the first within one own period.
-  function automatic int to_core_cycles(int own_cycles, real own_period, real core_period);
-    return core_cycles_of((own_cycles + 2) * own_period, core_period);
   endfunction
 
 endpackage

@@ -18,9 +18,11 @@ LATENCY_COLUMNS = [
     ("lost_or_duplicated", "lost or dup."),
 ]
 CLK_LAT_COLUMNS = [
-    ("clk_lat_stop_diff", "stop"),
-    ("clk_lat_busy_diff", "busy stop"),
-    ("clk_lat_restart_diff", "restart"),
+    ("clk_lat_stop_reads", "new stop"),
+    ("clk_lat_restart_reads", "new restart"),
+    ("clk_lat_kept_reads", "kept"),
+    ("clk_lat_not_recorded", "not recorded"),
+    ("clk_lat_mismatches", "mismatches"),
 ]
 
 
@@ -29,7 +31,7 @@ def lower_is_worse(name):
 
 
 def summed(name):
-    return name.endswith("lost_or_duplicated")
+    return name.endswith("lost_or_duplicated") or name.split(".")[-1].startswith("clk_lat_")
 
 
 def read_figures(paths):
@@ -66,7 +68,7 @@ def cell(worst, gate, name):
     value = worst.get(f"{gate}.{name}")
     if value is None:
         return "-"
-    return f"{value:.1f}" if name.endswith("_pct") or name.startswith("clk_lat") else f"{value:g}"
+    return f"{value:.1f}" if name.endswith("_pct") else f"{value:g}"
 
 
 def table(worst, columns):
@@ -97,7 +99,7 @@ def main():
 
     print(f"worst over {len(args.logs)} runs (lost or duplicated: the sum)")
     print(table(worst, LATENCY_COLUMNS))
-    print("largest exact latency minus CLK_LAT field, in clk_core cycles")
+    print("CLK_LAT reads against the exact figures, summed over the runs")
     print(table(worst, CLK_LAT_COLUMNS))
     for name in ("stop_cycles", "restart_cycles", "gated_pulse_pct"):
         if name in worst:

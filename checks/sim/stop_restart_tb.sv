@@ -238,7 +238,6 @@ module tb;
   string gate_name [6] = '{"u_gate_core0", "u_gate_core1", "u_gate_core2", "u_gate_core3",
                            "u_gate_tdc", "u_gate_ro"};
   real   gate_period [6] = '{CORE_PERIOD, CORE_PERIOD, CORE_PERIOD, CORE_PERIOD, TDC_PERIOD, RO_PERIOD};
-  string kind_name [3] = '{"stop", "busy stop", "restart"};
 
   int  stop_runs [6];
   int  stop_worst [6];
@@ -254,11 +253,17 @@ module tb;
   int  lost [6];
   int  errors = 0;
 
-  // exact figures waiting for the next CLK_LAT read, and what the reads gave
-  int  lat_exact [6][3];
-  int  lat_events [6][3];
-  int  lat_pairs [6][3];
-  real lat_diff [6][3];
+  // CLK_LAT fields (0 stop, 1 restart): the value that each must read, the
+  // figures recorded since the last read, and what the reads gave
+  int  lat_expect [6][2];
+  int  lat_exact [6][2];
+  int  lat_events [6][2];
+  int  lat_pairs [6][2];
+  int  lat_kept [6][2];
+  int  lat_unrecorded [6];
+  int  lat_unrecorded_read [6];
+  int  lat_mismatches [6];
+  bit  lat_unrecorded_due [6];
 
   function automatic void fail(string what);
     errors++;
@@ -274,8 +279,18 @@ module tb;
   endfunction
 
   function automatic void keep_for_clk_lat(int g, int kind, int cycles);
-    lat_exact[g][kind] = cycles;
-    lat_events[g][kind]++;
+    int field;
+    field = (kind == 2) ? 1 : 0;
+    lat_exact[g][field] = cycles;
+    lat_expect[g][field] = (cycles > 4095) ? 4095 : cycles;
+    lat_events[g][field]++;
+  endfunction
+
+  // a stop or restart that the definitions do not record
+  function automatic void not_recorded(int g, string why);
+    note($sformatf("%s: %s, CLK_LAT must keep its fields", gate_name[g], why));
+    lat_unrecorded[g]++;
+    lat_unrecorded_due[g] = 1'b1;
   endfunction
 
   function automatic void record_stop(int g, int cycles, string how, bit pair = 1'b1);
@@ -304,11 +319,14 @@ module tb;
     if (margin < 0) fail($sformatf("%s busy stop %0d core cycles, %0d over its bound (%s)", gate_name[g], cycles, -margin, how));
   endfunction
 
-  function automatic void record_restart(int g, int cycles, string how);
+  // The limit holds for a host that takes every beat at once.
+  function automatic void record_restart(int g, int cycles, string how, bit limited = 1'b1);
     note($sformatf("%s restart %0d core cycles (%s)", gate_name[g], cycles, how));
-    restart_runs[g]++;
-    if (cycles > restart_worst[g]) restart_worst[g] = cycles;
-    if (cycles > RESTART_LIMIT)
+    if (limited) begin
+      restart_runs[g]++;
+      if (cycles > restart_worst[g]) restart_worst[g] = cycles;
+    end
+    if (limited && cycles > RESTART_LIMIT)
       fail($sformatf("%s restart %0d core cycles, limit %0d (%s)", gate_name[g], cycles, RESTART_LIMIT, how));
     keep_for_clk_lat(g, 2, cycles);
   endfunction
@@ -321,7 +339,6 @@ module tb;
       restart_worst[g] = -1;
       high_min[g] = 1.0e9;
       low_min[g] = 1.0e9;
-      for (int kind = 0; kind < 3; kind++) lat_diff[g][kind] = -1.0e9;
     end
   end
 
@@ -348,6 +365,7 @@ module tb;
   realtime cfg_ack_fall [4];
   bit      sweep_due [4];
   int      frame_pulses = 0;
+  int      frames_written = 0;
   realtime frame_end_time = 0.0;
   int      config_writes = 0;
   realtime valid_fall = 0.0;
@@ -361,6 +379,7 @@ module tb;
   realtime ctrl_fall [6];
   logic [5:0] ctrl_seen = '0;
   bit      stop_open [6];
+  bit      cancel_expected [6];
   bit      restart_pending [6];
   int      request_sent [6];
   int      request_frames [6];
@@ -388,15 +407,21 @@ module tb;
     end
   endfunction
 
+  // A stop whose gate has held back no edge yet is cancelled by the clear.
+  // The waits in the sequence leave at least one clk_tdc or clk_ro cycle
+  // between a closed gate and its clear, so the synchronizer never decides.
   function automatic void stop_released(int g);
     ctrl_fall[g] = $realtime;
     if (stop_open[g]) begin
-      fail($sformatf("the stop of %s never completed before its bit was cleared", gate_name[g]));
       stop_open[g] = 1'b0;
+      if (!cancel_expected[g]) fail($sformatf("the stop of %s never completed before its bit was cleared", gate_name[g]));
+      not_recorded(g, "stop cancelled by the clear before the gate closed, and no restart");
+    end else if (g >= 4) begin
+      restart_pending[g] = 1'b1;
+    end else if (asleep[g] && !wake_pending[g]) begin
+      not_recorded(g, "bit cleared with nothing waiting, no restart");
     end
-    if (g >= 4) restart_pending[g] = 1'b1;
-    else if (asleep[g] && !wake_pending[g])
-      note($sformatf("%s: bit cleared with nothing waiting, no restart to count", gate_name[g]));
+    cancel_expected[g] = 1'b0;
   endfunction
 
   always @(ctrl) begin
@@ -466,9 +491,14 @@ module tb;
       end
     end
     if (ctrl_seen[g] !== 1'b1) how = {how, ", bit already cleared"};
-    record_stop(g, core_cycles(from, gate_rise[g]), how, !busy);
+    if (g == 4 && how == "idle again") how = "after timestamps, bit still set, not a stop";
+    record_stop(g, core_cycles(from, gate_rise[g]), how, !busy && how != "after timestamps, bit still set, not a stop");
 
     if (g < 4) begin
+      if (wake_pending[g]) begin
+        not_recorded(g, "stopped again before the pop of the waking timestamp, restart dropped");
+        wake_pending[g] = 1'b0;
+      end
       asleep[g] = 1'b1;
       if (!wake_pending[g] && entries[g].size() > 0) begin
         wake_pending[g] = 1'b1;
@@ -570,7 +600,7 @@ module tb;
     if (wake_pending[q] && serial == wake_serial[q]) begin
       wake_pending[q] = 1'b0;
       if (pop) record_restart(q, core_cycles(wake_time[q], at), "woken by a timestamp, to the pop");
-      else note($sformatf("%s: the waking entry was discarded, no restart to count", gate_name[q]));
+      else not_recorded(q, "the waking timestamp was discarded, no restart");
     end
   endfunction
 
@@ -714,34 +744,38 @@ module tb;
     write_ctrl(next);
   endtask
 
-  // Pair each exact figure since the last read with its CLK_LAT field. The
-  // field is scaled to clk_core cycles by the periods alone, so the difference
-  // shows what a conversion has to add.
+  // Each field must read exactly the figure of the last stop or restart that
+  // was recorded, and keep its value through those that are not.
   task automatic read_clk_lat(int g);
     logic [31:0] value;
+    int          field [2];
     apb_read(clk_lat(g), value);
-    for (int kind = 0; kind < 3; kind++) begin
-      if (lat_events[g][kind] > 0) begin
-        int  field;
-        real field_core;
-        real diff;
-        field = (kind == 2) ? int'(value[11:8]) : int'(value[3:0]);
-        field_core = real'(field) * gate_period[g] / CORE_PERIOD;
-        diff = real'(lat_exact[g][kind]) - field_core;
-        note($sformatf("CLK_LAT %s %s: field %0d (%.2f core cycles), exact %0d, exact minus field %.2f%s",
-                       gate_name[g], kind_name[kind], field, field_core, lat_exact[g][kind], diff,
-                       lat_events[g][kind] > 1 ? $sformatf(", last of %0d", lat_events[g][kind]) : ""));
-        lat_pairs[g][kind]++;
-        if (diff > lat_diff[g][kind]) lat_diff[g][kind] = diff;
-        lat_events[g][kind] = 0;
+    field[0] = int'(value[11:0]);
+    field[1] = int'(value[27:16]);
+    if (value[15:12] !== 4'd0 || value[31:28] !== 4'd0)
+      fail($sformatf("CLK_LAT %s reads 0x%08h, bits 15:12 and 31:28 must be 0", gate_name[g], value));
+    for (int f = 0; f < 2; f++) begin
+      string what;
+      if (lat_events[g][f] > 0) begin
+        what = $sformatf("exact %0d%s%s", lat_exact[g][f],
+                         lat_exact[g][f] > 4095 ? ", saturated to 4095" : "",
+                         lat_events[g][f] > 1 ? $sformatf(", last of %0d", lat_events[g][f]) : "");
+        lat_pairs[g][f]++;
+      end else begin
+        what = $sformatf("none recorded since the last read, kept %0d", lat_expect[g][f]);
+        lat_kept[g][f]++;
       end
+      note($sformatf("CLK_LAT %s %s: field %0d, %s", gate_name[g], f == 0 ? "stop" : "restart", field[f], what));
+      if (field[f] !== lat_expect[g][f]) begin
+        lat_mismatches[g]++;
+        fail($sformatf("CLK_LAT %s %s field %0d, expected %0d", gate_name[g], f == 0 ? "stop" : "restart",
+                       field[f], lat_expect[g][f]));
+      end
+      lat_events[g][f] = 0;
     end
+    if (lat_unrecorded_due[g]) lat_unrecorded_read[g]++;
+    lat_unrecorded_due[g] = 1'b0;
   endtask
-
-  // drop exact figures that the hardware meter does not measure
-  function automatic void forget_clk_lat(int g);
-    for (int kind = 0; kind < 3; kind++) lat_events[g][kind] = 0;
-  endfunction
 
   task automatic wait_core(int cycles);
     repeat (cycles) @(posedge clk_core);
@@ -772,6 +806,7 @@ module tb;
     if (end_edge) begin
       frame_end = 1'b1;
       frame_end_time = $realtime;
+      frames_written++;
       for (int q = 0; q < 4; q++) sweep_due[q] = 1'b1;
     end else begin
       frame_start = 1'b1;
@@ -880,7 +915,6 @@ module tb;
       wait_written((q + 1) % 4, "clk_tdc shut");
       wait_core(20);
     end
-    forget_clk_lat(4);
 
     wait_core($urandom % 5);
     set_ctrl(4, 1'b0);
@@ -919,6 +953,87 @@ module tb;
     repeat (20 + $urandom % 6) send_timestamp(q, pixel);
     set_ctrl(q, 1'b1);
     wait_stopped(q, 2000, "stop with entries");
+    read_clk_lat(q);
+    set_ctrl(q, 1'b0);
+    wait_core(4);
+  endtask
+
+  // set a partition's bit while entries for one pixel wait, and clear it
+  // again long before they are done
+  task automatic cancel_round(int q);
+    int pixel;
+    pixel = 56 + q;
+    note($sformatf("partition %0d: stop set and cleared with entries for pixel %0d waiting", q, pixel));
+    repeat (24) send_timestamp(q, pixel);
+    cancel_expected[q] = 1'b1;
+    set_ctrl(q, 1'b1);
+    wait_core(20);
+    set_ctrl(q, 1'b0);
+    read_clk_lat(q);
+    wait_core(400);
+  endtask
+
+  // Set the clk_tdc and partition 1 bits early in a burst of about 4,900
+  // clk_core cycles, so that both busy stops read 4095.
+  task automatic saturation_round();
+    fork
+      for (int i = 0; i < 2100; i++) send_timestamp(0);
+      for (int i = 0; i < 2100; i++) send_timestamp(1);
+      begin
+        #200;
+        write_ctrl(ctrl_value | 6'h12);
+      end
+    join
+    wait_stopped(4, 50, "clk_tdc stop after a long burst");
+    wait_stopped(1, 2000, "partition 1 stop after a long burst");
+    read_clk_lat(4);
+    read_clk_lat(1);
+    write_ctrl(ctrl_value & 6'h2d);
+    wait_restart(4, "clk_tdc release after a long burst");
+    read_clk_lat(4);
+    read_clk_lat(1);
+  endtask
+
+  // set and clear the clk_tdc bit in the middle of a long burst
+  task automatic tdc_cancel_round();
+    fork
+      for (int i = 0; i < 100; i++) send_timestamp(0);
+      for (int i = 0; i < 100; i++) send_timestamp(1);
+      begin
+        #200;
+        cancel_expected[4] = 1'b1;
+        set_ctrl(4, 1'b1);
+        wait_core(10);
+        set_ctrl(4, 1'b0);
+      end
+    join
+    wait_core(20);
+    read_clk_lat(4);
+    for (int q = 0; q < 2; q++) wait_written(q, "clk_tdc stop cancelled");
+  endtask
+
+  // Timestamps that reach a stopped partition between frames do not wake
+  // it. The frame start wakes it and discards them, which records no
+  // restart, and a timestamp written just after the start is popped by a
+  // partition that is already running.
+  task automatic discard_start(int q);
+    note($sformatf("partition %0d stopped between frames, timestamps written, then a frame start", q));
+    set_ctrl(q, 1'b1);
+    wait_stopped(q, 50, "stop between frames");
+    read_clk_lat(q);
+    repeat (3) send_timestamp(q);
+    wait_written(q, "timestamps between frames");
+    wait_core(40);
+    if (gate_open[q]) fail($sformatf("%s woke for timestamps between frames", gate_name[q]));
+    fork
+      pulse_frame(1'b0);
+      begin
+        wait_core(3);
+        send_timestamp(q);
+      end
+    join
+    wait_core(20);
+    wait_asleep(q, "discards after the frame start");
     read_clk_lat(q);
     set_ctrl(q, 1'b0);
     wait_core(4);
@@ -971,7 +1086,6 @@ module tb;
     wait_stopped(4, 50, "clk_tdc stop");
     read_clk_lat(4);
     partition_round(q, "while clk_tdc is stopped");
-    forget_clk_lat(4);
     set_ctrl(4, 1'b0);
     wait_restart(4, "clk_tdc release");
     read_clk_lat(4);
@@ -1007,9 +1121,33 @@ module tb;
     write_ctrl(ctrl_value & 6'h30);
   endtask
 
+  // Release clk_ro and record its restart at the first word that the host
+  // takes. The header of every frame end is pushed long before a release
+  // in this sequence, so the host's count tells whether anything waits.
+  task automatic ro_release(bit fast, string what);
+    bit waiting;
+    waiting = host_header < 3 * frames_written || host_beats < BEATS * frames_written;
+    if (fast) ready_pct = 100;
+    await_take = 1'b1;
+    set_ctrl(5, 1'b0);
+    while (waiting && await_take && $realtime < ctrl_fall[5] + 20_000.0) @(posedge clk_ro);
+    restart_pending[5] = 1'b0;
+    if (!waiting) begin
+      not_recorded(5, $sformatf("%s, nothing waiting at the restart", what));
+    end else if (await_take) begin
+      fail("the restart of u_gate_ro never completed");
+    end else begin
+      record_restart(5, core_cycles(ctrl_fall[5], first_take),
+                     $sformatf("%s, to the first word taken%s", what, fast ? "" : " by a stalling host"), fast);
+    end
+    await_take = 1'b0;
+    read_clk_lat(5);
+    ready_pct = 75;
+  endtask
+
   // stop clk_ro with beats in flight and release it, and optionally stop a
   // partition while clk_ro is shut
-  task automatic ro_round(int round, int at_beat, bit measure, int partition = -1);
+  task automatic ro_round(int round, int at_beat, bit fast, int partition = -1);
     int beats_at_stop;
     note($sformatf("clk_ro, round %0d at beat %0d", round, at_beat));
     while (host_beats % BEATS < at_beat) @(posedge clk_ro);
@@ -1027,27 +1165,43 @@ module tb;
     end
     repeat (20 + $urandom % 20) @(posedge clk_ro);
     if (host_beats != beats_at_stop) fail("the host took beats while clk_ro was shut");
+    ro_release(fast, $sformatf("round %0d", round));
+  endtask
 
-    if (measure) ready_pct = 100;
-    await_take = 1'b1;
-    set_ctrl(5, 1'b0);
-    while (await_take && $realtime < ctrl_fall[5] + 2000.0) @(posedge clk_ro);
-    restart_pending[5] = 1'b0;
-    if (beats_at_stop % BEATS == 0 && host_header % 3 == 0) begin
-      note("the frame was read out before the stop, nothing to restart");
-      await_take = 1'b0;
-    end else if (await_take) begin
-      fail("the restart of u_gate_ro never completed");
-      await_take = 1'b0;
-    end else if (measure) begin
-      record_restart(5, core_cycles(ctrl_fall[5], first_take), "bit cleared, to the first beat taken");
-      read_clk_lat(5);
-    end else begin
-      note($sformatf("clk_ro restart %0d core cycles to the first beat with a stalling host",
-                     core_cycles(ctrl_fall[5], first_take)));
-      forget_clk_lat(5);
-    end
-    ready_pct = 75;
+  // end a frame while clk_ro is stopped, so that its header waits for the
+  // restart
+  task automatic ro_header_round();
+    logic [31:0] status;
+    note("clk_ro stopped, then a frame ends and its header waits");
+    set_ctrl(5, 1'b1);
+    wait_stopped(5, 50, "clk_ro stop before a frame end");
+    read_clk_lat(5);
+    pulse_frame(1'b1);
+    wait_core(SWEEP_CYCLES);
+    do begin
+      apb_read(STATUS, status);
+    end while (status[2] !== 1'b1 && $realtime < frame_end_time + 40_000.0);
+    if (status[2] !== 1'b1) fail("the frame end wrote no header while clk_ro was stopped");
+    if (host_header % 3 != 0) fail("the host took a header word while clk_ro was stopped");
+    ro_release(1'b1, "header written during the stop");
+  endtask
+
+  // stop and release clk_ro with nothing to read, then read a whole frame
+  // while the gate runs, which must not count as that restart's event
+  task automatic ro_idle_round();
+    note("clk_ro stopped and released with nothing to read");
+    set_ctrl(5, 1'b1);
+    wait_stopped(5, 50, "clk_ro stop, nothing to read");
+    read_clk_lat(5);
+    repeat (10) @(posedge clk_ro);
+    ro_release(1'b1, "nothing to read");
+
+    note("frame 2: no events, read out after that release");
+    pulse_frame(1'b0);
+    wait_core(20);
+    pulse_frame(1'b1);
+    wait_frame_read(3, 200_000.0);
+    read_clk_lat(5);
   endtask
 
   task automatic wait_frame_read(int frames, real timeout);
@@ -1103,8 +1257,15 @@ module tb;
     note("frame 0: clk_tdc stopped during a burst");
     for (int round = 0; round < 2; round++) tdc_busy_round(round);
 
+    note("frame 0: clk_tdc stop cancelled during a burst");
+    tdc_cancel_round();
+    note("frame 0: busy stops longer than a field holds");
+    saturation_round();
+
     note("frame 0: partitions stopped with entries in their FIFOs");
     for (int q = 0; q < 4; q++) drain_round(q);
+    note("frame 0: partition stops cancelled while entries wait");
+    for (int q = 0; q < 4; q++) cancel_round(q);
 
     note("frame 0: stop bits set during a burst");
     fork
@@ -1150,20 +1311,24 @@ module tb;
     ro_round(3, 1500 + $urandom % 100, 1'b1, 0);
     wait_frame_read(1, 100_000.0);
 
+    note("frame 1: start with timestamps waiting in a stopped partition");
+    discard_start(2);
+
     note("frame 1: clk_ro stops with a stalling host");
-    pulse_frame(1'b0);
-    wait_core(20);
     fork
       for (int i = 0; i < 8; i++) send_timestamp(0);
       for (int i = 0; i < 8; i++) send_timestamp(3);
     join
     #300;
+    ro_header_round();
     ready_pct = 40;
-    pulse_frame(1'b1);
     ro_round(4, 10, 1'b0);
+    ready_pct = 40;
     ro_round(5, 1000, 1'b0);
+    ready_pct = 40;
     ro_round(6, 2030, 1'b0);
     wait_frame_read(2, 200_000.0);
+    ro_idle_round();
 
     note("accounting");
     #2_000;
@@ -1190,11 +1355,12 @@ module tb;
       if (wake_pending[q]) fail($sformatf("the restart of %s never completed", gate_name[q]));
     end
     lost[4] += tdc_edges_missed;
-    lost[5] = host_errors + (host_header > 6 ? host_header - 6 : 6 - host_header)
-              + (host_beats > 2 * BEATS ? host_beats - 2 * BEATS : 2 * BEATS - host_beats);
+    lost[5] = host_errors + (host_header > 3 * frames_written ? host_header - 3 * frames_written : 3 * frames_written - host_header)
+              + (host_beats > BEATS * frames_written ? host_beats - BEATS * frames_written : BEATS * frames_written - host_beats);
     note($sformatf("clk_tdc: %0d edges sampled a timestamp, %0d of them held by the gate", tdc_edges_sampled, tdc_edges_missed));
     note($sformatf("host: %0d header words, %0d beats, %0d frames", host_header, host_beats, host_frames));
-    if (host_header != 6 || host_beats != 2 * BEATS) fail("the host did not take exactly two frames");
+    if (frames_written != 3 || host_header != 3 * frames_written || host_beats != BEATS * frames_written)
+      fail("the host did not take exactly three frames");
     for (int g = 0; g < 6; g++) if (stop_open[g]) fail($sformatf("the stop of %s never completed", gate_name[g]));
 
     report();
@@ -1236,8 +1402,10 @@ module tb;
       if (high_pct < PULSE_LIMIT || low_pct < PULSE_LIMIT)
         fail($sformatf("%s gated pulse %.1f%% high, %.1f%% low, limit %.0f%%", gate_name[g], high_pct, low_pct, PULSE_LIMIT));
       if (gated_unknown[g] != 0) fail($sformatf("%s was unknown %0d times", gate_name[g], gated_unknown[g]));
-      if (lat_pairs[g][0] == 0 || lat_pairs[g][2] == 0)
+      if (lat_pairs[g][0] == 0 || lat_pairs[g][1] == 0)
         fail($sformatf("%s: no stop or no restart was paired with CLK_LAT", gate_name[g]));
+      if (lat_unrecorded_read[g] == 0)
+        fail($sformatf("%s: no read followed a stop or restart that is not recorded", gate_name[g]));
 
       if (stop_worst[g] > stop_all) stop_all = stop_worst[g];
       if (restart_worst[g] > restart_all) restart_all = restart_worst[g];
@@ -1246,16 +1414,10 @@ module tb;
     end
 
     $display("");
-    $display("gate          CLK_LAT pairs and largest exact minus field, in core cycles");
-    for (int g = 0; g < 6; g++) begin
-      string line;
-      line = padded(gate_name[g], 12);
-      for (int kind = 0; kind < 3; kind++)
-        line = {line, $sformatf("  %s %0d, %s", kind_name[kind], lat_pairs[g][kind],
-                                lat_pairs[g][kind] > 0 ? $sformatf("%.2f", lat_diff[g][kind]) : "-")};
-      $display("%s", line);
-    end
-
+    $display("gate          CLK_LAT reads: stop new kept  restart new kept  not recorded  mismatches");
+    for (int g = 0; g < 6; g++)
+      $display("%s %17d %4d %12d %4d %13d %11d", padded(gate_name[g], 12), lat_pairs[g][0], lat_kept[g][0],
+               lat_pairs[g][1], lat_kept[g][1], lat_unrecorded[g], lat_mismatches[g]);
     $display("");
     for (int g = 0; g < 6; g++) begin
       $display("FIGURE %s.stop_cycles %0d", gate_name[g], stop_worst[g]);
@@ -1265,10 +1427,11 @@ module tb;
       $display("FIGURE %s.high_pct %.1f", gate_name[g], 100.0 * high_min[g] / gate_period[g]);
       $display("FIGURE %s.low_pct %.1f", gate_name[g], 100.0 * low_min[g] / gate_period[g]);
       $display("FIGURE %s.lost_or_duplicated %0d", gate_name[g], lost[g]);
-      for (int kind = 0; kind < 3; kind++)
-        if (lat_pairs[g][kind] > 0)
-          $display("FIGURE %s.clk_lat_%s_diff %.2f", gate_name[g], kind == 0 ? "stop" : kind == 1 ? "busy" : "restart",
-                   lat_diff[g][kind]);
+      $display("FIGURE %s.clk_lat_stop_reads %0d", gate_name[g], lat_pairs[g][0]);
+      $display("FIGURE %s.clk_lat_restart_reads %0d", gate_name[g], lat_pairs[g][1]);
+      $display("FIGURE %s.clk_lat_kept_reads %0d", gate_name[g], lat_kept[g][0] + lat_kept[g][1]);
+      $display("FIGURE %s.clk_lat_not_recorded %0d", gate_name[g], lat_unrecorded[g]);
+      $display("FIGURE %s.clk_lat_mismatches %0d", gate_name[g], lat_mismatches[g]);
     end
     $display("FIGURE stop_cycles %0d", stop_all);
     $display("FIGURE restart_cycles %0d", restart_all);

@@ -94,6 +94,10 @@ proc tie_high {near} {
 # The top's flops follow the partitions, so that every partition's scan input
 # stays wired as the RTL has it and only the scan output ports change.
 set quad3 [$block findInst u_quad3]
+lassign $lockup_quad_clock clock_cell clock_pin
+set clock_inst [$block findInst $clock_cell]
+if {$clock_inst eq "NULL"} { error "scan: no clock cell $clock_cell for the lockup latches" }
+set quad_clock_net [[$clock_inst findITerm $clock_pin] getNet]
 set latches 0
 for {set id 0} {$id < [llength $scan_chain_segments]} {incr id} {
     # take u_quad3's chain output off the net to the port, its own or its buffer's
@@ -102,6 +106,22 @@ for {set id 0} {$id < [llength $scan_chain_segments]} {incr id} {
     $quad_pin disconnect
     set previous [odb::dbNet_create $block "scan_quad3_out_$id"]
     $quad_pin connect $previous
+
+    # hold the partition's last shift bit through the low phase of clk_core
+    # The partition's flops run on its own inner tree, which the top's pclk
+    # and clk_ro flops see only through its skew.
+    if {$id in $lockup_quad_chains} {
+        set latch [odb::dbInst_create $block [$db findMaster $lockup_latch] "scan_lockup_quad_$id"]
+        [$latch findITerm D] connect $previous
+        [$latch findITerm GATE_N] connect $quad_clock_net
+        [$latch findITerm RESET_B] connect [tie_high $quad3]
+        set previous [odb::dbNet_create $block "scan_lockup_quad_q_$id"]
+        [$latch findITerm Q] connect $previous
+        lassign [$quad_pin getAvgXY] found x y
+        $latch setLocation $x $y
+        $latch setPlacementStatus PLACED
+        incr latches
+    }
     set last ""
     set count 0
     foreach clock [lindex $scan_chain_segments $id] {

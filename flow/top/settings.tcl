@@ -62,6 +62,10 @@ set scan_chain_segments {
     {clk_tdc}
 }
 set lockup_latch sg13g2_dllrq_1
+# Chains 0 and 1 leave u_quad3's clk_core flops for the top's pclk and clk_ro
+# flops, through a lockup latch on the top's clk_core
+set lockup_quad_chains {0 1}
+set lockup_quad_clock {u_clkrst.u_mux_core.u_cell X}
 
 # Placement
 set place_density 0.60
