@@ -6,7 +6,6 @@ EQ_BUDGET_S ?= 900
 EQ_JOB := tools/eqcheck/job.yaml.in
 EQ_WRITE := tools/eqcheck/write_netlist.tcl
 EQ_STAGES := tools/eqcheck/synth_stages.tcl
-EQ_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
 EQ_CASE := tests/cases/eq_inverted_gate.py
 EQ_REPORT := $(CURDIR)/tools/eqcheck/report.py
 
@@ -74,7 +73,7 @@ EQ_QUAD_LIBS = $(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib) \
 EQ_QUAD_SYNTH = DESIGN_TOP=dpe_quad SDC_FILE=$(QUAD_SDC) TECH_LEF=$(call view,lef,sg13g2_tech.lef) \
     SLOW_LIBS="$(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib)" \
     SRAM_SLOW_LIBS="$(foreach m,$(QUAD_SRAMS),$(call view,lib,$(m)_slow_1p08V_125C.lib))" \
-    DONT_USE_CELLS="$(EQ_DONT_USE)" RTL_FILES="$(QUAD_RTL)"
+    $(synth_env) RTL_FILES="$(QUAD_RTL)"
 
 EQ_QUAD_CLOCKS := clk_core, clk_tdc
 
@@ -136,7 +135,7 @@ EQ_TOP_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 EQ_TOP_SYNTH = DESIGN_TOP=dpe_top SDC_FILE=$(TOP_SDC) TECH_LEF=$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
     SLOW_LIBS="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
     SRAM_SLOW_LIBS="$(foreach m,$(TOP_SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) $(QUAD_LIB_SLOW)" \
-    DONT_USE_CELLS="$(EQ_DONT_USE)" RTL_FILES="$(EQ_TOP_RTL)"
+    $(synth_env) RTL_FILES="$(EQ_TOP_RTL)"
 
 # The top stitches its own flops in front of u_quad0, so the copy takes
 # that partition's chain entry back to the scan_in port as the RTL has it.

@@ -28,6 +28,12 @@ read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 set clock_cells [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_mux2_2"]
 if {[llength $clock_cells]} { set_dont_touch $clock_cells }
 
+# Gate the clocks of registers that share an enable
+# The gate's test enable is tied low here; the scan stage wires it to scan_en.
+if {$::env(CLOCK_GATE_CELL) ne ""} {
+    set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+}
+
 # Map
 synthesize -effort high
 report_results
