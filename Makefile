@@ -40,10 +40,10 @@ synth-quad: $(QUAD)/.dir
 	SLOW_LIBS="$(call view,lib,sg13g2_stdcell_slow_1p08V_125C.lib)" \
 	SRAM_SLOW_LIBS="$(foreach m,$(QUAD_SRAMS),$(call view,lib,$(m)_slow_1p08V_125C.lib))" \
 	TECH_LEF=$(call view,lef,sg13g2_tech.lef) \
-	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*" \
+	$(synth_env) \
 	RTL_FILES="$(QUAD_RTL)" \
 	$(STAMP) $(QUAD)/stamps/0_synthesis --in $(QUAD_DESIGN) $(QUAD_RTL) $(QUAD_SDC) $(SYNTH_SCRIPT) \
-	    --out $(QUAD)/1_synth.v --env DONT_USE_CELLS RTL_FILES SLOW_LIBS SRAM_SLOW_LIBS TECH_LEF -- \
+	    --out $(QUAD)/1_synth.v --env $(SYNTH_ENV_NAMES) RTL_FILES SLOW_LIBS SRAM_SLOW_LIBS TECH_LEF -- \
 	    '$(call synth_run,$(SYNTH_SCRIPT),$(QUAD)/logs/0_synthesis.log)'
 
 # Layout stages, each from the database of the one before

@@ -35,10 +35,10 @@ synth-top: abstract-top $(TOP)/.dir
 	SLOW_LIBS="$(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib" \
 	SRAM_SLOW_LIBS="$(foreach m,$(TOP_SRAMS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) $(QUAD_LIB_SLOW)" \
 	TECH_LEF=$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-	DONT_USE_CELLS="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*" \
+	$(synth_env) \
 	RTL_FILES="$(TOP_RTL)" \
 	$(STAMP) $(TOP)/stamps/0_synthesis --in $(TOP_DESIGN) $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(QUAD_LIB_SLOW) \
-	    --out $(TOP)/1_synth.v --env DONT_USE_CELLS RTL_FILES SRAM_SLOW_LIBS -- \
+	    --out $(TOP)/1_synth.v --env $(SYNTH_ENV_NAMES) RTL_FILES SRAM_SLOW_LIBS -- \
 	    '$(call synth_run,$(SYNTH_SCRIPT),$(TOP)/logs/0_synthesis.log)'
 
 # Layout stages, each from the database of the one before
