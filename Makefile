@@ -185,7 +185,7 @@ CI_TARGETS += ci-early-quad ci-early-top ci-signoff
 # The equivalence checks prove both levels' final netlists equal to the RTL.
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-clocks check-flat-timing \
     check-stop-restart-gates check-liberty check-antenna-strict check-utilization check-channels \
-    $(EQUIVALENCE_CHECKS)
+    check-clock-gates $(EQUIVALENCE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the release bars
 signoff: views
@@ -195,6 +195,24 @@ signoff: views
 	$(MAKE) -k $(OWN_CHECKS)
 
 .PHONY: ci-signoff ci-early-quad ci-early-top signoff
+
+# Every clock gate of both final netlists takes its test enable from scan_en
+CLOCK_GATES := $(PYTHON) checks/phys/clock_gates.py
+check-clock-gates:
+	$(CLOCK_GATES) $(QUAD)/final.v --top dpe_quad
+	$(CLOCK_GATES) $(TOP)/final.v --top dpe_top
+
+# The same check on a copy of the partition with one gate's test enable tied
+# low, which must fail
+CLOCK_GATES_CASE := tests/cases/clock_gate_tied.py
+check-clock-gates-case:
+	@mkdir -p build/clock-gates-case
+	$(PYTHON) $(CLOCK_GATES_CASE) $(QUAD)/final.v build/clock-gates-case/dpe_quad.v
+	@if $(CLOCK_GATES) build/clock-gates-case/dpe_quad.v --top dpe_quad; then \
+	    echo "FAIL check-clock-gates passed $(CLOCK_GATES_CASE)"; false; \
+	else echo "PASS check-clock-gates rejects $(CLOCK_GATES_CASE)"; fi
+
+.PHONY: check-clock-gates check-clock-gates-case
 
 # Antennas across the partition edge, on the top's merged GDS, with a stricter
 # copy of the kit's deck made at run time

@@ -9,9 +9,15 @@ proc clock_port {iterm} {
             if {[$other isOutputSignal]} { set driver [$other getInst] }
         }
         if {$driver eq ""} break
+        # follow a clock gate through its clock pin, a buffer through its input
         set next "NULL"
-        foreach input [$driver getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set next [$input getNet]; break }
+        set clock_pin [$driver findITerm CLK]
+        if {$clock_pin ne "NULL"} {
+            set next [$clock_pin getNet]
+        } else {
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set next [$input getNet]; break }
+            }
         }
         set net $next
     }
@@ -55,6 +61,13 @@ foreach inst $first_stages {
     }
     if {$reader eq ""} { error "scan: [$inst getName] feeds no flop" }
     dict set follower $reader $inst
+}
+
+# Stop on a scan flop whose clock no chain takes
+foreach clock [dict keys $members] {
+    if {$clock ni $scan_chain_clocks} {
+        error "scan: [llength [dict get $members $clock]] scan flops on $clock, which no chain takes"
+    }
 }
 
 # Split each clock's flops into its chains

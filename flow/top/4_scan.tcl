@@ -29,5 +29,26 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped"
 
+# Wire the test enable of each inferred clock gate to scan_en
+# Synthesis ties it low. Opened in shift, every gate passes each shift clock,
+# so a chain through flops behind different gates shifts as one.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+    set test_pin [$inst findITerm SCE]
+    set test_net [$test_pin getNet]
+    if {$test_net ne "NULL"} {
+        set tied 0
+        foreach iterm [$test_net getITerms] {
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {!$tied} continue
+        $test_pin disconnect
+    }
+    $test_pin connect $enable_net
+    incr opened
+}
+puts "scan: $opened clock gates opened by $scan_enable"
+
 global_connect
 save_stage 4_scan
