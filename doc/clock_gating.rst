@@ -1,0 +1,89 @@
+Register clock gating
+=====================
+
+Release 1.2 gates the clocks of registers that hold their value, at both
+levels, with the function, outline and pins of release 1.1 unchanged. In
+release 1.1 every one of a partition's 3,162 flops takes every edge of its
+clock, and the clock tree and the flops take 95% of the partition's power (run
+record power-01). The gating below cuts the clock power of registers that hold,
+and the clock tree power of the sub-trees behind them.
+
+Gate cell and where it comes from
+---------------------------------
+
+The gate is the kit's latch-based clock gate with a test enable,
+``sg13g2_slgcp_1`` (``GCLK = CLK & (GATE | SCE)``, with ``GATE | SCE`` latched
+while ``CLK`` is low). It is the cell of the stop gates in ``dpe_clkrst``, so
+both levels already time and test it.
+
+Synthesis infers the gates from the enables that the RTL writes
+(``if (load) q <= d;``). Every set of at least four register bits that share an
+enable gets one gate on that enable. The registers keep their names and their
+enable multiplexers, because synthesis keeps every register as written for the
+equivalence and RTL checks, so a gate only saves clock power and never carries
+the function alone. The stop gates are instantiated in the RTL and stay as
+they are.
+
+Synthesis ties each inferred gate's test enable low. The scan stage, which
+swaps in the scan flops, wires the test enable of every such gate to
+``scan_en``. ``make check-clock-gates`` reads the final netlist of each level
+and fails if any gate's test enable is open, tied, inverted, or comes from
+anything other than ``scan_en`` through buffers.
+
+Load conditions
+---------------
+
+Most registers in the partition's EM pipeline, the hazard tracking, the offset
+capture and the sweep, and many in the top's meters, PERF counters, depth
+writer and readout, load every cycle although their value is used only with a
+valid. Each of them gets the load condition that the function already implies
+(normally the valid of the stage that writes it), so that it holds otherwise
+and synthesis can put it behind a gate. No load condition adds logic beyond
+choosing a valid, strobe or write enable that the design already has. Each
+change is listed with its register group, bits and the reason from run record
+power-01 in run record gate-01.
+
+An SRAM's chip enable is active only for a read or a write.
+
+Registers that a load condition must not change:
+
+- The first stage of every synchronizer and every register that a synchronizer
+  reads (Gray pointers, toggles, running flags). These already load only on
+  their event where the RTL says so, and a gate in front of a register
+  changes neither its clock edge nor its output, so the crossing scheme holds.
+- Any register whose value reaches a port, an SRAM write or a control decision
+  while its load condition is low, because a register without a reset now
+  keeps its power-up value until its first load.
+
+Clock structure
+---------------
+
+Each inferred gate is a sink of its clock's tree and drives a sub-tree of its
+own, built by the clock tree stage and placed among the registers that it
+clocks. Behind a stop gate (clk_tdc, clk_ro and each partition's clk_core at the
+top), an inferred gate is a second gate in series. While the stop gate is shut,
+the inferred gate's latch is open and follows its enable, and the first edge
+after the restart is gated by the enable as it stands then, as for any edge.
+
+Insertion delay and skew are held to the specification's bounds through the
+gates: clk_core 5.1 ns, clk_tdc 4.6 ns and clk_ro 3.5 ns from the port to any
+flop or SRAM pin, and 0.6 ns of skew within each clock across all four
+partitions, as ``make check-clocks`` measures them. Release 1.1 leaves clk_ro
+0.183 ns (3.317 ns), less than one gate and its leaf buffers cost at the slow
+corner (about 0.26 ns), so clk_ro registers keep an ungated clock unless a
+clock-tree run shows 3.5 ns or less with them gated.
+
+The gate's enable is timed as a clock-gating check at the slow corner against
+the gate's own clock arrival. The enable of a gate at the far side of a
+partition comes from logic near its registers, so it has most of a cycle.
+
+Reset and scan
+--------------
+
+Resets stay asynchronous and reach every flop directly, so a gate that is shut
+does not hold off a reset. A register with a synchronous clear that the RTL
+writes as part of its enable gets the clear in its gate's enable.
+
+In shift (``scan_en`` high) every inferred gate is open, so every flop takes
+every shift clock and each chain flushes as one (``make check-scan-shift``). In
+capture (``scan_en`` low) the enables act, so capture patterns test them.
