@@ -25,6 +25,16 @@ stays buildable from commit `9a5ca3e` (run record
 [signoff-02](runs/signoff-02.rst)). Release notes:
 [doc/release_notes.rst](doc/release_notes.rst).
 
+**The mainline after release 1.1.** Release 1.1's change is folded into the
+sources: the RTL, testbench and simulation checks carry the new `CLK_LAT`, the
+top's scan stitch places the lockup latches where chains 0 and 1 leave
+u_quad3, and `make signoff` builds and signs off both levels from the mainline
+flow, with no ECO stage. Release 1.0 builds from commit `9a5ca3e` and
+release 1.1 from commit `9d9bc50`. Release 1.2, register clock gating for
+power ([doc/clock_gating.rst](doc/clock_gating.rst), run record
+[power-01](runs/power-01.rst)), is in progress, and the figures below are
+release 1.1's until it is declared.
+
 ## Targets and results
 
 Figures come from run record signoff-03 and the top of release 1.1 unless the
