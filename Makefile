@@ -185,7 +185,7 @@ CI_TARGETS += ci-early-quad ci-early-top ci-signoff
 # The equivalence checks prove both levels' final netlists equal to the RTL.
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-clocks check-flat-timing \
     check-stop-restart-gates check-liberty check-antenna-strict check-utilization check-channels \
-    check-clock-gates $(EQUIVALENCE_CHECKS)
+    check-clock-gates check-pins $(EQUIVALENCE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the release bars
 signoff: views
@@ -213,6 +213,24 @@ check-clock-gates-case:
 	else echo "PASS check-clock-gates rejects $(CLOCK_GATES_CASE)"; fi
 
 .PHONY: check-clock-gates check-clock-gates-case
+
+# Outline, pins and pin order of both levels' LEFs, as release 1.1 has them
+LEF_PINS := $(PYTHON) flow/common/lef_pins.py
+PINS_RELEASE := signoff/release
+check-pins:
+	$(LEF_PINS) $(QUAD)/abstract/dpe_quad.lef --expect $(PINS_RELEASE)/dpe_quad_pins_1.1.txt
+	$(LEF_PINS) $(TOP)/views/dpe_top.lef --expect $(PINS_RELEASE)/dpe_top_pins_1.1.txt
+
+# The same check on a copy of the partition's LEF with one pin moved, which must fail
+PINS_CASE := tests/cases/lef_pin_moved.py
+check-pins-case:
+	@mkdir -p build/pins-case
+	$(PYTHON) $(PINS_CASE) $(QUAD)/abstract/dpe_quad.lef build/pins-case/dpe_quad.lef
+	@if $(LEF_PINS) build/pins-case/dpe_quad.lef --expect $(PINS_RELEASE)/dpe_quad_pins_1.1.txt; then \
+	    echo "FAIL check-pins passed $(PINS_CASE)"; false; \
+	else echo "PASS check-pins rejects $(PINS_CASE)"; fi
+
+.PHONY: check-pins check-pins-case
 
 # Antennas across the partition edge, on the top's merged GDS, with a stricter
 # copy of the kit's deck made at run time
