@@ -198,12 +198,13 @@ signoff: views
 
 # Every clock gate of both final netlists takes its test enable from scan_en
 CLOCK_GATES := $(PYTHON) checks/phys/clock_gates.py
+CLOCK_GATES_TOP := --forbid-clock clk_ro --allow u_clkrst.u_gate_ro.u_cell
 check-clock-gates:
-	$(CLOCK_GATES) $(QUAD)/final.v --top dpe_quad
-	$(CLOCK_GATES) $(TOP)/final.v --top dpe_top
+	$(CLOCK_GATES) $(QUAD)/final.v --top dpe_quad --min-gates $(if $(SYNTH_CLOCK_GATE),1,0)
+	$(CLOCK_GATES) $(TOP)/final.v --top dpe_top $(CLOCK_GATES_TOP)
 
 # The same check on a copy of the partition with one gate's test enable tied
-# low, which must fail
+# low, and on the top without the clk_ro stop gate's exemption, which must fail
 CLOCK_GATES_CASE := tests/cases/clock_gate_tied.py
 check-clock-gates-case:
 	@mkdir -p build/clock-gates-case
@@ -211,6 +212,9 @@ check-clock-gates-case:
 	@if $(CLOCK_GATES) build/clock-gates-case/dpe_quad.v --top dpe_quad; then \
 	    echo "FAIL check-clock-gates passed $(CLOCK_GATES_CASE)"; false; \
 	else echo "PASS check-clock-gates rejects $(CLOCK_GATES_CASE)"; fi
+	@if $(CLOCK_GATES) $(TOP)/final.v --top dpe_top --forbid-clock clk_ro; then \
+	    echo "FAIL check-clock-gates passed the clk_ro stop gate without its exemption"; false; \
+	else echo "PASS check-clock-gates rejects a gate behind clk_ro"; fi
 
 .PHONY: check-clock-gates check-clock-gates-case
 

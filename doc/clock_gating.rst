@@ -16,13 +16,26 @@ The gate is the kit's latch-based clock gate with a test enable,
 while ``CLK`` is low). It is the cell of the stop gates in ``dpe_clkrst``, so
 both levels already time and test it.
 
-Synthesis infers the gates from the enables that the RTL writes
-(``if (load) q <= d;``). Every set of at least four register bits that share an
-enable gets one gate on that enable. The registers keep their names and their
-enable multiplexers, because synthesis keeps every register as written for the
-equivalence and RTL checks, so a gate only saves clock power and never carries
-the function alone. The stop gates are instantiated in the RTL and stay as
-they are.
+In the partition, synthesis infers the gates from the enables that the RTL
+writes (``if (load) q <= d;``). A set of at least four register bits that
+share an enable gets a gate, and a large set is shared among several gates of
+four to eight bits within the fanout limit. Registers keep their names and
+mostly their enable multiplexers, because synthesis keeps every register as
+written for the equivalence and RTL checks. A register whose enable is an
+input port loses its multiplexer (``u_fifo.in_entry`` behind ``ts_valid``), so
+there the gate carries the function, and every gate's enable is timed as a
+functional setup and hold check. Run record gate-01 lists, for each register
+group, the bits behind a gate and those that keep a multiplexer. The stop
+gates are instantiated in the RTL and stay as they are.
+
+At the top, every register's clock passes through a test multiplexer and a
+stop gate in ``dpe_clkrst``, which are library cells written into the RTL.
+Synthesis cannot time an enable against a clock that such cells build, so it
+infers no gate there (a trial synthesis of the top gave none, and neither did
+a test case with one multiplexer cell in front of the header FIFO). The top's
+gates are therefore written into its RTL as ``dpe_clk_gate`` instances, the
+same wrapper as the stop gates, with ``scan_en`` on the test enable, each in
+front of a register group that keeps its own ``if (load)``.
 
 Synthesis ties each inferred gate's test enable low. The scan stage, which
 swaps in the scan flops, wires the test enable of every such gate to
@@ -48,9 +61,12 @@ An SRAM's chip enable is active only for a read or a write.
 Registers that a load condition must not change:
 
 - The first stage of every synchronizer and every register that a synchronizer
-  reads (Gray pointers, toggles, running flags). These already load only on
-  their event where the RTL says so, and a gate in front of a register
-  changes neither its clock edge nor its output, so the crossing scheme holds.
+  reads (Gray pointers, toggles, running flags). Some load only on their event
+  (``u_fifo.wr_gray``), others every cycle (``u_fifo.rd_gray``,
+  ``u_fifo.core_flushed``, ``u_ovf.count_gray``, ``u_perf.cycle_gray``), and
+  both stay as the RTL has them. A gate in front of a register changes neither
+  its clock edge nor its output, so the crossing scheme holds for those that
+  are gated.
 - Any register whose value reaches a port, an SRAM write or a control decision
   while its load condition is low, because a register without a reset now
   keeps its power-up value until its first load.
@@ -70,8 +86,10 @@ gates: clk_core 5.1 ns, clk_tdc 4.6 ns and clk_ro 3.5 ns from the port to any
 flop or SRAM pin, and 0.6 ns of skew within each clock across all four
 partitions, as ``make check-clocks`` measures them. Release 1.1 leaves clk_ro
 0.183 ns (3.317 ns), less than one gate and its leaf buffers cost at the slow
-corner (about 0.26 ns), so clk_ro registers keep an ungated clock unless a
-clock-tree run shows 3.5 ns or less with them gated.
+corner (about 0.26 ns), so clk_ro registers keep an ungated clock. The partition has no clk_ro
+registers, synthesis infers no gate at the top, and no gate written into the
+top's RTL is clocked by clk_ro. ``make check-clock-gates`` fails on any gate
+behind the clk_ro port other than its stop gate.
 
 The gate's enable is timed as a clock-gating check at the slow corner against
 the gate's own clock arrival. The enable of a gate at the far side of a
@@ -84,6 +102,9 @@ Resets stay asynchronous and reach every flop directly, so a gate that is shut
 does not hold off a reset. A register with a synchronous clear that the RTL
 writes as part of its enable gets the clear in its gate's enable.
 
-In shift (``scan_en`` high) every inferred gate is open, so every flop takes
-every shift clock and each chain flushes as one (``make check-scan-shift``). In
-capture (``scan_en`` low) the enables act, so capture patterns test them.
+In shift (``scan_en`` high) every gate is open, so every flop takes every
+shift clock and each chain flushes as one (``make check-scan-shift``). In
+capture (``scan_en`` low) the enables act. No capture patterns are delivered
+with this release, so a gate enable stuck at 1 is seen by no test, since the
+register's own enable multiplexer keeps its value. An enable stuck at 0 shows
+in the functional testbench, where its registers never load.

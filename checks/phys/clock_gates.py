@@ -43,7 +43,31 @@ def source(module, driven, net, enable):
     return "too deep", net
 
 
-def check(path, top, enable):
+def clock_ports(module, driven, net):
+    """Ports that reach a clock net through buffers, inverters, muxes and gates"""
+    found = set()
+    pending = [net]
+    seen = set()
+    while pending:
+        net = module.find(pending.pop())
+        if net in seen:
+            continue
+        seen.add(net)
+        if net not in driven:
+            found.add(net)
+            continue
+        name, cell, pin = driven[net]
+        pins = module.instances[name][1]
+        if GATE_CELL.match(cell):
+            pending.append(pins.get("CLK", ""))
+        elif cell.startswith("sg13g2_mux2"):
+            pending += [pins.get("A0", ""), pins.get("A1", "")]
+        elif re.match(r"sg13g2_(buf|inv|dlygate)", cell):
+            pending.append(pins.get("A", ""))
+    return found
+
+
+def check(path, top, enable, forbidden=(), allowed=()):
     modules = parse([path])
     if top not in modules:
         raise RuntimeError(f"{path}: no module {top}")
@@ -61,6 +85,10 @@ def check(path, top, enable):
         kind, net = source(module, driven, pins["SCE"], enable)
         if kind != "port":
             faults.append(f"{name}: test enable {net} from {kind}, not {enable}")
+        if name.lstrip("\\") not in allowed:
+            reached = clock_ports(module, driven, pins.get("CLK", "")) & set(forbidden)
+            if reached:
+                faults.append(f"{name}: clocked from {', '.join(sorted(reached))}, which takes no register gates")
     return gates, faults
 
 
@@ -70,11 +98,13 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--enable", default="scan_en")
     parser.add_argument("--min-gates", type=int, default=1)
+    parser.add_argument("--forbid-clock", nargs="*", default=[], help="clock ports that no gate may sit behind")
+    parser.add_argument("--allow", nargs="*", default=[], help="gates exempt from --forbid-clock")
     args = parser.parse_args()
 
     print(f"clock gates: reading {args.netlist}")
     try:
-        gates, faults = check(args.netlist, args.top, args.enable)
+        gates, faults = check(args.netlist, args.top, args.enable, args.forbid_clock, args.allow)
     except (OSError, RuntimeError) as error:
         print(f"FAIL clock gates of {args.top}: {error}")
         return 1
@@ -84,9 +114,10 @@ def main():
         print(f"FAIL clock gates of {args.top}: {gates} gates, expected at least {args.min_gates}")
         return 1
     if faults:
-        print(f"FAIL clock gates of {args.top}: {len(faults)} of {gates} gates not opened by {args.enable}")
+        print(f"FAIL clock gates of {args.top}: {len(faults)} faults in {gates} gates")
         return 1
-    print(f"PASS clock gates of {args.top}: all {gates} gates take their test enable from {args.enable}")
+    print(f"PASS clock gates of {args.top}: all {gates} gates take their test enable from {args.enable}"
+          + (f", none behind {', '.join(args.forbid_clock)} but {', '.join(args.allow)}" if args.forbid_clock else ""))
     return 0
 
 
