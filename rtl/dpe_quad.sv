@@ -54,6 +54,7 @@ module dpe_quad #(
 
   logic        s1_valid;
   logic [9:0]  s1_pixel;
+  logic        s2_valid;
   logic        s3_valid;
   logic [9:0]  s3_pixel;
   logic [13:0] s3_time;
@@ -136,6 +137,7 @@ module dpe_quad #(
     .clear_write (sweep_write),
     .s1_valid    (s1_valid),
     .s1_pixel    (s1_pixel),
+    .s2_valid    (s2_valid),
     .s3_valid    (s3_valid),
     .s3_pixel    (s3_pixel),
     .s3_time     (s3_time),
@@ -150,6 +152,7 @@ module dpe_quad #(
     .clk         (clk_core),
     .read        (s1_valid),
     .read_pixel  (s1_pixel),
+    .read_done   (s2_valid),
     .select      (s3_lane),
     .offset      (s3_offset),
     .write       (offset_we),
@@ -194,11 +197,14 @@ module dpe_quad #(
     .rdata (bank_rdata[1])
   );
 
-  // Capture every cycle: reads come only in A cycles, so the data of a read
-  // stays in the capture flops for the next A and B cycles.
+  // Capture in the cycle after an event read (S2) or a sweep read. The macro
+  // output holds between reads and a write leaves it alone, so the capture
+  // flops still give the sweep the data of its read in the next A and B cycles.
   always_ff @(posedge clk_core) begin
-    bank_capture[0] <= bank_rdata[0];
-    bank_capture[1] <= bank_rdata[1];
+    if (s2_valid || sweep_write) begin
+      bank_capture[0] <= bank_rdata[0];
+      bank_capture[1] <= bank_rdata[1];
+    end
   end
 
   // S3 state, forwarded or from the bank

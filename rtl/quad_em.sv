@@ -59,6 +59,9 @@ module quad_em
   end
 
   // Carry valid and pixel
+  // Every stage register below loads only with the valid of the stage that
+  // writes it and holds otherwise, so its clock can be gated. Without a reset
+  // it holds x until the first event, which nothing reads while its valid is low.
   logic [12:3] valid;
   logic [9:0]  pixel [12:3];
 
@@ -71,9 +74,13 @@ module quad_em
   end
 
   always_ff @(posedge clk) begin
-    pixel[3] <= in_pixel;
+    if (in_valid) begin
+      pixel[3] <= in_pixel;
+    end
     for (int stage = 4; stage <= 12; stage++) begin
-      pixel[stage] <= pixel[stage - 1];
+      if (valid[stage - 1]) begin
+        pixel[stage] <= pixel[stage - 1];
+      end
     end
   end
 
@@ -110,14 +117,16 @@ module quad_em
   logic               s3_kmin;
 
   always_ff @(posedge clk) begin
-    s3_count <= state_word[63:58];
-    s3_w0 <= w0_in;
-    s3_w1 <= w1_in;
-    s3_tc <= corrected_time;
-    s3_d0 <= $signed({1'b0, photon_time}) - $signed({1'b0, mu0_in});
-    s3_d1 <= $signed({1'b0, photon_time}) - $signed({1'b0, mu1_in});
-    s3_wbg <= (weight_sum >= UNIT) ? 11'd0 : UNIT - weight_sum;
-    s3_kmin <= (NUM_MODES > 1) && (w1_in < w0_in);
+    if (in_valid) begin
+      s3_count <= state_word[63:58];
+      s3_w0 <= w0_in;
+      s3_w1 <= w1_in;
+      s3_tc <= corrected_time;
+      s3_d0 <= $signed({1'b0, photon_time}) - $signed({1'b0, mu0_in});
+      s3_d1 <= $signed({1'b0, photon_time}) - $signed({1'b0, mu1_in});
+      s3_wbg <= (weight_sum >= UNIT) ? 11'd0 : UNIT - weight_sum;
+      s3_kmin <= (NUM_MODES > 1) && (w1_in < w0_in);
+    end
   end
 
   // Look up the shape (S4)
@@ -149,18 +158,20 @@ module quad_em
   logic [15:0]        s4_count_weight1;
 
   always_ff @(posedge clk) begin
-    s4_count <= s3_count;
-    s4_w0 <= s3_w0;
-    s4_w1 <= s3_w1;
-    s4_tc <= s3_tc;
-    s4_d0 <= s3_d0;
-    s4_d1 <= s3_d1;
-    s4_wbg <= s3_wbg;
-    s4_kmin <= s3_kmin;
-    s4_g0 <= shape[index0];
-    s4_g1 <= shape[index1];
-    s4_count_weight0 <= s3_count * s3_w0;
-    s4_count_weight1 <= s3_count * s3_w1;
+    if (valid[3]) begin
+      s4_count <= s3_count;
+      s4_w0 <= s3_w0;
+      s4_w1 <= s3_w1;
+      s4_tc <= s3_tc;
+      s4_d0 <= s3_d0;
+      s4_d1 <= s3_d1;
+      s4_wbg <= s3_wbg;
+      s4_kmin <= s3_kmin;
+      s4_g0 <= shape[index0];
+      s4_g1 <= shape[index1];
+      s4_count_weight0 <= s3_count * s3_w0;
+      s4_count_weight1 <= s3_count * s3_w1;
+    end
   end
 
   // Form likelihoods (S5)
@@ -178,18 +189,20 @@ module quad_em
   logic [18:0]        s5_lbg;
 
   always_ff @(posedge clk) begin
-    s5_count <= s4_count;
-    s5_w0 <= s4_w0;
-    s5_w1 <= s4_w1;
-    s5_tc <= s4_tc;
-    s5_d0 <= s4_d0;
-    s5_d1 <= s4_d1;
-    s5_kmin <= s4_kmin;
-    s5_count_weight0 <= s4_count_weight0;
-    s5_count_weight1 <= s4_count_weight1;
-    s5_l0 <= s4_w0 * s4_g0;
-    s5_l1 <= s4_w1 * s4_g1;
-    s5_lbg <= s4_wbg * cfg_bg_level;
+    if (valid[4]) begin
+      s5_count <= s4_count;
+      s5_w0 <= s4_w0;
+      s5_w1 <= s4_w1;
+      s5_tc <= s4_tc;
+      s5_d0 <= s4_d0;
+      s5_d1 <= s4_d1;
+      s5_kmin <= s4_kmin;
+      s5_count_weight0 <= s4_count_weight0;
+      s5_count_weight1 <= s4_count_weight1;
+      s5_l0 <= s4_w0 * s4_g0;
+      s5_l1 <= s4_w1 * s4_g1;
+      s5_lbg <= s4_wbg * cfg_bg_level;
+    end
   end
 
   // Sum and find its leading bit (S6)
@@ -214,19 +227,21 @@ module quad_em
   logic [4:0]         s6_p;
 
   always_ff @(posedge clk) begin
-    s6_count <= s5_count;
-    s6_w0 <= s5_w0;
-    s6_w1 <= s5_w1;
-    s6_tc <= s5_tc;
-    s6_d0 <= s5_d0;
-    s6_d1 <= s5_d1;
-    s6_kmin <= s5_kmin;
-    s6_count_weight0 <= s5_count_weight0;
-    s6_count_weight1 <= s5_count_weight1;
-    s6_l0 <= s5_l0;
-    s6_l1 <= s5_l1;
-    s6_sum <= floored_sum;
-    s6_p <= msb_of_sum(floored_sum);
+    if (valid[5]) begin
+      s6_count <= s5_count;
+      s6_w0 <= s5_w0;
+      s6_w1 <= s5_w1;
+      s6_tc <= s5_tc;
+      s6_d0 <= s5_d0;
+      s6_d1 <= s5_d1;
+      s6_kmin <= s5_kmin;
+      s6_count_weight0 <= s5_count_weight0;
+      s6_count_weight1 <= s5_count_weight1;
+      s6_l0 <= s5_l0;
+      s6_l1 <= s5_l1;
+      s6_sum <= floored_sum;
+      s6_p <= msb_of_sum(floored_sum);
+    end
   end
 
   // Normalize the sum, form eta denominators (S7)
@@ -250,20 +265,22 @@ module quad_em
   logic [35:0]        s7_denominator1;
 
   always_ff @(posedge clk) begin
-    s7_count <= s6_count;
-    s7_w0 <= s6_w0;
-    s7_w1 <= s6_w1;
-    s7_tc <= s6_tc;
-    s7_d0 <= s6_d0;
-    s7_d1 <= s6_d1;
-    s7_kmin <= s6_kmin;
-    s7_l0 <= s6_l0;
-    s7_l1 <= s6_l1;
-    s7_p <= s6_p;
-    s7_x <= normalized_sum;
-    s7_y0 <= rt(normalized_sum[18:13]);
-    s7_denominator0 <= 36'(s6_count_weight0) * 36'(s6_sum) + {8'd0, s6_l0, 10'd0};
-    s7_denominator1 <= 36'(s6_count_weight1) * 36'(s6_sum) + {8'd0, s6_l1, 10'd0};
+    if (valid[6]) begin
+      s7_count <= s6_count;
+      s7_w0 <= s6_w0;
+      s7_w1 <= s6_w1;
+      s7_tc <= s6_tc;
+      s7_d0 <= s6_d0;
+      s7_d1 <= s6_d1;
+      s7_kmin <= s6_kmin;
+      s7_l0 <= s6_l0;
+      s7_l1 <= s6_l1;
+      s7_p <= s6_p;
+      s7_x <= normalized_sum;
+      s7_y0 <= rt(normalized_sum[18:13]);
+      s7_denominator0 <= 36'(s6_count_weight0) * 36'(s6_sum) + {8'd0, s6_l0, 10'd0};
+      s7_denominator1 <= 36'(s6_count_weight1) * 36'(s6_sum) + {8'd0, s6_l1, 10'd0};
+    end
   end
 
   // Take the Newton error, seed eta (S8)
@@ -297,22 +314,24 @@ module quad_em
   logic [15:0]        s8_ye1;
 
   always_ff @(posedge clk) begin
-    s8_count <= s7_count;
-    s8_w0 <= s7_w0;
-    s8_w1 <= s7_w1;
-    s8_tc <= s7_tc;
-    s8_d0 <= s7_d0;
-    s8_d1 <= s7_d1;
-    s8_kmin <= s7_kmin;
-    s8_l0 <= s7_l0;
-    s8_l1 <= s7_l1;
-    s8_p <= s7_p;
-    s8_y0 <= s7_y0;
-    s8_e <= seed_product[35:19];
-    s8_q0 <= q0;
-    s8_q1 <= q1;
-    s8_ye0 <= rt(normalized_denominator0[34:29]);
-    s8_ye1 <= rt(normalized_denominator1[34:29]);
+    if (valid[7]) begin
+      s8_count <= s7_count;
+      s8_w0 <= s7_w0;
+      s8_w1 <= s7_w1;
+      s8_tc <= s7_tc;
+      s8_d0 <= s7_d0;
+      s8_d1 <= s7_d1;
+      s8_kmin <= s7_kmin;
+      s8_l0 <= s7_l0;
+      s8_l1 <= s7_l1;
+      s8_p <= s7_p;
+      s8_y0 <= s7_y0;
+      s8_e <= seed_product[35:19];
+      s8_q0 <= q0;
+      s8_q1 <= q1;
+      s8_ye0 <= rt(normalized_denominator0[34:29]);
+      s8_ye1 <= rt(normalized_denominator1[34:29]);
+    end
   end
 
   // Refine the reciprocal (S9)
@@ -339,21 +358,23 @@ module quad_em
   logic [33:0]        s9_eta_product1;
 
   always_ff @(posedge clk) begin
-    s9_count <= s8_count;
-    s9_w0 <= s8_w0;
-    s9_w1 <= s8_w1;
-    s9_tc <= s8_tc;
-    s9_d0 <= s8_d0;
-    s9_d1 <= s8_d1;
-    s9_kmin <= s8_kmin;
-    s9_l0 <= s8_l0;
-    s9_l1 <= s8_l1;
-    s9_p <= s8_p;
-    s9_y1 <= newton_product[32:16];
-    s9_q0 <= s8_q0;
-    s9_q1 <= s8_q1;
-    s9_eta_product0 <= 34'(s8_l0) * 34'(s8_ye0);
-    s9_eta_product1 <= 34'(s8_l1) * 34'(s8_ye1);
+    if (valid[8]) begin
+      s9_count <= s8_count;
+      s9_w0 <= s8_w0;
+      s9_w1 <= s8_w1;
+      s9_tc <= s8_tc;
+      s9_d0 <= s8_d0;
+      s9_d1 <= s8_d1;
+      s9_kmin <= s8_kmin;
+      s9_l0 <= s8_l0;
+      s9_l1 <= s8_l1;
+      s9_p <= s8_p;
+      s9_y1 <= newton_product[32:16];
+      s9_q0 <= s8_q0;
+      s9_q1 <= s8_q1;
+      s9_eta_product0 <= 34'(s8_l0) * 34'(s8_ye0);
+      s9_eta_product1 <= 34'(s8_l1) * 34'(s8_ye1);
+    end
   end
 
   // Scale eta (S10)
@@ -381,18 +402,20 @@ module quad_em
   logic [10:0]        s10_eta1;
 
   always_ff @(posedge clk) begin
-    s10_count <= s9_count;
-    s10_w0 <= s9_w0;
-    s10_w1 <= s9_w1;
-    s10_tc <= s9_tc;
-    s10_d0 <= s9_d0;
-    s10_d1 <= s9_d1;
-    s10_kmin <= s9_kmin;
-    s10_p <= s9_p;
-    s10_r_product0 <= 35'(s9_l0) * 35'(s9_y1);
-    s10_r_product1 <= 35'(s9_l1) * 35'(s9_y1);
-    s10_eta0 <= eta0;
-    s10_eta1 <= eta1;
+    if (valid[9]) begin
+      s10_count <= s9_count;
+      s10_w0 <= s9_w0;
+      s10_w1 <= s9_w1;
+      s10_tc <= s9_tc;
+      s10_d0 <= s9_d0;
+      s10_d1 <= s9_d1;
+      s10_kmin <= s9_kmin;
+      s10_p <= s9_p;
+      s10_r_product0 <= 35'(s9_l0) * 35'(s9_y1);
+      s10_r_product1 <= 35'(s9_l1) * 35'(s9_y1);
+      s10_eta0 <= eta0;
+      s10_eta1 <= eta1;
+    end
   end
 
   // Scale responsibilities and seed (S11)
@@ -429,19 +452,21 @@ module quad_em
   logic [18:0]        s11_mu1;
 
   always_ff @(posedge clk) begin
-    s11_count <= s10_count;
-    s11_w0 <= s10_w0;
-    s11_w1 <= s10_w1;
-    s11_tc <= s10_tc;
-    s11_r0 <= seed0 ? SEED_R : r0;
-    s11_r1 <= seed1 ? SEED_R : r1;
-    s11_seed0 <= seed0;
-    s11_seed1 <= seed1;
-    s11_move_product0 <= $signed({1'b0, s10_eta0}) * s10_d0;
-    s11_move_product1 <= $signed({1'b0, s10_eta1}) * s10_d1;
-    // Rebuild the old positions from T and d, which saves carrying them down the pipeline
-    s11_mu0 <= {s10_tc, 5'd0} - 19'(s10_d0);
-    s11_mu1 <= {s10_tc, 5'd0} - 19'(s10_d1);
+    if (valid[10]) begin
+      s11_count <= s10_count;
+      s11_w0 <= s10_w0;
+      s11_w1 <= s10_w1;
+      s11_tc <= s10_tc;
+      s11_r0 <= seed0 ? SEED_R : r0;
+      s11_r1 <= seed1 ? SEED_R : r1;
+      s11_seed0 <= seed0;
+      s11_seed1 <= seed1;
+      s11_move_product0 <= $signed({1'b0, s10_eta0}) * s10_d0;
+      s11_move_product1 <= $signed({1'b0, s10_eta1}) * s10_d1;
+      // Rebuild the old positions from T and d, which saves carrying them down the pipeline
+      s11_mu0 <= {s10_tc, 5'd0} - 19'(s10_d0);
+      s11_mu1 <= {s10_tc, 5'd0} - 19'(s10_d1);
+    end
   end
 
   // Move the positions (S12)
@@ -475,13 +500,15 @@ module quad_em
   logic [18:0]        s12_mu1;
 
   always_ff @(posedge clk) begin
-    s12_count <= s11_count;
-    s12_w0 <= s11_w0;
-    s12_w1 <= s11_w1;
-    s12_u0 <= weight_error0 * $signed({1'b0, step_size});
-    s12_u1 <= weight_error1 * $signed({1'b0, step_size});
-    s12_mu0 <= s11_seed0 ? {s11_tc, 5'd0} : (s11_r0 == 11'd0) ? s11_mu0 : clamped0;
-    s12_mu1 <= s11_seed1 ? {s11_tc, 5'd0} : (s11_r1 == 11'd0) ? s11_mu1 : clamped1;
+    if (valid[11]) begin
+      s12_count <= s11_count;
+      s12_w0 <= s11_w0;
+      s12_w1 <= s11_w1;
+      s12_u0 <= weight_error0 * $signed({1'b0, step_size});
+      s12_u1 <= weight_error1 * $signed({1'b0, step_size});
+      s12_mu0 <= s11_seed0 ? {s11_tc, 5'd0} : (s11_r0 == 11'd0) ? s11_mu0 : clamped0;
+      s12_mu1 <= s11_seed1 ? {s11_tc, 5'd0} : (s11_r1 == 11'd0) ? s11_mu1 : clamped1;
+    end
   end
 
   // Step weights into the write register (S13)

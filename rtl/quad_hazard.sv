@@ -15,6 +15,7 @@ module quad_hazard (
 
   output logic        s1_valid,
   output logic [9:0]  s1_pixel,
+  output logic        s2_valid,
   output logic        s3_valid,
   output logic [9:0]  s3_pixel,
   output logic [13:0] s3_time,
@@ -43,17 +44,23 @@ module quad_hazard (
     end
   end
 
-  // pixel and time of each stage
+  // pixel and time of each stage, loaded with the valid of the stage before
   always_ff @(posedge clk) begin
     if (pop) begin
       pixel[1] <= head[9:0];
       time_s1 <= head[23:10];
     end
     for (int i = 2; i <= LAST_CHECKED; i++) begin
-      pixel[i] <= pixel[i-1];
+      if (valid[i-1]) begin
+        pixel[i] <= pixel[i-1];
+      end
     end
-    time_s2 <= time_s1;
-    s3_time <= time_s2;
+    if (valid[1]) begin
+      time_s2 <= time_s1;
+    end
+    if (valid[2]) begin
+      s3_time <= time_s2;
+    end
   end
 
   // Compare the head in the A cycle with S1 to S9, which are S2 to S10 in
@@ -88,14 +95,17 @@ module quad_hazard (
       end else if (write_valid) begin
         forward_live <= 1'b1;
       end
-      s3_forward <= valid[2] && (write_valid || forward_live) && (write_pixel == pixel[2]);
-      s3_bank1 <= pixel[2][0];
-      s3_lane <= pixel[2][1:0];
+      if (valid[2]) begin
+        s3_forward <= (write_valid || forward_live) && (write_pixel == pixel[2]);
+        s3_bank1 <= pixel[2][0];
+        s3_lane <= pixel[2][1:0];
+      end
     end
   end
 
   assign s1_valid = valid[1];
   assign s1_pixel = pixel[1];
+  assign s2_valid = valid[2];
   assign s3_valid = valid[3];
   assign s3_pixel = pixel[3];
   assign empty = !(|valid);

@@ -5,6 +5,7 @@ module quad_offset (
 
   input  logic       read,
   input  logic [9:0] read_pixel,
+  input  logic       read_done,
   input  logic [1:0] select,
   output logic [7:0] offset,
 
@@ -42,9 +43,11 @@ module quad_offset (
     .rdata (rdata)
   );
 
-  // capture at the macro, select the byte in S3
+  // capture at the macro in the cycle after the read, select the byte in S3
   always_ff @(posedge clk) begin
-    capture <= rdata;
+    if (read_done) begin
+      capture <= rdata;
+    end
   end
 
   always_comb begin

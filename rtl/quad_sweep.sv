@@ -125,9 +125,11 @@ module quad_sweep #(
   end
 
   always_ff @(posedge clk) begin
-    found <= pass0 || pass1;
-    found_position <= position;
-    found_confidence <= confidence;
+    if (first || second) begin
+      found <= pass0 || pass1;
+      found_position <= position;
+      found_confidence <= confidence;
+    end
   end
 
   assign rounded = 15'(({1'b0, found_position} + 20'd16) >> 5);
