@@ -83,12 +83,19 @@ module quad_ctrl (
     end
   end
 
+  // Take the fields only while their request is high. The handshake holds
+  // them until the acknowledge, so they are loaded whenever the captured
+  // request is read, and they are x only before the first request.
   always_ff @(posedge clk) begin
-    frm_cmd_r <= frm_cmd;
-    frm_mark_r <= frm_mark;
-    cfg_sel_r <= cfg_sel;
-    cfg_addr_r <= cfg_addr;
-    cfg_data_r <= cfg_data;
+    if (frm_req) begin
+      frm_cmd_r <= frm_cmd;
+      frm_mark_r <= frm_mark;
+    end
+    if (cfg_req) begin
+      cfg_sel_r <= cfg_sel;
+      cfg_addr_r <= cfg_addr;
+      cfg_data_r <= cfg_data;
+    end
   end
 
   // A and B cycles
