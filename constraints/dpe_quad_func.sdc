@@ -70,9 +70,13 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_tdc]
 # Asynchronous resets
 # The raw resets are released through synchronizers inside. Each gets a
 # bound of one clk_core period from the edge and no hold check.
+# Synthesis times them as plain inputs of one period instead, because it
+# gates no enable that a register cleared through an exception computes.
 set async_inputs [get_ports {rst_core_n rst_tdc_n}]
 set_input_delay -clock clk_core 0.0 $async_inputs
-set_max_delay $core_period -ignore_clock_latency -from $async_inputs
+if {![info exists ::SYNTHESIS_RUN]} {
+    set_max_delay $core_period -ignore_clock_latency -from $async_inputs
+}
 set_false_path -hold -from $async_inputs
 
 # Test controls outside sign-off
@@ -82,6 +86,8 @@ set_false_path -hold -from $async_inputs
 set static_inputs [get_ports {scan_en test_mode}]
 set_input_delay -clock clk_core 0.0 $static_inputs
 if {!([info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)])} {
-    set_max_delay $core_period -ignore_clock_latency -from $static_inputs
+    if {![info exists ::SYNTHESIS_RUN]} {
+        set_max_delay $core_period -ignore_clock_latency -from $static_inputs
+    }
     set_false_path -hold -from $static_inputs
 }
