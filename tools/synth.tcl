@@ -22,6 +22,8 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # Read the design and its constraints
 read_rtl -top $top {*}$::env(RTL_FILES)
 link_design $top
+# Tell the constraints that synthesis reads them
+set ::SYNTHESIS_RUN 1
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FILE)
 
 # Keep the instantiated clock cells
