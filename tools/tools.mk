@@ -6,8 +6,8 @@ THREADS ?= 4
 SYNTH_SCRIPT := tools/synth.tcl
 
 # Barred cells and the inferred clock gate, the same for every synthesis call
-SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
-SYNTH_CLOCK_GATE :=
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf*
+SYNTH_CLOCK_GATE := sg13g2_slgcp_1
 SYNTH_CLOCK_GATE_MIN_BITS := 4
 synth_env = DONT_USE_CELLS="$(SYNTH_DONT_USE)" CLOCK_GATE_CELL="$(SYNTH_CLOCK_GATE)" \
     CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS)
