@@ -94,3 +94,8 @@ reason = "the test-mode bypass acts only in shift mode, which the scan shift sim
 module = "quad_ctrl"
 text = ["default: ;"]
 reason = "the state register takes only the listed codes"
+
+# Workload power of release 1.2, at the typical corner (release 1.1: 21.69 mW)
+[[goal]]
+figure = "power_mw"
+max = 15.0

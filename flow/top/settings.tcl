@@ -78,7 +78,9 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_buffer_distance 500
-set cts_max_skew 0.3
+# The partitions' gated trees spread their flops by 0.21 ns, so the top's own
+# tree is held to 0.15 ns to keep clk_core within 0.6 ns over all levels.
+set cts_max_skew 0.15
 set hold_margin 0.1
 # Short trees delayed at their mux to within this of clk_core's flops (ns),
 # each up to a latency limit: clock, root mux, limit
