@@ -445,10 +445,42 @@ Points to note
 Gating plan
 -----------
 
-The gating plan follows in the next part of this record.
+The tables point at three groups in the partition: the EM pipeline registers
+``s3_*`` to ``s12_*`` and the pixel carry (1,176 bits, 5.48 mW, loaded every
+cycle while the stage valids are high in about 4.4% of cycles), the shape
+table ``u_em.shape`` (512 bits, 2.58 mW, written only by configuration) and
+the FIFO memory ``u_fifo.mem`` (768 bits, 2.63 mW, written once per event).
+The pipeline registers get the load condition that the function already
+implies, the valid of the stage that writes them, and synthesis infers a
+latch-based gate (``sg13g2_slgcp_1``) on every enable of four bits or more.
+At the top, the largest groups are ``u_perf.pop_time``, ``u_hdr_fifo.entry``,
+the depth writer's SRAM staging registers and the sequencer's and register
+file's enabled registers. The plan and its review are in the design document
+"Register clock gating", and run record gate-01 lists every change.
 
 Estimate after the clock tree
 -----------------------------
 
-The estimate that adds the clock-tree leaves to the register part follows in
-the next part of this record.
+A synthesized netlist has ideal clocks and leaves out the clock tree, which
+takes 6.81 mW of the partition's 21.69 mW. The estimate is therefore made on
+the database after the clock-tree stage (7_cts), with wires estimated from
+placement, at the typical corner, and with the activity of a gate-level run of
+the workload on that stage's own netlist (the sign-off's activity step run on
+the 7_cts DEF). flow/common/power_estimate.tcl computes it with the power
+analysis of OpenROAD, as the sign-off does, since the layout tool's own power
+report gave release 1.1's flops half the sign-off's figure.
+
+Run on release 1.1's final partition with its sign-off activity, the method
+gives 22.2 mW against the sign-off's 21.69 mW, so it reads about 2% high.
+
+=======================================  ===========  =========  ==========  =======
+partition database                       registers    clock      rest        total
+=======================================  ===========  =========  ==========  =======
+release 1.1, final (method check)        13.8 mW      7.26 mW    1.09 mW     22.2 mW
+gated RTL, 7_cts (481 gates, 2,234 bits) 4.03 mW      5.73 mW    1.08 mW     10.8 mW
+=======================================  ===========  =========  ==========  =======
+
+The estimate puts the partition at 10.8 mW, under the release's target of
+15.0 mW, which went into the partition's sign-off configuration as its power
+goal. The gated partition's first sign-off power run gave 10.49 mW (run
+record gate-01).
