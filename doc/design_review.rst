@@ -467,3 +467,152 @@ presetn     reset_apb     reset_apb    reset_apb
 ==========  ============  ===========  ===============================
 
 Every run passes at both levels in the sign-off's bench check.
+
+Release 1.2
+-----------
+
+Release 1.2 gates register clocks at both levels (design document "Register
+clock gating", run records power-01 and gate-01). The plan was read once
+against the requirements before it was written down, which gave U1 to U5, and
+then reviewed by a reader with no part in it, which gave G1 to G9. Trial
+syntheses and layouts of the gated RTL gave H1 and H2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - U1
+     - Inferred gates are barred by don't-use, and once freed, synthesis ties
+       their test enable low. A FIFO entry whose enable decodes the write
+       pointer is then clocked on only some shift cycles, so its chain
+       breaks.
+     - serious
+     - The cell is freed in every synthesis call in one commit, and the scan
+       stage wires each tied test enable to ``scan_en``. The partition's
+       stitch follows a gate through its clock pin (a gate enabled by a port
+       had sent its flops to no chain) and stops on a flop that no chain
+       takes.
+     - ``make check-clock-gates`` (fails on a copy with one enable tied low),
+       ``make check-scan-shift``
+   * - U2
+     - clk_ro has 0.183 ns of insertion budget left, and one gate with its
+       leaf buffers costs about 0.26 ns at the slow corner.
+     - serious
+     - No register gate is clocked by clk_ro.
+     - ``make check-clock-gates`` fails on a gate behind clk_ro other than
+       its stop gate; ``make check-clocks`` clk_ro insertion
+   * - U3
+     - After the fold of release 1.1, the top's crossing list named
+       ``u_perf.u_meter_*.update`` and the old latency registers, which no
+       longer exist, and make signoff ran checks that read the ECO's build.
+     - minor
+     - The crossing list names the new meter registers, and the ECO's build,
+       configuration and layout-digest check left make signoff.
+     - ``signoff run signoff/dpe_top.toml --only crossings`` on the folded
+       sources: pass
+   * - U4
+     - A power estimate from a synthesized netlist has ideal clocks and
+       leaves out most of the 6.81 mW of clock-tree power.
+     - minor
+     - The estimate is made on the 7_cts database with the activity of that
+       netlist, by the sign-off's power analysis.
+     - run record power-01 (method within 2% on release 1.1)
+   * - U5
+     - A stuck enable of a pure power enable changes no output, and the held
+       testbench cannot change, so new enables could drop the mutant score
+       below its bar.
+     - serious
+     - Load conditions keep to valids that the function already has, and the
+       mutant check runs on the gated RTL at both levels before the first
+       layout.
+     - ``signoff run --only mutants`` on the gated RTL, both levels (run
+       record gate-01)
+   * - G1
+     - Synthesis gated 552 of the partition's 3,162 bits, left
+       ``u_fifo.mem`` ungated, and a register enabled by a port loses its
+       multiplexer, so that gate carries the function.
+     - serious
+     - Run record gate-01 counts the gated bits per group from the netlist,
+       and every gate enable is timed as a functional check. The FIFO memory
+       stays ungated (H1).
+     - run record gate-01, sign-off slack of both levels
+   * - G2
+     - Synthesis would gate clk_ro registers with enables
+       (``u_readout.entry``, ``u_perf.u_meter_ro`` stamps), against the clk_ro
+       budget.
+     - serious
+     - As U2.
+     - as U2
+   * - G3
+     - A trial with 17% of the partition gated raised clk_core skew over
+       every level from 0.174 to 0.395 ns, and the partition's tree has no
+       skew bound.
+     - serious
+     - The top's tree is held to 0.15 ns of skew. A bound of 0.15 ns on the
+       partition's tree broke the 5.1 ns insertion limit and was not taken.
+     - ``make check-clocks``, ``make check-flat-timing`` (run record gate-01)
+   * - G4
+     - Gate enables at the top that come from partition outputs get half a
+       cycle, and the check is at the gate's clock pin, which arrives before
+       its flops.
+     - minor
+     - The top's gate enables come from registers of their own unit.
+     - sign-off slack of ``dpe_top``, ``make check-flat-timing``
+   * - G5
+     - The port budgets count from the mean clock arrival, which moves when
+       the partitions' flops sit behind gates, so paths to the stop gates'
+       enables and the published arrivals change.
+     - minor
+     - The integration notes give the arrivals of release 1.2.
+     - ``make check-flat-timing``, ``make check-liberty``, integration notes
+   * - G6
+     - The rule "the valid of the stage that writes it" is wrong for
+       ``bank_capture`` (also read by the sweep) and for the control capture
+       registers (their strobes come a cycle late).
+     - minor
+     - ``bank_capture`` loads on ``s2_valid || sweep_write``, the sweep's
+       result on ``first || second``, the control fields on ``frm_req`` and
+       ``cfg_req``.
+     - sign-off testbench, ``make check-stop-restart``, ``make check-xprop``
+   * - G7
+     - ``check-clock-gates`` wanted at least one partition gate while
+       gating was off, so make signoff failed at that commit.
+     - minor
+     - The minimum follows the synthesis setting.
+     - ``make check-clock-gates``
+   * - G8
+     - The plan said capture patterns test the enables, but no capture
+       patterns are delivered.
+     - minor
+     - The plan says what covers the enables and that a gate enable stuck at
+       1 is seen by no test.
+     - open item in the README
+   * - G9
+     - The plan said crossing registers load only on their event, which is
+       false for ``u_fifo.rd_gray``, ``u_ovf.count_gray`` and others.
+     - minor
+     - The plan names them.
+     - none needed
+   * - H1
+     - Synthesis infers no gate on an enable computed by a register whose
+       clear comes through the test-mode reset bypass from a port with a
+       max-delay exception, so with the load conditions in the partition
+       gated 51 bits.
+     - serious
+     - Synthesis reads the raw resets and free test controls as plain
+       inputs of one period, and layout and sign-off keep the exception. The
+       FIFO write side still gets no gate, because its enable also reads
+       the read-pointer synchronizer.
+     - synthesis log: 481 gates for 2,234 bits; ``check-equiv-quad``
+   * - H2
+     - Synthesis infers no gate at the top, whose registers are all behind
+       the clock cells of ``dpe_clkrst``.
+     - serious
+     - The top's gates are written into its RTL as ``dpe_clk_gate``
+       instances with ``scan_en`` on the test enable.
+     - ``make check-clock-gates``, ``check-equiv-top``
