@@ -15,10 +15,14 @@ module dpe_depth_wr (
 );
 
   logic [3:0][9:0] result_index;
+  logic [3:0]      result_write;
 
   // Results are taken only after a passed gated edge, so a result frozen
-  // by a stopped partition clock is written once. The write fields load
-  // every cycle, which keeps the partition outputs off a wide enable.
+  // by a stopped partition clock is written once.
+  assign result_write = res_valid & taken & {4{write_enable && !sweep_start}};
+
+  // The address, data and mask load only with a write, since the SRAM
+  // reads them only while its chip enable is high.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_index <= '0;
@@ -28,10 +32,12 @@ module dpe_depth_wr (
       sram_mask    <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
-        sram_write[q] <= res_valid[q] && taken[q] && write_enable && !sweep_start;
-        sram_addr[q]  <= result_index[q][9:1];
-        sram_data[q]  <= {res_data[q], res_data[q]};
-        sram_mask[q]  <= result_index[q][0] ? 32'hffff_0000 : 32'h0000_ffff;
+        sram_write[q] <= result_write[q];
+        if (result_write[q]) begin
+          sram_addr[q] <= result_index[q][9:1];
+          sram_data[q] <= {res_data[q], res_data[q]};
+          sram_mask[q] <= result_index[q][0] ? 32'hffff_0000 : 32'h0000_ffff;
+        end
 
         if (sweep_start) result_index[q] <= '0;
         else if (res_valid[q] && taken[q]) result_index[q] <= result_index[q] + 10'd1;
