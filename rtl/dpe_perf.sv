@@ -142,7 +142,7 @@ module dpe_perf (
           tail[q] <= tail[q] + 3'd1;
         end
         if (pull_ok) head[q] <= head[q] + 3'd1;
-        in_flight[q] <= in_flight[q] + {3'd0, push_ok} - {3'd0, pull_ok};
+        if (push_ok || pull_ok) in_flight[q] <= in_flight[q] + {3'd0, push_ok} - {3'd0, pull_ok};
 
         if (clear) latency[q] <= '0;
         else if (pull_ok && distance > {3'd0, latency[q]}) latency[q] <= (distance > 8'd31) ? 5'd31 : distance[4:0];
