@@ -109,12 +109,17 @@ module dpe_readout (
       hdr_loaded      <= loaded_next;
       word            <= word_next;
       depth_hdr_valid <= loaded_next && !stop_sync;
-      case (word_next)
-        2'd0:    depth_hdr_data <= hdr_data[31:0];
-        2'd1:    depth_hdr_data <= hdr_data[63:32];
-        default: depth_hdr_data <= hdr_data[95:64];
-      endcase
       depth_hdr_last  <= word_next == 2'd2;
+
+      // Load the word only while a header is held, because the FIFO entry
+      // is read only below the synchronized write pointer.
+      if (loaded_next) begin
+        case (word_next)
+          2'd0:    depth_hdr_data <= hdr_data[31:0];
+          2'd1:    depth_hdr_data <= hdr_data[63:32];
+          default: depth_hdr_data <= hdr_data[95:64];
+        endcase
+      end
 
       if (state == IDLE && hdr_valid) begin
         state <= HEADER;
