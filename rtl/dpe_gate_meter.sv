@@ -10,6 +10,8 @@ module dpe_gate_meter (
 
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        clearing,
+  input  logic        scan_en,
   input  logic        stop,
   input  logic [3:0]  cycle_gray,
   input  logic [3:0]  cycle_count,
@@ -43,6 +45,7 @@ module dpe_gate_meter (
   logic [12:0] restart_count;
   logic [11:0] stop_latency;
   logic [11:0] restart_latency;
+  logic        latency_clk;
 
   function automatic logic [3:0] gray_to_binary(logic [3:0] gray);
     return {gray[3], ^gray[3:2], ^gray[3:1], ^gray[3:0]};
@@ -126,17 +129,15 @@ module dpe_gate_meter (
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      ctrl_prev       <= 1'b0;
-      stop_count      <= '0;
-      restart_count   <= '0;
-      stop_taken      <= 1'b0;
-      restart_taken   <= 1'b0;
-      stop_due        <= 1'b0;
-      restart_due     <= 1'b0;
-      stop_held       <= '0;
-      restart_held    <= '0;
-      stop_latency    <= '0;
-      restart_latency <= '0;
+      ctrl_prev     <= 1'b0;
+      stop_count    <= '0;
+      restart_count <= '0;
+      stop_taken    <= 1'b0;
+      restart_taken <= 1'b0;
+      stop_due      <= 1'b0;
+      restart_due   <= 1'b0;
+      stop_held     <= '0;
+      restart_held  <= '0;
     end else begin
       ctrl_prev     <= stop;
       stop_count    <= (stop && !ctrl_prev) ? 13'd1 : count_up(stop_count);
@@ -148,6 +149,24 @@ module dpe_gate_meter (
       restart_due   <= toggle_sync[1] != restart_taken;
       if (toggle_sync[0] != stop_taken) stop_held <= stop_stamp;
       if (toggle_sync[1] != restart_taken) restart_held <= restart_stamp;
+    end
+  end
+
+  // latencies
+  // The gate also opens while the partitions clear after a reset, so that
+  // a simulation that starts in reset still clocks the reset value in.
+  dpe_clk_gate u_gate_latency (
+    .clk       (core_clk),
+    .enable    (stop_due || restart_due || clearing),
+    .scan_en   (scan_en),
+    .gated_clk (latency_clk)
+  );
+
+  always_ff @(posedge latency_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stop_latency    <= '0;
+      restart_latency <= '0;
+    end else begin
       if (stop_due) stop_latency <= corrected(stop_count, stop_held, cycle_count);
       if (restart_due) restart_latency <= corrected(restart_count, restart_held, cycle_count);
     end

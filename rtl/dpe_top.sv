@@ -283,6 +283,8 @@ module dpe_top (
     .quad_enable    (quad_enable),
     .quad_waiting   (quad_waiting),
     .quad_stop      (quad_stop),
+    .clearing       (clearing),
+    .scan_en        (scan_en),
     .tdc_clk        (tdc_root_clk),
     .tdc_rst_n      (tdc_rst_n),
     .core_tdc_rst_n (core_tdc_rst_n),
