@@ -5,6 +5,7 @@ module dpe_hdr_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
+  input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] wr_data,
   output logic             full,
@@ -26,6 +27,7 @@ module dpe_hdr_fifo #(
   logic [1:0]       wr_gray_sync;
   logic [1:0]       wr_bin_next;
   logic [1:0]       rd_bin_next;
+  logic             entry_clk;
 
   // write side
   assign full        = wr_gray == (rd_gray_sync ^ 2'b11);
@@ -41,7 +43,16 @@ module dpe_hdr_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  // The pointers stay on the ungated clock, since the read side
+  // synchronizes the Gray one.
+  dpe_clk_gate u_gate_entry (
+    .clk       (wr_clk),
+    .enable    (push),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (push && !full) entry[wr_bin[0]] <= wr_data;
   end
 

@@ -327,6 +327,7 @@ module dpe_top (
   dpe_hdr_fifo #(.WIDTH(96)) u_hdr_fifo (
     .wr_clk      (core_clk),
     .wr_rst_n    (core_ro_rst_n),
+    .scan_en     (scan_en),
     .push        (hdr_push),
     .wr_data     (hdr_data),
     .full        (),
