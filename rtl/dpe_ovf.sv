@@ -7,6 +7,8 @@ module dpe_ovf (
 
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             clearing,
+  input  logic             scan_en,
   input  logic             snap,
   output logic [3:0][15:0] total,
   output logic [3:0][15:0] delta
@@ -17,6 +19,7 @@ module dpe_ovf (
   logic [3:0][15:0] gray_sync;
   logic [3:0][15:0] total_next;
   logic [3:0][15:0] last;
+  logic             snapshot_clk;
 
   // count on the gated clk_tdc
   always_ff @(posedge tdc_clk or negedge tdc_rst_n) begin
@@ -41,19 +44,30 @@ module dpe_ovf (
     end
   end
 
-  // snapshot at frame end
+  // binary count
   always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) total <= '0;
+    else total <= total_next;
+  end
+
+  // snapshot at frame end
+  // The gate also opens while the partitions clear after a reset, so that
+  // a simulation that starts in reset still clocks the reset values in.
+  dpe_clk_gate u_gate_snapshot (
+    .clk       (core_clk),
+    .enable    (snap || clearing),
+    .scan_en   (scan_en),
+    .gated_clk (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      total <= '0;
       last  <= '0;
       delta <= '0;
-    end else begin
-      total <= total_next;
-      if (snap) begin
-        for (int q = 0; q < 4; q++) begin
-          delta[q] <= total[q] - last[q];
-          last[q]  <= total[q];
-        end
+    end else if (snap) begin
+      for (int q = 0; q < 4; q++) begin
+        delta[q] <= total[q] - last[q];
+        last[q]  <= total[q];
       end
     end
   end

@@ -265,6 +265,8 @@ module dpe_top (
     .stat_ovf   (stat_ovf),
     .core_clk   (core_clk),
     .core_rst_n (core_tdc_rst_n),
+    .clearing   (clearing),
+    .scan_en    (scan_en),
     .snap       (ovf_snap),
     .total      (overflow),
     .delta      (overflow_delta)
