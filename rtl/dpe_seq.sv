@@ -5,6 +5,7 @@ module dpe_seq (
   input  logic            rst_n,
   input  logic            ptr_rst_n,
   input  logic            buffer_rst_n,
+  input  logic            scan_en,
 
   input  logic            frame_start,
   input  logic            frame_end,
@@ -64,6 +65,8 @@ module dpe_seq (
   logic            done_sync;
   logic            done_prev;
   logic [4:0]      flush_wait;
+  logic            records_clk;
+  logic            command_clk;
 
   // write pointers
   // Reset with either core or clk_tdc reset, because a clk_tdc reset moves
@@ -120,26 +123,16 @@ module dpe_seq (
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state                <= IDLE;
-      start_pending        <= '0;
-      end_pending          <= '0;
-      end_done             <= '0;
-      start_mark           <= '0;
-      end_mark             <= '0;
-      kept_start           <= 1'b0;
-      kept_mark            <= '0;
-      write_frame          <= 1'b0;
-      ovf_snap             <= 1'b0;
-      sweep_start          <= 1'b0;
-      hdr_push             <= 1'b0;
-      hdr_data             <= '0;
-      ignored_edges        <= '0;
-      frames_ended         <= '0;
-      frames_dropped       <= '0;
-      dropped_since_header <= '0;
-      frm_req              <= '0;
-      frm_cmd              <= '0;
-      frm_mark             <= '0;
+      state         <= IDLE;
+      start_pending <= '0;
+      end_pending   <= '0;
+      end_done      <= '0;
+      kept_start    <= 1'b0;
+      write_frame   <= 1'b0;
+      ovf_snap      <= 1'b0;
+      sweep_start   <= 1'b0;
+      hdr_push      <= 1'b0;
+      frm_req       <= '0;
     end else begin
       ovf_snap    <= 1'b0;
       sweep_start <= 1'b0;
@@ -148,56 +141,31 @@ module dpe_seq (
       case (state)
         IDLE: begin
           if (start_edge) begin
-            start_mark    <= wr_ptr;
             start_pending <= 4'b1111;
             state         <= OPEN;
           end
-          if (end_edge && ignored_edges != 16'hffff) ignored_edges <= ignored_edges + 16'd1;
         end
 
         OPEN: begin
           if (end_edge) begin
-            end_mark    <= wr_ptr;
             end_pending <= 4'b1111;
             write_frame <= !buffer_full;
             ovf_snap    <= 1'b1;
             sweep_start <= 1'b1;
             state       <= ENDING;
           end
-          if (start_edge && ignored_edges != 16'hffff) ignored_edges <= ignored_edges + 16'd1;
         end
 
         default: begin
-          if (start_edge && !kept_start) begin
-            kept_start <= 1'b1;
-            kept_mark  <= wr_ptr;
-          end
-
-          if ((start_edge && kept_start) || end_edge) begin
-            if (ignored_edges != 16'hffff) ignored_edges <= ignored_edges + 16'd1;
-          end
+          if (start_edge && !kept_start) kept_start <= 1'b1;
 
           if (end_done == 4'b1111) begin
-            end_done     <= '0;
-            frames_ended <= frames_ended + 16'd1;
-            write_frame  <= 1'b0;
+            end_done    <= '0;
+            write_frame <= 1'b0;
 
-            if (write_frame) begin
-              hdr_push             <= 1'b1;
-              hdr_data[15:0]       <= frames_ended;
-              hdr_data[31:16]      <= dropped_since_header;
-              hdr_data[47:32]      <= ovf_delta[0];
-              hdr_data[63:48]      <= ovf_delta[1];
-              hdr_data[79:64]      <= ovf_delta[2];
-              hdr_data[95:80]      <= ovf_delta[3];
-              dropped_since_header <= '0;
-            end else begin
-              frames_dropped       <= frames_dropped + 16'd1;
-              dropped_since_header <= dropped_since_header + 16'd1;
-            end
+            if (write_frame) hdr_push <= 1'b1;
 
             if (kept_start || start_edge) begin
-              start_mark    <= kept_start ? kept_mark : wr_ptr;
               start_pending <= 4'b1111;
               kept_start    <= 1'b0;
               state         <= OPEN;
@@ -212,15 +180,7 @@ module dpe_seq (
       // A start is acknowledged before the same partition is sent its end.
       for (int q = 0; q < 4; q++) begin
         if (!frm_req[q] && !frm_ack[q]) begin
-          if (start_pending[q]) begin
-            frm_req[q]  <= 1'b1;
-            frm_cmd[q]  <= 1'b0;
-            frm_mark[q] <= start_mark[q];
-          end else if (end_pending[q]) begin
-            frm_req[q]  <= 1'b1;
-            frm_cmd[q]  <= 1'b1;
-            frm_mark[q] <= end_mark[q];
-          end
+          if (start_pending[q] || end_pending[q]) frm_req[q] <= 1'b1;
         end else if (frm_req[q] && frm_ack[q]) begin
           frm_req[q] <= 1'b0;
           if (frm_cmd[q]) begin
@@ -228,6 +188,97 @@ module dpe_seq (
             end_done[q]    <= 1'b1;
           end else begin
             start_pending[q] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // frame marks, counts and header
+  // Each of these loads on a frame edge or while the partitions report
+  // their ends. Both gates also open while the partitions clear after a
+  // reset, so that a simulation that starts in reset still clocks the reset
+  // values in.
+  dpe_clk_gate u_gate_records (
+    .clk       (clk),
+    .enable    (start_edge || end_edge || (|end_done) || clearing),
+    .scan_en   (scan_en),
+    .gated_clk (records_clk)
+  );
+
+  always_ff @(posedge records_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_mark           <= '0;
+      end_mark             <= '0;
+      kept_mark            <= '0;
+      hdr_data             <= '0;
+      ignored_edges        <= '0;
+      frames_ended         <= '0;
+      frames_dropped       <= '0;
+      dropped_since_header <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_edge) start_mark <= wr_ptr;
+          if (end_edge && ignored_edges != 16'hffff) ignored_edges <= ignored_edges + 16'd1;
+        end
+
+        OPEN: begin
+          if (end_edge) end_mark <= wr_ptr;
+          if (start_edge && ignored_edges != 16'hffff) ignored_edges <= ignored_edges + 16'd1;
+        end
+
+        default: begin
+          if (start_edge && !kept_start) kept_mark <= wr_ptr;
+
+          if ((start_edge && kept_start) || end_edge) begin
+            if (ignored_edges != 16'hffff) ignored_edges <= ignored_edges + 16'd1;
+          end
+
+          if (end_done == 4'b1111) begin
+            frames_ended <= frames_ended + 16'd1;
+
+            if (write_frame) begin
+              hdr_data[15:0]       <= frames_ended;
+              hdr_data[31:16]      <= dropped_since_header;
+              hdr_data[47:32]      <= ovf_delta[0];
+              hdr_data[63:48]      <= ovf_delta[1];
+              hdr_data[79:64]      <= ovf_delta[2];
+              hdr_data[95:80]      <= ovf_delta[3];
+              dropped_since_header <= '0;
+            end else begin
+              frames_dropped       <= frames_dropped + 16'd1;
+              dropped_since_header <= dropped_since_header + 16'd1;
+            end
+
+            if (kept_start || start_edge) start_mark <= kept_start ? kept_mark : wr_ptr;
+          end
+        end
+      endcase
+    end
+  end
+
+  // command fields
+  dpe_clk_gate u_gate_commands (
+    .clk       (clk),
+    .enable    ((|start_pending) || (|end_pending) || clearing),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frm_cmd  <= '0;
+      frm_mark <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (!frm_req[q] && !frm_ack[q]) begin
+          if (start_pending[q]) begin
+            frm_cmd[q]  <= 1'b0;
+            frm_mark[q] <= start_mark[q];
+          end else if (end_pending[q]) begin
+            frm_cmd[q]  <= 1'b1;
+            frm_mark[q] <= end_mark[q];
           end
         end
       end

@@ -228,6 +228,7 @@ module dpe_top (
     .rst_n          (core_rst_n),
     .ptr_rst_n      (core_tdc_rst_n),
     .buffer_rst_n   (core_ro_rst_n),
+    .scan_en        (scan_en),
     .frame_start    (frame_start),
     .frame_end      (frame_end),
     .quad_stop      (quad_stop),
