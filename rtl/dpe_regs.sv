@@ -15,6 +15,7 @@ module dpe_regs (
 
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   output logic [3:0]       quad_stop,
   output logic             tdc_stop,
@@ -86,6 +87,7 @@ module dpe_regs (
   logic        cfg_em;
   logic [1:0]  running_sync;
   logic [7:0][23:0] latency_table;
+  logic        settings_clk;
 
   assign latency_table = {48'd0, clock_latency};
 
@@ -197,13 +199,7 @@ module dpe_regs (
       ack         <= 1'b0;
       read_data   <= '0;
       ctrl        <= '0;
-      bg_level    <= 8'd8;
-      shape_shift <= 3'd3;
-      threshold   <= 10'd128;
       table_index <= '0;
-      table_quad  <= '0;
-      table_all   <= 1'b0;
-      table_shape <= 1'b0;
       perf_clear  <= 1'b0;
       cfg_req     <= '0;
       cfg_sel     <= '0;
@@ -227,9 +223,6 @@ module dpe_regs (
                 A_CTRL: ctrl <= request_data[5:0];
 
                 A_EM_CFG: begin
-                  bg_level    <= request_data[7:0];
-                  shape_shift <= request_data[10:8];
-                  threshold   <= request_data[25:16];
                   cfg_em      <= 1'b1;
                   cfg_mask    <= 4'b1111;
                   cfg_req     <= 4'b1111;
@@ -241,12 +234,7 @@ module dpe_regs (
                   core_state  <= C_CONFIG;
                 end
 
-                A_TBL_ADDR: begin
-                  table_index <= request_data[9:0];
-                  table_quad  <= request_data[11:10];
-                  table_all   <= request_data[12];
-                  table_shape <= request_data[13];
-                end
+                A_TBL_ADDR: table_index <= request_data[9:0];
 
                 A_TBL_DATA: begin
                   cfg_em     <= 1'b0;
@@ -296,6 +284,44 @@ module dpe_regs (
             core_state <= C_IDLE;
           end
         end
+      endcase
+    end
+  end
+
+  // EM settings and table address
+  // These load only in an access, while the synchronized request is high.
+  // The gate also opens while the partitions clear after a reset, so that
+  // a simulation that starts in reset still clocks the reset values in.
+  dpe_clk_gate u_gate_settings (
+    .clk       (core_clk),
+    .enable    (request_sync || clearing),
+    .scan_en   (scan_en),
+    .gated_clk (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bg_level    <= 8'd8;
+      shape_shift <= 3'd3;
+      threshold   <= 10'd128;
+      table_quad  <= '0;
+      table_all   <= 1'b0;
+      table_shape <= 1'b0;
+    end else if (core_state == C_IDLE && request_sync && !ack && request_write) begin
+      case (request_addr)
+        A_EM_CFG: begin
+          bg_level    <= request_data[7:0];
+          shape_shift <= request_data[10:8];
+          threshold   <= request_data[25:16];
+        end
+
+        A_TBL_ADDR: begin
+          table_quad  <= request_data[11:10];
+          table_all   <= request_data[12];
+          table_shape <= request_data[13];
+        end
+
+        default: ;
       endcase
     end
   end

@@ -195,6 +195,7 @@ module dpe_top (
     .apb_pslverr    (apb_pslverr),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .quad_stop      (quad_stop),
     .tdc_stop       (tdc_stop),
     .ro_stop        (ro_stop),
