@@ -35,7 +35,31 @@ infers no gate there (a trial synthesis of the top gave none, and neither did
 a test case with one multiplexer cell in front of the header FIFO). The top's
 gates are therefore written into its RTL as ``dpe_clk_gate`` instances, the
 same wrapper as the stop gates, with ``scan_en`` on the test enable, each in
-front of a register group that keeps its own ``if (load)``.
+front of a register group that keeps its own ``if (load)``, so the function
+never depends on the gate. A gate's enable may be wider than the load
+conditions behind it, never narrower, and comes from registers of its own
+unit, not from partition outputs.
+
+Every top gate except the header FIFO's also opens while ``clearing`` is high,
+from reset through the partitions' clearing sweep. A register with an
+asynchronous reset behind a shut gate would otherwise see no clock edge in a
+simulation that starts with its reset already low, and keep X.
+
+===================================  ============================================  =====
+gate                                 registers behind it                           bits
+===================================  ============================================  =====
+``u_perf.u_gate_counts``             pop, span and discard counts                  260
+``u_perf.u_gate_pop_time``           pop times of the latency queue                256
+``u_perf.u_gate_queue``              queue pointers, in-flight count, latency sum  60
+``u_perf.u_gate_quad_latency``       partition stop and restart latencies          96
+``u_perf.u_meter_*.u_gate_latency``  clk_tdc and clk_ro gate latencies             48
+``u_depth_wr.u_gate_sram_fields``    SRAM address, data and mask                   292
+``u_hdr_fifo.u_gate_entry``          header FIFO entries (write side)              192
+``u_ovf.u_gate_snapshot``            overflow snapshot and delta                   128
+``u_seq.u_gate_records``             frame marks, header data, frame counts        232
+``u_seq.u_gate_commands``            frame marks and commands to the partitions    28
+``u_regs.u_gate_settings``           EM settings and table address                 25
+===================================  ============================================  =====
 
 Synthesis ties each inferred gate's test enable low. The scan stage, which
 swaps in the scan flops, wires the test enable of every such gate to

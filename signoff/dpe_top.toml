@@ -103,3 +103,9 @@ reason = "raw resets, asserted asynchronously and released through a synchronize
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "accesses are word aligned, and no register has a field in write-data bits 14, 15 or 26 to 31"
+
+# Workload power of release 1.2 with the four partitions, at the typical
+# corner (release 1.1: 108.14 mW)
+[[goal]]
+figure = "power_mw"
+max = 80.0
