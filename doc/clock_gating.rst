@@ -40,6 +40,11 @@ never depends on the gate. A gate's enable may be wider than the load
 conditions behind it, never narrower, and comes from registers of its own
 unit, not from partition outputs.
 
+The depth writer's SRAM address, data and mask (292 bits) keep an ungated
+clock and load every cycle. With them behind a gate, the top's global route
+overflowed at the pins of ``u_depth2``, and their hold into the depth SRAMs is
+the top's thinnest margin.
+
 Every top gate except the header FIFO's also opens while ``clearing`` is high,
 from reset through the partitions' clearing sweep. A register with an
 asynchronous reset behind a shut gate would otherwise see no clock edge in a
@@ -53,7 +58,6 @@ gate                                 registers behind it                        
 ``u_perf.u_gate_queue``              queue pointers, in-flight count, latency sum  60
 ``u_perf.u_gate_quad_latency``       partition stop and restart latencies          96
 ``u_perf.u_meter_*.u_gate_latency``  clk_tdc and clk_ro gate latencies             48
-``u_depth_wr.u_gate_sram_fields``    SRAM address, data and mask                   292
 ``u_hdr_fifo.u_gate_entry``          header FIFO entries (write side)              192
 ``u_ovf.u_gate_snapshot``            overflow snapshot and delta                   128
 ``u_seq.u_gate_records``             frame marks, header data, frame counts        232
