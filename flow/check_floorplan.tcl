@@ -224,8 +224,19 @@ while {[llength $queue]} {
         }
     }
 }
-verdict "every scan flop takes scan_en" [expr {[dict size $reached] == [dict size $scan_flops]}] \
-    "[dict size $reached] of [dict size $scan_flops]"
+set flops_reached 0
+set gates {}
+foreach name [dict keys $reached] {
+    if {[dict exists $scan_flops $name]} { incr flops_reached }
+}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates [$inst getName] }
+}
+set gates_reached [llength [lmap name $gates { expr {[dict exists $reached $name] ? 1 : [continue]} }]]
+verdict "every scan flop takes scan_en" [expr {$flops_reached == [dict size $scan_flops]}] \
+    "$flops_reached of [dict size $scan_flops]"
+verdict "every clock gate takes scan_en on its test enable" [expr {$gates_reached == [llength $gates]}] \
+    "$gates_reached of [llength $gates]"
 
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} { exit 1 }
