@@ -98,6 +98,7 @@ SIM_CASE_STOP := tests/cases/sim_stop_ro_gate_early.patch
 SIM_CASE_WAKE := tests/cases/sim_stop_wake_sync_late.patch
 SIM_CASE_SWEEP := tests/cases/sim_stop_sweep_slow.patch
 SIM_CASE_GATES := tests/cases/sim_gates_core2_enable_high.sed
+SIM_CASE_GATES_RO := tests/cases/sim_gates_ro_enable_high.sed
 SIM_CASE_SCAN := tests/cases/sim_scan_sce_low.txt
 
 # command, check, case, log and the line that the case must cause there
@@ -105,7 +106,7 @@ sim_expect_fail = if $(1); then echo "FAIL $(2) passed $(3)"; status=1; \
     elif ! grep -q '$(5)' $(4); then echo "FAIL $(2) failed on $(3) without '$(5)' in $(4)"; status=1; \
     else echo "$(2) rejects $(3):"; grep -m 1 '$(5)' $(4); fi
 
-SIM_CASE_DIRS := $(addprefix $(SIM_OUT)/,case_xprop case_stop case_wake case_sweep case_gates case_scan)
+SIM_CASE_DIRS := $(addprefix $(SIM_OUT)/,case_xprop case_stop case_wake case_sweep case_gates case_gates_ro case_scan)
 
 check-sim-cases:
 	@rm -rf $(SIM_CASE_DIRS)
@@ -126,6 +127,9 @@ check-sim-cases:
 	sed -E -f $(SIM_CASE_GATES) $(SIM_TOP_FINAL) > $(SIM_OUT)/case_gates/dpe_top.v || status=1; \
 	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart-gates \
 	    SIM_OUT=$(SIM_OUT)/case_gates SIM_SEEDS=1 SIM_TOP_FINAL=$(SIM_OUT)/case_gates/dpe_top.v,check-stop-restart-gates,$(SIM_CASE_GATES),$(SIM_OUT)/case_gates/stop_restart_netlists_1.log,the stop of u_gate_core2 never completed); \
+	sed -E -f $(SIM_CASE_GATES_RO) $(SIM_TOP_FINAL) > $(SIM_OUT)/case_gates_ro/dpe_top.v || status=1; \
+	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart-gates \
+	    SIM_OUT=$(SIM_OUT)/case_gates_ro SIM_SEEDS=1 SIM_TOP_FINAL=$(SIM_OUT)/case_gates_ro/dpe_top.v,check-stop-restart-gates,$(SIM_CASE_GATES_RO),$(SIM_OUT)/case_gates_ro/stop_restart_netlists_1.log,the stop of u_gate_ro never completed); \
 	$(SIM_PYTHON) checks/sim/scan_chains.py --top dpe_quad --edit "$$(grep -v '^#' $(SIM_CASE_SCAN))" \
 	    --output $(SIM_OUT)/case_scan/dpe_quad.v $(SIM_QUAD_SCAN) || status=1; \
 	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-scan-shift SIM_OUT=$(SIM_OUT)/case_scan \
