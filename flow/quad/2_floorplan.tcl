@@ -92,23 +92,35 @@ place_macro -macro_name [lindex $offset_srams 0] -location [list $offset_x $offs
 # Cut rows around the SRAMs
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
-# Place timestamp pins on the north edge, west of the offset SRAM
-set die_x1 [expr {[[$block getDieArea] xMax] / double($dbu)}]
-set die_y1 [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set north_end [expr {$offset_x - $halo_x}]
-set north_start [expr {$north_end - 300.0}]
-set_io_pin_constraint -pin_names $north_pins -region top:$north_start-$north_end
-
-# Cluster every other signal pin at the south end of the east edge
-set east_pins {}
+# Place every signal pin where release 1.1 has it
+# Release 1.1 placed them by place_pins: the timestamps on the north edge west
+# of the offset SRAM, every other signal at the south end of the east edge.
+# The listing of its LEF fixes them now, so that a new netlist moves none.
+set listed {}
+set name ""
+set listing [open $pin_listing]
+foreach line [split [read $listing] "\n"] {
+    set words [split [string trim $line]]
+    switch -- [lindex $words 0] {
+        pin { set name [lindex $words 1] }
+        rect {
+            lassign [lrange $words 1 end] layer x1 y1 x2 y2
+            dict set listed $name [list $layer $x1 $y1 $x2 $y2]
+        }
+    }
+}
+close $listing
+set placed 0
 foreach term [$block getBTerms] {
     if {[$term getSigType] in {POWER GROUND}} continue
     set name [$term getName]
-    if {![string match {ts_*} $name]} { lappend east_pins $name }
+    if {![dict exists $listed $name]} { error "floorplan: pin $name is not in $pin_listing" }
+    lassign [dict get $listed $name] layer x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
+        -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+    incr placed
 }
-set east_end [expr {$east_pin_span * $die_y1}]
-set_io_pin_constraint -pin_names $east_pins -region right:0-$east_end
-place_pins -hor_layers $pin_layer_east -ver_layers $pin_layer_north
+puts "floorplan: $placed pins placed from $pin_listing"
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 save_stage 2_floorplan

@@ -11,8 +11,7 @@ set halo_y 20.0
 set state_channel 140.0
 set north_pins {ts_time[*] ts_pixel[*] ts_valid}
 set east_pin_span 0.3
-set pin_layer_north Metal2
-set pin_layer_east Metal3
+set pin_listing signoff/release/dpe_quad_pins_1.1.txt
 
 # Power grid
 set supply_pin_layer TopMetal1
