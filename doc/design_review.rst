@@ -413,7 +413,8 @@ and from the ECO's own runs. Run record eco-01 gives the ECO's figures.
        ``make signoff``: the partition's routed netlist, and the ECO's top
        with the partitions at their pins. A proof that does not finish fails
        and lists its undecided points.
-     - ``eqcheck-quad-final`` and ``eqcheck-top``; each fails on a copy with
+     - ``check-equiv-quad`` and ``check-equiv-top`` (their names since release
+       1.2); each fails on a copy with
        one gate inverted
    * - T4
      - ``check-liberty`` missed on five arcs of ``ts1_time[0]`` by up to
@@ -475,7 +476,7 @@ Release 1.2 gates register clocks at both levels (design document "Register
 clock gating", run records power-01 and gate-01). The plan was read once
 against the requirements before it was written down, which gave U1 to U5, and
 then reviewed by a reader with no part in it, which gave G1 to G9. Trial
-syntheses and layouts of the gated RTL gave H1 and H2.
+syntheses and layouts of the gated RTL gave H1 to H3.
 
 .. list-table::
    :header-rows: 1
@@ -498,14 +499,16 @@ syntheses and layouts of the gated RTL gave H1 and H2.
        had sent its flops to no chain) and stops on a flop that no chain
        takes.
      - ``make check-clock-gates`` (fails on a copy with one enable tied low),
-       ``make check-scan-shift``
+       ``make check-scan-shift``, CI's floorplan check: pass (481 partition
+       gates, 17 at the top)
    * - U2
      - clk_ro has 0.183 ns of insertion budget left, and one gate with its
        leaf buffers costs about 0.26 ns at the slow corner.
      - serious
      - No register gate is clocked by clk_ro.
      - ``make check-clock-gates`` fails on a gate behind clk_ro other than
-       its stop gate; ``make check-clocks`` clk_ro insertion
+       its stop gate (and on the top without that exemption);
+       ``make check-clocks``: clk_ro 3.274 ns, pass
    * - U3
      - After the fold of release 1.1, the top's crossing list named
        ``u_perf.u_meter_*.update`` and the old latency registers, which no
@@ -521,7 +524,8 @@ syntheses and layouts of the gated RTL gave H1 and H2.
      - minor
      - The estimate is made on the 7_cts database with the activity of that
        netlist, by the sign-off's power analysis.
-     - run record power-01 (method within 2% on release 1.1)
+     - run record power-01: 10.8 mW estimated after the tree, 10.49 mW
+       signed off (method within 2% on release 1.1)
    * - U5
      - A stuck enable of a pure power enable changes no output, and the held
        testbench cannot change, so new enables could drop the mutant score
@@ -530,8 +534,9 @@ syntheses and layouts of the gated RTL gave H1 and H2.
      - Load conditions keep to valids that the function already has, and the
        mutant check runs on the gated RTL at both levels before the first
        layout.
-     - ``signoff run --only mutants`` on the gated RTL, both levels (run
-       record gate-01)
+     - ``signoff run --only mutants`` on the gated RTL, both levels: partition
+       27 of 30 and 17 of 20, top 27 of 30 and 19 of 20, pass (run record
+       gate-01)
    * - G1
      - Synthesis gated 552 of the partition's 3,162 bits, left
        ``u_fifo.mem`` ungated, and a register enabled by a port loses its
@@ -540,7 +545,7 @@ syntheses and layouts of the gated RTL gave H1 and H2.
      - Run record gate-01 counts the gated bits per group from the netlist,
        and every gate enable is timed as a functional check. The FIFO memory
        stays ungated (H1).
-     - run record gate-01, sign-off slack of both levels
+     - run record gate-01; sign-off slack of both levels: pass
    * - G2
      - Synthesis would gate clk_ro registers with enables
        (``u_readout.entry``, ``u_perf.u_meter_ro`` stamps), against the clk_ro
@@ -555,21 +560,23 @@ syntheses and layouts of the gated RTL gave H1 and H2.
      - serious
      - The top's tree is held to 0.15 ns of skew. A bound of 0.15 ns on the
        partition's tree broke the 5.1 ns insertion limit and was not taken.
-     - ``make check-clocks``, ``make check-flat-timing`` (run record gate-01)
+     - ``make check-clocks``: clk_core skew 0.482 ns, pass;
+       ``make check-flat-timing``: pass (run record gate-01)
    * - G4
      - Gate enables at the top that come from partition outputs get half a
        cycle, and the check is at the gate's clock pin, which arrives before
        its flops.
      - minor
      - The top's gate enables come from registers of their own unit.
-     - sign-off slack of ``dpe_top``, ``make check-flat-timing``
+     - sign-off slack of ``dpe_top``, ``make check-flat-timing``: pass
    * - G5
      - The port budgets count from the mean clock arrival, which moves when
        the partitions' flops sit behind gates, so paths to the stop gates'
        enables and the published arrivals change.
      - minor
      - The integration notes give the arrivals of release 1.2.
-     - ``make check-flat-timing``, ``make check-liberty``, integration notes
+     - ``make check-flat-timing``, ``make check-liberty`` (worst 11.5 ps):
+       pass; integration notes give 4.47, 2.84, 3.17 and 3.95 ns
    * - G6
      - The rule "the valid of the stage that writes it" is wrong for
        ``bank_capture`` (also read by the sweep) and for the control capture
@@ -578,13 +585,14 @@ syntheses and layouts of the gated RTL gave H1 and H2.
      - ``bank_capture`` loads on ``s2_valid || sweep_write``, the sweep's
        result on ``first || second``, the control fields on ``frm_req`` and
        ``cfg_req``.
-     - sign-off testbench, ``make check-stop-restart``, ``make check-xprop``
+     - sign-off testbench, ``make check-stop-restart``, ``make check-xprop``:
+       pass
    * - G7
      - ``check-clock-gates`` wanted at least one partition gate while
        gating was off, so make signoff failed at that commit.
      - minor
      - The minimum follows the synthesis setting.
-     - ``make check-clock-gates``
+     - ``make check-clock-gates`` passes at both levels
    * - G8
      - The plan said capture patterns test the enables, but no capture
        patterns are delivered.
@@ -608,11 +616,20 @@ syntheses and layouts of the gated RTL gave H1 and H2.
        inputs of one period, and layout and sign-off keep the exception. The
        FIFO write side still gets no gate, because its enable also reads
        the read-pointer synchronizer.
-     - synthesis log: 481 gates for 2,234 bits; ``check-equiv-quad``
+     - synthesis log: 481 gates for 2,234 bits; ``check-equiv-quad``:
+       EQUIVALENT
    * - H2
      - Synthesis infers no gate at the top, whose registers are all behind
        the clock cells of ``dpe_clkrst``.
      - serious
      - The top's gates are written into its RTL as ``dpe_clk_gate``
        instances with ``scan_en`` on the test enable.
-     - ``make check-clock-gates``, ``check-equiv-top``
+     - ``make check-clock-gates``, ``check-equiv-top``: pass
+   * - H3
+     - The partition's pins were placed by the pin placer from the netlist,
+       and with the gated netlist it moved 62 of the 107 pins of release 1.1,
+       so the top could not take the partition in place.
+     - serious
+     - The floorplan places every signal pin from the listing of release
+       1.1's LEF.
+     - ``make check-pins`` (fails on a copy with one pin moved): pass

@@ -44,12 +44,11 @@ SPEF               dpe_top_slow.spef, dpe_top_typ.spef, dpe_top_fast.spef (the
 SDC                dpe_top_func.sdc, dpe_top_shift.sdc
 =================  ============================================================
 
-The top's views are those of the ECO's layout (build/eco/dpe_top/). The
-partition has the same set in build/views/dpe_quad/. Take the views after
+The partition has the same set in build/views/dpe_quad/. Take the views after
 ``make signoff``, which writes the top's Liberty and SPEF again from the
-sign-off's own extraction of the same layout (the sign-off run of
-``dpe_top_eco``) (``make views-signoff``, which
-refuses a sign-off run that read another layout). ``make views`` alone gives
+sign-off's own extraction of the same layout (``make views-signoff``, which
+refuses a sign-off run that read another layout). Both LEFs keep release 1.1's
+outline, pins and pin order (``make check-pins``). ``make views`` alone gives
 the flow's extraction, which spreads each net's capacitance differently and
 moved the top's port arcs by up to 175 ps (run record liberty-02).
 
@@ -94,25 +93,31 @@ with parasitics, functional mode).
 ========  ============  ===========  ===========  ===========  ===========  ===========
 clock     corner        top flops    u_quad0      u_quad1      u_quad2      u_quad3
 ========  ============  ===========  ===========  ===========  ===========  ===========
-clk_core  slow          4.28-4.42    4.38-4.46    4.34-4.42    4.34-4.42    4.31-4.40
-clk_core  fast          1.82-1.88    1.88-1.91    1.86-1.90    1.86-1.90    1.88-1.91
-clk_tdc   slow          2.83-2.91    2.66-2.68    2.70-2.72    2.74-2.76    2.63-2.65
-clk_tdc   fast          1.21-1.24    1.14-1.15    1.16-1.17    1.17-1.18    1.16-1.16
-clk_ro    slow          3.23-3.31    (none)       (none)       (none)       (none)
-clk_ro    fast          1.38-1.41    (none)       (none)       (none)       (none)
+clk_core  slow          4.48-4.70    4.29-4.49    4.24-4.45    4.22-4.43    4.23-4.43
+clk_core  fast          1.89-1.98    1.83-1.92    1.81-1.89    1.80-1.89    1.83-1.92
+clk_tdc   slow          2.89-2.99    2.76-2.81    2.83-2.88    2.84-2.89    2.80-2.85
+clk_tdc   fast          1.23-1.26    1.20-1.21    1.22-1.24    1.22-1.24    1.22-1.23
+clk_ro    slow          3.21-3.27    (none)       (none)       (none)       (none)
+clk_ro    fast          1.37-1.40    (none)       (none)       (none)       (none)
 ========  ============  ===========  ===========  ===========  ===========  ===========
 
-All values are in ns. Skew over every flop of a clock is 0.184 ns (clk_core),
-0.277 ns (clk_tdc) and 0.071 ns (clk_ro) at the slow corner, against 0.6 ns.
-The SRAM clock pins arrive earlier than the flops (clk_core 3.74 to 4.36 ns
+All values are in ns. Skew over every flop of a clock is 0.482 ns (clk_core),
+0.232 ns (clk_tdc) and 0.062 ns (clk_ro) at the slow corner, against 0.6 ns.
+The SRAM clock pins arrive earlier than the flops (clk_core 3.64 to 4.32 ns
 inside the partitions at the slow corner), which the timing of the SRAM paths
 includes.
+
+Most flops sit behind a register clock gate (``sg13g2_slgcp_1``): 2,210 of a
+partition's 3,162 behind 481 gates, and 1,325 of the top's own 2,788 behind 11
+gates. The gates are part of the trees above, and the figures are taken through
+them. Every gate's test enable is ``scan_en``, so in shift mode each gate is
+open and the chains shift as in release 1.1. No clk_ro register is gated.
 
 The port budgets below count from the mean clock arrival at the port
 registers. If your clock tree balances the block's clock ports against your
 own registers, balance against these mean arrivals (the sign-off's clock
-arrival figures): clk_core 4.20 ns, clk_tdc 2.78 ns, clk_ro 3.19 ns and pclk
-3.67 ns at the slow corner, and 1.76, 1.18, 1.35 and 1.59 ns at the fast
+arrival figures): clk_core 4.47 ns, clk_tdc 2.84 ns, clk_ro 3.17 ns and pclk
+3.95 ns at the slow corner, and 1.83, 1.20, 1.33 and 1.70 ns at the fast
 corner.
 
 Port budgets
@@ -195,10 +200,13 @@ Power
 -----
 
 The workload power comes from the testbench's activity on the final netlists
-at the typical corner (the sign-off's power check). The top draws 106.47 mW,
-of which 21.69 mW is each partition. Inside the partition, the clock tree takes
-6.81 mW and the SRAMs 0.76 mW. The workload is the testbench's photon rate, so
-scale the figure with your own rate.
+at the typical corner (the sign-off's power check). The top draws 55.44 mW,
+of which 10.49 mW is each partition (release 1.1: 108.14 and 21.69 mW).
+Inside the partition, the clock tree takes 4.37 mW, the flops 4.03 mW, the
+clock gates 1.04 mW and the SRAMs 0.76 mW. The gates close while their
+registers hold, so the figure follows the photon rate more closely than
+before. The workload is the testbench's photon rate, so scale the figure with
+your own rate.
 
 Fill and antennas
 -----------------

@@ -22,7 +22,8 @@ marks each register input, output port and macro input whose values differ.
 For each marked endpoint it copies the new netlist's logic back to registers,
 ports and macro pins, and it lists the routed top's cells that the patch
 leaves with nothing to drive. The sign-off's equivalence checks and the
-project's proof of the final netlist (``eqcheck-top``) stand behind the random
+project's proof of the final netlist (``check-equiv-top``, its name since
+release 1.2) stand behind the random
 comparison. The plan's counts, from build/eco/dpe_top/reports/plan.txt:
 
 ========================================  ======

@@ -76,10 +76,13 @@ check-liberty               PASS     every arc within 20 ps, worst 8.8 ps (hold 
 check-antenna-strict        PASS     no marker on the merged top of the ECO
 check-quad-release          PASS     the partition's GDS equals release 1.0's layout
                                      digest (27,898,807 shapes)
-eqcheck-quad-final          PASS     EQUIVALENT in 157 s, the partition's routed netlist
-eqcheck-top                 PASS     EQUIVALENT in 2 s, the ECO's top with the partitions
+check-equiv-quad            PASS     EQUIVALENT in 157 s, the partition's routed netlist
+check-equiv-top             PASS     EQUIVALENT in 2 s, the ECO's top with the partitions
                                      at their pins
 ==========================  =======  ==================================================
+
+The two equivalence targets carry the names that they have had since
+release 1.2.
 
 Figures
 -------
