@@ -11,7 +11,7 @@ from scan_chains import parse  # noqa: E402
 
 GATE_CELL = re.compile(r"sg13g2_s?lgcp_\d+$")
 PASS_THROUGH = {"sg13g2_buf": False, "sg13g2_dlygate": False, "sg13g2_inv": True}
-SEARCH_DEPTH = 16
+SEARCH_DEPTH = 200
 
 
 def drivers(module):
