@@ -458,6 +458,21 @@ the depth writer's SRAM staging registers and the sequencer's and register
 file's enabled registers. The plan and its review are in the design document
 "Register clock gating", and run record gate-01 lists every change.
 
+A gate and the sub-tree behind it add to a clock's insertion delay, which the
+specification bounds. What release 1.1 leaves of each bound at the slow corner
+(``make check-clocks``, run record signoff-03):
+
+========  ==========  ===============  ===========
+clock     limit       release 1.1      left
+========  ==========  ===============  ===========
+clk_core  5.1 ns      4.466 ns         0.634 ns
+clk_tdc   4.6 ns      2.921 ns         1.679 ns
+clk_ro    3.5 ns      3.317 ns         0.183 ns
+========  ==========  ===============  ===========
+
+One ``sg13g2_slgcp_1`` with its leaf buffers costs about 0.26 ns at the slow
+corner, more than clk_ro has left, so no clk_ro register is gated.
+
 Estimate after the clock tree
 -----------------------------
 
@@ -482,5 +497,4 @@ gated RTL, 7_cts (481 gates, 2,234 bits) 4.03 mW      5.73 mW    1.08 mW     10.
 
 The estimate puts the partition at 10.8 mW, under the release's target of
 15.0 mW, which went into the partition's sign-off configuration as its power
-goal. The gated partition's first sign-off power run gave 10.49 mW (run
-record gate-01).
+goal. The sign-off of release 1.2 gave 9.79 mW (run record signoff-04).

@@ -18,3 +18,5 @@ top-09,2026-12-22,a560e00+,gds,0.859,0.000,0.063,0,0,281109
 top-10,2026-12-22,9bdf540,gds,0.356,0.000,0.069,0,0,280967
 top-11,2026-12-22,ab15deb,gds,0.862,0.000,0.104,0,0,279436
 eco-01,2026-12-23,b7bf57d,gds,0.697,0.000,0.104,0,0,304349
+gate-01-quad,2026-12-23,f718933,gds,1.177,0.000,0.086,0,0,420387
+gate-01-top,2026-12-23,f718933,gds,0.584,0.000,0.072,0,0,313485
