@@ -19,14 +19,14 @@ both levels already time and test it.
 In the partition, synthesis infers the gates from the enables that the RTL
 writes (``if (load) q <= d;``). A set of at least four register bits that
 share an enable gets a gate, and a large set is shared among several gates of
-four to eight bits within the fanout limit. Registers keep their names and
-mostly their enable multiplexers, because synthesis keeps every register as
-written for the equivalence and RTL checks. A register whose enable is an
-input port loses its multiplexer (``u_fifo.in_entry`` behind ``ts_valid``), so
-there the gate carries the function, and every gate's enable is timed as a
+four to eight bits within the fanout limit. Registers keep their names,
+because synthesis keeps every register as written for the equivalence and RTL
+checks, but a gated register loses its enable multiplexer (481 gates over
+2,234 bits, none with a multiplexer left). In the partition the gate
+therefore carries the function, and every gate's enable is timed as a
 functional setup and hold check. Run record gate-01 lists, for each register
-group, the bits behind a gate and those that keep a multiplexer. The stop
-gates are instantiated in the RTL and stay as they are.
+group, the bits behind a gate. The stop gates are instantiated in the RTL and
+stay as they are.
 
 At the top, every register's clock passes through a test multiplexer and a
 stop gate in ``dpe_clkrst``, which are library cells written into the RTL.
@@ -133,6 +133,8 @@ writes as part of its enable gets the clear in its gate's enable.
 In shift (``scan_en`` high) every gate is open, so every flop takes every
 shift clock and each chain flushes as one (``make check-scan-shift``). In
 capture (``scan_en`` low) the enables act. No capture patterns are delivered
-with this release, so a gate enable stuck at 1 is seen by no test, since the
-register's own enable multiplexer keeps its value. An enable stuck at 0 shows
-in the functional testbench, where its registers never load.
+with this release. At the top, where each gated register keeps its own enable
+multiplexer, a gate enable stuck at 1 changes only power and is seen by no
+test. In the partition it makes its registers load every cycle, which the
+functional testbench sees only where the value matters. An enable stuck at 0
+shows in the functional testbench, where its registers never load.

@@ -508,7 +508,7 @@ syntheses and layouts of the gated RTL gave H1 to H3.
      - No register gate is clocked by clk_ro.
      - ``make check-clock-gates`` fails on a gate behind clk_ro other than
        its stop gate (and on the top without that exemption);
-       ``make check-clocks``: clk_ro 3.274 ns, pass
+       ``make check-clocks``: clk_ro 3.217 ns, pass
    * - U3
      - After the fold of release 1.1, the top's crossing list named
        ``u_perf.u_meter_*.update`` and the old latency registers, which no
@@ -524,7 +524,7 @@ syntheses and layouts of the gated RTL gave H1 to H3.
      - minor
      - The estimate is made on the 7_cts database with the activity of that
        netlist, by the sign-off's power analysis.
-     - run record power-01: 10.8 mW estimated after the tree, 10.49 mW
+     - run record power-01: 10.8 mW estimated after the tree, 9.79 mW
        signed off (method within 2% on release 1.1)
    * - U5
      - A stuck enable of a pure power enable changes no output, and the held
@@ -560,7 +560,7 @@ syntheses and layouts of the gated RTL gave H1 to H3.
      - serious
      - The top's tree is held to 0.15 ns of skew. A bound of 0.15 ns on the
        partition's tree broke the 5.1 ns insertion limit and was not taken.
-     - ``make check-clocks``: clk_core skew 0.482 ns, pass;
+     - ``make check-clocks``: clk_core skew 0.497 ns, pass;
        ``make check-flat-timing``: pass (run record gate-01)
    * - G4
      - Gate enables at the top that come from partition outputs get half a
@@ -575,8 +575,8 @@ syntheses and layouts of the gated RTL gave H1 to H3.
        enables and the published arrivals change.
      - minor
      - The integration notes give the arrivals of release 1.2.
-     - ``make check-flat-timing``, ``make check-liberty`` (worst 11.5 ps):
-       pass; integration notes give 4.47, 2.84, 3.17 and 3.95 ns
+     - ``make check-flat-timing``, ``make check-liberty`` (worst 8.8 ps):
+       pass; integration notes give 4.13, 2.79, 3.11 and 3.68 ns
    * - G6
      - The rule "the valid of the stage that writes it" is wrong for
        ``bank_capture`` (also read by the sweep) and for the control capture

@@ -93,17 +93,17 @@ with parasitics, functional mode).
 ========  ============  ===========  ===========  ===========  ===========  ===========
 clock     corner        top flops    u_quad0      u_quad1      u_quad2      u_quad3
 ========  ============  ===========  ===========  ===========  ===========  ===========
-clk_core  slow          4.48-4.70    4.29-4.49    4.24-4.45    4.22-4.43    4.23-4.43
-clk_core  fast          1.89-1.98    1.83-1.92    1.81-1.89    1.80-1.89    1.83-1.92
-clk_tdc   slow          2.89-2.99    2.76-2.81    2.83-2.88    2.84-2.89    2.80-2.85
-clk_tdc   fast          1.23-1.26    1.20-1.21    1.22-1.24    1.22-1.24    1.22-1.23
-clk_ro    slow          3.21-3.27    (none)       (none)       (none)       (none)
-clk_ro    fast          1.37-1.40    (none)       (none)       (none)       (none)
+clk_core  slow          4.15-4.44    4.07-4.28    3.96-4.18    3.99-4.20    3.94-4.15
+clk_core  fast          1.75-1.86    1.74-1.83    1.69-1.78    1.71-1.80    1.69-1.78
+clk_tdc   slow          2.84-2.99    2.78-2.83    2.77-2.81    2.79-2.84    2.79-2.84
+clk_tdc   fast          1.22-1.26    1.21-1.22    1.20-1.22    1.21-1.23    1.23-1.24
+clk_ro    slow          3.13-3.22    (none)       (none)       (none)       (none)
+clk_ro    fast          1.34-1.37    (none)       (none)       (none)       (none)
 ========  ============  ===========  ===========  ===========  ===========  ===========
 
-All values are in ns. Skew over every flop of a clock is 0.482 ns (clk_core),
-0.232 ns (clk_tdc) and 0.062 ns (clk_ro) at the slow corner, against 0.6 ns.
-The SRAM clock pins arrive earlier than the flops (clk_core 3.64 to 4.32 ns
+All values are in ns. Skew over every flop of a clock is 0.497 ns (clk_core),
+0.217 ns (clk_tdc) and 0.090 ns (clk_ro) at the slow corner, against 0.6 ns.
+The SRAM clock pins arrive earlier than the flops (clk_core 3.47 to 4.10 ns
 inside the partitions at the slow corner), which the timing of the SRAM paths
 includes.
 
@@ -116,8 +116,8 @@ open and the chains shift as in release 1.1. No clk_ro register is gated.
 The port budgets below count from the mean clock arrival at the port
 registers. If your clock tree balances the block's clock ports against your
 own registers, balance against these mean arrivals (the sign-off's clock
-arrival figures): clk_core 4.47 ns, clk_tdc 2.84 ns, clk_ro 3.17 ns and pclk
-3.95 ns at the slow corner, and 1.83, 1.20, 1.33 and 1.70 ns at the fast
+arrival figures): clk_core 4.13 ns, clk_tdc 2.79 ns, clk_ro 3.11 ns and pclk
+3.68 ns at the slow corner, and 1.70, 1.19, 1.30 and 1.59 ns at the fast
 corner.
 
 Port budgets
@@ -200,10 +200,10 @@ Power
 -----
 
 The workload power comes from the testbench's activity on the final netlists
-at the typical corner (the sign-off's power check). The top draws 55.44 mW,
-of which 10.49 mW is each partition (release 1.1: 108.14 and 21.69 mW).
-Inside the partition, the clock tree takes 4.37 mW, the flops 4.03 mW, the
-clock gates 1.04 mW and the SRAMs 0.76 mW. The gates close while their
+at the typical corner (the sign-off's power check). The top draws 52.48 mW,
+of which 9.79 mW is each partition (release 1.1: 108.14 and 21.69 mW).
+Inside the partition, the clock tree takes 3.68 mW, the flops 4.03 mW, the
+clock gates 1.02 mW and the SRAMs 0.76 mW. The gates close while their
 registers hold, so the figure follows the photon rate more closely than
 before. The workload is the testbench's photon rate, so scale the figure with
 your own rate.

@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 gates the clocks of registers that hold their value, at both
+levels, and keeps release 1.1's function, outline, pins and pin order, so it
+takes release 1.1's place with nothing else changed. It is declared at the
+commit named in the README, and its figures come from run record signoff-04:
+a clean checkout, both levels laid out from an empty build folder, the
+sign-off of the partition and of the top in the normal and the release run,
+and every own check of ``make signoff``.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- In release 1.1 every flop took every edge of its clock, and the clock tree
+  and the flops took 95% of the power (run record power-01). Registers that
+  loaded every cycle although their value is used only under a valid now load
+  only under that valid, and latch-based gates (``sg13g2_slgcp_1``) stand in
+  front of them: 481 inferred gates in the partition over 2,210 flops, and 11
+  gates written into the top's RTL over 1,325 flops (run record gate-01,
+  design document "Register clock gating").
+- Every gate's test enable is ``scan_en``, so each chain shifts as before.
+  ``make check-clock-gates`` holds both final netlists to that, and to no
+  register gate behind clk_ro.
+- Release 1.1's change is part of the sources now, not a patch, and the top
+  is laid out by the mainline flow with the lockup latches at u_quad3's scan
+  outputs. The ECO flow of release 1.1 is no longer part of the repository.
+- The top's clock tree is held to 0.15 ns of skew, so that clk_core stays
+  within 0.6 ns over every level with the gated partitions.
+- The partition's synthesis reads its raw resets and free test controls as
+  plain inputs of one period, without the layout's max-delay exception, since
+  with it synthesis takes no enable that a reset register computes.
+- The equivalence targets are ``check-equiv-quad`` and ``check-equiv-top``.
+  ``check-pins`` holds both LEFs to release 1.1's outline and pins.
+
+The testbench and the reference model are release 1.1's, unchanged.
+
+Figures of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ============  ============
+figure                                 release 1.1   release 1.2
+=====================================  ============  ============
+workload power, partition              21.69 mW      9.79 mW
+workload power, top with partitions    108.14 mW     52.48 mW
+partition setup and hold slack         +0.919 ns,    +1.125 ns,
+                                       +0.054 ns     +0.087 ns
+top setup and hold slack               +0.572 ns,    +0.430 ns,
+                                       +0.082 ns     +0.053 ns
+clk_core skew over every level, slow   0.174 ns      0.497 ns
+clk_core insertion, slow               4.466 ns      4.435 ns
+synthesized cells, partition and top   22,987,       21,701,
+                                       10,401        10,582
+=====================================  ============  ============
+
 Release 1.1
 -----------
 

@@ -56,8 +56,9 @@ netlists of both levels  netlists of ``dpe_top`` and ``dpe_quad``  PASS
 =======================  ========================================  ======
 
 The RTL set is ``make check-stop-restart``, and the two netlist sets are
-``make check-stop-restart-gates``, both run by ``make signoff`` on the patched
-sources and the ECO's top of release 1.1 (run record signoff-03). The target
+``make check-stop-restart-gates``, both run by ``make signoff`` on the sources
+and final netlists of release 1.2 (run record signoff-04), with the register
+clock gates in place. The target
 prints a checksum of each netlist. The netlist runs carry no delays, because
 the specify blocks of the cell models are switched off. The SRAMs are the
 kit's models without their timing checks.

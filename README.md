@@ -11,69 +11,63 @@ reference block.
 
 ![dpe_top placed: four partitions, the depth SRAMs in the spine, the notch at the north-east](doc/img/dpe_top_small.png)
 
-**Release 1.1 is declared, and the design is signed off.** The partition,
-the top of release 1.0 and the top of release 1.1 each give SIGNOFF PASS, in
-the normal run and in the release run, from a build of a clean checkout of
-commit `9d9bc50` (run record [signoff-03](runs/signoff-03.rst)), and every
-own check of `make signoff` passes, with `make signoff` ending with exit 0.
-Commits after it change only documents and run records. Release 1.1 is an ECO on the routed top of release 1.0 (run
-record [eco-01](runs/eco-01.rst)): `CLK_LAT` gives every gate's stop and
-restart latency by the specification's one definition, busy stops included,
-and two lockup latches stand where scan chains 0 and 1 leave u_quad3. The
-partition is release 1.0's layout, shown by its layout digest. Release 1.0
-stays buildable from commit `9a5ca3e` (run record
-[signoff-02](runs/signoff-02.rst)). Release notes:
+**Release 1.2 is declared, and the design is signed off.** The partition and
+the top each give SIGNOFF PASS, in the normal run and in the release run, from
+a build of a clean checkout of commit `f718933` (run record
+[signoff-04](runs/signoff-04.rst)), and every own check of `make signoff`
+passes (exit 0 in 52 minutes). Commits after it change only documents, run
+records and pictures. Release 1.2 gates the clocks of registers that hold their value, at
+both levels, on release 1.1's function, outline and pins
+([doc/clock_gating.rst](doc/clock_gating.rst), run records
+[power-01](runs/power-01.rst) and [gate-01](runs/gate-01.rst)): the workload
+power falls from 21.69 to 9.79 mW a partition and from 108.14 to 52.48 mW for
+the top with its four partitions. The testbench and reference model are
+release 1.1's, unchanged. Release 1.1 builds from commit `9d9bc50` (run record
+[signoff-03](runs/signoff-03.rst)) and release 1.0 from commit `9a5ca3e` (run
+record [signoff-02](runs/signoff-02.rst)). Release notes:
 [doc/release_notes.rst](doc/release_notes.rst).
-
-**The mainline after release 1.1.** Release 1.1's change is folded into the
-sources: the RTL, testbench and simulation checks carry the new `CLK_LAT`, the
-top's scan stitch places the lockup latches where chains 0 and 1 leave
-u_quad3, and `make signoff` builds and signs off both levels from the mainline
-flow, with no ECO stage. Release 1.0 builds from commit `9a5ca3e` and
-release 1.1 from commit `9d9bc50`. Release 1.2, register clock gating for
-power ([doc/clock_gating.rst](doc/clock_gating.rst), run record
-[power-01](runs/power-01.rst)), is in progress, and the figures below are
-release 1.1's until it is declared.
 
 ## Targets and results
 
-Figures come from run record signoff-03 and the top of release 1.1 unless the
-source says otherwise.
+Figures come from run record signoff-04, the clean-checkout sign-off of
+release 1.2, unless the source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| setup, slow corner, 5% OCV, partition | 0 ns | +0.919 ns | sign-off of `dpe_quad` |
-| hold, slow and fast, partition | 0 ns | +0.054 ns | sign-off of `dpe_quad` |
-| setup and hold, top (partition by its Liberty views) | 0 ns | setup +0.572 ns, hold +0.082 ns, every mode and corner | sign-off of `dpe_top_eco` (run record eco-01) |
-| flat setup, slow, across the hierarchy | 0 ns | +0.615 ns | `make check-flat-timing` |
-| flat hold, fast, across the hierarchy | 0 ns | +0.059 ns | `make check-flat-timing` |
+| setup, slow corner, 5% OCV, partition | 0 ns | +1.125 ns | sign-off of `dpe_quad` |
+| hold, slow and fast, partition | 0 ns | +0.087 ns | sign-off of `dpe_quad` |
+| setup and hold, top (partition by its Liberty views) | 0 ns | setup +0.430 ns, hold +0.053 ns, every mode and corner | sign-off of `dpe_top` |
+| flat setup, slow, across the hierarchy | 0 ns | +0.616 ns | `make check-flat-timing` |
+| flat hold, fast, across the hierarchy | 0 ns | +0.072 ns (func and shift) | `make check-flat-timing` |
 | recovery and removal, both corners | 0 ns | met | sign-off slack check, every level |
-| clk_core insertion to any flop or SRAM pin | 5.1 ns | 4.466 ns (slow) | `make check-clocks` |
-| clk_tdc insertion | 4.6 ns | 2.921 ns (slow) | `make check-clocks` |
-| clk_ro insertion from its port | 3.5 ns | 3.317 ns (slow) | `make check-clocks` |
-| skew within each domain, all four partitions | 0.6 ns | clk_core 0.174, clk_tdc 0.282, clk_ro 0.066 ns (slow) | `make check-clocks` |
+| clk_core insertion to any flop or SRAM pin | 5.1 ns | 4.435 ns (slow) | `make check-clocks` |
+| clk_tdc insertion | 4.6 ns | 2.985 ns (slow) | `make check-clocks` |
+| clk_ro insertion from its port | 3.5 ns | 3.217 ns (slow) | `make check-clocks` |
+| skew within each domain, all four partitions | 0.6 ns | clk_core 0.497, clk_tdc 0.217, clk_ro 0.090 ns (slow) | `make check-clocks` |
 | throughput, distinct pixels | 2 cycles an event | 2.000 | bench run `workload` |
 | pop to write latency | 14 cycles | 14 in every run | bench, all runs |
 | stop, request to stopped | 8 core cycles | 6 (clk_ro; 1 for a partition, 3 for clk_tdc) | exact figure of `make check-stop-restart` (RTL and netlists), equal to every `CLK_LAT` read |
 | restart to first accepted event | 10 core cycles | 9 | as above |
-| busy stop (work at hand plus 8 cycles) | bound | within its bound in every case, 5 cycles of margin at least; the longest, 4,926 cycles, held open on purpose | `make check-stop-restart`; bench `busy_stop_cycles` 1028 |
-| narrowest gated pulse, every gate | 45% | 50% | `make check-stop-restart` (RTL and netlists) |
+| busy stop (work at hand plus 8 cycles) | bound | within its bound in every case; bench `busy_stop_cycles` 1028 | `make check-stop-restart`, bench |
+| narrowest gated pulse, every stop gate | 45% | 50% | `make check-stop-restart` (RTL and netlists) |
 | events lost or duplicated | none | none | bench, `make check-stop-restart` |
-| starting utilization | 52% | partition 52.8%, top 51.5% (after global placement) | `make check-utilization` |
+| starting utilization | 52% | partition 52.9%, top 52.9% (after global placement) | `make check-utilization` |
 | plain channels between partitions | 30 um | 26.46 and 29.76 um | `make check-channels` |
-| static IR drop per rail, both levels added | 3% | VDD 0.17%, VSS 0.17% (partition 0.05%, top 0.12% and 0.12%) | sign-off of each level, run record ir-01 for the method |
+| outline, pins and pin order of release 1.1 | unchanged | unchanged at both levels | `make check-pins` |
+| static IR drop per rail, both levels added | 3% | 0.14% (partition 0.04%, top 0.09%, worst rail of each) | sign-off of each level |
 | die area, outline of the specification | 1,447,600 um2 partition, 10,022,200 um2 top | 1,447,563 and 10,022,150 um2 | sign-off goals |
-| DRC, LVS, antennas | clean | clean at every level; the strict antenna deck on the merged top of the ECO: no marker | sign-off, `make check-antenna-strict` |
-| top's Liberty views against its sign-off timing | 20 ps or 0.5% | every arc within it, worst 8.8 ps (hold of `ts3_valid`, slow) | `make check-liberty` (run record liberty-03) |
-| final netlists equal to the RTL | proved | partition's routed netlist and the ECO's top: EQUIVALENT | `eqcheck-quad-final`, `eqcheck-top` in `make signoff` |
-| workload power | (figure) | 108.14 mW in all, 21.69 mW a partition | sign-off power check, typical corner |
+| DRC, LVS, antennas | clean | clean at every level; the strict antenna deck on the merged top: no marker | sign-off, `make check-antenna-strict` |
+| top's Liberty views against its sign-off timing | 20 ps or 0.5% | every arc within it, worst 8.8 ps (`depth_data[23]` output, slow) | `make check-liberty` |
+| final netlists equal to the RTL | proved | partition's routed netlist and the top: EQUIVALENT | `check-equiv-quad`, `check-equiv-top` in `make signoff` |
+| clock gates open in shift | every gate | 481 partition gates and 17 top gates (6 stop, 11 register) take `scan_en`, none behind clk_ro but its stop gate | `make check-clock-gates` |
+| workload power, partition | 15.0 mW (goal of release 1.2) | 9.79 mW (release 1.1: 21.69) | sign-off power check, typical corner |
+| workload power, top with four partitions | 80.0 mW (goal of release 1.2) | 52.48 mW (release 1.1: 108.14) | sign-off power check, typical corner |
 
-Cells: the sign-off counts 97,681 logic cells over both levels (21,958 a
-partition and 9,849 at the top, buffers and ties aside, figure
+Cells: the sign-off counts 93,138 logic cells over both levels (20,776 a
+partition and 10,034 at the top, buffers and ties aside, figure
 `all_levels_cells`), against the plan's estimate of about 73,000 with two
-modes. Synthesis gives 22,987 cells a partition and 10,401 at the top with
-buffers and ties. The ECO added 2,243 cells to the routed top and removed 926
-(run record eco-01). Only `NUM_MODES` = 1 is built and verified.
+modes. Synthesis gives 21,701 cells a partition and 10,582 at the top with
+buffers and ties. Only `NUM_MODES` = 1 is built and verified.
 
 ## Open items
 
@@ -81,8 +75,11 @@ buffers and ties. The ECO added 2,243 cells to the routed top and removed 926
 |---|---|
 | two-mode configuration | not built; its model test loses the seeded mode in 70 of 200 trials, so `make model-test` reports one failing check (the one-mode checks all pass) |
 | seeding at weak returns | a return lighter than 1/16 cannot keep its mode between bursts: at a true weight of 0.05 the mean reading is 67.9/1024 against 51.2 (specification, section "Weight noise") |
-| mutants | the top of release 1.1 catches 27 of 30 (control draw 18 of 20) and the partition 27 of 30 (16 of 20). The one survivor in the changed logic (all draw 28), the saturation of the clk_ro meter's stop counter, needs a clk_ro stop longer than 8,191 cycles, which the readout cannot make. Survivor 18, the clk_ro gate's enable stuck at 1 at the cell's pin, was caught in release 1.0 by a restart field that kept its count while the host held the first beat back; the new definition records that restart exactly, so the testbench of release 1.1 no longer sees the clock that runs on, and it survives again (a miss). Survivor 27 (PERF_SPAN saturation) needs a span of about 140 ms (run record bench-01). The control survivors of the top (90, a frame command raised while the request handshake is still low; 102, `u_readout.word` not reset) and of the partition (92, 94, 100, 110) were not worked on |
-| `CLK_LAT` in the testbench | the testbench checks each field exactly where a port shows the event (clk_ro stops with a valid high, every clk_ro restart, the clk_tdc restart, saturation) and within a measured window of 3 to 33 cycles elsewhere, since no port shows a partition's last passed edge or first pop; the stop-and-restart simulation checks every field exactly against probes at the gates |
+| mutants | the partition catches 27 of 30 (control draw 17 of 20) and the top 27 of 30 (19 of 20), above the bars. The survivors, what each changes and the test that would catch it are listed in run record gate-01; the testbench is held for this release, so none of them got a test. Mutant 18 of release 1.1, the clk_ro gate's enable stuck at 1 at the cell's pin, is not caught by the testbench (a miss); `make check-sim-cases` shows that `check-stop-restart-gates` fails on it |
+| `CLK_LAT` in the testbench | the testbench checks each field exactly where a port shows the event and within a measured window of 3 to 33 cycles elsewhere; the stop-and-restart simulation checks every field exactly against probes at the gates |
+| gate enables stuck at 1 | no capture patterns test the gate enables: at the top a gate that never closes changes only power, in the partition its registers load every cycle, and no test looks for either |
+| ungated registers | the partition's FIFO memory and holding stage (816 bits, clk_tdc, 4.75 mW with its clock tree of the partition's 9.79 mW), whose write enable synthesis does not gate, and the depth writer's SRAM fields (292 bits), kept off a gate for the top's routing and SRAM hold (run record gate-01) |
+| glitch power | left out of every power figure, since the workload's activity comes from a simulation without cell delays |
 | metal fill | not drawn, so density is not checked; the chip's fill must cover the block |
 | capture patterns | none delivered: the modes are functional and scan shift; the chains are described in doc/scan_chains.rst and flushed by `make check-scan-shift` |
 
@@ -94,19 +91,15 @@ The project needs the sign-off command `signoff` and the four tools named in
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the sign-off's lock, design, bench, coverage and mutants checks
 of both levels, the partition and top flows through placement with their
-constraint, macro, supply and floorplan checks, the equivalence check of the
-placed partition netlist, the sign-off's early constraint runs, and the
-stop-and-restart simulation on the patched sources of release 1.1. The
-sign-off checks that CI runs read release 1.0's testbench; the patched one
-runs in the ECO's sign-off in `make signoff`.
+constraint, macro, supply, scan and floorplan checks, the equivalence check of
+the placed partition netlist, and the sign-off's early constraint runs.
 
 | target | what it does |
 |---|---|
 | `make ci` | the continuous-integration checks above |
-| `make views` | both levels to GDS, the ECO of release 1.1 on the top (`make eco`), and every hand-off view under build/views/ |
-| `make signoff` | `make views`, the sign-off of the partition, of release 1.0's top and of the ECO's top (`signoff/dpe_top_eco.toml`), the top's views again from the sign-off's extraction, and every own check, among them the proofs that the partition's and the ECO's final netlists equal the RTL; `SIGNOFF_ARGS=--record` or `--release` go to the sign-off runs |
-| `make eco` | the ECO alone: the patched copy of the sources, its synthesis, the plan and the four stages on release 1.0's routed top, its GDS and views (run record eco-01) |
-| `make check-...` | own checks: `xprop`, `stop-restart`, `stop-restart-gates`, `scan-shift`, `utilization`, `channels`, `clocks`, `flat-timing`, `liberty`, `antenna-strict`, `quad-release`; `eqcheck-quad-final` and `eqcheck-top` prove the final netlists |
+| `make views` | both levels to GDS and every hand-off view under build/views/ |
+| `make signoff` | `make views`, the sign-off of the partition and of the top, the top's views again from the sign-off's extraction, and every own check, among them the proofs that both final netlists equal the RTL; `SIGNOFF_ARGS=--record` or `--release` go to the sign-off runs |
+| `make check-...` | own checks: `xprop`, `stop-restart`, `stop-restart-gates`, `scan-shift`, `utilization`, `channels`, `clocks`, `flat-timing`, `liberty`, `antenna-strict`, `clock-gates`, `pins`, `equiv-quad`, `equiv-top`; the runs that must fail on a bad input are the `-case` and `-cases` targets, `check-phys-cases` and `check-sim-cases` |
 | `make scan-chains` | the scan chain description doc/scan_chains.rst, from the routed netlists |
 | `make report-exceptions` | the timing exceptions and the endpoints they cover (run record exceptions-01) |
 | `make model`, `make model-test` | the protocol models and the reference model's tests (outside CI) |
