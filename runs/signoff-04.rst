@@ -67,9 +67,9 @@ check-equiv-top             PASS     EQUIVALENT in 6 s, the top with the partiti
 
 The figures are the same as those of the build that the run records gate-01
 and power-01 read, since the layouts of both levels came out identical (the
-same DEF and netlist, byte for byte). CI passed in a fresh clone of
-``1db40f0`` with an empty HOME in 8.8 minutes; the commits after it change
-``check-clock-gates``, documents and run records.
+same DEF and netlist, byte for byte). CI passed in fresh clones with an
+empty HOME of ``1db40f0`` (8.8 minutes) and of ``145d87d``, the commit that
+declares the release (8.6 minutes).
 
 Power before and after
 ----------------------
