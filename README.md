@@ -79,6 +79,7 @@ buffers and ties. Only `NUM_MODES` = 1 is built and verified.
 | `CLK_LAT` in the testbench | the testbench checks each field exactly where a port shows the event and within a measured window of 3 to 33 cycles elsewhere; the stop-and-restart simulation checks every field exactly against probes at the gates |
 | gate enables stuck at 1 | no capture patterns test the gate enables: at the top a gate that never closes changes only power, in the partition its registers load every cycle, and no test looks for either |
 | ungated registers | the partition's FIFO memory and holding stage (816 bits, clk_tdc, 4.75 mW with its clock tree of the partition's 9.79 mW), whose write enable synthesis does not gate, and the depth writer's SRAM fields (292 bits), kept off a gate for the top's routing and SRAM hold (run record gate-01) |
+| thinnest margins | the top's setup from `ts3_valid` to the clk_tdc stop gate's enable fell from +0.572 to +0.430 ns and the hold into the depth SRAMs from +0.082 to +0.053 ns; both pass at every corner, and run record gate-01 gives the cause |
 | glitch power | left out of every power figure, since the workload's activity comes from a simulation without cell delays |
 | metal fill | not drawn, so density is not checked; the chip's fill must cover the block |
 | capture patterns | none delivered: the modes are functional and scan shift; the chains are described in doc/scan_chains.rst and flushed by `make check-scan-shift` |
