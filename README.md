@@ -15,8 +15,11 @@ reference block.
 the top each give SIGNOFF PASS, in the normal run and in the release run, from
 a build of a clean checkout of commit `f718933` (run record
 [signoff-04](runs/signoff-04.rst)), and every own check of `make signoff`
-passes (exit 0 in 52 minutes). Commits after it change only documents, run
-records and pictures. Release 1.2 gates the clocks of registers that hold their value, at
+passes (exit 0 in 52 minutes). Release 1.2 builds from commit `a44b8e8`,
+which holds that run's record in runs/signoff.csv and the same design, since
+the commits after `f718933` change only documents, run records and pictures.
+A clean `make signoff` of `f718933` itself fails the sign-off's record check,
+because its runs/signoff.csv still holds release 1.1's figures. Release 1.2 gates the clocks of registers that hold their value, at
 both levels, on release 1.1's function, outline and pins
 ([doc/clock_gating.rst](doc/clock_gating.rst), run records
 [power-01](runs/power-01.rst) and [gate-01](runs/gate-01.rst)): the workload
