@@ -7,9 +7,10 @@ Release 1.2
 Release 1.2 gates the clocks of registers that hold their value, at both
 levels, and keeps release 1.1's function, outline, pins and pin order, so it
 takes release 1.1's place with nothing else changed. It builds from commit
-``a44b8e8``, the first that holds its recorded figures in runs/signoff.csv.
-The design there equals that of ``f718933``, where it was declared, and
-whose record check fails on release 1.1's figures. Its figures come from run
+``a44b8e8``, the last commit of the release, which holds its recorded
+figures in runs/signoff.csv (recorded in ``a2c7882``) and its documents. The
+design there equals that of ``f718933``, where it was declared, and whose
+record check fails on release 1.1's figures. Its figures come from run
 record signoff-04:
 a clean checkout, both levels laid out from an empty build folder, the
 sign-off of the partition and of the top in the normal and the release run,
