@@ -244,6 +244,7 @@ module dpe_tb;
   longint   last_burst_edge = -1;
   real      ts_fall_time = 0.0;
   bit       ts_driving = 1'b0;
+  bit       tdc_sampled [EDGE_RING];
   int       fresh_used [4];
   longint   sent_exact [4];
   longint   sent_maybe [4];
@@ -501,9 +502,10 @@ module dpe_tb;
         account(q, item, fate);
       end
 
-      // note when the last valid of a burst falls
+      // note when the last valid of a burst falls, and which edge samples
       if (ts_driving && !any_valid) ts_fall_time = $realtime;
       ts_driving = any_valid;
+      tdc_sampled[tdc_edges % EDGE_RING] = any_valid;
     end
   end
 
@@ -825,7 +827,7 @@ module dpe_tb;
   localparam real    BUSY_GRACE_NS = 2_000.0;
   localparam longint NEVER      = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam real    FOLLOW_NS  = 20_000.0;
-  localparam int     WAKE_AHEAD = 12;
+  localparam int     WAKE_AHEAD = 9;
   localparam int     WAKE_EARLIEST = 4;
   localparam int     POP_SEEN   = 3;
 
@@ -1001,6 +1003,14 @@ module dpe_tb;
                        event_low[g], event_high[g]));
       low = request_open[g] ? 1 : event_low[g] - request_high[g];
       high = event_high[g] - request_low[g];
+
+      // A woken partition's stop request is the fall of its run request,
+      // when it is idle, so it stops one cycle later.
+      if (request_open[g] && g < 4 && watch[g] == WATCH_STOP) begin
+        if (high < 1)
+          fail($sformatf("%s: %s stopped at clk_core edge %0d, before its request", what, gate_name(g), event_high[g]));
+        high = 1;
+      end
     end
     if (watch[g] == WATCH_STOP) begin
       stop_low[g] = saturate(low);
@@ -1016,6 +1026,33 @@ module dpe_tb;
   // first edge of the gate's own clock that can see a CTRL edge
   function automatic longint first_own_edge(int g);
     return first_after(gate_clock(g), edge_time(CLOCK_CORE, request_low[g]) - TIE_NS);
+  endfunction
+
+  // the same for the latest request edge
+  function automatic longint last_own_edge(int g);
+    return first_after(gate_clock(g), edge_time(CLOCK_CORE, request_high[g]) + TIE_NS);
+  endfunction
+
+  // Last edge that the clk_tdc gate passes when its synchronized bit is set
+  // at own edge first. A timestamp keeps the gate open for the edge that
+  // samples it and for the two after it, up to its FIFO write.
+  function automatic longint tdc_last_passed(longint first);
+    longint last;
+    last = first;
+    while (last + 1 < tdc_edges && (tdc_sampled[(last + 1) % EDGE_RING] || tdc_sampled[last % EDGE_RING] ||
+                                    tdc_sampled[(last - 1) % EDGE_RING]))
+      last++;
+    return last;
+  endfunction
+
+  // narrow a followed event to the clk_core edges that the specification
+  // allows, which the ports must not contradict
+  function automatic void spec_window(int g, longint low, longint high, string what);
+    if (event_low[g] > high || (event_high[g] != NEVER && event_high[g] < low))
+      fail($sformatf("%s: %s seen between clk_core edges %0d and %0d, outside edges %0d to %0d", what, gate_name(g),
+                     event_low[g], event_high[g], low, high));
+    event_low[g] = larger(event_low[g], low);
+    event_high[g] = smaller(event_high[g], high);
   endfunction
 
   // Close a stop with what the other ports show. The clk_tdc and clk_ro bits
@@ -1038,6 +1075,15 @@ module dpe_tb;
     end
     if (g == 4 && last_burst_edge >= 0 && edge_time(CLOCK_TDC, last_burst_edge + 2) > requested)
       event_low[g] = larger(event_low[g], core_of(4, last_burst_edge + 2, 1'b0));
+
+    // The bit leaves the synchronizer at the second own edge, or one edge
+    // later if it resolves late. clk_tdc then closes after the last edge
+    // that a timestamp holds open, and clk_ro after the next edge, at which
+    // the readout parks its beat.
+    if (g == 4)
+      spec_window(4, core_of(4, tdc_last_passed(first_own_edge(4) + 1), 1'b0),
+                  core_of(4, tdc_last_passed(last_own_edge(4) + 2), 1'b1), what);
+    if (g == 5) spec_window(5, core_of(5, first_own_edge(5) + 2, 1'b0), core_of(5, last_own_edge(5) + 3, 1'b1), what);
     close_watch(g, what);
   endfunction
 
@@ -1046,6 +1092,7 @@ module dpe_tb;
   function automatic void close_tdc_restart(string what);
     event_low[4] = larger(event_low[4], core_of(4, first_own_edge(4) + 2, 1'b0));
     if (tdc_probe_edge >= 0) event_high[4] = smaller(event_high[4], core_of(4, tdc_probe_edge, 1'b1));
+    spec_window(4, core_of(4, first_own_edge(4) + 2, 1'b0), core_of(4, last_own_edge(4) + 3, 1'b1), what);
     close_watch(4, what);
   endfunction
 
@@ -1193,8 +1240,11 @@ module dpe_tb;
   // PERF_POPS shows from the third edge after it. The top sees the write two
   // edges after the request and registers the enable, so the first passed
   // edge, and any pop, comes four edges after the request at the earliest.
-  // The stop that follows runs from the fall of the run request, which
-  // comes after the event has left the pipeline, so only its end is seen.
+  // The first read is taken 9 to 11 edges after the request, so that a pop
+  // within the restart limit falls on one side of it or the other, and the
+  // limit caps the window from above. The stop that follows runs from the
+  // fall of the run request, which comes after the event has left the
+  // pipeline, so only its end is seen.
   task automatic do_wake_partition(int q, int pixel);
     logic [31:0] pops_before;
     logic [31:0] pops;
@@ -1206,8 +1256,9 @@ module dpe_tb;
     apb_read(reg_perf_pops(q), pops_before);
     queue_event(q, pixel);
     wait_queues_empty();
+    // The write is still to come, and its edge is known from the drive, so
+    // that the first read can be set up before it.
     write_edge = last_ts_edge[q] + 2;
-    while (tdc_edges <= write_edge) @(tdc_sample);
     watch_gate(q, WATCH_START, 0, 0);
     core_at_or_before(edge_time(CLOCK_TDC, write_edge), request_low[q], request_high[q]);
     pop_low = request_low[q] + WAKE_EARLIEST;
@@ -1221,8 +1272,12 @@ module dpe_tb;
       if (pops != pops_before) pop_high = access_high - POP_SEEN;
       else pop_low = larger(pop_low, access_low - POP_SEEN + 1);
     end
+    // the restart limit caps the window
+    if (pop_low > request_low[q] + RESTART_LIMIT)
+      fail($sformatf("%s: no pop by clk_core edge %0d, %0d cycles after the write", what, pop_low,
+                     pop_low - request_low[q]));
     event_low[q] = pop_low;
-    event_high[q] = pop_high;
+    event_high[q] = smaller(pop_high, request_low[q] + RESTART_LIMIT);
     close_watch(q, what);
 
     // follow the stop after it
