@@ -1553,6 +1553,8 @@ module dpe_tb;
       return;
     end
     slot = payload_record;
+    if (beat_index == 0 && header_record <= slot)
+      fail($sformatf("frame record %0d sent payload beat 0 before its header", slot));
     for (int h = 0; h < 2; h++) begin
       logic [15:0] got;
       logic [15:0] expected;
