@@ -142,6 +142,9 @@ module dpe_tb;
   // core_hold skips whole cycles, to reset domains with no clk_core edge
   bit core_hold = 1'b0;
 
+  // ro_hold stops clk_ro at its port, as a host does while it is idle
+  bit ro_hold = 1'b0;
+
   initial begin : gen_clk_core
     real next_edge;
     void'($value$plusargs("period_ns=%f", core_period));
@@ -181,6 +184,10 @@ module dpe_tb;
     next_edge = 3.71;
     forever begin
       #(next_edge - $realtime);
+      if (ro_hold) begin
+        next_edge += RO_PERIOD;
+        continue;
+      end
       clk_ro = 1'b1;
       ro_edge_time[ro_edges % EDGE_RING] = $realtime;
       ro_edges++;
@@ -2358,6 +2365,7 @@ module dpe_tb;
   localparam int  TDC_BURST      = 40;
   localparam int  LONG_BURST     = 3700;
   localparam int  LONGER_BURST   = 7100;
+  localparam int  RO_HOLD_CYCLES = 9000;
 
   int busy_stop_max = -1;
 
@@ -2842,6 +2850,108 @@ module dpe_tb;
     if (clk_lat_restart[5] != restart_kept)
       fail($sformatf("clk_ro restarted with nothing waiting, but CLK_LAT's restart changed from %0d to %0d cycles",
                      restart_kept, clk_lat_restart[5]));
+
+    // A restart that the host holds back gives the field a value of its
+    // own, which the next restart must keep.
+    note("clk_ro restarted with a header waiting while the host stalls");
+    start_frame();
+    traffic(100, 30);
+    settle("frame 5");
+    wait_buffer_free();
+    header_stall = 1'b1;
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    while (depth_hdr_valid !== 1'b1) @(ro_sample);
+    set_ctrl(32'h20);
+    ro_stopped = 1'b1;
+    #(300.0);
+    ro_stopped = 1'b0;
+    set_ctrl(32'h0);
+    wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
+    #(17.0 * RO_PERIOD);
+    take_header_words(2);
+    read_clk_lat(5);
+    restart_kept = clk_lat_restart[5];
+
+    // The last header word is taken at the edge at which the readout parks,
+    // so it holds neither a header word nor a beat at the restart.
+    note("clk_ro stopped at the edge that takes the last header word");
+    stop_at_header_end();
+    follow_wake_stops(4'h0, 0, "clk_ro stop at the last header word");
+    lat_stop_checked = 1'b1;
+    read_clk_lat(5);
+    lat_stop_checked = 1'b0;
+    #(300.0);
+    ro_stopped = 1'b0;
+    set_ctrl(32'h0);
+    watch[5] = WATCH_NONE;
+    wait_readout_done();
+    read_clk_lat(5);
+    if (clk_lat_restart[5] != restart_kept)
+      fail($sformatf("clk_ro restarted with nothing held after the header, but CLK_LAT's restart changed from %0d to %0d",
+                     restart_kept, clk_lat_restart[5]));
+
+    // The stop bit crosses only when clk_ro runs again, so the stop lasts as
+    // long as the hold and its field must read the top value.
+    note("clk_ro held at its port across a stop");
+    ro_hold = 1'b1;
+    #(100.0);
+    request_stop(32'h20);
+    #(real'(RO_HOLD_CYCLES) * core_period);
+    ro_hold = 1'b0;
+    follow_wake_stops(4'h0, 0, "clk_ro stop across the held clock");
+    read_clk_lat(5);
+    if (stop_low[5] != LAT_FULL) fail("bench: clk_ro was held too briefly for the stop field to saturate");
+    set_ctrl(32'h0);
+  endtask
+
+  // let the host take the next header words, then stall again
+  task automatic take_header_words(int count);
+    while (depth_hdr_valid !== 1'b1) @(ro_sample);
+    @(ro_edge);
+    header_stall = 1'b0;
+    repeat (count) @(ro_edge);
+    header_stall = 1'b1;
+  endtask
+
+  // Set the clk_ro stop bit so that the readout parks at the edge that takes
+  // header word 2, which is the third clk_ro edge after the CTRL edge. The
+  // write is set up at a pclk edge whose CTRL edge has no clk_ro edge or
+  // pclk edge within the simulator's tie.
+  task automatic stop_at_header_end();
+    longint access;
+    longint first;
+    longint park;
+    bit taken;
+    forever begin
+      real moment;
+      real at;
+      @(apb_drive);
+      if (apb_pending) continue;
+      moment = edge_time(CLOCK_APB, apb_edges - 1) + 3.0 * APB_PERIOD;
+      if (first_after(CLOCK_CORE, moment - TIE_NS) != first_after(CLOCK_CORE, moment + TIE_NS)) continue;
+      access = first_after(CLOCK_CORE, moment) + 2;
+      at = edge_time(CLOCK_CORE, access);
+      first = first_after(CLOCK_RO, at - TIE_NS);
+      if (first == first_after(CLOCK_RO, at + TIE_NS)) break;
+    end
+    park = first + 2;
+    taken = 1'b0;
+    fork
+      request_stop(32'h20);
+      begin
+        while (ro_edges < park) @(ro_edge);
+        header_stall = 1'b0;
+        @(ro_sample);
+        taken = depth_hdr_valid === 1'b1 && depth_hdr_ready === 1'b1 && depth_hdr_last === 1'b1;
+        @(ro_edge);
+        ro_stopped = 1'b1;
+      end
+    join
+    if (access_low != access || access_high != access)
+      fail($sformatf("bench: the CTRL write was taken at clk_core edges %0d to %0d, planned for %0d", access_low,
+                     access_high, access));
+    if (!taken) fail("bench: header word 2 was not taken at the edge at which the readout parks");
   endtask
 
   // Resets
