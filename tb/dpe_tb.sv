@@ -3226,6 +3226,7 @@ module dpe_tb;
     repeat (5) @(tdc_edge);
     rst_tdc_n = 1'b1;
     ts_fate = FATE_EITHER;
+    queue_first(FATE_EITHER);
     fork
       expect_apb_answered("rst_tdc_n");
       repeat (8) @(tdc_edge);
@@ -3411,6 +3412,34 @@ module dpe_tb;
     end_frame(1'b1);
     wait_ending(1'b0);
     expect_frame_counts("after two frames freed by clk_ro resets");
+
+    // A reset after header word 0 cuts the header without depth_hdr_last,
+    // and the next written frame starts with its own header.
+    note("clk_ro reset in mid-traffic during a header");
+    wait_buffer_free();
+    start_frame();
+    traffic(150, 30);
+    settle("frame 5");
+    header_stall = 1'b1;
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    start_frame();
+    traffic(1500, 30);
+    take_header_words(1);
+    #(200.0);
+    @(ro_edge);
+    rst_ro_n = 1'b0;
+    cut_readout();
+    host_quiet = 1'b1;
+    repeat (8) @(ro_edge);
+    rst_ro_n = 1'b1;
+    header_stall = 1'b0;
+    queue_first(FATE_FRAME);
+    wait_status(STATUS_FULL, 1'b0, 5_000.0, "buffer freed during a header");
+    settle("frame 6 across the clk_ro reset");
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    expect_frame_counts("after three frames freed by clk_ro resets");
   endtask
 
   // presetn cuts a transfer in flight
@@ -3446,6 +3475,10 @@ module dpe_tb;
     logic [31:0] previous;
     logic [31:0] after;
     logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    int waits;
+    longint released;
     pool_base = 576;
     pool_size = 96;
     bring_up(8'd16, 3'd3, 10'd150, 2);
@@ -3478,6 +3511,23 @@ module dpe_tb;
     apb_read(REG_TBL_ADDR, previous);
     apb_write(REG_TBL_ADDR, 32'h0000_0123);
     apb_expect(REG_TBL_ADDR, 32'h0000_0123, "TBL_ADDR written after presetn");
+
+    note("presetn with a read set up two pclk cycles after its release");
+    if (queues_empty()) fail("bench: the traffic ended before the third presetn");
+    @(apb_edge);
+    presetn = 1'b0;
+    repeat (2) @(apb_edge);
+    apb_access(1'b0, REG_EM_CFG, '0, rdata, slverr, waits);
+    if (!slverr || waits > 1) fail($sformatf("EM_CFG read during presetn: pslverr %0b after %0d waits", slverr, waits));
+    @(apb_edge);
+    presetn = 1'b1;
+    released = apb_edges - 1;
+    repeat (2) @(apb_edge);
+    apb_access(1'b0, REG_EM_CFG, '0, rdata, slverr, waits);
+    if (apb_setup_edge != released + 2)
+      fail($sformatf("bench: the read after presetn was set up %0d pclk edges after the release", apb_setup_edge - released));
+    if (slverr || rdata !== {6'd0, threshold, 5'd0, shape_shift, bg_level})
+      fail($sformatf("EM_CFG read set up two pclk cycles after presetn rose: pslverr %0b, 0x%08h", slverr, rdata));
 
     settle("traffic across presetn");
     set_ctrl(32'h0);
