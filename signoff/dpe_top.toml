@@ -104,6 +104,18 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "accesses are word aligned, and no register has a field in write-data bits 14, 15 or 26 to 31"
 
+# Faults that the testbench must catch
+# the clk_ro gate's enable tied high at its cell (release 1.1's mutant 18)
+[[fault]]
+patch = "tests/cases/mutant_top_clk_ro_gate_open.patch"
+fails = "bench"
+
+# the gate meters' stop count wraps at 8,192 cycles (mutant 33, drawn in the clk_ro meter;
+# the source change reaches the clk_tdc meter as well)
+[[fault]]
+patch = "tests/cases/mutant_top_ro_stop_count_wraps.patch"
+fails = "bench"
+
 # Workload power of release 1.2 with the four partitions, at the typical
 # corner (release 1.1: 108.14 mW)
 [[goal]]
