@@ -860,6 +860,11 @@ module dpe_tb;
   longint event_low [6];
   longint event_high [6];
   bit     request_open [6];
+
+  // Set by a test while every partition is idle, so that a partition stop
+  // written then ends one cycle after its CTRL edge.
+  bit     quads_idle = 1'b0;
+  bit     stop_idle [6];
   logic [31:0] ctrl_now = '0;
   longint stop_request_edge = 0;
 
@@ -940,6 +945,7 @@ module dpe_tb;
     request_low[g] = low;
     request_high[g] = high;
     request_open[g] = 1'b0;
+    stop_idle[g] = kind == WATCH_STOP && g < 4 && quads_idle;
     event_low[g] = low + 1;
     event_high[g] = NEVER;
   endfunction
@@ -1091,6 +1097,7 @@ module dpe_tb;
       spec_window(4, core_of(4, tdc_last_passed(first_own_edge(4) + 1), 1'b0),
                   core_of(4, tdc_last_passed(last_own_edge(4) + 2), 1'b1), what);
     if (g == 5) spec_window(5, core_of(5, first_own_edge(5) + 2, 1'b0), core_of(5, last_own_edge(5) + 3, 1'b1), what);
+    if (g < 4 && stop_idle[g]) spec_window(g, request_low[g] + 1, request_high[g] + 1, what);
     close_watch(g, what);
   endfunction
 
@@ -2421,7 +2428,9 @@ module dpe_tb;
       logic [7:0] value;
       int pixel;
       note($sformatf("partition %0d stopped", q));
+      quads_idle = 1'b1;
       set_ctrl(32'(1 << q));
+      quads_idle = 1'b0;
       expect_quad_clocks(4'hF & ~(4'h1 << q), "stop of an idle partition");
       lat_stop_checked = 1'b1;
       read_clk_lat(q);
@@ -3272,7 +3281,9 @@ module dpe_tb;
 
     note("clk_tdc reset with entries waiting and every clock stopped");
     rebase();
+    quads_idle = 1'b1;
     set_ctrl(32'h1F);
+    quads_idle = 1'b0;
     ts_fate = FATE_FLUSHED;
     traffic(40, 40);
     wait_queues_empty();
@@ -3490,7 +3501,9 @@ module dpe_tb;
     end_frame(1'b1);
     wait_ending(1'b0);
 
+    quads_idle = 1'b1;
     set_ctrl(32'h4);
+    quads_idle = 1'b0;
     start_frame();
     traffic(3000, 30);
     #(2_000.0);
@@ -3628,7 +3641,9 @@ module dpe_tb;
     for (int g = 0; g < 6; g++) read_clk_lat(g);
 
     note("read and write fields");
+    quads_idle = 1'b1;
     set_ctrl(32'hFFFF_FFFF);
+    quads_idle = 1'b0;
     apb_expect(REG_CTRL, CTRL_MASK, "CTRL all ones");
     #(600.0);
     read_status(status);
@@ -3643,7 +3658,9 @@ module dpe_tb;
     apb_write(REG_TBL_ADDR, 32'hFFFF_FFFF);
     apb_expect(REG_TBL_ADDR, TBL_ADDR_MASK, "TBL_ADDR all ones");
     apb_write(REG_EM_CFG, EM_CFG_RESET);
+    quads_idle = 1'b1;
     set_ctrl(32'h2A);
+    quads_idle = 1'b0;
     apb_write(REG_TBL_ADDR, 32'h0000_1555);
 
     note("writes to read-only registers");
