@@ -1,0 +1,293 @@
+Testbench
+=========
+
+The testbench ``dpe_tb`` drives ``dpe_top`` at every functional port and
+checks what comes out against the specification and the reference model. It
+is one module with twelve runs, chosen by ``+test=NAME``. The sign-off runs the
+same testbench at both levels: the top's configuration takes the top's RTL,
+and the partition's configuration builds the top around the partition's RTL,
+so that the four instances ``dut.u_quad0`` to ``dut.u_quad3`` are the design
+under test. The gate-level check runs it again on the synthesized and final
+netlists, from three random start states and from all ones.
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints
+a line with ``ERROR``, and the run ends with ``BENCH FAIL``. A watchdog stops a
+run after 1.5 ms of simulated time, and 25 errors stop it at once. The
+testbench never reaches inside the design, so every check reads a port or a
+register.
+
+Running it
+----------
+
+You run all twelve runs with the sign-off's bench check:
+
+.. code-block:: text
+
+    signoff run signoff/dpe_top.toml --only design,bench --out build/b_top
+    signoff run signoff/dpe_quad.toml --only design,bench --out build/b_quad
+
+Each run leaves a log under ``bench/`` in the output folder, with a ``.cmd``
+file beside it that repeats the run alone. The log gives the simulated time
+and the wall time at its end. All twelve runs take about 7.5 s of wall time at
+each level, against the sign-off's limit of 40 s.
+
+Clocks and drivers
+------------------
+
+=========  ===========  ==========  ================================================
+clock      period       first edge  driven by
+=========  ===========  ==========  ================================================
+clk_core   8.5106 ns    2.37 ns     ``+period_ns``, which the sign-off adds
+clk_tdc    10.0 ns      1.13 ns     free running
+clk_ro     16.0 ns      3.71 ns     free running, held at its port in stop_ro
+pclk       20.0 ns      6.29 ns     free running
+scan_clk   40.0 ns      11.0 ns     toggled only, ``scan_en`` and ``test_mode`` low
+=========  ===========  ==========  ================================================
+
+Inputs change 0.6 ns after the rising edge of their clock, and outputs are
+sampled 0.4 ns before the next rising edge. The testbench records the time of
+every rising edge, so that a moment on any clock can be placed on the
+clk_core edges. When two edges of different clocks lie within 2 ps, the
+simulator may order them either way, and every check then allows both.
+
+Timestamps are queued per quadrant and driven one per clk_tdc cycle. Each
+timestamp carries a fate, which says whether the model applies it, whether it
+must be counted, and how its pixel's depth word is compared:
+
+=========  ===============  =================  ==========================================
+fate       applied by the   counted            depth word of its pixel
+           model
+=========  ===============  =================  ==========================================
+frame      yes              exactly once       exact
+outside    no               exactly once       exact (discarded between frames)
+lossy      no               exactly once       not compared (overflow may drop it)
+flush      no               at most once       not compared
+ignored    no               never              exact, so the pixel must stay cleared
+either     no               at most once       either the model's value or a cleared
+                                               pixel, and once one is taken, every later
+                                               one is taken
+backlog    no               at most once       not compared
+flushed    no               never              exact
+=========  ===============  =================  ==========================================
+
+A timestamp counts when it is popped, discarded or lost to overflow, and after
+every quiet point the testbench checks that ``PERF_POPS`` plus the discards of
+``PERF_LAT`` plus the growth of ``OVF`` equals what it sent. Frame edges are
+kept at least 80 ns from the last timestamp, because entries written within
+about three clk_core cycles of a frame edge may fall on either side of it.
+
+The APB master makes one transfer at a time, with an idle cycle before each
+setup phase. It knows the clk_core edge at which the core takes the access:
+the request rises at the second pclk edge after the setup phase and passes
+two clk_core stages, and the core acts at the next edge. The master checks
+this edge against ``pready``, which comes back at the third pclk edge after
+it.
+
+The readout host samples ``depth_valid`` and ``depth_hdr_valid`` on the
+ungated clk_ro and drives each ready with a chance that the run chooses. It
+checks every header word and every payload beat that it takes, in order, and
+requires payload beat 0 of a frame to follow the frame's three header words.
+While the readout must be idle or clk_ro is stopped, a valid fails the run.
+
+Reference model
+---------------
+
+The reference model is the package ``dpe_model_pkg``. It repeats the EM step
+of the specification bit for bit, keeps a state word for every pixel, applies
+the depth decision at each written frame end and holds the header numbers of
+the frame sequencer. The testbench gives it every configuration write and
+every timestamp that is to be applied, at the moment the timestamp is driven.
+Because the partition applies a pixel's events in arrival order, that order is
+the model's order too.
+
+At each written frame end the testbench takes the model's three header words
+and 2,048 payload beats into a frame record, in the order of section "Depth
+buffer and readout". The header's overflow counts come from ``OVF``, read
+before the frame end, and a count that may also include the frame start's
+discards is accepted in either form. Pixels whose events had a lossy or
+uncertain fate are marked, and only their depth words are compared loosely.
+
+Runs
+----
+
+Sections are those of the specification unless another document is named.
+
+==========  ==============================================================  ==============================
+run         what it drives and checks                                       sections
+==========  ==============================================================  ==============================
+workload    four frames, each with three bursts of 60 distinct pixels a     EM step, Depth decision,
+            quadrant and random traffic at 30 to 35%; every depth word      Pipeline, Depth buffer and
+            and header, 2 cycles a pop on distinct pixels, 14 cycles from   readout
+            pop to write, the frame counts
+hotpixel    a hot pixel at full rate, same-pixel pairs at distances 0 to    Hazard and forwarding
+            13, pixels sharing an address, spacings of 1 to 14 cycles,
+            mixed traffic with three hot pixels, a host at 85 to 90%
+frames      seeding at a threshold of 48, a backlog at frame end, a start   Frame sequencer, Frames
+            kept and an end ignored during a sweep, a frame dropped with
+            the buffer full, ignored edges counted in ``STATUS``
+overflow    FIFOs filled between frames, the discards at frame start, hot   Timestamp FIFO, Frames,
+            pixel and distinct overflow in a frame, the header's overflow   interface description, Frame
+            counts                                                          header
+stop_quad   partitions stopped from idle, woken by timestamps and table     Clock and reset controller,
+            writes, stopped during the clearing, a hot-pixel backlog, a     Stop and restart latency,
+            sweep and a burst longer than the field's range, a stop         Idle and stop
+            cancelled in a sweep; ``CLK_LAT`` 0 to 3
+stop_tdc    clk_tdc stopped from idle, FIFOs filled while it is stopped, a  Timestamp FIFO, Clock and
+            stop during a burst, a cancelled stop, a burst longer than      reset controller, Stop and
+            twice the field's range, eight bursts that end as the bit       restart latency
+            arrives; ``CLK_LAT`` 4
+stop_ro     clk_ro stopped with a header waiting, in the payload with and   Clock and reset controller,
+            without backpressure, restarted while the host stalls, stopped  Stop and restart latency
+            again before its first beat, stopped while idle with a frame
+            written, at the edge that takes the last header word, and
+            across a clk_ro port held for 9,000 clk_core cycles;
+            ``CLK_LAT`` 5
+reset_core  the core reset with an access in flight and in mid-traffic,     Resets, Register file
+            and every port in the first cycles after it
+reset_tdc   the clk_tdc reset in mid-traffic, during a frame end with a     Resets, Timestamp FIFO
+            backlog, with every clock stopped, and with clk_core held
+reset_ro    the clk_ro reset at payload beat 700, with a header waiting,    Resets, Depth buffer and
+            and after header word 0                                         readout, interface
+                                                                            description
+reset_apb   presetn cutting a write and a read, and presetn with a read     Resets, Register file
+            two pclk cycles after its release, all in mid-traffic
+apb         reset values, field masks, read-only and unlisted addresses,    interface description,
+            each partition's tables, ``PERF_CLEAR``, every shape table      Register file, EM step
+            entry at 1 and at 254, distances of 4,096 bins, ``pslverr`` in
+            a core reset and in presetn
+==========  ==============================================================  ==============================
+
+Gate latencies
+--------------
+
+Every read of ``CLK_LAT`` is compared with a window of clk_core cycles for the
+gate's last recorded stop and last recorded restart. Where a port shows the
+event, the window is exact. Elsewhere it comes from the rules of section
+"Stop and restart latency" applied to the run's own schedule, and is narrowed
+further by what the ports show: a partition's running bit in ``STATUS`` is its
+gate enable at the access edge, and the clk_tdc and clk_ro bits show whether
+the last own edge before the access edge less two passed. A field that must
+keep its value is compared with the value read before it. The worst stop and
+restart of the stop runs are also checked against the limits of 8 and 10
+cycles, and become the figures ``stop_cycles`` and ``restart_cycles``.
+
+The request of a ``CTRL`` write is the access edge that the APB master knows.
+An edge of clk_tdc or clk_ro counts at the first clk_core edge at or after it,
+and a timestamp write at the last one at or before it. In the table, *f* is
+the first own edge after the ``CTRL`` edge. The specification gives the
+clk_tdc and clk_ro bits a two-stage synchronizer on the gate's own clock, so
+the synchronized bit is seen from own edge *f* + 1. It allows one edge more
+for a synchronizer that resolves late, and each window that rests on a
+synchronizer includes that edge.
+
+=========================  ============================================  ===========================================  ============
+event                      request                                       event and its window                         width
+=========================  ============================================  ===========================================  ============
+partition stop, idle at    ``CTRL`` edge                                 one cycle after the request, since an idle   0
+the request                                                              partition stops one cycle after it
+partition stop after a     the fall of the run request, which no port    one cycle after the request                  0
+wake, frame command or     shows
+table write
+partition busy stop        ``CTRL`` edge                                 between the ``STATUS`` reads that see the    up to 18
+                                                                         gate running and stopped, within the work
+                                                                         at hand plus 8 cycles
+partition restart          last clk_core edge at or before the FIFO      the first pop; ``PERF_POPS`` shows a pop     0 to 3
+                           write, two clk_tdc edges after the            from the third edge after it, and the first
+                           sampling edge                                 read is taken 9 to 11 edges after the
+                                                                         request, so the window runs from that read
+                                                                         (or from 4, the earliest first passed edge)
+                                                                         to the restart limit of 10
+clk_tdc stop               ``CTRL`` edge                                 the last edge passed once the bit is seen    0 to 1
+                                                                         from *f* + 1 (*f* + 2 if late); every edge
+                                                                         that samples a timestamp passes, and so do
+                                                                         the two after it, up to the FIFO write
+                                                                         through the holding stage
+clk_tdc restart            ``CTRL`` edge                                 the first passed edge, *f* + 2 (*f* + 3 if   0
+                                                                         late); a probe timestamp sampled at *f* + 2
+                                                                         pins it where no partition is stopped
+clk_ro stop                ``CTRL`` edge                                 *f* + 2, at which the readout parks its      0 to 2
+                                                                         beat (*f* + 3 if late); the edge at which a
+                                                                         valid falls with its transfer unfinished
+                                                                         pins it
+clk_ro restart             ``CTRL`` edge                                 the first header word or beat that the       0
+                                                                         host takes
+=========================  ============================================  ===========================================  ============
+
+The widths are those of the last runs at both levels, in clk_core cycles. One
+clk_tdc period is 1.18 cycles and one clk_ro period 1.88, so a window that
+allows a late synchronizer is at most two or three cycles wide. Only the
+partition busy stops keep a window set by the spacing of the ``STATUS`` reads,
+about 16 to 18 cycles, because no port shows the end of the work at hand. The
+core reset run keeps a full window for partition 3, which its traffic wakes at
+moments that the testbench does not follow. A window at or above 4,095 cycles
+reads 4095. The exact figure of every field is checked by the stop-and-restart
+simulation (document "Clock stop and restart").
+
+Reset points
+------------
+
+Each reset is asserted with the other three released. The specification's
+tables in section "Resets" give what each reset does alone and when each port
+accepts again. The core reset's points are covered by reset_core.
+
+=========  ==============================================  =========  ==============================================
+reset      point                                           run        outcome checked
+=========  ==============================================  =========  ==============================================
+rst_tdc_n  in mid-traffic, 30% in every quadrant, with a   reset_tdc  timestamps in the reset are ignored and not
+           readout in flight                                          counted, and their pixels stay cleared;
+                                                                      ``OVF`` reads 0; every beat of the readout is
+                                                                      checked
+rst_tdc_n  a timestamp in every quadrant in the first      reset_tdc  those of the first 8 cycles are taken or
+           clk_tdc cycle after the release, and traffic               ignored, never counted as lost, and once one
+           after it                                                   is taken every later one is; from the 9th
+                                                                      cycle on every timestamp is taken
+rst_tdc_n  an ``EM_CFG`` read in the first pclk cycle, a   reset_tdc  the read is answered without ``pslverr``; the
+           frame start in the first clk_core cycle                    start opens the frame
+rst_tdc_n  during a frame end with a backlog, with every   reset_tdc  the frame end completes its drain; the write
+           clock stopped, and with clk_core held                      side stays in reset until the flush is done
+rst_ro_n   in mid-traffic at payload beat 700, and after   reset_ro   no valid in the reset or until the next
+           header word 0                                              written frame; the cut frame never gives its
+                                                                      last beat or last header word; the buffer is
+                                                                      freed and ``FRAME`` counts no dropped frame
+rst_ro_n   the host ready from the first clk_ro cycle      reset_ro   the next written frame starts with its own
+           after the release                                          header, then payload beat 0, every beat
+                                                                      compared, and the gap in frame numbers shows
+                                                                      the freed frame
+rst_ro_n   a timestamp in every quadrant, a frame start    reset_ro   the timestamps are counted, the start is
+           and an ``EM_CFG`` read in the first cycle                  ignored and counted in ``STATUS``, the read is
+           after the release                                          answered without ``pslverr``
+rst_ro_n   with a header waiting                           reset_ro   the header is dropped with its frame
+presetn    in mid-traffic, cutting a write in its access   reset_apb  a read during the reset is answered at once
+           phase and a read in its setup phase                        with ``pslverr``; the cut write leaves the old
+                                                                      or the new value; ``CTRL`` and ``EM_CFG`` are
+                                                                      kept; the readout goes on
+presetn    a read set up two pclk cycles after the         reset_apb  answered without ``pslverr``, with the value
+           release, in mid-traffic                                    of ``EM_CFG``
+presetn    a timestamp in every quadrant, a frame start    reset_apb  the timestamps are counted, the start is
+           and a read in the first cycle after the                    ignored and counted; the read may get
+           release                                                    ``pslverr``, and otherwise gives the right
+                                                                      value
+presetn    alone, with a read and a write in the reset     apb        ``pslverr`` at once; the write is not taken
+=========  ==============================================  =========  ==============================================
+
+What the testbench does not show
+--------------------------------
+
+Some changes of the design cannot be seen at the ports within the runs.
+
+- The low nine bits of ``eta_k * d_k`` never reach the new position, because
+  adding 512 and shifting by 10 carries out of bit 9 alone. A bit below bit 9
+  stuck in the product, such as bit 6 of the partition's S10 move product,
+  therefore changes no output for any eta and distance.
+- ``PERF_SPAN`` saturates at 16,777,215 cycles. A saturation compare that
+  misreads a high bit shows only in a span of about 16.5 million cycles
+  (140.6 ms). With every gate stopped the simulator runs about 0.63 ms of
+  such a span a second, so one span takes about 230 s, against 40 s for all
+  runs together.
+- ``depth_hdr_last`` is defined only with ``depth_hdr_valid``. The design
+  holds it high through every payload, so a flag left from before a clk_ro
+  reset is not checked, and the next header starts from word 0 in any case.
+- The partitions' busy stops are known only to the spacing of the
+  ``STATUS`` reads.
+- A synchronizer that resolves late is allowed for in the windows but never
+  happens in simulation.
