@@ -28,7 +28,7 @@ You run all twelve runs with the sign-off's bench check:
 
 Each run leaves a log under ``bench/`` in the output folder, with a ``.cmd``
 file beside it that repeats the run alone. The log gives the simulated time
-and the wall time at its end. All twelve runs take about 7.5 s of wall time at
+and the wall time at its end. All twelve runs take 7 to 10 s of wall time at
 each level, against the sign-off's limit of 40 s.
 
 Clocks and drivers
