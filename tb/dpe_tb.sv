@@ -142,6 +142,9 @@ module dpe_tb;
   // core_hold skips whole cycles, to reset domains with no clk_core edge
   bit core_hold = 1'b0;
 
+  // ro_hold stops clk_ro at its port, as a host does while it is idle
+  bit ro_hold = 1'b0;
+
   initial begin : gen_clk_core
     real next_edge;
     void'($value$plusargs("period_ns=%f", core_period));
@@ -181,6 +184,10 @@ module dpe_tb;
     next_edge = 3.71;
     forever begin
       #(next_edge - $realtime);
+      if (ro_hold) begin
+        next_edge += RO_PERIOD;
+        continue;
+      end
       clk_ro = 1'b1;
       ro_edge_time[ro_edges % EDGE_RING] = $realtime;
       ro_edges++;
@@ -244,6 +251,7 @@ module dpe_tb;
   longint   last_burst_edge = -1;
   real      ts_fall_time = 0.0;
   bit       ts_driving = 1'b0;
+  bit       tdc_sampled [EDGE_RING];
   int       fresh_used [4];
   longint   sent_exact [4];
   longint   sent_maybe [4];
@@ -501,9 +509,10 @@ module dpe_tb;
         account(q, item, fate);
       end
 
-      // note when the last valid of a burst falls
+      // note when the last valid of a burst falls, and which edge samples
       if (ts_driving && !any_valid) ts_fall_time = $realtime;
       ts_driving = any_valid;
+      tdc_sampled[tdc_edges % EDGE_RING] = any_valid;
     end
   end
 
@@ -825,7 +834,7 @@ module dpe_tb;
   localparam real    BUSY_GRACE_NS = 2_000.0;
   localparam longint NEVER      = 64'h7FFF_FFFF_FFFF_FFFF;
   localparam real    FOLLOW_NS  = 20_000.0;
-  localparam int     WAKE_AHEAD = 12;
+  localparam int     WAKE_AHEAD = 9;
   localparam int     WAKE_EARLIEST = 4;
   localparam int     POP_SEEN   = 3;
 
@@ -851,6 +860,11 @@ module dpe_tb;
   longint event_low [6];
   longint event_high [6];
   bit     request_open [6];
+
+  // Set by a test while every partition is idle, so that a partition stop
+  // written then ends one cycle after its CTRL edge.
+  bit     quads_idle = 1'b0;
+  bit     stop_idle [6];
   logic [31:0] ctrl_now = '0;
   longint stop_request_edge = 0;
 
@@ -931,6 +945,7 @@ module dpe_tb;
     request_low[g] = low;
     request_high[g] = high;
     request_open[g] = 1'b0;
+    stop_idle[g] = kind == WATCH_STOP && g < 4 && quads_idle;
     event_low[g] = low + 1;
     event_high[g] = NEVER;
   endfunction
@@ -1001,6 +1016,14 @@ module dpe_tb;
                        event_low[g], event_high[g]));
       low = request_open[g] ? 1 : event_low[g] - request_high[g];
       high = event_high[g] - request_low[g];
+
+      // A woken partition's stop request is the fall of its run request,
+      // when it is idle, so it stops one cycle later.
+      if (request_open[g] && g < 4 && watch[g] == WATCH_STOP) begin
+        if (high < 1)
+          fail($sformatf("%s: %s stopped at clk_core edge %0d, before its request", what, gate_name(g), event_high[g]));
+        high = 1;
+      end
     end
     if (watch[g] == WATCH_STOP) begin
       stop_low[g] = saturate(low);
@@ -1016,6 +1039,33 @@ module dpe_tb;
   // first edge of the gate's own clock that can see a CTRL edge
   function automatic longint first_own_edge(int g);
     return first_after(gate_clock(g), edge_time(CLOCK_CORE, request_low[g]) - TIE_NS);
+  endfunction
+
+  // the same for the latest request edge
+  function automatic longint last_own_edge(int g);
+    return first_after(gate_clock(g), edge_time(CLOCK_CORE, request_high[g]) + TIE_NS);
+  endfunction
+
+  // Last edge that the clk_tdc gate passes when its synchronized bit is set
+  // at own edge first. A timestamp keeps the gate open for the edge that
+  // samples it and for the two after it, up to its FIFO write.
+  function automatic longint tdc_last_passed(longint first);
+    longint last;
+    last = first;
+    while (last + 1 < tdc_edges && (tdc_sampled[(last + 1) % EDGE_RING] || tdc_sampled[last % EDGE_RING] ||
+                                    tdc_sampled[(last - 1) % EDGE_RING]))
+      last++;
+    return last;
+  endfunction
+
+  // narrow a followed event to the clk_core edges that the specification
+  // allows, which the ports must not contradict
+  function automatic void spec_window(int g, longint low, longint high, string what);
+    if (event_low[g] > high || (event_high[g] != NEVER && event_high[g] < low))
+      fail($sformatf("%s: %s seen between clk_core edges %0d and %0d, outside edges %0d to %0d", what, gate_name(g),
+                     event_low[g], event_high[g], low, high));
+    event_low[g] = larger(event_low[g], low);
+    event_high[g] = smaller(event_high[g], high);
   endfunction
 
   // Close a stop with what the other ports show. The clk_tdc and clk_ro bits
@@ -1038,6 +1088,16 @@ module dpe_tb;
     end
     if (g == 4 && last_burst_edge >= 0 && edge_time(CLOCK_TDC, last_burst_edge + 2) > requested)
       event_low[g] = larger(event_low[g], core_of(4, last_burst_edge + 2, 1'b0));
+
+    // The bit leaves the synchronizer at the second own edge, or one edge
+    // later if it resolves late. clk_tdc then closes after the last edge
+    // that a timestamp holds open, and clk_ro after the next edge, at which
+    // the readout parks its beat.
+    if (g == 4)
+      spec_window(4, core_of(4, tdc_last_passed(first_own_edge(4) + 1), 1'b0),
+                  core_of(4, tdc_last_passed(last_own_edge(4) + 2), 1'b1), what);
+    if (g == 5) spec_window(5, core_of(5, first_own_edge(5) + 2, 1'b0), core_of(5, last_own_edge(5) + 3, 1'b1), what);
+    if (g < 4 && stop_idle[g]) spec_window(g, request_low[g] + 1, request_high[g] + 1, what);
     close_watch(g, what);
   endfunction
 
@@ -1046,6 +1106,7 @@ module dpe_tb;
   function automatic void close_tdc_restart(string what);
     event_low[4] = larger(event_low[4], core_of(4, first_own_edge(4) + 2, 1'b0));
     if (tdc_probe_edge >= 0) event_high[4] = smaller(event_high[4], core_of(4, tdc_probe_edge, 1'b1));
+    spec_window(4, core_of(4, first_own_edge(4) + 2, 1'b0), core_of(4, last_own_edge(4) + 3, 1'b1), what);
     close_watch(4, what);
   endfunction
 
@@ -1193,8 +1254,11 @@ module dpe_tb;
   // PERF_POPS shows from the third edge after it. The top sees the write two
   // edges after the request and registers the enable, so the first passed
   // edge, and any pop, comes four edges after the request at the earliest.
-  // The stop that follows runs from the fall of the run request, which
-  // comes after the event has left the pipeline, so only its end is seen.
+  // The first read is taken 9 to 11 edges after the request, so that a pop
+  // within the restart limit falls on one side of it or the other, and the
+  // limit caps the window from above. The stop that follows runs from the
+  // fall of the run request, which comes after the event has left the
+  // pipeline, so only its end is seen.
   task automatic do_wake_partition(int q, int pixel);
     logic [31:0] pops_before;
     logic [31:0] pops;
@@ -1206,8 +1270,9 @@ module dpe_tb;
     apb_read(reg_perf_pops(q), pops_before);
     queue_event(q, pixel);
     wait_queues_empty();
+    // The write is still to come, and its edge is known from the drive, so
+    // that the first read can be set up before it.
     write_edge = last_ts_edge[q] + 2;
-    while (tdc_edges <= write_edge) @(tdc_sample);
     watch_gate(q, WATCH_START, 0, 0);
     core_at_or_before(edge_time(CLOCK_TDC, write_edge), request_low[q], request_high[q]);
     pop_low = request_low[q] + WAKE_EARLIEST;
@@ -1221,8 +1286,12 @@ module dpe_tb;
       if (pops != pops_before) pop_high = access_high - POP_SEEN;
       else pop_low = larger(pop_low, access_low - POP_SEEN + 1);
     end
+    // the restart limit caps the window
+    if (pop_low > request_low[q] + RESTART_LIMIT)
+      fail($sformatf("%s: no pop by clk_core edge %0d, %0d cycles after the write", what, pop_low,
+                     pop_low - request_low[q]));
     event_low[q] = pop_low;
-    event_high[q] = pop_high;
+    event_high[q] = smaller(pop_high, request_low[q] + RESTART_LIMIT);
     close_watch(q, what);
 
     // follow the stop after it
@@ -1498,6 +1567,8 @@ module dpe_tb;
       return;
     end
     slot = payload_record;
+    if (beat_index == 0 && header_record <= slot)
+      fail($sformatf("frame record %0d sent payload beat 0 before its header", slot));
     for (int h = 0; h < 2; h++) begin
       logic [15:0] got;
       logic [15:0] expected;
@@ -2301,6 +2372,7 @@ module dpe_tb;
   localparam int  TDC_BURST      = 40;
   localparam int  LONG_BURST     = 3700;
   localparam int  LONGER_BURST   = 7100;
+  localparam int  RO_HOLD_CYCLES = 9000;
 
   int busy_stop_max = -1;
 
@@ -2356,7 +2428,9 @@ module dpe_tb;
       logic [7:0] value;
       int pixel;
       note($sformatf("partition %0d stopped", q));
+      quads_idle = 1'b1;
       set_ctrl(32'(1 << q));
+      quads_idle = 1'b0;
       expect_quad_clocks(4'hF & ~(4'h1 << q), "stop of an idle partition");
       lat_stop_checked = 1'b1;
       read_clk_lat(q);
@@ -2785,6 +2859,108 @@ module dpe_tb;
     if (clk_lat_restart[5] != restart_kept)
       fail($sformatf("clk_ro restarted with nothing waiting, but CLK_LAT's restart changed from %0d to %0d cycles",
                      restart_kept, clk_lat_restart[5]));
+
+    // A restart that the host holds back gives the field a value of its
+    // own, which the next restart must keep.
+    note("clk_ro restarted with a header waiting while the host stalls");
+    start_frame();
+    traffic(100, 30);
+    settle("frame 5");
+    wait_buffer_free();
+    header_stall = 1'b1;
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    while (depth_hdr_valid !== 1'b1) @(ro_sample);
+    set_ctrl(32'h20);
+    ro_stopped = 1'b1;
+    #(300.0);
+    ro_stopped = 1'b0;
+    set_ctrl(32'h0);
+    wait_status(STATUS_RO_RUN, 1'b1, 2_000.0, "clk_ro restart");
+    #(17.0 * RO_PERIOD);
+    take_header_words(2);
+    read_clk_lat(5);
+    restart_kept = clk_lat_restart[5];
+
+    // The last header word is taken at the edge at which the readout parks,
+    // so it holds neither a header word nor a beat at the restart.
+    note("clk_ro stopped at the edge that takes the last header word");
+    stop_at_header_end();
+    follow_wake_stops(4'h0, 0, "clk_ro stop at the last header word");
+    lat_stop_checked = 1'b1;
+    read_clk_lat(5);
+    lat_stop_checked = 1'b0;
+    #(300.0);
+    ro_stopped = 1'b0;
+    set_ctrl(32'h0);
+    watch[5] = WATCH_NONE;
+    wait_readout_done();
+    read_clk_lat(5);
+    if (clk_lat_restart[5] != restart_kept)
+      fail($sformatf("clk_ro restarted with nothing held after the header, but CLK_LAT's restart changed from %0d to %0d",
+                     restart_kept, clk_lat_restart[5]));
+
+    // The stop bit crosses only when clk_ro runs again, so the stop lasts as
+    // long as the hold and its field must read the top value.
+    note("clk_ro held at its port across a stop");
+    ro_hold = 1'b1;
+    #(100.0);
+    request_stop(32'h20);
+    #(real'(RO_HOLD_CYCLES) * core_period);
+    ro_hold = 1'b0;
+    follow_wake_stops(4'h0, 0, "clk_ro stop across the held clock");
+    read_clk_lat(5);
+    if (stop_low[5] != LAT_FULL) fail("bench: clk_ro was held too briefly for the stop field to saturate");
+    set_ctrl(32'h0);
+  endtask
+
+  // let the host take the next header words, then stall again
+  task automatic take_header_words(int count);
+    while (depth_hdr_valid !== 1'b1) @(ro_sample);
+    @(ro_edge);
+    header_stall = 1'b0;
+    repeat (count) @(ro_edge);
+    header_stall = 1'b1;
+  endtask
+
+  // Set the clk_ro stop bit so that the readout parks at the edge that takes
+  // header word 2, which is the third clk_ro edge after the CTRL edge. The
+  // write is set up at a pclk edge whose CTRL edge has no clk_ro edge or
+  // pclk edge within the simulator's tie.
+  task automatic stop_at_header_end();
+    longint access;
+    longint first;
+    longint park;
+    bit taken;
+    forever begin
+      real moment;
+      real at;
+      @(apb_drive);
+      if (apb_pending) continue;
+      moment = edge_time(CLOCK_APB, apb_edges - 1) + 3.0 * APB_PERIOD;
+      if (first_after(CLOCK_CORE, moment - TIE_NS) != first_after(CLOCK_CORE, moment + TIE_NS)) continue;
+      access = first_after(CLOCK_CORE, moment) + 2;
+      at = edge_time(CLOCK_CORE, access);
+      first = first_after(CLOCK_RO, at - TIE_NS);
+      if (first == first_after(CLOCK_RO, at + TIE_NS)) break;
+    end
+    park = first + 2;
+    taken = 1'b0;
+    fork
+      request_stop(32'h20);
+      begin
+        while (ro_edges < park) @(ro_edge);
+        header_stall = 1'b0;
+        @(ro_sample);
+        taken = depth_hdr_valid === 1'b1 && depth_hdr_ready === 1'b1 && depth_hdr_last === 1'b1;
+        @(ro_edge);
+        ro_stopped = 1'b1;
+      end
+    join
+    if (access_low != access || access_high != access)
+      fail($sformatf("bench: the CTRL write was taken at clk_core edges %0d to %0d, planned for %0d", access_low,
+                     access_high, access));
+    if (!taken) fail("bench: header word 2 was not taken at the edge at which the readout parks");
   endtask
 
   // Resets
@@ -3059,6 +3235,7 @@ module dpe_tb;
     repeat (5) @(tdc_edge);
     rst_tdc_n = 1'b1;
     ts_fate = FATE_EITHER;
+    queue_first(FATE_EITHER);
     fork
       expect_apb_answered("rst_tdc_n");
       repeat (8) @(tdc_edge);
@@ -3104,7 +3281,9 @@ module dpe_tb;
 
     note("clk_tdc reset with entries waiting and every clock stopped");
     rebase();
+    quads_idle = 1'b1;
     set_ctrl(32'h1F);
+    quads_idle = 1'b0;
     ts_fate = FATE_FLUSHED;
     traffic(40, 40);
     wait_queues_empty();
@@ -3244,6 +3423,34 @@ module dpe_tb;
     end_frame(1'b1);
     wait_ending(1'b0);
     expect_frame_counts("after two frames freed by clk_ro resets");
+
+    // A reset after header word 0 cuts the header without depth_hdr_last,
+    // and the next written frame starts with its own header.
+    note("clk_ro reset in mid-traffic during a header");
+    wait_buffer_free();
+    start_frame();
+    traffic(150, 30);
+    settle("frame 5");
+    header_stall = 1'b1;
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    start_frame();
+    traffic(1500, 30);
+    take_header_words(1);
+    #(200.0);
+    @(ro_edge);
+    rst_ro_n = 1'b0;
+    cut_readout();
+    host_quiet = 1'b1;
+    repeat (8) @(ro_edge);
+    rst_ro_n = 1'b1;
+    header_stall = 1'b0;
+    queue_first(FATE_FRAME);
+    wait_status(STATUS_FULL, 1'b0, 5_000.0, "buffer freed during a header");
+    settle("frame 6 across the clk_ro reset");
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    expect_frame_counts("after three frames freed by clk_ro resets");
   endtask
 
   // presetn cuts a transfer in flight
@@ -3279,6 +3486,10 @@ module dpe_tb;
     logic [31:0] previous;
     logic [31:0] after;
     logic [31:0] value;
+    logic [31:0] rdata;
+    bit slverr;
+    int waits;
+    longint released;
     pool_base = 576;
     pool_size = 96;
     bring_up(8'd16, 3'd3, 10'd150, 2);
@@ -3290,7 +3501,9 @@ module dpe_tb;
     end_frame(1'b1);
     wait_ending(1'b0);
 
+    quads_idle = 1'b1;
     set_ctrl(32'h4);
+    quads_idle = 1'b0;
     start_frame();
     traffic(3000, 30);
     #(2_000.0);
@@ -3311,6 +3524,23 @@ module dpe_tb;
     apb_read(REG_TBL_ADDR, previous);
     apb_write(REG_TBL_ADDR, 32'h0000_0123);
     apb_expect(REG_TBL_ADDR, 32'h0000_0123, "TBL_ADDR written after presetn");
+
+    note("presetn with a read set up two pclk cycles after its release");
+    if (queues_empty()) fail("bench: the traffic ended before the third presetn");
+    @(apb_edge);
+    presetn = 1'b0;
+    repeat (2) @(apb_edge);
+    apb_access(1'b0, REG_EM_CFG, '0, rdata, slverr, waits);
+    if (!slverr || waits > 1) fail($sformatf("EM_CFG read during presetn: pslverr %0b after %0d waits", slverr, waits));
+    @(apb_edge);
+    presetn = 1'b1;
+    released = apb_edges - 1;
+    repeat (2) @(apb_edge);
+    apb_access(1'b0, REG_EM_CFG, '0, rdata, slverr, waits);
+    if (apb_setup_edge != released + 2)
+      fail($sformatf("bench: the read after presetn was set up %0d pclk edges after the release", apb_setup_edge - released));
+    if (slverr || rdata !== {6'd0, threshold, 5'd0, shape_shift, bg_level})
+      fail($sformatf("EM_CFG read set up two pclk cycles after presetn rose: pslverr %0b, 0x%08h", slverr, rdata));
 
     settle("traffic across presetn");
     set_ctrl(32'h0);
@@ -3411,7 +3641,9 @@ module dpe_tb;
     for (int g = 0; g < 6; g++) read_clk_lat(g);
 
     note("read and write fields");
+    quads_idle = 1'b1;
     set_ctrl(32'hFFFF_FFFF);
+    quads_idle = 1'b0;
     apb_expect(REG_CTRL, CTRL_MASK, "CTRL all ones");
     #(600.0);
     read_status(status);
@@ -3426,7 +3658,9 @@ module dpe_tb;
     apb_write(REG_TBL_ADDR, 32'hFFFF_FFFF);
     apb_expect(REG_TBL_ADDR, TBL_ADDR_MASK, "TBL_ADDR all ones");
     apb_write(REG_EM_CFG, EM_CFG_RESET);
+    quads_idle = 1'b1;
     set_ctrl(32'h2A);
+    quads_idle = 1'b0;
     apb_write(REG_TBL_ADDR, 32'h0000_1555);
 
     note("writes to read-only registers");
