@@ -2145,7 +2145,14 @@ module dpe_tb;
 
   // Seeding, backlog, kept and ignored edges, dropped frame
 
+  localparam int CONFIG_IN_SWEEP = 30;
+  localparam int ACK_SEARCH_LOW  = 1030;
+  localparam int ACK_SEARCH_HIGH = 1094;
+
   task automatic test_frames();
+    logic [31:0] status;
+    bit frame_open;
+    int ending_cycles [2];
     pool_base = 0;
     pool_size = 96;
     // A seeded mode weighs 64, so this threshold shows the first photons.
@@ -2213,6 +2220,115 @@ module dpe_tb;
     wait_ending(1'b0);
     expect_frame_counts("after frame 4");
     expect_ignored_edges("at the end");
+
+    // Every pixel of frame 5 passes the threshold, and the EM_CFG write
+    // during its sweep writes the same threshold again, so every pixel
+    // must still report.
+    note("frame 5: EM_CFG written during the frame-end sweep");
+    set_em_cfg(8'd8, 3'd3, 10'd48);
+    start_frame();
+    for (int q = 0; q < 4; q++) begin
+      for (int i = 0; i < pool_size; i++) begin
+        queue_event(q, pool_pixel(i));
+        queue_gap(q, 1);
+      end
+    end
+    settle("frame 5");
+    wait_buffer_free();
+    prepare_end(1'b1);
+    finish_end();
+    repeat (CONFIG_IN_SWEEP) @(core_drive);
+    set_em_cfg(8'd11, 3'd3, 10'd48);
+    read_status(status);
+    if (!status[STATUS_SWEEP]) fail("bench: the sweep of frame 5 ended before its EM_CFG write");
+    wait_ending(1'b0);
+
+    // The partition clocks have run since reset, so the A and B cycles keep
+    // their parity on the clk_core edges. Frames end at even and at odd
+    // edges with the buffer held full, and a start kept during each sweep
+    // is followed by a second end at a chosen distance, which is taken only
+    // once ENDING is over.
+    note("frame-end acknowledge against the parity of the frame end");
+    payload_stall = 1'b1;
+    frame_open = 1'b0;
+    for (int parity = 0; parity < 2; parity++) begin
+      int low;
+      int high;
+      int distance;
+      low = ACK_SEARCH_LOW;
+      high = ACK_SEARCH_HIGH;
+      distance = high;
+      forever begin
+        longint end_edge;
+        bit taken;
+
+        // end the frame at an edge of this parity
+        if (!frame_open) start_frame();
+        @(core_drive);
+        if (core_edges % 2 != parity) @(core_drive);
+        end_edge = core_edges;
+        frame_end = 1'b1;
+        repeat (2) @(core_drive);
+        frame_end = 1'b0;
+        model.frame_end(1'b0);
+        frames_ended++;
+        frames_dropped++;
+
+        // keep a start, then end the frame again
+        repeat (200) @(core_drive);
+        pulse_frame(1'b0);
+        while (core_edges < end_edge + distance) @(core_drive);
+        frame_end = 1'b1;
+        repeat (2) @(core_drive);
+        frame_end = 1'b0;
+
+        // see whether the second end was taken
+        #(2_000.0);
+        read_status(status);
+        while (status[STATUS_SWEEP]) begin
+          #(500.0);
+          read_status(status);
+        end
+        taken = int'(status[31:16]) == ignored_edges;
+        if (!taken) ignored_edges++;
+        if (int'(status[31:16]) != ignored_edges || status[STATUS_OPEN] == taken)
+          fail($sformatf("end %0d cycles after a frame end: STATUS 0x%08h, expected %0d ignored edges and the frame %s",
+                         distance, status, ignored_edges, taken ? "closed" : "open"));
+        if (taken) begin
+          model.frame_end(1'b0);
+          frames_ended++;
+          frames_dropped++;
+        end
+        frame_open = !taken;
+
+        // narrow the distance at which ENDING is over
+        if (distance == ACK_SEARCH_HIGH && !taken) begin
+          fail($sformatf("bench: ENDING still ran %0d cycles after a frame end", distance));
+          break;
+        end
+        if (taken) high = distance;
+        else low = distance;
+        if (high - low <= 1) break;
+        distance = (low + high) / 2;
+      end
+      ending_cycles[parity] = high;
+      note($sformatf("ENDING over %0d cycles after a frame end at an edge of parity %0d", high, parity));
+    end
+    if ((ending_cycles[0] - ending_cycles[1]) % 2 == 0)
+      fail($sformatf("ENDING lasted %0d cycles after a frame end at an even edge and %0d after one at an odd edge, %s",
+                     ending_cycles[0], ending_cycles[1], "so the acknowledge does not keep to the A and B cycles"));
+
+    note("frame 6: counts the dropped frames");
+    payload_stall = 1'b0;
+    if (!frame_open) start_frame();
+    for (int q = 0; q < 4; q++) queue_distinct(q, 30, 40);
+    traffic(100, 30);
+    settle("frame 6");
+    wait_buffer_free();
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    expect_frame_counts("after frame 6");
+    expect_ignored_edges("after frame 6");
   endtask
 
   // Overflow between frames and in a frame
