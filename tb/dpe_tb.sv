@@ -3024,6 +3024,8 @@ module dpe_tb;
     forget_core();
   endtask
 
+  localparam int HELD_BEAT = 2040;
+
   task automatic test_reset_core();
     logic [31:0] rdata;
     logic [31:0] status;
@@ -3129,6 +3131,146 @@ module dpe_tb;
     end_frame(1'b1);
     wait_ending(1'b0);
     expect_frame_counts("after the frame that follows the core reset");
+
+    // Three more core resets, each checked against the whole outcome: a
+    // pulse between two clk_core edges in mid-traffic, a pulse across one
+    // edge during a frame-end sweep, and a reset held with accesses and
+    // edges sent during it. A frame is then written while the partitions
+    // still clear.
+    for (int variant = 0; variant < 3; variant++) begin
+      string where;
+      real asserted;
+      real released;
+      where = variant == 0 ? "core reset pulse between two edges" :
+              variant == 1 ? "core reset pulse across an edge in a sweep" : "core reset held in mid-traffic";
+
+      // run traffic with a readout in flight, held near its last beat
+      note(where);
+      if (variant == 0) begin
+        wait_readout_done();
+        start_frame();
+        traffic(200, 30);
+        settle($sformatf("frame read during the %s", where));
+        end_frame(1'b1);
+        wait_ending(1'b0);
+      end else begin
+        load_offsets(-1, pool_base, pool_size, 0);
+      end
+      start_frame();
+      traffic(200, 30);
+      if (variant == 1) settle($sformatf("frame swept during the %s", where));
+      wait_beat(HELD_BEAT);
+      payload_stall = 1'b1;
+      if (variant == 1) begin
+        prepare_end(1'b0);
+        finish_end();
+        #(4_000.0);
+      end else begin
+        for (int q = 0; q < 4; q++) begin
+          ts_queue[q].delete();
+          queue_distinct(q, 40, 0);
+        end
+        traffic(300, 30);
+        #(300.0);
+      end
+      if (readout_done()) fail($sformatf("bench: no readout in flight at the %s", where));
+
+      // assert the reset
+      @(core_edge);
+      if (variant == 0) #(2.0 - EDGE_DELAY);
+      if (variant == 1) #(core_period - EDGE_DELAY - 2.0);
+      rst_core_n = 1'b0;
+      asserted = $realtime;
+      cut_readout();
+      host_quiet = 1'b1;
+      payload_stall = 1'b0;
+      forget_core();
+      for (int q = 0; q < 4; q++) ts_queue[q].delete();
+      if (variant == 2) begin
+        ts_fate = FATE_IGNORED;
+        queue_turns(16);
+        fork
+          begin
+            #(60.0);
+            apb_access(1'b0, REG_STATUS, '0, rdata, slverr, waits);
+            if (!slverr || waits > 1)
+              fail($sformatf("%s: STATUS read during the reset got pslverr %0b after %0d waits", where, slverr, waits));
+            apb_access(1'b1, REG_CTRL, 32'h3F, rdata, slverr, waits);
+            if (!slverr || waits > 1)
+              fail($sformatf("%s: CTRL write during the reset got pslverr %0b after %0d waits", where, slverr, waits));
+          end
+          begin
+            #(100.0);
+            pulse_frame(1'b0);
+          end
+          wait_queues_empty();
+        join
+        #(asserted + 400.0 - $realtime);
+      end else begin
+        #(4.0);
+      end
+
+      // use every port in its first cycle after the release
+      for (int q = 0; q < 4; q++) begin
+        repeat (8) queue_event(q, FRESH_BASE);
+        repeat (4) queue_event_as(q, FRESH_BASE, FATE_LOSSY);
+      end
+      ts_fate = FATE_UNKNOWN;
+      rst_core_n = 1'b1;
+      released = $realtime;
+      fork
+        begin
+          apb_access(1'b0, REG_EM_CFG, '0, rdata, slverr, waits);
+          if (!slverr && rdata !== EM_CFG_RESET)
+            fail($sformatf("%s: EM_CFG read in the first pclk cycle after the release gives 0x%08h", where, rdata));
+        end
+        begin
+          if (variant != 2) begin
+            while ($realtime < released + 2.0 * core_period) @(core_drive);
+            frame_start = 1'b1;
+            repeat (2) @(core_drive);
+            frame_start = 1'b0;
+          end
+        end
+        wait_queues_empty();
+      join
+      ts_fate = FATE_FRAME;
+
+      // check what the reset did
+      read_status(status);
+      if (variant != 2 && !status[STATUS_OPEN])
+        fail($sformatf("%s: a frame start two clk_core cycles after the release was not taken (STATUS 0x%08h)", where,
+                       status));
+      if (variant == 2 && status[STATUS_OPEN])
+        fail($sformatf("%s: a frame start during the reset was taken (STATUS 0x%08h)", where, status));
+      expect_ignored_edges($sformatf("after the %s", where));
+      apb_expect(REG_CTRL, 32'h0, $sformatf("CTRL after the %s", where));
+      apb_expect(REG_FRAME, 32'h0, $sformatf("FRAME after the %s", where));
+      apb_expect(REG_TBL_ADDR, 32'h0, $sformatf("TBL_ADDR after the %s", where));
+      apb_expect(REG_EM_CFG, EM_CFG_RESET, $sformatf("EM_CFG after the %s", where));
+      if (variant == 2) start_frame();
+
+      // A frame ended while the partitions clear must hold only its own
+      // photons: a seeded pixel weighs 64 and the shape table is cleared.
+      set_em_cfg(8'd8, 3'd3, 10'd48);
+      load_offsets(-1, pool_base, 8, 11 + variant);
+      for (int q = 0; q < 4; q++) begin
+        for (int i = 0; i < 8; i++) begin
+          queue_photon(q, pool_base + i, 1500 + 1700 * i + 61 * q + 7 * variant);
+          queue_gap(q, 1);
+        end
+      end
+      prepare_end(1'b1);
+      finish_end();
+      read_status(status);
+      if (!status[STATUS_CLEARING])
+        fail($sformatf("bench: the clearing ended before the frame end after the %s", where));
+      expect_cleared($sformatf("after the %s", where));
+      wait_ending(1'b0);
+      wait_drain();
+      check_accounting($sformatf("timestamps around the %s", where));
+      expect_frame_counts($sformatf("after the frame that follows the %s", where));
+    end
   endtask
 
   task automatic test_reset_tdc();
