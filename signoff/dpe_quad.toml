@@ -95,6 +95,22 @@ module = "quad_ctrl"
 text = ["default: ;"]
 reason = "the state register takes only the listed codes"
 
+# Faults
+# the frame-end sweep reads in B cycles too (mutant 2)
+[[fault]]
+patch = "tests/cases/mutant_quad_sweep_reads_in_b.patch"
+fails = "bench"
+
+# every register write loads threshold[9:8] (control mutant 96, 94 of release 1.1)
+[[fault]]
+patch = "tests/cases/mutant_quad_threshold_high_every_write.patch"
+fails = "bench"
+
+# sweep_report held at 1, so the clearing after a core reset reports (mutant 110 of release 1.1)
+[[fault]]
+patch = "tests/cases/mutant_quad_clearing_reported.patch"
+fails = "bench"
+
 # Workload power of release 1.2, at the typical corner (release 1.1: 21.69 mW)
 [[goal]]
 figure = "power_mw"
