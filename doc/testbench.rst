@@ -122,9 +122,10 @@ workload    four frames, each with three bursts of 60 distinct pixels a     EM s
 hotpixel    a hot pixel at full rate, same-pixel pairs at distances 0 to    Hazard and forwarding
             13, pixels sharing an address, spacings of 1 to 14 cycles,
             mixed traffic with three hot pixels, a host at 85 to 90%
-frames      seeding at a threshold of 48, a backlog at frame end, a start   Frame sequencer, Frames
-            kept and an end ignored during a sweep, a frame dropped with
-            the buffer full, ignored edges counted in ``STATUS``
+frames      seeding at a threshold of 48, a backlog at frame end, a start   Frame sequencer, Frames,
+            kept and an end ignored during a sweep, a frame dropped with    Pipeline, Sweep,
+            the buffer full, ignored edges counted in ``STATUS``, an        Configuration
+            ``EM_CFG`` write during a sweep, the sweep's A and B cycles
 overflow    FIFOs filled between frames, the discards at frame start, hot   Timestamp FIFO, Frames,
             pixel and distinct overflow in a frame, the header's overflow   interface description, Frame
             counts                                                          header
@@ -142,8 +143,10 @@ stop_ro     clk_ro stopped with a header waiting, in the payload with and   Cloc
             written, at the edge that takes the last header word, and
             across a clk_ro port held for 9,000 clk_core cycles;
             ``CLK_LAT`` 5
-reset_core  the core reset with an access in flight and in mid-traffic,     Resets, Register file
-            and every port in the first cycles after it
+reset_core  the core reset with an access in flight and in mid-traffic,     Resets, Register file,
+            pulses shorter than a cycle, a 400 ns reset with accesses,      Sweep, Frames
+            every port in the first cycles after it, and a frame ended
+            while the partitions clear
 reset_tdc   the clk_tdc reset in mid-traffic, during a frame end with a     Resets, Timestamp FIFO
             backlog, with every clock stopped, and with clk_core held
 reset_ro    the clk_ro reset at payload beat 700, with a header waiting,    Resets, Depth buffer and
@@ -156,6 +159,109 @@ apb         reset values, field masks, read-only and unlisted addresses,    inte
             entry at 1 and at 254, distances of 4,096 bins, ``pslverr`` in
             a core reset and in presetn
 ==========  ==============================================================  ==============================
+
+Frames, sweep phase and core resets
+-----------------------------------
+
+The frames and reset_core runs drive the partitions only through the ports of
+``dpe_top``, so every outcome below is read from the depth words, the header,
+the registers or the APB responses. The expected outcomes come from the
+specification and the interface description, cited by section.
+
+Frames run
+~~~~~~~~~~
+
+After its first four frames the run adds two scenarios.
+
+Frame 5 puts one photon into each of its 96 pool pixels at a threshold of 48,
+so that every seeded pixel (weight 64) reports a depth. About 30 clk_core
+cycles after the frame end, while the sweep is still in its first 100
+addresses, the testbench writes ``EM_CFG`` again with the same threshold and a
+new ``bg_level`` of 11. The write reaches each partition as four register
+bytes, and the threshold bytes carry the old value, so every pixel must be
+decided with a threshold of 48 (interface description, "Where requests meet",
+threshold write during a sweep, and specification, "Configuration"). The
+testbench checks that ``STATUS[1]`` is still set after the write, to be sure
+that it fell inside the sweep.
+
+The second scenario tests that the sweep keeps to the A and B cycles. The
+partition clocks have run since the core reset in this run, so the A and B
+cycles keep one parity on the clk_core edges (specification, "Pipeline").
+The sweep reads in A cycles and acknowledges 1,030 cycles after its first read
+("Sweep", "Frames"), so the end of ENDING falls on edges of one parity
+whatever the parity of the frame end. To measure it, you end an open frame
+at an even or an odd edge with the buffer held full, keep a frame start during
+the sweep, and send a second frame end a chosen number of cycles after the
+first. That end is ignored and counted while the sequencer is in ENDING and
+ends the kept frame once it is OPEN ("Frame sequencer"). A binary search
+between 1,030 and 1,094 cycles finds the first distance at which the second
+end is taken, for each parity.
+
+===========================  ====================================================
+check                        expected
+===========================  ====================================================
+second end inside ENDING     ignored, counted in ``STATUS[31:16]``, frame open
+second end after ENDING      taken, frame closed after its own sweep
+distances of the two         differ by an odd number of cycles (the run measures
+parities                     1,037 and 1,036)
+frame 6                      header word 0 counts every frame dropped by the
+                             search, ``FRAME`` counts every end
+===========================  ====================================================
+
+Reset_core run
+~~~~~~~~~~~~~~
+
+After the core resets that it already made (during an APB write, during
+accesses, and for six edges in mid-traffic), the run applies three more, each
+with a readout held at beat 2,040 of a written frame:
+
+================================  ===================================================
+reset                             traffic at the reset
+================================  ===================================================
+4 ns pulse between two clk_core   a burst of 40 distinct pixels per quadrant at one
+edges                             timestamp per clk_tdc cycle, with random traffic
+4 ns pulse across one clk_core    a dropped frame in the middle of its frame-end
+edge                              sweep
+400 ns reset                      the burst and random traffic, and during the reset
+                                  a STATUS read, a CTRL write, 16 timestamps and a
+                                  frame start
+================================  ===================================================
+
+The reset is asynchronous (specification, "Resets"), so even the short pulses
+must have the whole outcome of the table of resets, and each port must then
+accept as the second table of that section gives:
+
+===============================  ===================================================
+port or state                    expected after the reset
+===============================  ===================================================
+APB during the 400 ns reset      answered at once (at most one wait) with
+                                 ``pslverr``; the CTRL write has no effect
+APB in the first pclk cycle      ``EM_CFG`` read answered with ``pslverr`` or with
+after the release                its reset value
+frame start two clk_core cycles  taken: ``STATUS[0]`` set (pulses only)
+after the release
+frame start during the reset     ignored: ``STATUS[0]`` clear, no edge counted
+timestamps                       the first 8 clk_tdc cycles after the release may be
+                                 lost, the next 4 are counted; those sent during the
+                                 400 ns reset are not counted and leave their pixels
+                                 untouched
+registers                        ``CTRL``, ``FRAME``, ``TBL_ADDR`` and ``EM_CFG`` at
+                                 their reset values, no ignored edge counted
+counters                         ``PERF_POPS``, ``PERF_SPAN``, ``PERF_LAT``, ``OVF``
+                                 and ``CLK_LAT`` read zero during the clearing
+readout                          the frame being read ends without its last beat,
+                                 and no valid comes until the next written frame
+depth buffer                     free: the next frame is written
+===============================  ===================================================
+
+While the partitions still clear, you then set the threshold to 48, write the
+offsets of eight pool pixels, send one photon to each and end the frame. The
+sequencer takes the end at once, and each partition runs it after its
+clearing ("Frames", "Sweep"). The frame must be written as frame 0 and hold
+exactly its eight seeded pixels per quadrant, every other word 0: the clearing
+sweep after a reset sends no results ("Sweep"), and the shape table was
+cleared by the reset ("Configuration"). The testbench checks that
+``STATUS[3]`` is still set after the frame end.
 
 Gate latencies
 --------------
@@ -291,3 +397,18 @@ Some changes of the design cannot be seen at the ports within the runs.
   ``STATUS`` reads.
 - A synchronizer that resolves late is allowed for in the windows but never
   happens in simulation.
+- The beats after 2,040 of the frames read across the three added core
+  resets are not compared, because the readout is held there so that a frame
+  is in flight.
+- A stray state write at the first clk_core edge of a core reset, or a result
+  slot left set across it, is cleared by the clearing sweep before any event
+  reads the state banks, so no port shows it.
+- The offset table is not read back across a core reset, because the
+  specification does not say whether it keeps its contents.
+- Three checks rest on the run's own timing, which the testbench confirms
+  only in part: the ``EM_CFG`` write of the frames run must fall inside the
+  pool pixels' part of the sweep (the testbench sees only that the sweep still
+  runs), the frame of the reset_core run must end in the middle of the
+  clearing (it sees only that the clearing has not ended), and the A and B
+  check needs the four partitions in one phase, which holds because no
+  partition clock stops in the frames run.
