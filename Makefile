@@ -166,10 +166,10 @@ include model/murphi/model.mk
 SIGNOFF := signoff
 CI_OUT := build/ci
 
-# Lock, design, bench, coverage and mutants of both levels
+# Lock, design, bench, coverage, mutants and the testbench's faults of both levels
 ci-signoff:
-	$(SIGNOFF) run signoff/dpe_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/dpe_top
-	$(SIGNOFF) run signoff/dpe_quad.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/dpe_quad
+	$(SIGNOFF) run signoff/dpe_top.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/dpe_top
+	$(SIGNOFF) run signoff/dpe_quad.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/dpe_quad
 
 # Constraints and taps of each placed level
 ci-early-quad: quad-5_global_place
