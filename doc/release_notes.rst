@@ -1,6 +1,45 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's design, layout, outline, pins and figures,
+and extends the testbench, which is now the bar that the next change of the
+design is judged by. It builds from the commit named in the README, which
+holds its recorded figures, and its figures come from run record signoff-05:
+a clean checkout, both levels laid out from an empty build folder, the
+sign-off of the partition and of the top in the normal and the release run,
+and every own check of ``make signoff``.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Ten mutants of release 1.2's draw and six of release 1.1's had no test, and
+  the clk_ro stop gate held open at its cell was caught only by the
+  stop-and-restart simulation. New scenarios in the existing twelve runs now
+  catch five of them: the sweep that starts in a B cycle, a threshold loaded
+  by every configuration write, a clearing sweep that reports its results,
+  the clk_ro gate held open and a gate meter's stop count that wraps. Each
+  stands as a fault of its level's sign-off configuration, which every
+  sign-off run and CI show caught (run record bench-02).
+- The other survivors change nothing that a port shows within the
+  specification, or need a 140 ms span. Run record bench-02 gives the reason
+  for each.
+- Each of the four resets is applied alone in mid-traffic, including core
+  reset pulses shorter than a clk_core cycle, and each port is used in the
+  first cycle that the specification allows after it.
+- The testbench's ``CLK_LAT`` windows come from the specification's latency
+  rules and each run's own schedule, 0 to 3 cycles wide where they were up to
+  18, and a partition's idle stop is exactly one cycle. Only a busy stop of a
+  partition keeps the spacing of the ``STATUS`` reads.
+- doc/testbench.rst describes the testbench, its runs and their checks.
+- Run record exceptions-02 reads every timing exception again on release
+  1.2's layouts. The SDCs are unchanged.
+
+No new test failed on the design, so the RTL, constraints and flow are
+release 1.2's.
+
 Release 1.2
 -----------
 

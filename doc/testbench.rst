@@ -412,3 +412,7 @@ Some changes of the design cannot be seen at the ports within the runs.
   clearing (it sees only that the clearing has not ended), and the A and B
   check needs the four partitions in one phase, which holds because no
   partition clock stops in the frames run.
+- The window of a clk_tdc restart has not been seen to fail. The probe
+  timestamp that pins the restart opens the gate at the same edge by itself,
+  because a timestamp valid enters the gate enable without a register, so a
+  restart that the stop bit alone delays does not show at the ports.

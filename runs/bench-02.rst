@@ -201,6 +201,112 @@ The gate-level check passed at both levels with the final testbench, on the
 netlists of release 1.2 (24 of 24 items each). The workload run drives the
 same stimulus as before, so the power figures do not move.
 
+Bad inputs
+----------
+
+Every new check of the testbench was run once on a bad input and failed there
+with the message below. Five checks fail on the sign-off's own faults, which
+were run with ``--only faults`` at both levels (top: 2 of 2, partition: 3 of 3).
+The others were run on a scratch copy of the RTL that carried one fault, built
+with the sign-off's bench command line and run alone in the run named. Checks
+marked "bench" guard the testbench's own set-up, and failed on a scratch copy
+of the testbench that broke it. One copy of the testbench carried seven such
+breaks, each acting in a different run or a different part of one. Every run
+of an unchanged copy passed.
+
+==============================================  ==========  ==============================================  ==============================================
+check                                           run         bad input                                       message
+==============================================  ==========  ==============================================  ==============================================
+every pixel reports after an ``EM_CFG`` write   frames      fault: every register write loads               frame record 3 beat 33 (quadrant 0 pixel 34):
+in the sweep                                                threshold[9:8] (partition mutant 96)            depth 0x0000, expected 0x5eb4
+``ENDING`` lengths at even and odd edges        frames      fault: the sweep reads in B cycles too          ENDING lasted 1036 cycles after a frame end at
+differ by an odd count                                      (partition mutant 2)                            an even edge and 1036 after one at an odd edge
+frame ended in the clearing holds only its      reset_core  fault: ``sweep_report`` held at 1 (mutant 110   frame record 3 beat 38 (quadrant 0 pixel 44):
+own photons                                                 of release 1.1)                                 depth 0x44ef, expected 0x0000
+clk_ro restart with nothing held after the      stop_ro     fault: clk_ro gate enable tied high (mutant 18  clk_ro restarted with nothing held after the
+last header word keeps the field                            of release 1.1)                                 header, but CLK_LAT's restart changed from 63
+                                                                                                            to 6
+clk_ro stop across the held port reads 4095     stop_ro     fault: the meters' stop count wraps at 8,192    CLK_LAT 5 gives a stop of 822 cycles,
+                                                            (top mutant 33)                                 measured 4095 to 4095
+``pslverr`` at once for accesses in a held      reset_core  APB side answers normally while the core is in  core reset held in mid-traffic: STATUS read
+core reset                                                  reset                                           during the reset got pslverr 0 after 401
+                                                                                                            waits (the same for the CTRL write)
+``EM_CFG`` read in the first pclk cycle after   reset_core  as above, and the ``EM_CFG`` fields not reset   core reset pulse across an edge in a sweep:
+a core reset                                                by rst_core_n                                   EM_CFG read in the first pclk cycle after the
+                                                                                                            release gives 0x00300308
+frame start two clk_core cycles after a core    reset_core  sequencer released four clk_core edges after    core reset pulse between two edges: a frame
+reset is taken                                              the rest of the core                            start two clk_core cycles after the release
+                                                                                                            was not taken (STATUS 0x000003f8)
+frame start during a held core reset is not     reset_core  sequencer leaves reset after six clk_core       core reset held in mid-traffic: a frame start
+taken                                                       cycles of a held core reset                     during the reset was taken (STATUS 0x000003f9)
+registers cleared after each added core reset   reset_core  ``TBL_ADDR`` index not reset by rst_core_n      TBL_ADDR after the core reset pulse across an
+                                                                                                            edge in a sweep: 0x020 reads 0x00000230,
+                                                                                                            expected 0x00000000
+timestamps in the first clk_tdc cycle after     reset_tdc   write side drops timestamps in its second to    overflow count after the clk_tdc reset: 0x04c
+rst_tdc_n are never counted as lost                         fourth cycle out of reset                       reads 0x00000001, expected 0x00000000
+clk_ro reset after header word 0                reset_ro    readout's header word count and load flag not   readout valid while the readout should be idle
+                                                            reset by rst_ro_n                               (after the reset that cut frame record 4 at
+                                                                                                            beat 0)
+payload beat 0 follows its header               reset_ro    readout starts the payload with the header      frame record 2 sent payload beat 0 before its
+                                                                                                            header
+``pslverr`` for a read during presetn           reset_apb   no ``pslverr`` while presetn is low             EM_CFG read during presetn: pslverr 0 after 0
+                                                                                                            waits
+read set up two pclk cycles after presetn       reset_apb   APB side released two pclk edges late           EM_CFG read set up two pclk cycles after
+                                                                                                            presetn rose: pslverr 1, 0x00000000
+an end during ``ENDING`` is ignored and         frames      ends during ``ENDING`` not counted as ignored   end 1094 cycles after a frame end: STATUS
+counted, and the frame is left as expected                                                                  0x000203f4, expected 4 ignored edges and the
+                                                                                                            frame open
+``CLK_LAT`` window of a partition stop from     stop_quad   partition enables fall one cycle late           CLK_LAT 0 gives a stop of 2 cycles, measured
+idle                                                                                                        1 to 1 (after the CTRL 0x01 stop)
+partition stop after a wake is exactly one      stop_quad   partition enables fall one cycle late           CLK_LAT 0 gives a stop of 2 cycles, measured
+cycle                                                                                                       1 to 1 (after the first wake of partition 0)
+woken partition not stopped before its request  stop_quad   STATUS running bits show the CTRL stop bits,    stop after the frame-end sweep: partition 0
+                                                            not the gate enables                            stopped at clk_core edge 14325, before its
+                                                                                                            request
+partition restart window capped at the limit    stop_quad   partition enables rise eight cycles late        CLK_LAT 0 gives a restart of 17 cycles,
+                                                                                                            measured 7 to 10
+no pop within the restart limit                 stop_quad   partition enables rise 24 cycles late           timestamp into stopped partition 0: no pop by
+                                                                                                            clk_core edge 12729, 25 cycles after the write
+``CLK_LAT`` window of a clk_tdc stop            stop_tdc    clk_tdc gate closes two edges late              CLK_LAT 4 gives a stop of 4 cycles, measured 2
+                                                                                                            to 3
+``CLK_LAT`` window of a clk_tdc restart         stop_tdc    clk_tdc gate opens two edges late               not seen to fail: the run passed
+``CLK_LAT`` window of a clk_ro stop             stop_ro     clk_ro gate closes two edges late               CLK_LAT 5 gives a stop of 7 cycles, measured 5
+                                                                                                            to 5
+bench: the sweep still runs at the              frames      ``EM_CFG`` written 3,000 cycles into the sweep  the sweep of frame 5 ended before its EM_CFG
+``EM_CFG`` write                                                                                            write
+bench: ``ENDING`` ends within the search        frames      search ends at 1,031 cycles                     ENDING still ran 1031 cycles after a frame end
+bench: ``CTRL`` write taken at its planned      stop_ro     access planned one edge late                    the CTRL write was taken at clk_core edges
+edge                                                                                                        41213 to 41213, planned for 41214
+bench: header word 2 taken where the readout    stop_ro     park edge set two edges late                    header word 2 was not taken at the edge at
+parks                                                                                                       which the readout parks
+bench: clk_ro held long enough to saturate      stop_ro     clk_ro held for 1,000 cycles                    clk_ro was held too briefly for the stop field
+                                                                                                            to saturate
+bench: readout in flight at the added core      reset_core  host not stalled at beat 2,040                  no readout in flight at the core reset pulse
+resets                                                                                                      between two edges
+bench: clearing still runs at the frame end     reset_core  frame end 50 us later                           the clearing ended before the frame end after
+                                                                                                            the core reset pulse between two edges
+bench: traffic still runs at the third          reset_apb   30 timestamps instead of 3,000                  the traffic ended before the third presetn
+presetn
+bench: read set up two pclk edges after the     reset_apb   one more pclk edge before the read              the read after presetn was set up 3 pclk edges
+release                                                                                                     after the release
+==============================================  ==========  ==============================================  ==============================================
+
+The clk_tdc restart window did not fail. The probe timestamp that pins the
+restart is sampled at *f* + 2, and a timestamp valid enters the gate enable
+without a register, so the probe itself opens the gate at *f* + 2 whatever
+the synchronized bit does. A restart that the stop bit alone would delay is
+therefore never seen at the ports in this run, and the window is met. A gate
+that moves by one own edge only, tried first for each of the three gate
+windows, also passed, because every window allows one edge for a
+synchronizer that resolves late.
+
+The reset_tdc row fails on the overflow count, which the timestamps of the
+first cycle after the release and the traffic after them reach alike, so it
+does not single out the timestamps that the first cycle adds. The reset_ro
+copy also fails the older point with a header waiting before it reaches the
+reset after header word 0. The copy that lets the APB side answer in a core
+reset stopped in the simulator after its messages.
+
 Not checked
 -----------
 
@@ -217,3 +323,5 @@ Not checked
 - A synchronizer that resolves late is allowed for in the windows but never
   happens in simulation.
 - The offset table is not read back across a core reset.
+- The window of a clk_tdc restart was never seen to fail (section "Bad
+  inputs"), since the probe timestamp that pins it opens the gate itself.
