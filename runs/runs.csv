@@ -20,3 +20,5 @@ top-11,2026-12-22,ab15deb,gds,0.862,0.000,0.104,0,0,279436
 eco-01,2026-12-23,b7bf57d,gds,0.697,0.000,0.104,0,0,304349
 gate-01-quad,2026-12-23,f718933,gds,1.177,0.000,0.086,0,0,420387
 gate-01-top,2026-12-23,f718933,gds,0.584,0.000,0.072,0,0,313485
+signoff-05-quad,2026-12-23,a8d32ae,gds,1.177,0.000,0.086,0,0,420387
+signoff-05-top,2026-12-23,a8d32ae,gds,0.584,0.000,0.072,0,0,313485
