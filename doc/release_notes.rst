@@ -33,7 +33,8 @@ What changed and why
   rules and each run's own schedule, 0 to 3 cycles wide where they were up to
   18, and a partition's idle stop is exactly one cycle. Only a busy stop of a
   partition keeps the spacing of the ``STATUS`` reads.
-- doc/testbench.rst describes the testbench, its runs and their checks.
+- A new document, "Testbench", describes the testbench, its runs and their
+  checks.
 - Run record exceptions-02 reads every timing exception again on release
   1.2's layouts. The SDCs are unchanged.
 

@@ -6,7 +6,7 @@ without a test, and the clk_ro stop gate held open at its cell was seen only
 by the stop-and-restart simulation. This change adds scenarios to the
 existing twelve runs of the testbench, written from the specification and
 the interface description, and leaves the design as it is: no new check
-failed on the RTL or on the netlists. doc/testbench.rst describes every run,
+failed on the RTL or on the netlists. The testbench document describes every run,
 the windows of ``CLK_LAT`` and the reset points.
 
 Mutants
@@ -165,7 +165,7 @@ CLK_LAT windows
 
 Where a field is not pinned by a port, its window now comes from the rules of
 section "Stop and restart latency" applied to the run's own schedule, with one
-edge more where a synchronizer may resolve late. doc/testbench.rst, section
+edge more where a synchronizer may resolve late. The testbench document, section
 "Gate latencies", derives each.
 
 ==============================  ====================  ======================

@@ -90,7 +90,7 @@ buffers and ties. Only `NUM_MODES` = 1 is built and verified.
 | two-mode configuration | not built; its model test loses the seeded mode in 70 of 200 trials, so `make model-test` reports one failing check (the one-mode checks all pass) |
 | seeding at weak returns | a return lighter than 1/16 cannot keep its mode between bursts: at a true weight of 0.05 the mean reading is 67.9/1024 against 51.2 (specification, section "Weight noise") |
 | mutants | seven survivors, none with a test that the specification allows (run record bench-02): partition 7, 18 and control 94, 106, and top 28, 32 and control 104. Top 28 changes no output (bits below 9 of the move product never reach the position), top 32 needs a 140 ms `PERF_SPAN`, and the others change only state that a reset or the clearing sweep overwrites before any port reads it |
-| `CLK_LAT` in the testbench | exact where a port shows the event; elsewhere within a window derived from the specification and the run's schedule, 0 to 3 cycles wide, except a partition's busy stop, whose end no port shows (up to 18 cycles, set by the `STATUS` reads); the stop-and-restart simulation checks every field exactly (doc/testbench.rst, section "Gate latencies"). The clk_tdc restart window was never seen to fail on a bad input, because its probe timestamp opens the gate by itself (run record bench-02) |
+| `CLK_LAT` in the testbench | exact where a port shows the event; elsewhere within a window derived from the specification and the run's schedule, 0 to 3 cycles wide, except a partition's busy stop, whose end no port shows (up to 18 cycles, set by the `STATUS` reads); the stop-and-restart simulation checks every field exactly (document "Testbench", section "Gate latencies"). The clk_tdc restart window was never seen to fail on a bad input, because its probe timestamp opens the gate by itself (run record bench-02) |
 | gate enables stuck at 1 | no capture patterns test the gate enables: at the top a gate that never closes changes only power, in the partition its registers load every cycle, and no test looks for either |
 | ungated registers | the partition's FIFO memory and holding stage (816 bits, clk_tdc, 4.75 mW with its clock tree of the partition's 9.79 mW), whose write enable synthesis does not gate, and the depth writer's SRAM fields (292 bits), kept off a gate for the top's routing and SRAM hold (run record gate-01) |
 | thinnest margins | the top's setup from `ts3_valid` to the clk_tdc stop gate's enable fell from +0.572 to +0.430 ns and the hold into the depth SRAMs from +0.082 to +0.053 ns; both pass at every corner, and run record gate-01 gives the cause |
