@@ -90,6 +90,10 @@ figure), ``check-scan-shift``, ``check-clocks`` (insertion 4.435 / 2.985 /
 gates on ``scan_en``), ``check-pins`` (107 and 274 pins of release 1.1, in
 order), ``check-equiv-quad`` and ``check-equiv-top`` (EQUIVALENT).
 
+CI (``.ci/run`` calling ``make ci``) passed in a fresh clone of ``45766dd``,
+the commit that declares the release, with an empty HOME, in 7.0 minutes. It
+now runs the faults check of both levels too (2 of 2 and 3 of 3 caught).
+
 Not run or not checked
 ----------------------
 
