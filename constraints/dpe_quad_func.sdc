@@ -2,7 +2,7 @@
 
 source /opt/signoff/sdc.tcl
 
-set core_period 8.5106
+set core_period 7.4074
 set tdc_period 10.0
 
 # Share of each period left outside the partition

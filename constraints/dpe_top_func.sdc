@@ -1,6 +1,6 @@
 # dpe_top functional mode
 
-set core_period 8.5106
+set core_period 7.4074
 set tdc_period 10.0
 set ro_period 16.0
 set apb_period 20.0

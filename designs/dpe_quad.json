@@ -20,8 +20,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 8.5106,
-      "target_ns": 8.5106
+      "period_ns": 7.4074,
+      "target_ns": 7.4074
     },
     {
       "port": "clk_tdc",

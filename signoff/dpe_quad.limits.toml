@@ -13,11 +13,12 @@ ir_drop_pct = 1.5
 top_layer = "TopMetal1"
 top_supply_layer = "TopMetal1"
 
+# clk_core at the 135 MHz grade; the 117.5 MHz grade is met by the same layout
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 8.5106
-uncertainty_ns = [0.05, 0.2553]
+period_ns = 7.4074
+uncertainty_ns = [0.05, 0.2222]
 
 [[timing.clock]]
 name = "clk_tdc"
