@@ -153,6 +153,47 @@ check-equiv-top-cases: check-equiv-top-inputs
 	$(call eq_bad_copy,$(EQ_TOP),$(EQ_TOP_BAD))
 	$(call eq_cases,check-equiv-top,$(EQ_TOP_BAD))
 
+# ---------------------------------------------------------------------------
+# A mutant that no output can show, proved by synthesis of the mutated
+# partition against the unchanged RTL
+
+# Top mutant 28 reads bit 6 of the S10 move product as 1. The proof passes
+# only on EQUIVALENT, and the same recipe with bit 9, which reaches the
+# position, must end NOT-EQUIVALENT.
+EQ_MUTANT_PATCH := tests/cases/proof_move_product_bit6.patch
+EQ_MUTANT_BAD_PATCH := tests/cases/proof_move_product_bit9.patch
+EQ_MUTANT := $(EQ_OUT)/mutant_move_bit6
+EQ_MUTANT_BAD := $(EQ_OUT)/mutant_move_bit9
+
+# Patch, work folder
+define eq_mutant_inputs
+@rm -rf $(2) && mkdir -p $(2)/in $(2)/source
+@cp -r rtl $(2)/source/ && patch -s -p1 -d $(2)/source < $(1)
+@echo "-- dpe_quad with $(1): synthesis with its stages"
+@THREADS=$(EQ_THREADS) SYNTH_NETLIST=$(2)/in/net.v EQ_STAGES=$(2)/in/stages EQ_SYNTH_SCRIPT=$(SYNTH_SCRIPT) \
+    $(subst RTL_FILES="$(QUAD_RTL)",RTL_FILES="$(addprefix $(2)/source/,$(QUAD_RTL))",$(EQ_QUAD_SYNTH)) \
+    $(call synth_run,$(EQ_STAGES),$(2)/synth.log)
+@echo "-- dpe_quad: reference from the unchanged RTL"
+@gatesyn ref --top dpe_quad $(foreach lib,$(EQ_QUAD_LIBS),--lib $(lib)) --threads $(EQ_THREADS) \
+    --findings $(2)/ref.findings -o $(2)/in/ref.v $(QUAD_RTL) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; false; }
+@libs=""; for lib in $(EQ_QUAD_LIBS); do libs="$$libs$${libs:+, }'$(call eq_real,$$lib)'"; done; \
+sed -e "s|@TOP@|dpe_quad|" -e "s|@LIBS@|$$libs|" -e "s|@CLOCKS@|$(EQ_QUAD_CLOCKS)|" \
+    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" $(EQ_JOB) > $(2)/job.yaml
+endef
+
+check-mutant-proof:
+	$(call eq_mutant_inputs,$(EQ_MUTANT_PATCH),$(EQ_MUTANT))
+	$(call eq_run,check-mutant-proof,$(EQ_MUTANT))
+
+check-mutant-proof-case:
+	$(call eq_mutant_inputs,$(EQ_MUTANT_BAD_PATCH),$(EQ_MUTANT_BAD))
+	@$(call eq_prove,check-mutant-proof-bad,$(EQ_MUTANT_BAD)); \
+	if [ $$status = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' run.out; then \
+	    echo "PASS check-mutant-proof rejects $(EQ_MUTANT_BAD_PATCH)"; \
+	else echo "FAIL check-mutant-proof on $(EQ_MUTANT_BAD_PATCH) ended with exit $$status, not as a difference"; exit 1; fi
+
+.PHONY: check-mutant-proof check-mutant-proof-case
+
 # Proofs of the final netlists, run by the sign-off
 EQUIVALENCE_CHECKS := check-equiv-quad check-equiv-top
 

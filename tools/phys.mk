@@ -65,6 +65,19 @@ check-flat-timing:
 	@$(PHYS_COLLECT) --check check-flat-timing --summary $(PHYS)/timing.txt \
 	    $(foreach mode,func shift,$(foreach corner,$(PHYS_CORNERS),$(PHYS)/timing/$(mode)_$(corner).record))
 
+# Worst setup path into each endpoint set of PHYS_PATHS, with the clock paths
+# expanded, read in a session of the partition alone and in a flat one at
+# the slow corner (a reading, not a check)
+PHYS_PATHS ?= u_quad0/u_em.s10_r_product*/D
+report-paths:
+	@rm -rf $(PHYS)/paths && mkdir -p $(PHYS)/paths
+	@PHYS_PATHS='$(subst u_quad0/,,$(PHYS_PATHS))' PHYS_TASK=paths PHYS_MODE=func PHYS_CORNER=slow PHYS_QUAD=$(PHYS_QUAD) \
+	    PHYS_TOP=$(PHYS)/paths/no_top $(call phys_run,$(PHYS_SCRIPTS)/flat.tcl,$(PHYS)/paths/partition_func_slow)
+	@PHYS_PATHS='$(PHYS_PATHS)' $(call flat_run,paths,func,slow)
+	@mv $(PHYS)/paths/func_slow.record $(PHYS)/paths/flat_func_slow.record
+	@mv $(PHYS)/paths/func_slow.record.paths $(PHYS)/paths/flat_func_slow.record.paths
+	@ls $(PHYS)/paths
+
 # Run every check, even after one has failed
 check-phys:
 	@failed=0; \
@@ -79,8 +92,8 @@ check-phys:
 PHYS_COPIED := 2_floorplan.odb 5_global_place.odb 6_detail_place.odb final.odb final.v
 phys-snapshot:
 	@rm -rf $(PHYS)/snapshot && mkdir -p $(PHYS)/snapshot/dpe_quad $(PHYS)/snapshot/dpe_top
-	cp -p $(addprefix $(PHYS_QUAD)/,$(PHYS_COPIED) 12_fill.spef) $(PHYS)/snapshot/dpe_quad/
-	cp -p $(addprefix $(PHYS_TOP)/,$(PHYS_COPIED) 12_final.spef) $(PHYS)/snapshot/dpe_top/
+	cp -p $(addprefix $(PHYS_QUAD)/,$(PHYS_COPIED) 12_fill.spef 12_fill_slow.spef 12_fill_fast.spef) $(PHYS)/snapshot/dpe_quad/
+	cp -p $(addprefix $(PHYS_TOP)/,$(PHYS_COPIED) 12_final.spef 12_final_slow.spef 12_final_fast.spef) $(PHYS)/snapshot/dpe_top/
 
 # ---------------------------------------------------------------------------
 # The top's Liberty views against the routed top's port timing, one corner a
@@ -173,7 +186,7 @@ check-phys-cases:
 	done; \
 	test $$failed = 0
 
-.PHONY: check-utilization check-channels check-clocks check-flat-timing check-phys check-phys-cases phys-snapshot \
+.PHONY: report-paths check-utilization check-channels check-clocks check-flat-timing check-phys check-phys-cases phys-snapshot \
     liberty-ports check-liberty check-liberty-cases liberty-case-compare
 
 # ---------------------------------------------------------------------------

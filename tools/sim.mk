@@ -32,6 +32,11 @@ SIM_TOP_SYNTH ?= build/dpe_top/1_synth.v
 SIM_QUAD_SCAN ?= build/dpe_quad/final.v
 SIM_TOP_SCAN ?= build/dpe_top/final.v
 
+# clk_core period of the grade, from the first clock of the top's design
+# description, and the other grade that the same layout serves (117.5 MHz)
+SIM_PERIOD ?= $(shell $(SIM_PYTHON) -c 'import json; print(json.load(open("$(SIM_DESIGN_DIR)/dpe_top.json"))["clocks"][0]["period_ns"])')
+SIM_OTHER_GRADES ?= 8.5106
+
 # One run: name, sources, simulator options, run options, seed
 sim_run = $(SIM_PYTHON) checks/sim/run.py --name $(1) --out $(SIM_OUT) --timeout $(SIM_TIMEOUT) $(4) \
     --files $(SIM_MODELS) $(2) -- \
@@ -44,19 +49,25 @@ sim_verdict = if [ $$status = 0 ]; then echo "PASS $(1)"; else echo "FAIL $(1)";
 check-xprop:
 	@mkdir -p $(SIM_OUT)
 	@status=0; \
-	$(call sim_run,xprop_top_rtl,$(SIM_TOP_RTL) $(SIM_BENCH_DIR)/xprop_top_tb.sv) || status=1; \
-	$(call sim_run,xprop_quad_rtl,$(SIM_QUAD_RTL) checks/sim/xprop_quad_tb.sv) || status=1; \
-	$(call sim_run,xprop_quad_synth,$(SIM_QUAD_SYNTH) checks/sim/xprop_quad_tb.sv) || status=1; \
-	$(call sim_run,xprop_top_synth,$(SIM_TOP_SYNTH) $(SIM_QUAD_SYNTH) $(SIM_BENCH_DIR)/xprop_top_tb.sv) || status=1; \
+	$(call sim_run,xprop_top_rtl,$(SIM_TOP_RTL) $(SIM_BENCH_DIR)/xprop_top_tb.sv,+period_ns=$(SIM_PERIOD)) || status=1; \
+	$(call sim_run,xprop_quad_rtl,$(SIM_QUAD_RTL) checks/sim/xprop_quad_tb.sv,+period_ns=$(SIM_PERIOD)) || status=1; \
+	$(call sim_run,xprop_quad_synth,$(SIM_QUAD_SYNTH) checks/sim/xprop_quad_tb.sv,+period_ns=$(SIM_PERIOD)) || status=1; \
+	$(call sim_run,xprop_top_synth,$(SIM_TOP_SYNTH) $(SIM_QUAD_SYNTH) $(SIM_BENCH_DIR)/xprop_top_tb.sv,+period_ns=$(SIM_PERIOD)) || status=1; \
 	$(call sim_verdict,check-xprop)
 
-# Gate latencies, pulse widths and event counts, one run a seed
+# Gate latencies, pulse widths and event counts, one run a seed, at the
+# grade's period and then at each other grade's
 check-stop-restart:
 	@mkdir -p $(SIM_OUT)
 	@status=0; \
-	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_$(seed),$(SIM_TOP_RTL) $(SIM_BENCH_DIR)/stop_restart_tb.sv,,--quiet,$(seed)) \
+	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_$(seed),$(SIM_TOP_RTL) $(SIM_BENCH_DIR)/stop_restart_tb.sv,+period_ns=$(SIM_PERIOD),--quiet,$(seed)) \
 	    || status=1;) \
 	$(SIM_PYTHON) $(SIM_BENCH_DIR)/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_$(seed).log) || status=1; \
+	$(foreach period,$(SIM_OTHER_GRADES),\
+	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_$(period)_$(seed),$(SIM_TOP_RTL) $(SIM_BENCH_DIR)/stop_restart_tb.sv,+period_ns=$(period),--quiet,$(seed)) \
+	    || status=1;) \
+	echo "grade of $(period) ns:"; \
+	$(SIM_PYTHON) $(SIM_BENCH_DIR)/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_$(period)_$(seed).log) || status=1;) \
 	$(call sim_verdict,check-stop-restart)
 
 # The same runs on the partition's netlist inside the top's RTL, then on the
@@ -72,9 +83,9 @@ check-stop-restart-gates:
 	    [ -f $$netlist ] && echo "netlist $$netlist, md5 $$(md5sum < $$netlist | cut -c 1-12), written $$(date -r $$netlist '+%F %T')"; \
 	done; \
 	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_partition_netlist_$(seed),$(SIM_TOP_SHELL) $(SIM_QUAD_FINAL) \
-	    $(SIM_BENCH_DIR)/stop_restart_tb.sv,,--quiet,$(seed)) || status=1;) \
+	    $(SIM_BENCH_DIR)/stop_restart_tb.sv,+period_ns=$(SIM_PERIOD),--quiet,$(seed)) || status=1;) \
 	$(foreach seed,$(SIM_SEEDS),$(call sim_run,stop_restart_netlists_$(seed),$(SIM_TOP_FINAL) $(SIM_QUAD_FINAL) \
-	    $(SIM_BENCH_DIR)/stop_restart_tb.sv,+define+GATES_TOP,--quiet,$(seed)) || status=1;) \
+	    $(SIM_BENCH_DIR)/stop_restart_tb.sv,+define+GATES_TOP +period_ns=$(SIM_PERIOD),--quiet,$(seed)) || status=1;) \
 	echo "partition's netlist in the top's RTL:"; \
 	$(SIM_PYTHON) $(SIM_BENCH_DIR)/figures.py $(foreach seed,$(SIM_SEEDS),$(SIM_OUT)/stop_restart_partition_netlist_$(seed).log) || status=1; \
 	echo "netlists of both levels:"; \
@@ -106,7 +117,7 @@ sim_expect_fail = if $(1); then echo "FAIL $(2) passed $(3)"; status=1; \
     elif ! grep -q '$(5)' $(4); then echo "FAIL $(2) failed on $(3) without '$(5)' in $(4)"; status=1; \
     else echo "$(2) rejects $(3):"; grep -m 1 '$(5)' $(4); fi
 
-SIM_CASE_DIRS := $(addprefix $(SIM_OUT)/,case_xprop case_stop case_wake case_sweep case_gates case_gates_ro case_scan)
+SIM_CASE_DIRS := $(addprefix $(SIM_OUT)/,case_xprop case_period case_stop case_wake case_sweep case_gates case_gates_ro case_scan)
 
 check-sim-cases:
 	@rm -rf $(SIM_CASE_DIRS)
@@ -119,11 +130,13 @@ check-sim-cases:
 	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-xprop SIM_RTL_ROOT=$(SIM_OUT)/case_xprop \
 	    SIM_OUT=$(SIM_OUT)/case_xprop,check-xprop,$(SIM_CASE_XPROP),$(SIM_OUT)/case_xprop/xprop_top_rtl.log,XPROP depth_valid); \
 	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart SIM_RTL_ROOT=$(SIM_OUT)/case_stop \
-	    SIM_OUT=$(SIM_OUT)/case_stop SIM_SEEDS=1,check-stop-restart,$(SIM_CASE_STOP),$(SIM_OUT)/case_stop/stop_restart_1.log,ERROR beat); \
+	    SIM_OUT=$(SIM_OUT)/case_stop SIM_SEEDS=1 SIM_OTHER_GRADES=,check-stop-restart,$(SIM_CASE_STOP),$(SIM_OUT)/case_stop/stop_restart_1.log,ERROR beat); \
 	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart SIM_RTL_ROOT=$(SIM_OUT)/case_wake \
-	    SIM_OUT=$(SIM_OUT)/case_wake SIM_SEEDS=1,check-stop-restart,$(SIM_CASE_WAKE),$(SIM_OUT)/case_wake/stop_restart_1.log,limit 10 .woken by a timestamp); \
+	    SIM_OUT=$(SIM_OUT)/case_wake SIM_SEEDS=1 SIM_OTHER_GRADES=,check-stop-restart,$(SIM_CASE_WAKE),$(SIM_OUT)/case_wake/stop_restart_1.log,limit 10 .woken by a timestamp); \
 	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart SIM_RTL_ROOT=$(SIM_OUT)/case_sweep \
-	    SIM_OUT=$(SIM_OUT)/case_sweep SIM_SEEDS=1,check-stop-restart,$(SIM_CASE_SWEEP),$(SIM_OUT)/case_sweep/stop_restart_1.log,over its bound .0 entries and the sweep); \
+	    SIM_OUT=$(SIM_OUT)/case_sweep SIM_SEEDS=1 SIM_OTHER_GRADES=,check-stop-restart,$(SIM_CASE_SWEEP),$(SIM_OUT)/case_sweep/stop_restart_1.log,over its bound .0 entries and the sweep); \
+	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart \
+	    SIM_OUT=$(SIM_OUT)/case_period SIM_SEEDS=1 SIM_OTHER_GRADES= SIM_PERIOD=0,check-stop-restart,a clk_core period of 0,$(SIM_OUT)/case_period/stop_restart_1.log,no clk_core period); \
 	sed -E -f $(SIM_CASE_GATES) $(SIM_TOP_FINAL) > $(SIM_OUT)/case_gates/dpe_top.v || status=1; \
 	$(call sim_expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-stop-restart-gates \
 	    SIM_OUT=$(SIM_OUT)/case_gates SIM_SEEDS=1 SIM_TOP_FINAL=$(SIM_OUT)/case_gates/dpe_top.v,check-stop-restart-gates,$(SIM_CASE_GATES),$(SIM_OUT)/case_gates/stop_restart_netlists_1.log,the stop of u_gate_core2 never completed); \
