@@ -8,9 +8,11 @@ set corner $::env(PHYS_CORNER)
 set quad_dir $::env(PHYS_QUAD)
 set top_dir $::env(PHYS_TOP)
 set quad_netlist $quad_dir/final.v
-set quad_spef [expr {[info exists ::env(PHYS_QUAD_SPEF)] ? $::env(PHYS_QUAD_SPEF) : "$quad_dir/12_fill.spef"}]
+# Each level's extraction scaled to the corner as the sign-off scales it
+# (12% more capacitance at the slow corner, 12% less at the fast one)
+set quad_spef [expr {[info exists ::env(PHYS_QUAD_SPEF)] ? $::env(PHYS_QUAD_SPEF) : "$quad_dir/12_fill_$corner.spef"}]
 set top_netlist $top_dir/final.v
-set top_spef [expr {[info exists ::env(PHYS_TOP_SPEF)] ? $::env(PHYS_TOP_SPEF) : "$top_dir/12_final.spef"}]
+set top_spef [expr {[info exists ::env(PHYS_TOP_SPEF)] ? $::env(PHYS_TOP_SPEF) : "$top_dir/12_final_$corner.spef"}]
 set quads {u_quad0 u_quad1 u_quad2 u_quad3}
 
 # Limits in ns
@@ -269,13 +271,50 @@ proc measure_timing {} {
     }
 }
 
+# Worst setup path into each set of endpoints named in PHYS_PATHS (pin
+# patterns, one set for each word), with its clock paths expanded, so that
+# the partition alone and the flat reading can be read side by side
+proc report_paths {} {
+    global corner mode
+    if {![info exists ::env(PHYS_PATHS)] || $::env(PHYS_PATHS) eq ""} {
+        verdict "paths $mode $corner" 0 "cannot run, PHYS_PATHS names no endpoint"
+        return
+    }
+    set report $::env(PHYS_RECORD).paths
+    file delete $report
+    foreach pattern $::env(PHYS_PATHS) {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            verdict "paths $pattern" 0 "no pin matches $pattern"
+            continue
+        }
+        set paths [find_timing_paths -to $pins -path_delay max -group_path_count 1 -sort_by_slack]
+        if {![llength $paths]} {
+            verdict "paths $pattern" 0 "no constrained path ends at $pattern"
+            continue
+        }
+        set path [lindex $paths 0]
+        figure "worst_setup_[string map {" " _ / . * x} $pattern]" \
+            "[slack_ns [$path slack]] ns, [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]]"
+        with_output_to_variable text {
+            report_checks -to $pins -path_delay max -group_path_count 1 -format full_clock_expanded \
+                -fields {slew cap fanout input_pins} -digits 3
+        }
+        set handle [open $report a]
+        puts $handle "\n# worst setup path into $pattern\n$text"
+        close $handle
+    }
+}
+
 # Measure
 if {$task eq "clocks"} {
     measure_clocks
+} elseif {$task eq "paths"} {
+    report_paths
 } else {
     measure_timing
 }
-if {!$flat} {
+if {!$flat && $task ne "paths"} {
     verdict "$task $mode $corner across both levels" 0 \
         "not yet measurable, the top has no routed netlist and parasitics ($top_netlist, $top_spef)"
 }

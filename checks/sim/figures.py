@@ -34,6 +34,26 @@ def summed(name):
     return name.endswith("lost_or_duplicated") or name.split(".")[-1].startswith("clk_lat_")
 
 
+def read_periods(paths):
+    """clk_core period of each run, which must be one and the same"""
+    periods = set()
+    for path in paths:
+        try:
+            with open(path) as handle:
+                found = re.findall(r"^FIGURE clk_core_period_ns (\S+)$", handle.read(), re.M)
+        except OSError as error:
+            print(f"cannot read {path}: {error}")
+            return None
+        if len(found) != 1:
+            print(f"{path} gives {len(found)} clk_core periods, not one")
+            return None
+        periods.add(float(found[0]))
+    if len(periods) != 1:
+        print(f"the runs give different clk_core periods: {sorted(periods)}")
+        return None
+    return periods.pop()
+
+
 def read_figures(paths):
     worst = {}
     for path in paths:
@@ -50,6 +70,8 @@ def read_figures(paths):
                 continue
             found += 1
             name, value = match.group(1), float(match.group(2))
+            if name == "clk_core_period_ns":
+                continue
             if name not in worst:
                 worst[name] = value
             elif summed(name):
@@ -89,18 +111,21 @@ def main():
     parser.add_argument("logs", nargs="+", help="logs of the runs")
     args = parser.parse_args()
 
+    period = read_periods(args.logs)
     worst = read_figures(args.logs)
-    if worst is None:
+    if period is None or worst is None:
         return 1
     missing = [gate for gate in GATES if f"{gate}.stop_cycles" not in worst]
     if missing:
         print(f"no figures for {', '.join(missing)}")
         return 1
 
+    print(f"clk_core period {period:.4f} ns ({1000.0 / period:.1f} MHz), cycles counted in it")
     print(f"worst over {len(args.logs)} runs (lost or duplicated: the sum)")
     print(table(worst, LATENCY_COLUMNS))
     print("CLK_LAT reads against the exact figures, summed over the runs")
     print(table(worst, CLK_LAT_COLUMNS))
+    print(f"FIGURE clk_core_period_ns {period:.4f}")
     for name in ("stop_cycles", "restart_cycles", "gated_pulse_pct"):
         if name in worst:
             print(f"FIGURE {name} {worst[name]:g}")

@@ -3,7 +3,19 @@
 
 module tb;
 
-  localparam real CORE_PERIOD = 8.5106;
+  // clk_core period in ns, from +period_ns, which the make rule takes from
+  // the first clock of the design description
+  real CORE_PERIOD = 0.0;
+
+  initial begin : read_period
+    if (!$value$plusargs("period_ns=%f", CORE_PERIOD) || CORE_PERIOD <= 0.0) begin
+      $display("ERROR no clk_core period: give +period_ns");
+      $display("FAIL check-stop-restart (no clk_core period)");
+      $finish;
+    end
+    $display("clk_core period %.4f ns", CORE_PERIOD);
+    $display("FIGURE clk_core_period_ns %.4f", CORE_PERIOD);
+  end
   localparam real TDC_PERIOD  = 10.0;
   localparam real RO_PERIOD   = 16.0;
   localparam real APB_PERIOD  = 20.0;
@@ -124,8 +136,8 @@ module tb;
   // ---------------------------------------------------------------------------
   // Clocks
 
-  // Edges are placed from absolute times so that the 8.5106 ns period does
-  // not drift by rounding.
+  // Edges are placed from absolute times so that the period does not drift
+  // by rounding.
   initial begin : gen_clk_core
     real next_edge;
     next_edge = CORE_FIRST;
@@ -237,7 +249,13 @@ module tb;
   // gates 0 to 3 are the partitions, 4 clk_tdc, 5 clk_ro
   string gate_name [6] = '{"u_gate_core0", "u_gate_core1", "u_gate_core2", "u_gate_core3",
                            "u_gate_tdc", "u_gate_ro"};
-  real   gate_period [6] = '{CORE_PERIOD, CORE_PERIOD, CORE_PERIOD, CORE_PERIOD, TDC_PERIOD, RO_PERIOD};
+  real   gate_period [6];
+
+  // the period is known once read_period has run at time 0
+  initial begin
+    #0.05;
+    gate_period = '{CORE_PERIOD, CORE_PERIOD, CORE_PERIOD, CORE_PERIOD, TDC_PERIOD, RO_PERIOD};
+  end
 
   int  stop_runs [6];
   int  stop_worst [6];

@@ -3,7 +3,18 @@
 
 module tb;
 
-  localparam real CORE_PERIOD = 8.5106;
+  // clk_core period in ns, from +period_ns, which the make rule takes from
+  // the first clock of the design description
+  real CORE_PERIOD = 0.0;
+
+  initial begin : read_period
+    if (!$value$plusargs("period_ns=%f", CORE_PERIOD) || CORE_PERIOD <= 0.0) begin
+      $display("ERROR no clk_core period: give +period_ns");
+      $display("FAIL check-xprop (no clk_core period)");
+      $finish;
+    end
+    $display("clk_core period %.4f ns", CORE_PERIOD);
+  end
   localparam real TDC_PERIOD  = 10.0;
   localparam int  MAX_REPORTS = 20;
 
