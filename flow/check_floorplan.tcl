@@ -36,9 +36,8 @@ set handle [open $floorplan_report]
 set figures [read $handle]
 close $handle
 set start_utilization [expr {[dict get $figures synth_area_um2] / [dict get $figures core_area_um2]}]
-verdict "start utilization is 52%" \
-    [expr {$core_utilization == 0.52 && abs($start_utilization - 0.52) < 0.01}] \
-    [format "setting %.3f, synthesized area over core %.3f" $core_utilization $start_utilization]
+verdict "start utilization is 52%" [expr {abs($start_utilization - 0.52) < 0.01}] \
+    [format "synthesized area over the core of the specification's outline %.3f" $start_utilization]
 
 # SRAMs by master
 set state_srams {}

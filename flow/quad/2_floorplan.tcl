@@ -7,7 +7,7 @@ load_stage 1_synth
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Size the core from the synthesized area
+# Sum the synthesized area
 # Count each flop at the area of its scan twin, because stage 4 swaps them
 # in and the starting utilization is judged with scan in place.
 set db [ord::get_db]
@@ -27,15 +27,13 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.48
 set row_height 3.78
-set side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
-set core_width [expr {ceil($side / $site_width) * $site_width}]
-set core_height [expr {ceil($side / $row_height) * $row_height}]
 set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
 set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.0f%%" \
-    $cell_area $macro_area $core_width $core_height [expr {100 * $core_utilization}]]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
+    $cell_area $macro_area $core_width $core_height \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Drop synthesis buffers, which placement rebuilds where they are needed
 remove_buffers

@@ -1,7 +1,10 @@
 # dpe_quad layout settings
 
 # Floorplan
-set core_utilization 0.52
+# The core keeps the outline of the specification, which release 1.1 froze
+# with its pins, so that a synthesis at another period cannot resize it.
+set core_width 1189.92
+set core_height 1190.70
 set core_margin 5.04
 set site CoreSite
 set state_master RM_IHPSG13_1P_512x64_c2_bm_bist
