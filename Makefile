@@ -185,7 +185,7 @@ CI_TARGETS += ci-early-quad ci-early-top ci-signoff
 # The equivalence checks prove both levels' final netlists equal to the RTL.
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-clocks check-flat-timing \
     check-stop-restart-gates check-liberty check-antenna-strict check-utilization check-channels \
-    check-clock-gates check-pins $(EQUIVALENCE_CHECKS)
+    check-clock-gates check-pins check-mutant-proof $(EQUIVALENCE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the release bars
 signoff: views

@@ -11,7 +11,7 @@ Top ports
 ===================  ====  =====  ==========  ============================================
 port                 dir   width  clock       function
 ===================  ====  =====  ==========  ============================================
-clk_core             in    1                  core clock, 117.5 MHz
+clk_core             in    1                  core clock, 135 MHz or 117.5 MHz
 clk_tdc              in    1                  TDC reference, 100 MHz
 clk_ro               in    1                  readout clock, 62.5 MHz
 pclk                 in    1                  APB clock, 50 MHz
@@ -130,6 +130,14 @@ address    name           type  fields (reset value)
 =========  =============  ====  ====================================================
 
 The shape table resets to zero, so software loads it before the first frame.
+
+A core reset keeps the offset tables. No reset writes the offset SRAM, and
+the clearing sweep after a core reset rewrites only the state banks, so every
+entry written before rst_core_n falls holds after the reset, and a frame
+after it uses those offsets without a new load. A table write that the reset
+cuts, because its APB transfer has not completed when rst_core_n falls, may or
+may not take effect, so write that entry again. rst_tdc_n, rst_ro_n and
+presetn touch neither table.
 
 Frame header
 ------------

@@ -24,13 +24,44 @@ time                   14-bit TDC bin, 0 to 16,383
 pixel in a quadrant    10 bits, local row x 32 + local column
 quadrant q             0 rows 0-31 columns 0-31, 1 rows 0-31 columns 32-63,
                        2 rows 32-63 columns 0-31, 3 rows 32-63 columns 32-63
-clk_core               8.5106 ns (117.5 MHz)
+clk_core               7.4074 ns (135.0 MHz), see "Speed grades"
 clk_tdc                10.0 ns, asynchronous, stops between bursts
 clk_ro                 16.0 ns, asynchronous, stops when the host is idle
 pclk                   20.0 ns, asynchronous
 scan_clk               40.0 ns, shift mode only
 ``NUM_MODES``          signal modes per pixel, 1 in this build (1 or 2 accepted)
 =====================  ===========================================================
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two grades of clk_core, 135.0 MHz and 117.5 MHz. It is
+signed off at the faster one, and a layout that meets 7.4074 ns meets 8.5106
+ns with more margin. The other clocks, the port budgets in ns and every cycle
+target in clk_core cycles are the same at both grades. The figures that follow
+from the clk_core period are these.
+
+=================================  ==============  ==============
+item                               135.0 MHz       117.5 MHz
+=================================  ==============  ==============
+clk_core period                    7.4074 ns       8.5106 ns
+setup uncertainty (3%)             0.2222 ns       0.2553 ns
+partition port budget, clk_core    3.704 ns        4.255 ns
+(half the period on each side)
+bound on every crossing and on     7.4074 ns       8.5106 ns
+each reset release
+clk_ro stop, worst phase           7 cycles        6 cycles
+clk_ro restart, worst phase        9 cycles        8 cycles
+=================================  ==============  ==============
+
+A clk_ro stop takes at most three clk_ro periods (48 ns) from the request,
+because the bit passes a two-stage synchronizer and the gate closes on the
+next edge, and a restart takes four (64 ns). Each is counted in clk_core
+cycles by the rule of section "Stop and restart latency", so the same time
+is one cycle more at 135 MHz. A synchronizer that resolves late adds no
+cycle to these worst cases, since it can be late only when the bit changes
+at a sampling edge, and the next edge then takes it at the moment of the
+worst clean phase.
 
 Pixel state
 -----------
@@ -503,7 +534,7 @@ request to an event, and each of them is taken at a clk_core edge:
   last clk_core edge at or before it.
 
 The latency is the number of clk_core cycles between the two edges, which is
-the time from request to event rounded up to whole cycles of 8.5106 ns. In
+the time from request to event rounded up to whole clk_core cycles. In
 silicon a synchronizer that resolves late can move a clk_tdc or clk_ro moment
 by one edge.
 
@@ -586,7 +617,7 @@ rst_core_n  Resets the sequencer, the depth writer, the registers and the
             partitions' core side, flushes both sides of every FIFO and
             counter that crosses from clk_core, frees the depth buffer and
             aborts the readout. After release each partition clears its pixel
-            states before it takes a command.
+            states before it takes a command. The offset tables are kept.
 rst_tdc_n   Resets the FIFOs' write sides and the overflow counters. In each
             partition it reaches the core side as a flush request: pops stop,
             the read pointer and the frame marks are cleared and a pending
