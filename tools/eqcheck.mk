@@ -2,7 +2,9 @@
 
 EQ_OUT := build/eqcheck
 EQ_THREADS ?= 4
-EQ_BUDGET_S ?= 900
+# The partition's routed netlist took 711 s at 7.4074 ns, where repair rebuilt
+# more of the EM cones than the hints describe
+EQ_BUDGET_S ?= 1800
 EQ_JOB := tools/eqcheck/job.yaml.in
 EQ_WRITE := tools/eqcheck/write_netlist.tcl
 EQ_STAGES := tools/eqcheck/synth_stages.tcl
