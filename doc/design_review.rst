@@ -633,3 +633,80 @@ syntheses and layouts of the gated RTL gave H1 to H3.
      - The floorplan places every signal pin from the listing of release
        1.1's LEF.
      - ``make check-pins`` (fails on a copy with one pin moved): pass
+
+Release 1.4
+-----------
+
+Release 1.4 is the 135 MHz grade of clk_core on release 1.3's function,
+outline and pins (specification, section "Speed grades"). The plan's review
+gave four findings, listed here as 1.4-S1 to 1.4-S4, and the layouts at the
+grade gave 1.4-W1 and 1.4-W2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1.4-S1
+     - Limits that give clk_core 8.5106 ns fail an SDC at 7.4074 ns with 3%
+       uncertainty (0.2222 ns) in the sdc item, and would not hold the
+       sign-off to 135 MHz.
+     - serious
+     - The limits give 7.4074 ns with [0.05, 0.2222] ns. Both design
+       descriptions and functional SDCs carry the period, and every bound
+       that the SDCs derive from it follows.
+     - lock, design and bench checks at both levels in CI and the sign-off;
+       the sdc item of the early runs (run record signoff-06)
+   * - 1.4-S2
+     - The plan read a gap of 0.5 ns between the partition's reading of the
+       EM product and the flat one, so that the partition's repair would
+       leave a path alone that the flat check fails.
+     - serious
+     - None on the design. The flat +0.616 ns was ``ts3_valid`` into the
+       clk_tdc stop gate, and the EM product reads the same in both
+       sessions. The flat check read nominal parasitics at both corners and
+       now reads each corner's. Synthesis and repair at 7.4074 ns close the
+       EM stages and the reset release into the depth writer, so no RTL
+       changes.
+     - run record grade-01 (release 1.3 and the grade's layout, both
+       sessions); ``make check-flat-timing`` in every sign-off
+   * - 1.4-S3
+     - The stop-and-restart and X benches fixed clk_core at 8.5106 ns, so
+       the grade's figures would be release 1.3's.
+     - serious
+     - Each bench reads ``+period_ns``, which make takes from the top's
+       design description, and prints it. A run without a period fails.
+       ``check-stop-restart`` also runs at 8.5106 ns.
+     - logs of ``make check-stop-restart``: clk_ro stop 7 and restart 9 at
+       7.4074 ns, 6 and 8 at 8.5106 ns (grade-01, signoff-06);
+       ``check-sim-cases`` fails a period of 0
+   * - 1.4-S4
+     - A synchronizer that resolves late would add one clk_ro period (16 ns)
+       to the worst clk_ro stop and restart, 9 and 11 cycles at 135 MHz.
+     - not a fault
+     - None. A late resolution needs the bit to change at a sampling edge,
+       and the next edge then takes it at the moment of the worst clean
+       phase. The specification gives the reason.
+     - phase sweep of ``check-stop-restart`` over 64 seeds at 7.4074 ns:
+       stop 7, restart 9 (grade-01)
+   * - 1.4-W1
+     - The partition's floorplan sized its core from the synthesized area.
+       At 7.4074 ns synthesis gave 81 more cells, the core grew by a site and
+       a row, and the die (1,448,100 um2) broke its goal and release 1.1's
+       outline.
+     - serious
+     - The core is the specification's, 1189.92 x 1190.70 um, and the
+       starting utilization is judged on it (52.0%).
+     - sign-off goals, ``make check-pins``, ``make check-utilization``
+   * - 1.4-W2
+     - Top mutant 28 was set aside on a proof that no run kept.
+     - minor
+     - ``make check-mutant-proof`` synthesizes the partition with the mutant
+       and proves it equal to the RTL. The same recipe with bit 9 must end
+       NOT-EQUIVALENT.
+     - ``make check-mutant-proof`` in ``make signoff``,
+       ``make check-mutant-proof-case`` (signoff-06)

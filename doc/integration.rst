@@ -8,12 +8,10 @@ around the TDC reference and bias block, connect its ports as the interface
 description (doc/interface.rst) lists them, and join its TopMetal2 supply
 straps to the chip grid.
 
-In release 1.1 the top is release 1.0's routed top changed by an ECO (run
-record eco-01): ``CLK_LAT`` gives every gate's latencies by the
-specification's definition, and two lockup latches stand where scan chains 0
-and 1 leave u_quad3. The partition is release 1.0's layout. Figures in these
+Release 1.4 runs clk_core at 135 MHz (7.4074 ns). The same layout serves the
+117.5 MHz grade with more margin, so one GDS covers both. Figures in these
 notes come from the build of a clean checkout and its sign-off runs in run
-record signoff-03, in which both levels and the ECO gave SIGNOFF PASS, unless
+record signoff-06, in which both levels gave SIGNOFF PASS at 135 MHz, unless
 a line names another run.
 
 Configuration
@@ -69,10 +67,11 @@ output. ``make check-liberty`` compares the top's slow and fast views, port by
 port, with the signed-off timing of the routed top read that way, and fails on
 a difference above 20 ps or 0.5% of the arc, whichever is larger. Every arc
 agrees within 12 ps, and no setup arc is more than 2.6 ps optimistic (run
-record liberty-03), so no port needs a margin of its own. Away from the
+record liberty-03, release 1.1), and in signoff-06 every arc agrees within
+9.5 ps, so no port needs a margin of its own. Away from the
 budget's point the tables give the timing behind an ideal ramp. On
 ``ts1_time[0]``, ``ts1_time[1]`` and ``ts1_time[3]``, whose nets inside the
-block load 0.18 to 0.20 pF, that differs from a buffer's timing by up to
+block loaded 0.18 to 0.20 pF in release 1.1, that differs from a buffer's timing by up to
 29 ps, so drive these three ports close to the budget or have the views
 written for your driver.
 
@@ -84,6 +83,12 @@ in the DEF is the same L.
 Clocks
 ------
 
+clk_core must not run faster than 135 MHz. The sign-off allows 3% of its
+period (0.222 ns) for setup uncertainty, which has to cover your clock's
+jitter, and assumes a 50% duty cycle, because the clock gates' enables are
+timed on the low phase. At 117.5 MHz the same figures hold with 1.1 ns more
+period. The other clocks keep their periods at both grades.
+
 The four functional clocks are asynchronous to each other. The block has no
 PLL or divider, and each clock port drives its own tree through a test
 multiplexer. The table gives the insertion delay from each port to the flop
@@ -93,19 +98,19 @@ with parasitics, functional mode).
 ========  ============  ===========  ===========  ===========  ===========  ===========
 clock     corner        top flops    u_quad0      u_quad1      u_quad2      u_quad3
 ========  ============  ===========  ===========  ===========  ===========  ===========
-clk_core  slow          4.15-4.44    4.07-4.28    3.96-4.18    3.99-4.20    3.94-4.15
-clk_core  fast          1.75-1.86    1.74-1.83    1.69-1.78    1.71-1.80    1.69-1.78
-clk_tdc   slow          2.84-2.99    2.78-2.83    2.77-2.81    2.79-2.84    2.79-2.84
-clk_tdc   fast          1.22-1.26    1.21-1.22    1.20-1.22    1.21-1.23    1.23-1.24
-clk_ro    slow          3.13-3.22    (none)       (none)       (none)       (none)
-clk_ro    fast          1.34-1.37    (none)       (none)       (none)       (none)
+clk_core  slow          4.37-4.70    4.12-4.31    4.14-4.33    4.16-4.36    4.13-4.32
+clk_core  fast          1.73-1.85    1.68-1.75    1.69-1.76    1.70-1.76    1.70-1.76
+clk_tdc   slow          2.68-2.80    2.58-2.64    2.58-2.64    2.59-2.65    2.63-2.69
+clk_tdc   fast          1.11-1.14    1.09-1.11    1.09-1.11    1.10-1.12    1.12-1.14
+clk_ro    slow          3.14-3.26    (none)       (none)       (none)       (none)
+clk_ro    fast          1.31-1.34    (none)       (none)       (none)       (none)
 ========  ============  ===========  ===========  ===========  ===========  ===========
 
-All values are in ns. Skew over every flop of a clock is 0.497 ns (clk_core),
-0.217 ns (clk_tdc) and 0.090 ns (clk_ro) at the slow corner, against 0.6 ns.
-The SRAM clock pins arrive earlier than the flops (clk_core 3.47 to 4.10 ns
-inside the partitions at the slow corner), which the timing of the SRAM paths
-includes.
+All values are in ns, read with each level's parasitics scaled to the
+corner. Skew over every flop of a clock is 0.588 ns (clk_core), 0.228 ns
+(clk_tdc) and 0.123 ns (clk_ro) at the slow corner, against 0.6 ns. The SRAM
+clock pins arrive earlier than the flops (clk_core 3.47 to 4.19 ns inside the
+partitions at the slow corner), which the timing of the SRAM paths includes.
 
 Most flops sit behind a register clock gate (``sg13g2_slgcp_1``): 2,210 of a
 partition's 3,162 behind 481 gates, and 1,325 of the top's own 2,788 behind 11
@@ -116,8 +121,8 @@ open and the chains shift as in release 1.1. No clk_ro register is gated.
 The port budgets below count from the mean clock arrival at the port
 registers. If your clock tree balances the block's clock ports against your
 own registers, balance against these mean arrivals (the sign-off's clock
-arrival figures): clk_core 4.13 ns, clk_tdc 2.79 ns, clk_ro 3.11 ns and pclk
-3.68 ns at the slow corner, and 1.70, 1.19, 1.30 and 1.59 ns at the fast
+arrival figures): clk_core 4.26 ns, clk_tdc 2.60 ns, clk_ro 3.07 ns and pclk
+3.67 ns at the slow corner, and 1.74, 1.11, 1.32 and 1.58 ns at the fast
 corner.
 
 Port budgets
@@ -190,8 +195,8 @@ supply pins (run record ir-01).
 ====  =========  =======  ======  ===========
 rail  partition  top      sum     limit
 ====  =========  =======  ======  ===========
-VDD   0.05%      0.11%    0.16%   1.5% each
-VSS   0.05%      0.10%    0.15%   1.5% each
+VDD   0.048%     0.101%   0.149%  1.5% each
+VSS   0.042%     0.094%   0.136%  1.5% each
 ====  =========  =======  ======  ===========
 
 The chip grid's own drop up to the TopMetal2 pins is yours to add.
@@ -200,10 +205,11 @@ Power
 -----
 
 The workload power comes from the testbench's activity on the final netlists
-at the typical corner (the sign-off's power check). The top draws 52.48 mW,
-of which 9.79 mW is each partition (release 1.1: 108.14 and 21.69 mW).
-Inside the partition, the clock tree takes 3.68 mW, the flops 4.03 mW, the
-clock gates 1.02 mW and the SRAMs 0.76 mW. The gates close while their
+at the typical corner (the sign-off's power check). At 135 MHz the top draws
+57.41 mW, of which 10.64 mW is each partition (release 1.3 at 117.5 MHz: 52.48
+and 9.79 mW). The split inside the partition was read in release 1.2 at
+117.5 MHz (clock tree 3.68 mW, flops 4.03 mW, clock gates 1.02 mW, SRAMs
+0.76 mW) and was not read again. The gates close while their
 registers hold, so the figure follows the photon rate more closely than
 before. The workload is the testbench's photon rate, so scale the figure with
 your own rate.

@@ -39,6 +39,10 @@ reading cannot mix the files of two runs. A flat session also notes when a
 level has stage databases newer than its final netlist. The log and record of
 every session are kept under build/physchecks/, and the flat timing sessions
 also write their worst paths beside their record (``*.record.paths``).
+``make report-paths`` reads the worst setup path into each endpoint set of
+``PHYS_PATHS`` with both clock paths expanded, in a session of the partition
+alone and in a flat one (build/physchecks/paths/). It is a reading and
+judges nothing.
 
 Utilization
 -----------
@@ -69,7 +73,12 @@ Clock insertion delay and skew
 The flat reading links the top's final netlist over the partition's, reads
 the partition's parasitics once for each of u_quad0 to u_quad3 (with
 ``-path``) and the top's own, and then the top's SDC with the trees marked as
-built and every clock propagated. Each corner is read in a session of its own,
+built and every clock propagated. The parasitics are each level's extraction
+scaled to the corner as the sign-off scales it (``12_fill_slow.spef``,
+``12_final_fast.spef`` and so on), 12% more capacitance at the slow corner
+and 12% less at the fast one. Before release 1.4 the check read the nominal
+extraction at both corners, which read the slow corner up to 0.18 ns
+optimistic (run record grade-01). Each corner is read in a session of its own,
 because a session with several corners mixes their latencies. The slow corner
 uses the cells at 1.08 V and 125 C, and the fast corner the cells at 1.32 V
 and -40 C with the SRAMs at -55 C.

@@ -1,6 +1,54 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is the 135 MHz grade of clk_core (7.4074 ns) on release 1.3's
+function, memories, outline, pins and testbench. One layout serves both
+grades, and the sign-off runs at 135 MHz. It builds from commit
+``23883b4``, which holds its recorded figures. Its figures come from run
+record signoff-06: a clean checkout, both levels laid out from an empty build
+folder, the sign-off of the partition and of the top in the normal and the
+release run at 7.4074 ns, and every own check of ``make signoff``.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Both design descriptions and functional SDCs give clk_core 7.4074 ns with
+  3% setup uncertainty, and every figure that the SDCs derive from the
+  period follows: the partition's clk_core port budgets (half the period,
+  3.70 ns), the bounds of every crossing and reset release (one period) and
+  the sign-off's ``max_delays_ns``. The port budgets of the top are in ns
+  and unchanged.
+- The stop-and-restart and X simulations take the period from the design
+  description and print it, and the stop-and-restart simulation runs at both
+  grades: clk_ro stops in 7 and restarts in 9 cycles at 135 MHz, 6 and 8 at
+  117.5 MHz, against 8 and 10.
+- The partition's floorplan takes the core of the specification's outline.
+  It had sized the core from the synthesized area, which grew at the shorter
+  period and broke the die-area goal and release 1.1's outline.
+- ``make check-flat-timing`` reads each level's parasitics at the corner, as
+  the sign-off does, and no longer nominal ones at both corners, which had
+  read the slow corner up to 0.18 ns optimistic.
+- The RTL is unchanged. Read at 7.4074 ns, release 1.3's layout missed by
+  24 ps on the EM product and 19 ps on the top's reset release into the
+  depth writer, and synthesis and repair at the new period close both with
+  margin (run record grade-01). The gap that the plan read between the
+  partition's and the flat reading of the EM product was a clk_tdc path.
+- ``make check-mutant-proof`` proves top mutant 28 equal to the RTL and is
+  seen to fail on a bit that reaches the position.
+- The equivalence proofs may take 1,800 s, since the partition's routed
+  netlist took 711 s of the former 900 s at the shorter period.
+- The interface description gives the offset tables' rule across a core
+  reset: they are kept.
+- The testbench, the reference model and the sign-off's limits other than
+  clk_core are release 1.3's.
+
+Releases 1.0 to 1.3 were signed off at 117.5 MHz against the limits of
+their time, as their run records show. A checkout of one of them now fails
+the lock check against the 135 MHz limits, which is expected.
+
 Release 1.3
 -----------
 

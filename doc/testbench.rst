@@ -37,7 +37,8 @@ Clocks and drivers
 =========  ===========  ==========  ================================================
 clock      period       first edge  driven by
 =========  ===========  ==========  ================================================
-clk_core   8.5106 ns    2.37 ns     ``+period_ns``, which the sign-off adds
+clk_core   7.4074 ns    2.37 ns     ``+period_ns``, which the sign-off takes from
+                                    the design description
 clk_tdc    10.0 ns      1.13 ns     free running
 clk_ro     16.0 ns      3.71 ns     free running, held at its port in stop_ro
 pclk       20.0 ns      6.29 ns     free running

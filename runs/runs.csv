@@ -22,3 +22,7 @@ gate-01-quad,2026-12-23,f718933,gds,1.177,0.000,0.086,0,0,420387
 gate-01-top,2026-12-23,f718933,gds,0.584,0.000,0.072,0,0,313485
 signoff-05-quad,2026-12-23,a8d32ae,gds,1.177,0.000,0.086,0,0,420387
 signoff-05-top,2026-12-23,a8d32ae,gds,0.584,0.000,0.072,0,0,313485
+grade-01-quad,2026-12-23,44f3d44,gds,0.420,0.000,0.081,0,0,421752
+grade-01-top,2026-12-23,44f3d44,gds,0.588,0.000,0.120,0,0,317346
+signoff-06-quad,2026-12-23,2ae9123,gds,0.449,0.000,0.081,0,0,423581
+signoff-06-top,2026-12-23,2ae9123,gds,0.575,0.000,0.110,0,0,314149
