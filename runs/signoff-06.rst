@@ -148,8 +148,9 @@ check-sim-cases`` on a build of ``0247267`` failed a clk_core period of 0
 CI
 --
 
-CI runs on the release commit ``23883b4`` in a fresh clone with an empty
-HOME. Its result is added here once the run has ended.
+CI (``.ci/run`` calling ``make ci``) passed in a fresh clone of the release
+commit ``23883b4`` with an empty HOME, in 593 s, with the lock, design, bench,
+coverage, mutants and faults checks of both levels at 7.4074 ns.
 
 Not run or not checked
 ----------------------
