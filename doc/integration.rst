@@ -85,8 +85,8 @@ Clocks
 
 clk_core must not run faster than 135 MHz. The sign-off allows 3% of its
 period (0.222 ns) for setup uncertainty, which has to cover your clock's
-jitter, and assumes a 50% duty cycle, because the clock gates' enables are
-timed on the low phase. At 117.5 MHz the same figures hold with 1.1 ns more
+jitter, and the SDC gives the clock a 50% duty cycle, so keep yours close to
+it. At 117.5 MHz the same figures hold with 1.1 ns more
 period. The other clocks keep their periods at both grades.
 
 The four functional clocks are asynchronous to each other. The block has no
