@@ -145,6 +145,17 @@ in a separate run on the tree of commit ``fcdca4a``, and ``make
 check-sim-cases`` on a build of ``0247267`` failed a clk_core period of 0
 (``ERROR no clk_core period``) with its other cases.
 
+The release commit again
+------------------------
+
+A second fresh clone, of the release commit ``23883b4``, ran ``make signoff
+SIGNOFF_ARGS=--release`` from an empty build folder (61 minutes, exit 0,
+with CI running beside it): dpe_quad SIGNOFF PASS with 31 items and dpe_top
+with 32, the record check passing on the committed runs/signoff.csv, the
+worst paths of the top equal to those above, and every own check PASS. The
+proof of the partition's routed netlist took 1,309 s this time, which the
+former budget of 900 s would have failed as a time-out, against 1,800 s now.
+
 CI
 --
 

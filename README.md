@@ -20,7 +20,8 @@ clean checkout of commit `2ae9123` (run record [signoff-06](runs/signoff-06.rst)
 and every own check of `make signoff` passes. Release 1.4 builds from commit
 `23883b4`, which holds the figures that this run recorded in runs/signoff.csv;
 it differs from `2ae9123` only in documents and the equivalence check's time
-budget.
+budget, and a second clean checkout of it gave SIGNOFF PASS at both levels in
+the release run, with every own check passing.
 The RTL is release 1.3's. The constraints carry the new period, the
 partition's floorplan keeps the specification's outline, and the flat timing
 check reads parasitics at each corner. Run record [grade-01](runs/grade-01.rst)
@@ -94,7 +95,7 @@ buffers and ties. Only `NUM_MODES` = 1 is built and verified.
 | `CLK_LAT` in the testbench | exact where a port shows the event; elsewhere within a window derived from the specification and the run's schedule, 0 to 3 cycles wide, except a partition's busy stop, whose end no port shows (up to 18 cycles, set by the `STATUS` reads); the stop-and-restart simulation checks every field exactly (document "Testbench", section "Gate latencies"). The clk_tdc restart window was never seen to fail on a bad input, because its probe timestamp opens the gate by itself (run record bench-02) |
 | gate enables stuck at 1 | no capture patterns test the gate enables: at the top a gate that never closes changes only power, in the partition its registers load every cycle, and no test looks for either |
 | ungated registers | the partition's FIFO memory and holding stage (816 bits, clk_tdc, 4.75 mW with its clock tree of the partition's 9.79 mW at 117.5 MHz, run record gate-01), whose write enable synthesis does not gate, and the depth writer's SRAM fields (292 bits), kept off a gate for the top's routing and SRAM hold |
-| thinnest margins | clk_core skew over every flop of both levels is 0.588 ns against 0.6 ns (slow, corner parasitics; 0.497 ns in release 1.3 on nominal ones), the top's setup from `ts3_valid` to the clk_tdc stop gate's enable is +0.414 ns, and the partition's fast hold from `ts_time` is +0.080 ns. The partition's routed-netlist proof took 711 s, so its budget is 1,800 s |
+| thinnest margins | clk_core skew over every flop of both levels is 0.588 ns against 0.6 ns (slow, corner parasitics; 0.497 ns in release 1.3 on nominal ones), the top's setup from `ts3_valid` to the clk_tdc stop gate's enable is +0.414 ns, and the partition's fast hold from `ts_time` is +0.080 ns. The partition's routed-netlist proof took 711 s and, on a loaded machine, 1,309 s, against a budget now of 1,800 s |
 | glitch power | left out of every power figure, since the workload's activity comes from a simulation without cell delays |
 | metal fill | not drawn, so density is not checked; the chip's fill must cover the block |
 | capture patterns | none delivered: the modes are functional and scan shift; the chains are described in doc/scan_chains.rst and flushed by `make check-scan-shift` |
