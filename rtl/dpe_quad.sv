@@ -111,6 +111,7 @@ module dpe_quad #(
     .rst_core_n (rst_core_n),
     .core_rst_n (core_rst_n),
     .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .ts_time    (ts_time),
     .ts_pixel   (ts_pixel),
     .ts_valid   (ts_valid),

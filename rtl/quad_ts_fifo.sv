@@ -7,6 +7,7 @@ module quad_ts_fifo (
   input  logic        rst_core_n,
   input  logic        core_rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
 
   input  logic [13:0] ts_time,
   input  logic [9:0]  ts_pixel,
@@ -44,6 +45,12 @@ module quad_ts_fifo (
   logic        write;
   logic        accept;
   logic [23:0] mem [DEPTH];
+  logic        hold0_load;
+  logic        hold0_clk;
+  logic        hold1_load;
+  logic        hold1_clk;
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
 
   logic [5:0]  wr_gray_core;
   logic [5:0]  wr_gray_bin;
@@ -116,23 +123,57 @@ module quad_ts_fifo (
     end
   end
 
-  always_ff @(posedge clk_tdc) begin
-    if (write) begin
-      hold0 <= hold1;
-    end
-    if (accept && hold_left == 2'd0) begin
-      hold0 <= in_entry;
-    end
-    if (accept && hold_left != 2'd0) begin
-      hold1 <= in_entry;
-    end
+  // Each holding register loads through a clock gate on its own load
+  // condition: hold0 takes the input when the stage is left empty and
+  // otherwise moves up from hold1 on a write.
+  assign hold0_load = write || (accept && hold_left == 2'd0);
+  assign hold1_load = accept && hold_left != 2'd0;
+
+  dpe_clk_gate u_gate_hold0 (
+    .clk       (clk_tdc),
+    .enable    (hold0_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold0_clk)
+  );
+
+  dpe_clk_gate u_gate_hold1 (
+    .clk       (clk_tdc),
+    .enable    (hold1_load),
+    .scan_en   (scan_en),
+    .gated_clk (hold1_clk)
+  );
+
+  always_ff @(posedge hold0_clk) begin
+    hold0 <= (accept && hold_left == 2'd0) ? in_entry : hold1;
+  end
+
+  always_ff @(posedge hold1_clk) begin
+    hold1 <= in_entry;
   end
 
   // FIFO write
-  always_ff @(posedge clk_tdc) begin
-    if (write) begin
-      mem[wr_bin[4:0]] <= hold0;
+  // Each entry is a register of its own behind a clock gate, opened by the
+  // write that the write pointer selects, and the gate is its only load
+  // enable. The write pointer stays on the ungated clock: its reset is
+  // asynchronous, and a gate shut through reset would leave it at its
+  // power-up value.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic [23:0] data;
+
+    assign entry_write[i] = write && (wr_bin[4:0] == 5'(i));
+
+    dpe_clk_gate u_gate (
+      .clk       (clk_tdc),
+      .enable    (entry_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      data <= hold0;
     end
+
+    assign mem[i] = data;
   end
 
   always_ff @(posedge clk_tdc or negedge write_rst_n) begin

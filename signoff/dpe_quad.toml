@@ -46,7 +46,7 @@ reason = "Gray-coded FIFO pointers and the flush handshake levels, each into a t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.mem"]
+from = ["u_fifo.g_entry*.data"]
 reason = "a FIFO entry is read only below the synchronized write pointer, so it is stable when read"
 
 # write_ready is cleared by either raw reset and set only from the synchronized flush level, which the
