@@ -306,15 +306,140 @@ proc report_paths {} {
     }
 }
 
+# Rising arrivals of a clock at each set of clock pins named in
+# PHYS_ARRIVALS (words of clock=pattern), as a reading of where sinks lie
+proc report_arrivals {} {
+    global corner mode
+    if {![info exists ::env(PHYS_ARRIVALS)] || $::env(PHYS_ARRIVALS) eq ""} {
+        verdict "arrivals $mode $corner" 0 "cannot run, PHYS_ARRIVALS names no pin set"
+        return
+    }
+    foreach word $::env(PHYS_ARRIVALS) {
+        lassign [split $word =] clock pattern
+        set pins [get_pins -quiet $pattern]
+        if {![llength [get_clocks -quiet $clock]] || ![llength $pins]} {
+            verdict "arrivals $word" 0 "no clock $clock or no pin matches $pattern"
+            continue
+        }
+        set times {}
+        foreach pin $pins {
+            set time [rise_arrival $pin $clock]
+            if {$time ne ""} { lappend times $time }
+        }
+        if {[llength $times] != [llength $pins]} {
+            verdict "arrivals $word" 0 "[expr {[llength $pins] - [llength $times]}] of [llength $pins] pins without a rising arrival of $clock"
+            continue
+        }
+        figure "arrival_${corner}_[string map {" " _ / . * x = _} $word]" [describe [stats $times]]
+    }
+}
+
+# Arrivals of both edges of a clock's rising edge pulse at a pin, as
+# {rise_early rise_late fall_early fall_late}
+proc edge_arrivals {pin clock} {
+    with_output_to_variable text { report_arrival -digits 4 $pin }
+    set rise [regexp -inline "\\($clock \\^\\) r (\\S+):(\\S+)" $text]
+    set fall [regexp -inline "\\($clock v\\) r \\S+ f (\\S+):(\\S+)" $text]
+    if {[llength $rise] != 3 || [llength $fall] != 3} { return "" }
+    set times [concat [lrange $rise 1 2] [lrange $fall 1 2]]
+    foreach time $times { if {![string is double -strict $time]} { return "" } }
+    return $times
+}
+
+# High and low pulse widths of clk_core at every clock pin, behind a clock
+# gate or not, at the SDC's 50% duty, and paths that a falling edge of the
+# clock launches or captures (a reading, for the duty cycle that the block
+# needs)
+proc report_pulses {} {
+    global corner mode
+    set clock clk_core
+    set period [get_property [get_clocks $clock] period]
+    set gate_outputs {}
+    foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_slgcp_*"] {
+        lappend gate_outputs [get_full_name [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+    puts "-- [llength $gate_outputs] clock gates"
+    set pins [concat [all_registers -clock $clock -clock_pins] [get_pins -quiet $gate_outputs]]
+
+    # mark the clock pins behind a gate, through the buffers of its tree
+    array set gated {}
+    set front [get_pins -quiet $gate_outputs]
+    while {[llength $front]} {
+        set next {}
+        foreach pin $front {
+            set gated([get_full_name $pin]) 1
+            set net [get_nets -quiet -of_objects $pin]
+            if {![llength $net]} continue
+            foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+                set cell [$load instance]
+                set gated([get_full_name $load]) 1
+                if {[string match {sg13g2_buf*} [get_property $cell ref_name]] || [string match {sg13g2_inv*} [get_property $cell ref_name]]} {
+                    lappend next [get_pins -of_objects $cell -filter "direction == output"]
+                }
+            }
+        }
+        set front $next
+    }
+
+    set narrow_high ""
+    set narrow_gated ""
+    set narrow_low ""
+    set missing {}
+    foreach pin $pins {
+        set times [edge_arrivals $pin $clock]
+        if {$times eq ""} {
+            # gates of the other clocks, and the other port of a two-clock
+            # SRAM, are no sinks of this clock
+            set name [get_full_name $pin]
+            if {$name ni $gate_outputs && [get_property [$pin instance] ref_name] ni $::srams} { lappend missing $name }
+            continue
+        }
+        lassign $times rise_early rise_late fall_early fall_late
+        set high [expr {min($fall_late - $rise_late, $fall_early - $rise_early)}]
+        set low [expr {$period - max($fall_late - $rise_late, $fall_early - $rise_early)}]
+        if {$narrow_high eq "" || $high < [lindex $narrow_high 0]} { set narrow_high [list $high [get_full_name $pin]] }
+        if {[info exists gated([get_full_name $pin])] && ($narrow_gated eq "" || $high < [lindex $narrow_gated 0])} {
+            set narrow_gated [list $high [get_full_name $pin]]
+        }
+        if {$narrow_low eq "" || $low < [lindex $narrow_low 0]} { set narrow_low [list $low [get_full_name $pin]] }
+    }
+    if {$narrow_high eq "" || [llength $missing]} {
+        verdict "pulses $mode $corner" 0 "[llength $missing] of [llength $pins] clock pins without both edges of $clock, such as [lrange $missing 0 5]"
+        return
+    }
+    puts "-- [array size gated] pins behind a clock gate"
+    foreach kind {high gated_high low} record [list $narrow_high $narrow_gated $narrow_low] {
+        lassign $record width pin
+        figure "${clock}_${corner}_narrowest_${kind}_pulse" \
+            [format "%.3f ns (%.1f%% of %.4f ns) at %s, over %d pins" $width [expr {100.0 * $width / $period}] $period $pin [llength $pins]]
+    }
+    with_output_to_variable text { report_check_types -min_pulse_width }
+    regexp {\n(\S+ \((high|low)\))\s+(\S+)\s+(\S+)\s+(\S+)} $text -> pin kind required actual slack
+    if {![info exists slack]} {
+        verdict "pulses $mode $corner" 0 "no minimum pulse width check found"
+        return
+    }
+    figure "${clock}_${corner}_worst_pulse_width_check" "$pin, required $required ns, actual $actual ns, slack $slack ns"
+    foreach edge {fall_from fall_to} {
+        set paths [find_timing_paths -$edge [get_clocks $clock] -path_delay max -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack]
+        set worst [expr {[llength $paths] ? ", worst [slack_ns [[lindex $paths 0] slack]] ns from [get_full_name [get_property [lindex $paths 0] startpoint]] to [get_full_name [get_property [lindex $paths 0] endpoint]]" : ""}]
+        figure "${clock}_${corner}_paths_$edge" "[llength $paths] constrained setup path(s) with a falling $clock edge at the [expr {$edge eq "fall_from" ? "launch" : "capture"}]$worst"
+    }
+}
+
 # Measure
 if {$task eq "clocks"} {
     measure_clocks
 } elseif {$task eq "paths"} {
     report_paths
+} elseif {$task eq "arrivals"} {
+    report_arrivals
+} elseif {$task eq "pulses"} {
+    report_pulses
 } else {
     measure_timing
 }
-if {!$flat && $task ne "paths"} {
+if {!$flat && $task ni {paths arrivals pulses}} {
     verdict "$task $mode $corner across both levels" 0 \
         "not yet measurable, the top has no routed netlist and parasitics ($top_netlist, $top_spef)"
 }
