@@ -78,6 +78,23 @@ report-paths:
 	@mv $(PHYS)/paths/func_slow.record.paths $(PHYS)/paths/flat_func_slow.record.paths
 	@ls $(PHYS)/paths
 
+# Rising clock arrivals at each pin set of PHYS_ARRIVALS (clock=pattern), in a
+# session of the partition alone at both corners (a reading, not a check)
+PHYS_ARRIVALS ?= clk_tdc=u_fifo.g_entry*.data*/CLK clk_tdc=u_fifo.wr_gray*/CLK
+report-arrivals:
+	@rm -rf $(PHYS)/arrivals && mkdir -p $(PHYS)/arrivals
+	@$(foreach corner,$(PHYS_CORNERS),PHYS_ARRIVALS='$(PHYS_ARRIVALS)' PHYS_TASK=arrivals PHYS_MODE=func \
+	    PHYS_CORNER=$(corner) PHYS_QUAD=$(PHYS_QUAD) PHYS_TOP=$(PHYS)/arrivals/no_top \
+	    $(call phys_run,$(PHYS_SCRIPTS)/flat.tcl,$(PHYS)/arrivals/partition_func_$(corner));)
+	@cat $(PHYS)/arrivals/*.record
+
+# Narrowest clk_core pulses, flat, in the functional mode at both corners,
+# for the duty cycle that the block needs (a reading, not a check)
+report-pulses:
+	@rm -rf $(PHYS)/pulses && mkdir -p $(PHYS)/pulses
+	@$(foreach corner,$(PHYS_CORNERS),$(call flat_run,pulses,func,$(corner));)
+	@cat $(PHYS)/pulses/*.record
+
 # Run every check, even after one has failed
 check-phys:
 	@failed=0; \
@@ -186,7 +203,7 @@ check-phys-cases:
 	done; \
 	test $$failed = 0
 
-.PHONY: report-paths check-utilization check-channels check-clocks check-flat-timing check-phys check-phys-cases phys-snapshot \
+.PHONY: report-paths report-arrivals report-pulses check-utilization check-channels check-clocks check-flat-timing check-phys check-phys-cases phys-snapshot \
     liberty-ports check-liberty check-liberty-cases liberty-case-compare
 
 # ---------------------------------------------------------------------------
