@@ -314,6 +314,8 @@ module dpe_top (
   dpe_depth_wr u_depth_wr (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .clearing     (clearing),
+    .scan_en      (scan_en),
     .sweep_start  (sweep_start),
     .write_enable (write_enable),
     .taken        (quad_taken),
