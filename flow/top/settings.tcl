@@ -27,7 +27,11 @@ set spine_south 300.0
 set spine_north 780.0
 set notch_gap 20.0
 set sram_halo 15.0
-set sram_channel 50.0
+# Each pair's shared channel holds both SRAMs' write fields, their hold
+# chains and tie cells, about 12,900 um2, so it is made wide enough to keep
+# them under the placement density between the halos instead of spilling
+# into the side corridors.
+set sram_channel 70.0
 set scanner_height 100.0
 set elbow_width 150.0
 set pin_layer_horizontal_edge Metal2
