@@ -40,10 +40,14 @@ never depends on the gate. A gate's enable may be wider than the load
 conditions behind it, never narrower, and comes from registers of its own
 unit, not from partition outputs.
 
-The depth writer's SRAM address, data and mask (292 bits) keep an ungated
-clock and load every cycle. With them behind a gate, the top's global route
-overflowed at the pins of ``u_depth2``, and their hold into the depth SRAMs is
-the top's thinnest margin.
+The depth writer's SRAM address, data and mask (292 bits) load only with a
+write, and their gate opens for the whole written sweep (``write_enable``),
+because the partitions' result valid arrives too late in the cycle to enable
+a gate. Their registers must sit along the pin edges of the depth SRAMs. In a
+50 um channel between an SRAM pair, half of them were placed in the side
+corridors and the top's global route overflowed at the pins of ``u_depth2``,
+so each pair's channel is 70 um. Their hold into the depth SRAMs is the top's
+thinnest margin.
 
 Every top gate except the header FIFO's also opens while ``clearing`` is high,
 from reset through the partitions' clearing sweep. A register with an
@@ -63,6 +67,7 @@ gate                                 registers behind it                        
 ``u_seq.u_gate_records``             frame marks, header data, frame counts        232
 ``u_seq.u_gate_commands``            frame marks and commands to the partitions    28
 ``u_regs.u_gate_settings``           EM settings and table address                 25
+``u_depth_wr.u_gate_sram_fields``    depth SRAM address, data and mask             292
 ===================================  ============================================  =====
 
 Synthesis ties each inferred gate's test enable low. The scan stage, which

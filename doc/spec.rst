@@ -692,7 +692,7 @@ channels                        26.46 um (u_quad0 to u_quad1) and 29.76 um
 
 The four depth SRAMs stand in one column in the north part of the spine, u_depth0
 and u_depth2 R0 and u_depth1 and u_depth3 MX, so that each pair faces a shared
-50 um channel, with 15 um halos and a 100 um gap for the readout scanner
+70 um channel, with 15 um halos and a 100 um gap for the readout scanner
 between the pairs. Inside the partition the two state SRAMs lie at the west
 edge, the lower one MX so that both pin edges face a 140 um logic channel,
 with halos of 15 um across and 20 um along, and the offset SRAM sits in the
