@@ -288,6 +288,11 @@ register has a timestamp, the holding stage is full and the FIFO is full. The
 holding stage absorbs the two edges after a clk_tdc restart in which the
 synchronized read pointer is still stale, so no false overflow is counted.
 
+Each FIFO entry and each holding register is clocked through a clock gate of
+its own, which opens only in a cycle in which that register loads. For an
+entry this is the FIFO write with the write pointer selecting the entry. The
+write pointer and the flags take every clk_tdc edge.
+
 The head entry is readable before it is popped. ``stat_wr_gray`` is the
 registered Gray write pointer. The top synchronizes it on the ungated clk_core
 and takes the frame marks from it. ``stat_tdc_busy`` is high while the input

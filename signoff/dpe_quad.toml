@@ -111,7 +111,7 @@ fails = "bench"
 patch = "tests/cases/mutant_quad_clearing_reported.patch"
 fails = "bench"
 
-# Workload power of release 1.2, at the typical corner (release 1.1: 21.69 mW)
+# Workload power of release 1.5 at 135 MHz, at the typical corner (release 1.4: 10.64 mW)
 [[goal]]
 figure = "power_mw"
-max = 15.0
+max = 8.0

@@ -116,8 +116,8 @@ fails = "bench"
 patch = "tests/cases/mutant_top_ro_stop_count_wraps.patch"
 fails = "bench"
 
-# Workload power of release 1.2 with the four partitions, at the typical
-# corner (release 1.1: 108.14 mW)
+# Workload power of release 1.5 with the four partitions at 135 MHz, at the
+# typical corner (release 1.4: 57.41 mW)
 [[goal]]
 figure = "power_mw"
-max = 80.0
+max = 47.0
