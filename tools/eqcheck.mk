@@ -2,10 +2,9 @@
 
 EQ_OUT := build/eqcheck
 EQ_THREADS ?= 4
-# The partition's routed netlist took 711 s at 7.4074 ns, where repair rebuilt
-# more of the EM cones than the hints describe
 EQ_BUDGET_S ?= 1800
 EQ_JOB := tools/eqcheck/job.yaml.in
+EQ_NETLIST_JOB := tools/eqcheck/job_netlists.yaml.in
 EQ_WRITE := tools/eqcheck/write_netlist.tcl
 EQ_STAGES := tools/eqcheck/synth_stages.tcl
 EQ_CASE := tests/cases/eq_inverted_gate.py
@@ -14,14 +13,31 @@ EQ_REPORT := $(CURDIR)/tools/eqcheck/report.py
 # Every path that the checker reads must be free of links, build/ included
 eq_real = $$(readlink -f $(1))
 
-# Inputs of one check: level, synthesis netlist, layout database, work folder,
-# then the synthesis variables as for synth-quad and synth-top
+# Netlist of a layout database without the scan outputs: level, database,
+# work folder, variables for the script
+define eq_netlist
+@test -f $(2) || { echo "FAIL $(1): no layout database $(2)"; false; }
+@echo "-- $(1): netlist of $(2)"
+@EQ_STAGE_DB=$(2) EQ_NETLIST=$(3)/in/net.v EQ_SCAN_IN=scan_in EQ_SCAN_OUT=scan_out $(4) \
+    $(call pnr_run,$(EQ_WRITE),$(3)/netlist.log)
+endef
+
+# Job file: template, level, libraries, clocks, work folder, budget in seconds
+define eq_job
+@libs=""; for lib in $(3); do libs="$$libs$${libs:+, }'$(call eq_real,$$lib)'"; done; \
+sed -e "s|@TOP@|$(2)|" -e "s|@LIBS@|$$libs|" -e "s|@CLOCKS@|$(4)|" \
+    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(6)|" $(1) > $(5)/job.yaml
+endef
+
+# Inputs of one check against the RTL: level, synthesis netlist, layout
+# database, work folder, the synthesis variables as for synth-quad and
+# synth-top, libraries, RTL files, variables for the netlist script, clocks,
+# and a budget other than EQ_BUDGET_S
 # The synthesis runs again with its inner stages kept, as hints for the
 # search. It must give the flow's netlist byte for byte, or the hints
 # would describe another run.
 define eq_inputs
 @test -f $(2) || { echo "FAIL $(1): no synthesis netlist $(2)"; false; }
-@test -f $(3) || { echo "FAIL $(1): no layout database $(3)"; false; }
 @rm -rf $(4) && mkdir -p $(4)/in
 @echo "-- $(1): synthesis again with its stages"
 @THREADS=$(EQ_THREADS) SYNTH_NETLIST=$(4)/synth.v EQ_STAGES=$(4)/in/stages EQ_SYNTH_SCRIPT=$(SYNTH_SCRIPT) $(5) \
@@ -30,33 +46,31 @@ define eq_inputs
 @echo "-- $(1): reference"
 @gatesyn ref --top $(1) $(foreach lib,$(6),--lib $(lib)) --remove-port scan_out --threads $(EQ_THREADS) \
     --findings $(4)/ref.findings -o $(4)/in/ref.v $(7) > $(4)/ref.log 2>&1 || { tail -20 $(4)/ref.log; false; }
-@echo "-- $(1): netlist of $(3)"
-@EQ_STAGE_DB=$(3) EQ_NETLIST=$(4)/in/net.v EQ_SCAN_IN=scan_in EQ_SCAN_OUT=scan_out $(8) \
-    $(call pnr_run,$(EQ_WRITE),$(4)/netlist.log)
-@libs=""; for lib in $(6); do libs="$$libs$${libs:+, }'$(call eq_real,$$lib)'"; done; \
-sed -e "s|@TOP@|$(1)|" -e "s|@LIBS@|$$libs|" -e "s|@CLOCKS@|$(9)|" \
-    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" $(EQ_JOB) > $(4)/job.yaml
+$(call eq_netlist,$(1),$(3),$(4),$(8))
+$(call eq_job,$(EQ_JOB),$(1),$(6),$(9),$(4),$(or $(10),$(EQ_BUDGET_S)))
 endef
 
 # One run in the real work folder, which leaves the exit code in status
-eq_prove = echo "-- $(1): proof, at most $(EQ_BUDGET_S) s"; \
-    cd $(call eq_real,$(2)) || exit 1; start=$$(date +%s); \
-    timeout $$(( $(EQ_BUDGET_S) + 300 )) eqcheck --config job.yaml 2>&1 | tee run.out | grep --line-buffered 'at work'; \
+# The time limit comes from the job file, so a copy for a case keeps it.
+eq_prove = cd $(call eq_real,$(2)) || exit 1; \
+    budget=$$(sed -n 's/^budget_wall_s: *//p' job.yaml); \
+    echo "-- $(1): proof, at most $$budget s"; start=$$(date +%s); \
+    timeout $$(( budget + 300 )) eqcheck --config job.yaml 2>&1 | tee run.out | grep --line-buffered 'at work'; \
     status=$${PIPESTATUS[0]}; \
     echo "exit $$status after $$(( $$(date +%s) - start )) s" >> run.out; \
     grep -E 'diagnosis|Verdict' run.out | head -8 | cut -c1-400; tail -1 run.out
 
 # Pass only on a full proof, and name the points that stayed open
+# A third argument names the golden when it is not the RTL reference.
 eq_run = @$(call eq_prove,$(1),$(2)); \
-    python3 $(EQ_REPORT) report.json in/ref.v; \
+    python3 $(EQ_REPORT) report.json $(or $(3),in/ref.v); \
     if [ $$status = 0 ] && grep -q 'Verdict: EQUIVALENT' run.out; then echo "PASS $(1)"; \
     else echo "FAIL $(1): exit $$status, see $(2)/run.out"; exit 1; fi
 
 # A copy of a check's inputs with one gate inverted
 define eq_bad_copy
-@rm -rf $(2) && mkdir -p $(2)/in
-@cp -r $(1)/in/ref.v $(1)/in/ref.v.boxes $(1)/in/stages $(2)/in/
-@cp $(1)/job.yaml $(2)/
+@rm -rf $(2) && mkdir -p $(2)
+@cp -r $(1)/in $(1)/job.yaml $(2)/
 @python3 $(EQ_CASE) $(1)/in/net.v $(2)/in/net.v
 endef
 
@@ -99,23 +113,56 @@ check-equiv-quad-placed-cases: check-equiv-quad-placed-inputs
 CI_TARGETS += check-equiv-quad-placed
 
 # ---------------------------------------------------------------------------
-# dpe_quad at its last stage, as 12_fill wrote it
+# dpe_quad at its last stage, in two proofs that meet at the synthesis netlist
 
-# From 6_detail_place on, repair_timing rebuilds cones of logic, and the
-# synthesis stages no longer decide the u_em products. The search proves
-# them without the hints, so this proof takes minutes, not seconds.
-EQ_QUAD_FINAL := $(EQ_OUT)/dpe_quad_final
-EQ_QUAD_FINAL_BAD := $(EQ_OUT)/dpe_quad_final_bad
+# From 6_detail_place on, repair_timing rebuilds cones of logic that the
+# synthesis stages no longer describe, and one proof of the routed netlist
+# against the RTL took 711 s to 1,550 s. The routed netlist is proved against
+# the synthesis netlist instead, whose registers it keeps by name, and that
+# netlist against the RTL with the hints. Both jobs claim mode replace under
+# the same clocks, constants and ports, so the two proofs chain.
+EQ_QUAD_SYNTHESIZED := $(EQ_OUT)/dpe_quad_synth
+EQ_QUAD_SYNTHESIZED_BAD := $(EQ_OUT)/dpe_quad_synth_bad
+EQ_QUAD_ROUTED := $(EQ_OUT)/dpe_quad_routed
+EQ_QUAD_ROUTED_BAD := $(EQ_OUT)/dpe_quad_routed_bad
 
-check-equiv-quad-inputs: quad-12_fill
-	$(call eq_inputs,dpe_quad,$(QUAD)/1_synth.v,$(QUAD)/final.odb,$(EQ_QUAD_FINAL),$(EQ_QUAD_SYNTH),$(EQ_QUAD_LIBS),$(QUAD_RTL),,$(EQ_QUAD_CLOCKS))
+# Budgets of 8 and 12 times the slowest loaded run, that of each case (76 s
+# and 25 s), where the proofs themselves took 15 s and 5 s
+EQ_QUAD_SYNTH_BUDGET_S ?= 600
+EQ_QUAD_ROUTED_BUDGET_S ?= 300
 
-check-equiv-quad: check-equiv-quad-inputs
-	$(call eq_run,check-equiv-quad,$(EQ_QUAD_FINAL))
+# The synthesis netlist as 1_synth read it, against the RTL
+check-equiv-quad-synth-inputs: quad-1_synth
+	$(call eq_inputs,dpe_quad,$(QUAD)/1_synth.v,$(QUAD)/1_synth.odb,$(EQ_QUAD_SYNTHESIZED),$(EQ_QUAD_SYNTH),$(EQ_QUAD_LIBS),$(QUAD_RTL),,$(EQ_QUAD_CLOCKS),$(EQ_QUAD_SYNTH_BUDGET_S))
 
-check-equiv-quad-cases: check-equiv-quad-inputs
-	$(call eq_bad_copy,$(EQ_QUAD_FINAL),$(EQ_QUAD_FINAL_BAD))
-	$(call eq_cases,check-equiv-quad,$(EQ_QUAD_FINAL_BAD))
+check-equiv-quad-synth: check-equiv-quad-synth-inputs
+	$(call eq_run,check-equiv-quad-synth,$(EQ_QUAD_SYNTHESIZED))
+
+check-equiv-quad-synth-cases: check-equiv-quad-synth-inputs
+	$(call eq_bad_copy,$(EQ_QUAD_SYNTHESIZED),$(EQ_QUAD_SYNTHESIZED_BAD))
+	$(call eq_cases,check-equiv-quad-synth,$(EQ_QUAD_SYNTHESIZED_BAD))
+
+# The routed netlist against the same copy of the synthesis netlist
+# The golden must be the very file that the other proof took, or the two
+# proofs would not join.
+check-equiv-quad-routed-inputs: check-equiv-quad-synth-inputs quad-12_fill
+	@rm -rf $(EQ_QUAD_ROUTED) && mkdir -p $(EQ_QUAD_ROUTED)/in
+	@cp $(EQ_QUAD_SYNTHESIZED)/in/net.v $(EQ_QUAD_ROUTED)/in/synth.v
+	$(call eq_netlist,dpe_quad,$(QUAD)/final.odb,$(EQ_QUAD_ROUTED))
+	$(call eq_job,$(EQ_NETLIST_JOB),dpe_quad,$(EQ_QUAD_LIBS),$(EQ_QUAD_CLOCKS),$(EQ_QUAD_ROUTED),$(EQ_QUAD_ROUTED_BUDGET_S))
+
+check-equiv-quad-routed: check-equiv-quad-routed-inputs
+	$(call eq_run,check-equiv-quad-routed,$(EQ_QUAD_ROUTED),in/synth.v)
+
+check-equiv-quad-routed-cases: check-equiv-quad-routed-inputs
+	$(call eq_bad_copy,$(EQ_QUAD_ROUTED),$(EQ_QUAD_ROUTED_BAD))
+	$(call eq_cases,check-equiv-quad-routed,$(EQ_QUAD_ROUTED_BAD))
+
+# Both halves, as the sign-off runs them
+check-equiv-quad: check-equiv-quad-synth check-equiv-quad-routed
+	@echo "PASS check-equiv-quad: final.odb against the RTL through $(QUAD)/1_synth.v"
+
+check-equiv-quad-cases: check-equiv-quad-synth-cases check-equiv-quad-routed-cases
 
 # ---------------------------------------------------------------------------
 # dpe_top at its last stage, the partitions compared at their pins
@@ -178,9 +225,7 @@ define eq_mutant_inputs
 @echo "-- dpe_quad: reference from the unchanged RTL"
 @gatesyn ref --top dpe_quad $(foreach lib,$(EQ_QUAD_LIBS),--lib $(lib)) --threads $(EQ_THREADS) \
     --findings $(2)/ref.findings -o $(2)/in/ref.v $(QUAD_RTL) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; false; }
-@libs=""; for lib in $(EQ_QUAD_LIBS); do libs="$$libs$${libs:+, }'$(call eq_real,$$lib)'"; done; \
-sed -e "s|@TOP@|dpe_quad|" -e "s|@LIBS@|$$libs|" -e "s|@CLOCKS@|$(EQ_QUAD_CLOCKS)|" \
-    -e "s|@THREADS@|$(EQ_THREADS)|" -e "s|@BUDGET@|$(EQ_BUDGET_S)|" $(EQ_JOB) > $(2)/job.yaml
+$(call eq_job,$(EQ_JOB),dpe_quad,$(EQ_QUAD_LIBS),$(EQ_QUAD_CLOCKS),$(2),$(EQ_BUDGET_S))
 endef
 
 check-mutant-proof:
@@ -200,5 +245,7 @@ check-mutant-proof-case:
 EQUIVALENCE_CHECKS := check-equiv-quad check-equiv-top
 
 .PHONY: check-equiv-quad-placed-inputs check-equiv-quad-placed check-equiv-quad-placed-bad check-equiv-quad-placed-cases \
-    check-equiv-quad-inputs check-equiv-quad check-equiv-quad-cases \
+    check-equiv-quad-synth-inputs check-equiv-quad-synth check-equiv-quad-synth-cases \
+    check-equiv-quad-routed-inputs check-equiv-quad-routed check-equiv-quad-routed-cases \
+    check-equiv-quad check-equiv-quad-cases \
     check-equiv-top-inputs check-equiv-top check-equiv-top-cases
