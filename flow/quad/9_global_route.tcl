@@ -6,6 +6,32 @@ source $::env(FLOW_QUAD)/settings.tcl
 load_stage 8_shift_hold 1
 set_dont_use $dont_use_cells
 
+# Guard the input pins against antennas
+# An input that faces a plain channel at the top gets its top-side diode
+# only at the channel's end, where a wire along the channel may reach it
+# through a higher metal alone. A diode beside each input pin inside the
+# partition protects the pin whatever the top's wires do.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set core [$block getCoreArea]
+set guarded 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {clk_core clk_tdc}} continue
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+    set cell [odb::dbInst_create $block $diode "pin_antenna_$guarded"]
+    [$cell findITerm A] connect $net
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    incr guarded
+}
+puts "global route: $guarded diodes at the input pins"
+detailed_placement
+global_connect
+
 # Route
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock Metal2-$max_route_layer
 foreach {layer share} $route_adjustments { set_global_routing_layer_adjustment $layer $share }
