@@ -9,11 +9,15 @@ foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Time the routed wires
+# Time the routed wires at each corner
+# The extraction is nominal, so each corner reads it scaled as the sign-off
+# scales it. Read nominal at the slow corner, the path from ts3_valid to the
+# clk_tdc stop gate's enable was 0.21 ns better than the sign-off's.
 set spef $::env(STAGE_DIR)/11_eco.spef
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $spef
-foreach corner {slow fast} { read_spef -corner $corner $spef }
+exec python3 $::env(FLOW_COMMON)/spef_corners.py $spef --prefix [file rootname $spef]
+foreach corner {slow fast} { read_spef -corner $corner [file rootname $spef]_$corner.spef }
 
 # Note each net's pins and their places
 proc net_pins {block} {
@@ -32,10 +36,11 @@ proc net_pins {block} {
 set block [ord::get_db_block]
 set before [net_pins $block]
 
-# Repair load, slew and hold
+# Repair load, slew, setup and hold
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Repair slew again, since the hold repair's delay cells drive the far depth

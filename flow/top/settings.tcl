@@ -101,7 +101,8 @@ set route_setup_margin 0.2
 # Hold is repaired with more margin on the global routes, because detailed
 # routing took up to 0.11 ns of hold from the SRAM inputs.
 set route_hold_margin 0.15
-# Hold margin of the repair on extracted wires
+# Margins of the repair on extracted wires
+set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set antenna_cell sg13g2_antennanp
 set min_route_layer Metal1
