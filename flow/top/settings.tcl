@@ -102,7 +102,9 @@ set route_setup_margin 0.2
 # routing took up to 0.11 ns of hold from the SRAM inputs.
 set route_hold_margin 0.15
 # Margins of the repair on extracted wires
-set eco_setup_margin 0.05
+# The sign-off read the path from ts3_valid to the clk_tdc stop gate's enable
+# 0.10 ns worse than this stage after its repair, so setup keeps 0.2 ns.
+set eco_setup_margin 0.2
 set eco_hold_margin 0.05
 set antenna_cell sg13g2_antennanp
 set min_route_layer Metal1
