@@ -17,7 +17,7 @@ while ``CLK`` is low). It is the cell of the stop gates in ``dpe_clkrst``, so
 both levels already time and test it.
 
 In the partition, synthesis infers the gates from the enables that the RTL
-writes (``if (load) q <= d;``). A set of at least four register bits that
+writes (``if (load) q <= d;``), except in the timestamp FIFO (below). A set of at least four register bits that
 share an enable gets a gate, and a large set is shared among several gates of
 four to eight bits within the fanout limit. Registers keep their names,
 because synthesis keeps every register as written for the equivalence and RTL
@@ -103,6 +103,65 @@ Registers that a load condition must not change:
 - Any register whose value reaches a port, an SRAM write or a control decision
   while its load condition is low, because a register without a reset now
   keeps its power-up value until its first load.
+
+Timestamp FIFO
+--------------
+
+The FIFO's 32 entries of 24 bits and its two holding registers were the
+partition's largest ungated group in release 1.4, since their enables read
+the synchronized read pointer and synthesis took none of them. Release 1.5
+writes 34 gates into ``quad_ts_fifo`` as ``dpe_clk_gate`` instances with
+``scan_en`` on the test enable:
+
+=========================  ==================================================  =====
+gate                       enable                                              bits
+=========================  ==================================================  =====
+``g_entry[i].u_gate``      FIFO write with the write pointer at entry ``i``    24
+``u_gate_hold0``           a FIFO write, or a timestamp taken into an empty    24
+                           stage
+``u_gate_hold1``           a timestamp taken into a stage that stays           24
+                           occupied
+=========================  ==================================================  =====
+
+The gate is an entry's only load enable, so an entry has no hold multiplexer.
+A gate that stays open overwrites entries that are still unread, which the
+testbench sees as wrong or lost events. An enable that loses only its write
+term opens the entry under the write pointer on every edge. That entry is
+unread except when the FIFO is full, where the frame start discards the
+overwritten head, so the testbench does not see it (run record power-02).
+
+The write pointer, the synchronizers and the flags take every clk_tdc edge.
+The pointer's reset is asynchronous, from the write side's reset
+synchronizer, and its load condition is 0 through reset. Behind a gate it
+would see no edge in a gate-level run that starts with the reset already
+low, and keep its power-up value. The input register was already behind an
+inferred gate on ``ts_valid``.
+
+Each entry is a register of its own (``g_entry[i].data``) rather than an
+element of an array. An array written on 32 gated clocks stays a memory with
+32 write clocks in the sign-off's model of the RTL, which its mutant prover
+cannot read, so it then neither set aside idle-pin mutants nor tried
+survivors for equivalence (run record power-02).
+
+The read side is unchanged. The 32-to-1 multiplexer into clk_core is bounded
+by ``set_max_delay`` of one clk_core period with ``-ignore_clock_latency``,
+which counts each entry's path from its own clock pin and so does not see
+that an entry now launches later than the ungated Gray pointer that announces
+it. An entry is read no earlier than two clk_core edges and one register
+after its pointer changes, so the margin is one clk_core period less the
+difference between the entry's and the pointer's clk_tdc arrival. The table
+gives that difference from ``make report-arrivals`` on the partition layout
+of run record power-02 (partition alone, from its clk_tdc pin).
+
+======  =======================  ======================  ==============
+corner  entry clock pins (768)   Gray pointer (6)        latest entry
+                                                         after pointer
+======  =======================  ======================  ==============
+slow    1.372 to 1.421 ns        1.387 to 1.389 ns       0.034 ns
+fast    0.582 to 0.596 ns        0.572 to 0.573 ns       0.024 ns
+======  =======================  ======================  ==============
+
+The margin is therefore at least 7.37 ns at 135 MHz.
 
 Clock structure
 ---------------

@@ -710,3 +710,135 @@ grade gave 1.4-W1 and 1.4-W2.
        NOT-EQUIVALENT.
      - ``make check-mutant-proof`` in ``make signoff``,
        ``make check-mutant-proof-case`` (signoff-06)
+
+Release 1.5
+-----------
+
+Release 1.5 puts the partition's timestamp FIFO and the top's depth writer
+fields behind clock gates on release 1.4's function, grade, outline and pins
+(section "Timestamp FIFO" of the clock gating description). The plan's review
+gave three findings, listed as 1.5-Q1 to 1.5-Q3. The work gave 1.5-W1 to
+1.5-W4, and the reading of release 1.4 gave 1.5-R1 to 1.5-R3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1.5-Q1
+     - A gate on the FIFO write pointer is shut through reset, because its
+       load condition is 0 then. A gate-level run that starts with the write
+       side's reset already low gives the pointer no edge, and a random
+       start value discards entries that were never written.
+     - serious
+     - The write pointer, the flags and the synchronizers stay on the
+       ungated clk_tdc. Only the 32 entries and the two holding registers
+       are gated.
+     - the sign-off's bench on the gated RTL before the first layout, and
+       its gate-level runs on the synthesized and final netlists from three
+       random starts and from all ones (run records power-02, signoff-07)
+   * - 1.5-Q2
+     - An entry enable whose write term is stuck at 1 writes the holding
+       register into the entry under the write pointer on every edge. That
+       entry is unread except when the FIFO is full, and then the frame start
+       discards it, so the testbench can miss it.
+     - minor
+     - None on the design. The mutant run of the gated RTL drew no mutant
+       in the FIFO gates. The case was run by hand as a probe: with the
+       write term stuck at 1 every bench run passes, so it is a listed miss.
+       With the whole enable stuck at 1 all 12 runs fail. A test that fills
+       the FIFO while the partition is stopped and compares each popped entry
+       with the timestamp sent would catch it.
+     - mutant runs of both levels on the gated RTL, and the two probes (run
+       record power-02)
+   * - 1.5-Q3
+     - The plan took release 1.4's worst top hold (+0.110 ns) for the hold
+       into the depth SRAMs, which is another path.
+     - minor
+     - The hold into the depth SRAMs was read at the fast corner first.
+       Release 1.4 has +0.111 ns (sign-off, ``sram_addr[3]`` into
+       ``u_depth0``) and +0.099 ns in the flat reading. With the fields gated
+       it stays positive.
+     - run record power-02 (release 1.4 and the gated layout), signoff-07
+   * - 1.5-W1
+     - With the entries written as an array on 32 gated clocks, the RTL kept
+       a memory with 32 write clocks in the sign-off's model, which its
+       mutant prover cannot read. Idle-pin mutants were then not set aside
+       and no survivor was tried, and both levels caught 25 of 30, under the
+       bar of 26.
+     - serious
+     - Each entry is a register of its own in the RTL
+       (``u_fifo.g_entry[i].data``), with the same function. The crossing
+       entry of the partition's sign-off names those registers.
+     - mutant runs of both levels: 28 of 30 and 18 of 20 (partition), 28 of
+       30 and 19 of 20 (top), the same survivors as release 1.4 (power-02)
+   * - 1.5-W2
+     - With the depth writer's fields gated, the top's global route
+       overflowed at ``u_depth2``'s pins. The 50 um channel of each depth SRAM
+       pair held 12,900 um2 of cells in 15,350 um2 (84%), so half of the
+       field registers were placed in the side corridors, and their wires
+       and the gate's tree crossed the channel mouths.
+     - serious
+     - Each pair's channel is 70 um. The field registers sit at their SRAM
+       pins, and global route has no overflow.
+     - global route of the top in every build, ``make check-pins``,
+       ``make check-utilization`` (power-02, signoff-07)
+   * - 1.5-W3
+     - clk_core skew over both levels was 0.588 ns against 0.6 ns. The top's
+       tree builder sets the top's registers level with the latest leaf of
+       the partition's view, about 0.15 ns after the partition's mean flop,
+       and routing stretched the top's own spread to 0.337 ns with the depth
+       writer's fields last (4.52 to 4.70 ns).
+     - serious
+     - The depth writer's fields are behind their own gate at the SRAM pins,
+       which takes away the late tail: the top's spread is 0.192 ns and the
+       skew 0.381 ns. A delay cell at each partition's stop gate took release
+       1.4 from 0.588 to 0.459 ns, but its step of 0.2 ns is more than the
+       remaining offset of 0.11 to 0.17 ns, so it was not taken.
+     - ``make check-clocks`` in every sign-off (power-02, signoff-07)
+   * - 1.5-W4
+     - The partition's clk_tdc flops now lie 1.37 to 1.42 ns behind its pin
+       (0.73 to 0.79 ns in release 1.4), more than the one gate stage that
+       the plan expected, because the tree is balanced to the gated entries'
+       sub-trees. The top balances its own clk_tdc registers to that, and
+       the port budget of ``ts3_valid`` counts from their mean arrival while
+       the stop gate's clock stays at the root, so the path into the stop
+       gate's enable missed the sign-off by 0.133 ns. The top's ECO stage had
+       read it 0.21 ns better on nominal parasitics.
+     - serious
+     - The top's ECO stage reads its extraction scaled to each corner, as the
+       sign-off does, and repairs setup there before hold. Insertion stays
+       under its limit of 4.6 ns, and the entry-to-pointer difference that
+       the read side's margin depends on is at most 0.034 ns.
+     - sign-off slack of the top, ``make check-clocks``,
+       ``make report-arrivals`` (power-02, signoff-07)
+   * - 1.5-R1
+     - The physical checks description showed the first pass's results of
+       22 December, with three failures, and said that both corners read one
+       set of parasitics.
+     - minor
+     - The section gives the latest run record's figures, with the run named.
+     - the physical checks description
+   * - 1.5-R2
+     - The partition's routed-netlist proof took 711 s on an idle machine and
+       1,309 s on a loaded one against a budget of 1,800 s, so a release run
+       could fail on machine load.
+     - minor
+     - The routed netlist is proved against the synthesized one, gate level
+       against gate level, and that against the RTL with the synthesis
+       stages as hints. Both proofs take seconds, and their budgets are 600
+       and 300 s.
+     - ``make check-equiv-quad`` and ``check-equiv-quad-cases`` (tools
+       README, signoff-07)
+   * - 1.5-R3
+     - The integration notes asked for a clk_core duty cycle "close to" 50%
+       without a range.
+     - minor
+     - The notes give the range and what sets it: the narrowest gated high
+       pulse and the two falling-edge paths, read flat by
+       ``make report-pulses``.
+     - integration notes, section on clocks (signoff-07)

@@ -85,9 +85,27 @@ Clocks
 
 clk_core must not run faster than 135 MHz. The sign-off allows 3% of its
 period (0.222 ns) for setup uncertainty, which has to cover your clock's
-jitter, and the SDC gives the clock a 50% duty cycle, so keep yours close to
-it. At 117.5 MHz the same figures hold with 1.1 ns more
-period. The other clocks keep their periods at both grades.
+jitter. At 117.5 MHz the same figures hold with 1.1 ns more period. The other
+clocks keep their periods at both grades.
+
+The SDC gives clk_core a 50% duty cycle. The high phase at the port must
+last between 48% and 53% of the period:
+
+- While a gate passes edges, each high and each low phase of its output must
+  last at least 45% of the period (specification, section "Clock and reset
+  controller"). At the slow corner the trees narrow the high phase by up to
+  0.210 ns (2.8% of the period) and the low phase by up to 0.144 ns (1.9%) on
+  the way to a flop, which sets both bounds.
+- No clk_core path in the block is timed on a half cycle. No path is
+  captured on a falling edge, and the only two launched on one start at a
+  lockup latch and end at a pclk flop's scan input under the crossing bound,
+  which does not depend on the duty cycle.
+- The minimum pulse width checks of every clk_core pin pass with at least
+  3.14 ns of slack at 50%, far more than the range above uses.
+
+The figures come from ``make report-pulses`` (flat, routed netlists with
+corner parasitics) in run record signoff-07. The fast corner narrows both
+phases less.
 
 The four functional clocks are asynchronous to each other. The block has no
 PLL or divider, and each clock port drives its own tree through a test

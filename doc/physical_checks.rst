@@ -41,8 +41,15 @@ every session are kept under build/physchecks/, and the flat timing sessions
 also write their worst paths beside their record (``*.record.paths``).
 ``make report-paths`` reads the worst setup path into each endpoint set of
 ``PHYS_PATHS`` with both clock paths expanded, in a session of the partition
-alone and in a flat one (build/physchecks/paths/). It is a reading and
-judges nothing.
+alone and in a flat one (build/physchecks/paths/). ``make report-arrivals``
+gives the rising clock arrivals at each pin set of ``PHYS_ARRIVALS`` (words
+of the form ``clock=pattern``) in the partition alone at both corners, by
+default the timestamp FIFO's entries and its Gray write pointer.
+``make report-pulses`` gives, flat at both corners, the narrowest high and
+low clk_core pulse at any clock pin and behind a clock gate, the worst
+minimum pulse width check, and the paths that a falling clk_core edge
+launches or captures. These three are readings and judge nothing, but each
+fails when a pin set matches nothing or a pin has no arrival.
 
 Utilization
 -----------
@@ -144,53 +151,19 @@ phys_timing_slow_boundary.tcl       ``check-flat-timing``   setup into u_quad1, 
 Last results
 ------------
 
-These figures come from copies (``phys-snapshot``) of the partition layout
-written at 05:36 UTC and of the top layout whose final stage was written at
-06:04 UTC on 22 December 2026, with the parasitics that each level's flow
-extracted at its last stage.
-
-======================================  ============  ============  =========
-item                                    slow          fast          verdict
-======================================  ============  ============  =========
-dpe_quad utilization after placement    56.3%                       FAIL
-dpe_top utilization after placement     53.1%                       PASS
-channel u_quad0 to u_quad1              30.24 um                    FAIL
-channel u_quad2 to u_quad3              30.24 um                    FAIL
-orientations                            R0 R0 MY MY                 PASS
-clk_core insertion delay                3.829 ns      1.650 ns      PASS
-clk_core skew, flops                    0.275 ns      0.109 ns      PASS
-clk_core skew, with SRAMs               0.770 ns      0.296 ns      reported
-clk_tdc insertion delay                 3.102 ns      1.328 ns      PASS
-clk_tdc skew                            0.322 ns      0.130 ns      PASS
-clk_ro insertion delay                  2.880 ns      1.222 ns      PASS
-clk_ro skew                             0.072 ns      0.033 ns      PASS
-functional setup WNS                    0.349 ns      2.942 ns      PASS
-functional hold WNS                     0.001 ns      -0.005 ns     FAIL
-shift setup WNS                         5.288 ns      7.421 ns      PASS
-shift hold WNS                          0.001 ns      -0.038 ns     FAIL
-======================================  ============  ============  =========
-
-Both hold misses lie inside the top. In the functional mode it is one bit of
-a depth SRAM's write mask (``u_depth2.u_macro/A_BM[16]``), and in the shift
-mode three ``depth_data`` outputs, with a total of -0.078 ns. Every path
-across a partition edge met. The tightest were setup into u_quad1 from
-``ts1_time`` (1.249 ns, slow) and hold into u_quad3 from ``ts3_time``
-(0.140 ns, fast).
-
-The partition was sized at 52% from its synthesized netlist, which reads
-51.3% after the floorplan. The scan flops then add about 46,000 um2, and
-the buffers and inverters that appear by the end of global placement another
-20,000 um2. Both channels are one rounding step over the limit, because the
-floorplan rounds the 30 um gap up to the next site (x) or row (y).
+Run record signoff-07 gives the figures of the latest clean-checkout sign-off
+with the run that made them. The insertion delays and skews of each clock and
+partition are also in the integration notes, section "Clocks".
 
 Known limits
 ------------
 
-Both levels are extracted with a single set of RC rules, so the slow and the
-fast corner read the same parasitics. Sign-off extracts the slow corner with
-maximum and the fast corner with minimum RC, so its slack can differ from the
-figures here. The partition's netlist and parasitics disagree on the name of
-one tie net, which is therefore read without parasitics.
+Both levels are extracted with the kit's nominal RC rules. Like the sign-off,
+the checks scale the capacitance by 1.12 at the slow corner and by 0.88 at
+the fast one, and leave the resistance as extracted. The partition's netlist
+and parasitics disagree on the name of one tie net, which is therefore read
+without parasitics. The SRAM clock pins are reported and left out of the
+judged skew, as described above.
 
 Hand-off checks
 ---------------
