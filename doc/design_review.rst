@@ -718,7 +718,7 @@ Release 1.5 puts the partition's timestamp FIFO and the top's depth writer
 fields behind clock gates on release 1.4's function, grade, outline and pins
 (section "Timestamp FIFO" of the clock gating description). The plan's review
 gave three findings, listed as 1.5-Q1 to 1.5-Q3. The work gave 1.5-W1 to
-1.5-W4, and the reading of release 1.4 gave 1.5-R1 to 1.5-R3.
+1.5-W6, and the reading of release 1.4 gave 1.5-R1 to 1.5-R3.
 
 .. list-table::
    :header-rows: 1
@@ -762,7 +762,8 @@ gave three findings, listed as 1.5-Q1 to 1.5-Q3. The work gave 1.5-W1 to
      - The hold into the depth SRAMs was read at the fast corner first.
        Release 1.4 has +0.111 ns (sign-off, ``sram_addr[3]`` into
        ``u_depth0``) and +0.099 ns in the flat reading. With the fields gated
-       it stays positive.
+       it stays positive: +0.026 ns at the fast corner, ``sram_data[111]``
+       into ``u_depth3``, now the top's worst hold.
      - run record power-02 (release 1.4 and the gated layout), signoff-07
    * - 1.5-W1
      - With the entries written as an array on 32 gated clocks, the RTL kept
@@ -795,8 +796,9 @@ gave three findings, listed as 1.5-Q1 to 1.5-Q3. The work gave 1.5-W1 to
        writer's fields last (4.52 to 4.70 ns).
      - serious
      - The depth writer's fields are behind their own gate at the SRAM pins,
-       which takes away the late tail: the top's spread is 0.192 ns and the
-       skew 0.381 ns. A delay cell at each partition's stop gate took release
+       which takes away the late tail: in signoff-07 the top's own flops
+       spread 0.255 ns (4.388 to 4.643 ns) and the skew is 0.437 ns against
+       the goal of 0.55 ns. A delay cell at each partition's stop gate took release
        1.4 from 0.588 to 0.459 ns, but its step of 0.2 ns is more than the
        remaining offset of 0.11 to 0.17 ns, so it was not taken.
      - ``make check-clocks`` in every sign-off (power-02, signoff-07)
@@ -816,6 +818,29 @@ gave three findings, listed as 1.5-Q1 to 1.5-Q3. The work gave 1.5-W1 to
        the read side's margin depends on is at most 0.034 ns.
      - sign-off slack of the top, ``make check-clocks``,
        ``make report-arrivals`` (power-02, signoff-07)
+   * - 1.5-W5
+     - CI's floorplan check held the partition's synthesized area over its
+       core to 1 point of 52%. The core is the specification's outline, and
+       the FIFO's gates took about 1,800 cells off, so it read 50.9% and
+       failed.
+     - minor
+     - The check takes the physical checks' bound of 3 points. After global
+       placement the partition reads 51.8% and the top 53.2%.
+     - ``make ci``, ``make check-utilization`` (signoff-07)
+   * - 1.5-W6
+     - An input of u_quad1 faces the plain channel to u_quad0, so its
+       top-side diode stands at the channel's end. In the first release 1.5
+       top the wire along the channel reached that diode only through
+       Metal4, and the sign-off's antenna check failed at
+       ``u_quad1/ts_pixel[2]`` (Metal3 ratio 375 against 200). The flow's own
+       antenna check reported nothing. The partition view gives that pin's
+       gate area on Metal4 only, which would explain the difference.
+     - serious
+     - Each of the partition's 62 signal inputs has a diode beside its pin
+       inside the partition, and the partition's view gives each a diffusion
+       area.
+     - the sign-off's antenna check at both levels, ``make
+       check-antenna-strict`` (signoff-07)
    * - 1.5-R1
      - The physical checks description showed the first pass's results of
        22 December, with three failures, and said that both corners read one

@@ -8,10 +8,10 @@ around the TDC reference and bias block, connect its ports as the interface
 description (doc/interface.rst) lists them, and join its TopMetal2 supply
 straps to the chip grid.
 
-Release 1.4 runs clk_core at 135 MHz (7.4074 ns). The same layout serves the
+Release 1.5 runs clk_core at 135 MHz (7.4074 ns). The same layout serves the
 117.5 MHz grade with more margin, so one GDS covers both. Figures in these
 notes come from the build of a clean checkout and its sign-off runs in run
-record signoff-06, in which both levels gave SIGNOFF PASS at 135 MHz, unless
+record signoff-07, in which both levels gave SIGNOFF PASS at 135 MHz, unless
 a line names another run.
 
 Configuration
@@ -67,8 +67,8 @@ output. ``make check-liberty`` compares the top's slow and fast views, port by
 port, with the signed-off timing of the routed top read that way, and fails on
 a difference above 20 ps or 0.5% of the arc, whichever is larger. Every arc
 agrees within 12 ps, and no setup arc is more than 2.6 ps optimistic (run
-record liberty-03, release 1.1), and in signoff-06 every arc agrees within
-9.5 ps, so no port needs a margin of its own. Away from the
+record liberty-03, release 1.1), and in signoff-07 every arc agrees within
+14.5 ps, so no port needs a margin of its own. Away from the
 budget's point the tables give the timing behind an ideal ramp. On
 ``ts1_time[0]``, ``ts1_time[1]`` and ``ts1_time[3]``, whose nets inside the
 block loaded 0.18 to 0.20 pF in release 1.1, that differs from a buffer's timing by up to
@@ -89,19 +89,20 @@ jitter. At 117.5 MHz the same figures hold with 1.1 ns more period. The other
 clocks keep their periods at both grades.
 
 The SDC gives clk_core a 50% duty cycle. The high phase at the port must
-last between 48% and 53% of the period:
+last between 48.1% and 52.9% of the period:
 
 - While a gate passes edges, each high and each low phase of its output must
   last at least 45% of the period (specification, section "Clock and reset
   controller"). At the slow corner the trees narrow the high phase by up to
-  0.210 ns (2.8% of the period) and the low phase by up to 0.144 ns (1.9%) on
-  the way to a flop, which sets both bounds.
+  0.228 ns (3.1% of the period, at a depth writer field behind its gate) and
+  the low phase by up to 0.151 ns (2.0%, at a partition's SRAM clock pin) on
+  the way to a flop or SRAM, which sets both bounds.
 - No clk_core path in the block is timed on a half cycle. No path is
   captured on a falling edge, and the only two launched on one start at a
   lockup latch and end at a pclk flop's scan input under the crossing bound,
   which does not depend on the duty cycle.
 - The minimum pulse width checks of every clk_core pin pass with at least
-  3.14 ns of slack at 50%, far more than the range above uses.
+  3.12 ns of slack at 50%, far more than the range above uses.
 
 The figures come from ``make report-pulses`` (flat, routed netlists with
 corner parasitics) in run record signoff-07. The fast corner narrows both
@@ -116,31 +117,32 @@ with parasitics, functional mode).
 ========  ============  ===========  ===========  ===========  ===========  ===========
 clock     corner        top flops    u_quad0      u_quad1      u_quad2      u_quad3
 ========  ============  ===========  ===========  ===========  ===========  ===========
-clk_core  slow          4.37-4.70    4.12-4.31    4.14-4.33    4.16-4.36    4.13-4.32
-clk_core  fast          1.73-1.85    1.68-1.75    1.69-1.76    1.70-1.76    1.70-1.76
-clk_tdc   slow          2.68-2.80    2.58-2.64    2.58-2.64    2.59-2.65    2.63-2.69
-clk_tdc   fast          1.11-1.14    1.09-1.11    1.09-1.11    1.10-1.12    1.12-1.14
-clk_ro    slow          3.14-3.26    (none)       (none)       (none)       (none)
-clk_ro    fast          1.31-1.34    (none)       (none)       (none)       (none)
+clk_core  slow          4.39-4.64    4.28-4.46    4.23-4.41    4.21-4.39    4.21-4.39
+clk_core  fast          1.79-1.87    1.78-1.86    1.75-1.83    1.74-1.83    1.76-1.85
+clk_tdc   slow          3.15-3.22    3.13-3.18    3.09-3.15    3.12-3.17    3.15-3.21
+clk_tdc   fast          1.29-1.33    1.29-1.32    1.28-1.31    1.28-1.32    1.31-1.34
+clk_ro    slow          3.13-3.22    (none)       (none)       (none)       (none)
+clk_ro    fast          1.29-1.33    (none)       (none)       (none)       (none)
 ========  ============  ===========  ===========  ===========  ===========  ===========
 
 All values are in ns, read with each level's parasitics scaled to the
-corner. Skew over every flop of a clock is 0.588 ns (clk_core), 0.228 ns
-(clk_tdc) and 0.123 ns (clk_ro) at the slow corner, against 0.6 ns. The SRAM
-clock pins arrive earlier than the flops (clk_core 3.47 to 4.19 ns inside the
+corner. Skew over every flop of a clock is 0.437 ns (clk_core), 0.127 ns
+(clk_tdc) and 0.091 ns (clk_ro) at the slow corner, against 0.6 ns. The SRAM
+clock pins arrive earlier than the flops (clk_core 3.61 to 4.29 ns inside the
 partitions at the slow corner), which the timing of the SRAM paths includes.
 
-Most flops sit behind a register clock gate (``sg13g2_slgcp_1``): 2,210 of a
-partition's 3,162 behind 481 gates, and 1,325 of the top's own 2,788 behind 11
-gates. The gates are part of the trees above, and the figures are taken through
+Most flops sit behind a register clock gate (``sg13g2_slgcp_1``): 3,026 of a
+partition's 3,162 behind 515 gates, the timestamp FIFO's 768 entry flops among
+them, and 1,617 of the top's own 2,788 behind 12 gates
+(``flow/common/gated_groups.py`` on the final netlists). The gates are part of the trees above, and the figures are taken through
 them. Every gate's test enable is ``scan_en``, so in shift mode each gate is
 open and the chains shift as in release 1.1. No clk_ro register is gated.
 
 The port budgets below count from the mean clock arrival at the port
 registers. If your clock tree balances the block's clock ports against your
 own registers, balance against these mean arrivals (the sign-off's clock
-arrival figures): clk_core 4.26 ns, clk_tdc 2.60 ns, clk_ro 3.07 ns and pclk
-3.67 ns at the slow corner, and 1.74, 1.11, 1.32 and 1.58 ns at the fast
+arrival figures): clk_core 4.28 ns, clk_tdc 3.02 ns, clk_ro 3.06 ns and pclk
+3.85 ns at the slow corner, and 1.79, 1.26, 1.31 and 1.65 ns at the fast
 corner.
 
 Port budgets
@@ -213,8 +215,8 @@ supply pins (run record ir-01).
 ====  =========  =======  ======  ===========
 rail  partition  top      sum     limit
 ====  =========  =======  ======  ===========
-VDD   0.048%     0.101%   0.149%  1.5% each
-VSS   0.042%     0.094%   0.136%  1.5% each
+VDD   0.044%     0.103%   0.147%  1.5% each
+VSS   0.044%     0.094%   0.138%  1.5% each
 ====  =========  =======  ======  ===========
 
 The chip grid's own drop up to the TopMetal2 pins is yours to add.
@@ -224,10 +226,10 @@ Power
 
 The workload power comes from the testbench's activity on the final netlists
 at the typical corner (the sign-off's power check). At 135 MHz the top draws
-57.41 mW, of which 10.64 mW is each partition (release 1.3 at 117.5 MHz: 52.48
-and 9.79 mW). The split inside the partition was read in release 1.2 at
-117.5 MHz (clock tree 3.68 mW, flops 4.03 mW, clock gates 1.02 mW, SRAMs
-0.76 mW) and was not read again. The gates close while their
+44.30 mW, of which 7.92 mW is each partition (release 1.4: 57.41 and 10.64
+mW). Inside the partition the clock tree draws 4.23 mW, the flops 1.41 mW,
+the clock gates 1.22 mW, the logic 0.30 mW and the SRAMs 0.75 mW; the top's
+own cells draw 12.63 mW (run record power-02). The gates close while their
 registers hold, so the figure follows the photon rate more closely than
 before. The workload is the testbench's photon rate, so scale the figure with
 your own rate.

@@ -1,6 +1,77 @@
 Release notes
 =============
 
+Release 1.5
+-----------
+
+Release 1.5 recovers power and clock margin on release 1.4's function, 135
+MHz grade, outline, pins and testbench. It builds from the commit named in
+the README, which holds its recorded figures, and its figures come from run
+record signoff-07: a clean checkout, both levels laid out from an empty build
+folder, the sign-off of the partition and of the top in the record and the
+release run, and every own check of ``make signoff``.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Each of the partition's 32 timestamp FIFO entries and both holding
+  registers load through a clock gate of their own, with ``scan_en`` on the
+  test enable. The entries' flops had taken every clk_tdc edge while an entry
+  is written at most once in 32 events. The write pointer and the flags stay
+  ungated, since the pointer's reset is asynchronous and a gate shut through
+  reset would leave it at its power-up value. The entries are registers of
+  their own in the RTL, because an array written on 32 clocks was a memory
+  that the sign-off's mutant prover could not read.
+- The top's depth writer fields (292 bits) load only with a write, behind a
+  gate that opens for the written sweep. The channel between each pair of
+  depth SRAMs is 70 um instead of 50 um, which keeps those registers at the
+  SRAM pins and the global route free of overflow.
+- The power goals are 8.0 mW a partition and 47.0 mW for the top with its
+  partitions, in the sign-off configurations.
+- Each signal input of the partition has a diode beside its pin inside the
+  partition. An input that faces the plain channel between u_quad0 and
+  u_quad1 otherwise failed the sign-off's antenna check when the top's wire
+  along the channel reached its diode only through Metal4.
+- The top's ECO stage reads its extraction scaled to each corner and repairs
+  setup there, because the partition's deeper clk_tdc tree moved the port
+  budget of ``ts3_valid`` later and its path into the clk_tdc stop gate's
+  enable had been read 0.21 ns optimistic on nominal parasitics.
+- The partition's routed-netlist proof is now two proofs, routed netlist
+  against synthesized netlist and that against the RTL, each taking seconds
+  instead of 711 to 1,309 s.
+- The integration notes give the clk_core duty cycle that the block needs.
+- The scan chain description is written again from the final netlists. It had
+  last been written from release 1.2's layouts, and gave the lockup latches'
+  places of then and 17 gates held open in shift, now 18.
+- The function, the testbench, the reference model and the locked limits are
+  release 1.4's.
+
+Figures of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+=====================================  ============  ============
+figure                                 release 1.4   release 1.5
+=====================================  ============  ============
+workload power, partition              10.64 mW      7.92 mW
+workload power, top with partitions    57.41 mW      44.30 mW
+partition setup and hold slack         +0.289 ns,    +0.358 ns,
+                                       +0.080 ns     +0.076 ns
+top setup and hold slack               +0.414 ns,    +0.072 ns,
+                                       +0.110 ns     +0.026 ns
+clk_core skew over every level, slow   0.588 ns      0.437 ns
+clk_core insertion, slow               4.704 ns      4.643 ns
+clk_tdc insertion, slow                2.803 ns      3.220 ns
+static IR drop, both levels, VDD       0.149%        0.147%
+synthesized cells, partition and top   21,782,       19,957,
+                                       10,510        11,190
+=====================================  ============  ============
+
+Power meets the project's goals of 8.0 and 47.0 mW, against the plan's
+7.3 and 44 mW: the partition's clk_core tree drew 1.1 mW more after the
+layout was built again (run record power-02). clk_core skew meets the goal of
+0.55 ns. The top's setup into the clk_tdc stop gate and its hold into the
+depth SRAMs are the thinnest margins of this release.
+
 Release 1.4
 -----------
 

@@ -66,15 +66,17 @@ netlists of both levels  netlists of ``dpe_top`` and ``dpe_quad``  PASS
 
 The RTL set is ``make check-stop-restart``, and the two netlist sets are
 ``make check-stop-restart-gates``, both run by ``make signoff`` on the sources
-and final netlists of release 1.4 (run record signoff-06), with the register
-clock gates in place. The target
+and final netlists of release 1.5 (run record signoff-07), with the register
+clock gates in place, the timestamp FIFO's and the depth writer's among them. The target
 prints a checksum of each netlist. The netlist runs carry no delays, because
 the specify blocks of the cell models are switched off. The SRAMs are the
 kit's models without their timing checks.
 
 Over the eight RTL runs at 135 MHz, the partitions stopped 608 times and
 restarted 136 times, clk_tdc stopped 168 times and restarted 64 times, and
-clk_ro stopped 72 times and restarted 40 times with the host ready.
+clk_ro stopped 72 times and restarted 40 times with the host ready. These
+counts were taken on release 1.4 (run record signoff-06) and not counted
+again; the runs and their schedule have not changed.
 
 How the figures are taken
 -------------------------

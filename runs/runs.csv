@@ -26,3 +26,5 @@ grade-01-quad,2026-12-23,44f3d44,gds,0.420,0.000,0.081,0,0,421752
 grade-01-top,2026-12-23,44f3d44,gds,0.588,0.000,0.120,0,0,317346
 signoff-06-quad,2026-12-23,2ae9123,gds,0.449,0.000,0.081,0,0,423581
 signoff-06-top,2026-12-23,2ae9123,gds,0.575,0.000,0.110,0,0,314149
+signoff-07-quad,2026-12-24,03c03c9,gds,0.436,0.000,0.070,0,0,412019
+signoff-07-top,2026-12-24,03c03c9,gds,0.257,0.000,0.052,0,0,316945

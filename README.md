@@ -11,24 +11,23 @@ reference block.
 
 ![dpe_top placed: four partitions, the depth SRAMs in the spine, the notch at the north-east](doc/img/dpe_top_small.png)
 
-**Release 1.4 is declared, and the design is signed off at 135 MHz.** It is
-the faster speed grade of clk_core (7.4074 ns) on release 1.3's function,
-outline, pins and testbench, and the same layout serves the 117.5 MHz grade
-with more margin. The partition and the top each give SIGNOFF PASS against
-the 135 MHz limits, in the record and in the release run, from a build of a
-clean checkout of commit `2ae9123` (run record [signoff-06](runs/signoff-06.rst)),
-and every own check of `make signoff` passes. Release 1.4 builds from commit
-`23883b4`, which holds the figures that this run recorded in runs/signoff.csv;
-it differs from `2ae9123` only in documents and the equivalence check's time
-budget, and a second clean checkout of it gave SIGNOFF PASS at both levels in
-the release run, with every own check passing.
-The RTL is release 1.3's. The constraints carry the new period, the
-partition's floorplan keeps the specification's outline, and the flat timing
-check reads parasitics at each corner. Run record [grade-01](runs/grade-01.rst)
-reads release 1.3 at 135 MHz and the layout at the grade. The release notes
-give what changed and why.
+**Release 1.5 is declared, and the design is signed off at 135 MHz.** It
+recovers power and clock margin on release 1.4's function, grade, outline,
+pins and testbench: the partition's timestamp FIFO and the top's depth writer
+fields load behind clock gates, which takes a partition from 10.64 to 7.92 mW
+and the top with its partitions from 57.41 to 44.30 mW, and clk_core skew
+over both levels falls from 0.588 to 0.437 ns. The partition and the top each
+give SIGNOFF PASS against the 135 MHz limits, in the record and in the
+release run, from a build of a clean checkout of commit `03c03c9` (run record
+[signoff-07](runs/signoff-07.rst)), and every own check of `make signoff`
+passes. Release 1.5 builds from the commit that holds the figures that this
+run recorded in runs/signoff.csv and the pictures of its layouts, which
+differs from `03c03c9` only in documents and run records. Run record [power-02](runs/power-02.rst) gives the gated RTL's go or
+no-go runs and the power split before and after. The release notes give what
+changed and why.
 
-Earlier releases were signed off at 117.5 MHz against the limits of their
+Release 1.4 builds from commit `23883b4` (run record
+[signoff-06](runs/signoff-06.rst)). Earlier releases were signed off at 117.5 MHz against the limits of their
 time, as their run records show, and a checkout of one of them fails the lock
 check against the present limits. Release 1.3 builds from commit `a8d32ae`
 (run record [signoff-05](runs/signoff-05.rst)), release 1.2 from `a44b8e8`
@@ -39,49 +38,50 @@ check against the present limits. Release 1.3 builds from commit `a8d32ae`
 
 ## Targets and results
 
-Figures come from run record signoff-06, the clean-checkout sign-off of
-release 1.4 at 135 MHz, unless the source says otherwise.
+Figures come from run record signoff-07, the clean-checkout sign-off of
+release 1.5 at 135 MHz, unless the source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | clk_core period, setup uncertainty | 7.4074 ns, 0.2222 ns (135 MHz, 3%) | signed off at both | sign-off of each level |
-| setup, slow corner, 5% OCV, partition | 0 ns | +0.289 ns (release 1.3 at 117.5 MHz: +1.125) | sign-off of `dpe_quad` |
-| hold, slow and fast, partition | 0 ns | +0.080 ns | sign-off of `dpe_quad` |
-| setup and hold, top (partition by its Liberty views) | 0 ns | setup +0.414 ns, hold +0.110 ns, every mode and corner | sign-off of `dpe_top` |
-| flat setup, slow, across the hierarchy | 0 ns | +0.205 ns | `make check-flat-timing` (corner parasitics) |
-| flat hold, fast, across the hierarchy | 0 ns | +0.089 ns func, +0.074 ns shift | `make check-flat-timing` |
+| setup, slow corner, 5% OCV, partition | 0 ns | +0.358 ns (release 1.4: +0.289) | sign-off of `dpe_quad` |
+| hold, slow and fast, partition | 0 ns | +0.076 ns | sign-off of `dpe_quad` |
+| setup and hold, top (partition by its Liberty views) | 0 ns | setup +0.072 ns, hold +0.026 ns, every mode and corner (release 1.4: +0.414, +0.110) | sign-off of `dpe_top` |
+| flat setup, slow, across the hierarchy | 0 ns | +0.167 ns | `make check-flat-timing` (corner parasitics) |
+| flat hold, fast, across the hierarchy | 0 ns | +0.028 ns func and shift | `make check-flat-timing` |
 | recovery and removal, both corners | 0 ns | met | sign-off slack check, every level |
-| clk_core insertion to any flop or SRAM pin | 5.1 ns | 4.704 ns (slow) | `make check-clocks` |
-| clk_tdc insertion | 4.6 ns | 2.803 ns (slow) | `make check-clocks` |
-| clk_ro insertion from its port | 3.5 ns | 3.264 ns (slow) | `make check-clocks` |
-| skew within each domain, all four partitions | 0.6 ns | clk_core 0.588, clk_tdc 0.228, clk_ro 0.123 ns (slow) | `make check-clocks` |
+| clk_core insertion to any flop or SRAM pin | 5.1 ns | 4.643 ns (slow) | `make check-clocks` |
+| clk_tdc insertion | 4.6 ns | 3.220 ns (slow; release 1.4: 2.803) | `make check-clocks` |
+| clk_ro insertion from its port | 3.5 ns | 3.220 ns (slow) | `make check-clocks` |
+| skew within each domain, all four partitions | 0.6 ns | clk_core 0.437, clk_tdc 0.127, clk_ro 0.091 ns (slow) | `make check-clocks` |
+| clk_core skew, the project's goal for release 1.5 | 0.55 ns | 0.437 ns (release 1.4: 0.588) | `make check-clocks` |
 | throughput, distinct pixels | 2 cycles an event | 2.000 | bench run `workload` |
 | pop to write latency | 14 cycles | 14 in every run | bench, all runs |
 | stop, request to stopped | 8 core cycles | 7 (clk_ro; 1 for a partition, 3 for clk_tdc); 6 at 117.5 MHz | exact figure of `make check-stop-restart` (RTL and netlists), equal to every `CLK_LAT` read |
 | restart to first accepted event | 10 core cycles | 9 (clk_ro and partitions, 5 for clk_tdc); 9 at 117.5 MHz | as above |
 | busy stop (work at hand plus 8 cycles) | bound | within its bound in every case; bench `busy_stop_cycles` 1026 | `make check-stop-restart`, bench |
-| narrowest gated pulse, every stop gate | 45% | 50% | `make check-stop-restart` (RTL and netlists) |
+| narrowest gated pulse, every stop gate | 45% | 50% in simulation; after the trees, with clk_core at 50%, 46.9% high and 48.0% low (slow), so clk_core's high phase must last 48.1% to 52.9% (integration notes, "Clocks") | `make check-stop-restart` (RTL and netlists), `make report-pulses` |
 | events lost or duplicated | none | none | bench, `make check-stop-restart` |
-| starting utilization | 52% | partition 52.0% at the floorplan, 52.8% and top 53.0% after global placement | `make check-utilization` |
+| starting utilization | 52% | partition 51.8% and top 53.2% after global placement | `make check-utilization` |
 | plain channels between partitions | 30 um | 26.46 and 29.76 um | `make check-channels` |
 | outline, pins and pin order of release 1.1 | unchanged | unchanged at both levels | `make check-pins` |
-| static IR drop per rail, both levels added | 3% | 0.149% (partition 0.048%, top 0.101%, worst rail of each) | sign-off of each level |
+| static IR drop per rail, both levels added | 3% | 0.147% (partition 0.044%, top 0.103%, worst rail of each) | sign-off of each level |
 | die area, outline of the specification | 1,447,600 um2 partition, 10,022,200 um2 top | 1,447,563 and 10,022,150 um2 | sign-off goals |
 | DRC, LVS, antennas | clean | clean at every level; the strict antenna deck on the merged top: no marker | sign-off, `make check-antenna-strict` |
-| top's Liberty views against its sign-off timing | 20 ps or 0.5% | every arc within it, worst 9.5 ps (`depth_data[31]` output, slow) | `make check-liberty` |
-| final netlists equal to the RTL | proved | partition's routed netlist and the top: EQUIVALENT | `check-equiv-quad`, `check-equiv-top` in `make signoff` |
-| clock gates open in shift | every gate | 481 partition gates and 17 top gates (6 stop, 11 register) take `scan_en`, none behind clk_ro but its stop gate | `make check-clock-gates` |
-| workload power, partition | 15.0 mW at 135 MHz | 10.64 mW (release 1.3 at 117.5 MHz: 9.79) | sign-off power check, typical corner |
-| workload power, top with four partitions | 80.0 mW at 135 MHz | 57.41 mW (release 1.3: 52.48) | sign-off power check, typical corner |
+| top's Liberty views against its sign-off timing | 20 ps or 0.5% | every arc within it, worst 14.5 ps (`apb_penable` hold, slow) | `make check-liberty` |
+| final netlists equal to the RTL | proved | partition: routed netlist against synthesized and synthesized against RTL, and the top: EQUIVALENT, each in seconds | `check-equiv-quad`, `check-equiv-top` in `make signoff` |
+| clock gates open in shift | every gate | 515 partition gates and 18 top gates (6 stop, 12 register) take `scan_en`, none behind clk_ro but its stop gate | `make check-clock-gates` |
+| workload power, partition | 8.0 mW at 135 MHz (the project's goal for release 1.5) | 7.92 mW (release 1.4: 10.64) | sign-off power check, typical corner |
+| workload power, top with four partitions | 47.0 mW at 135 MHz (the project's goal for release 1.5) | 44.30 mW (release 1.4: 57.41) | sign-off power check, typical corner |
 | mutants caught by the testbench | 26 of 30, 14 of 20 in control | partition 28 and 18, top 28 and 19 | sign-off mutants check |
 | top mutant 28 changes no output | proved | EQUIVALENT, and NOT-EQUIVALENT with bit 9 | `make check-mutant-proof`, `-case` |
 | planted testbench faults | each caught | 5 of 5 (partition 3, top 2) | sign-off faults check, also in CI |
-| line and branch coverage | 90% | partition 100% and 97.7%, top 99.5% and 94.5% | sign-off coverage check |
+| line and branch coverage | 90% | partition 100% and 97.6%, top 99.5% and 94.4% | sign-off coverage check |
 
-Cells: the sign-off counts 93,764 logic cells over both levels (20,936 a
-partition and 10,020 at the top, buffers and ties aside, figure
+Cells: the sign-off counts 88,382 logic cells over both levels (19,455 a
+partition and 10,562 at the top, buffers and ties aside, figure
 `all_levels_cells`), against the plan's estimate of about 73,000 with two
-modes. Synthesis gives 21,782 cells a partition and 10,510 at the top with
+modes. Synthesis gives 19,957 cells a partition and 11,190 at the top with
 buffers and ties. Only `NUM_MODES` = 1 is built and verified.
 
 ## Open items
@@ -90,12 +90,13 @@ buffers and ties. Only `NUM_MODES` = 1 is built and verified.
 |---|---|
 | two-mode configuration | not built; its model test loses the seeded mode in 70 of 200 trials, so `make model-test` reports one failing check (the one-mode checks all pass) |
 | seeding at weak returns | a return lighter than 1/16 cannot keep its mode between bursts: at a true weight of 0.05 the mean reading is 67.9/1024 against 51.2 (specification, section "Weight noise") |
-| mutants | seven survivors, none with a test that the specification allows (run record bench-02): partition 7, 18 and control 94, 106, and top 28, 32 and control 104. Top 28 is proved to change no output (`make check-mutant-proof`), top 32 needs a 140 ms `PERF_SPAN`, and the others change only state that a reset or the clearing sweep overwrites before any port reads it |
-| offset tables across a core reset | the interface description now says that a core reset keeps them; no test reads an offset table after a core reset without loading it again, so the rule stands untested until the testbench, held for this release, is next changed. Partition mutant 7 changes only a table write that the reset cuts, which the rule leaves free, so it stays unseen |
+| mutants | seven survivors, none with a test that the specification allows (run record bench-02, with release 1.5's numbers in run record power-02): partition 8, 19 and control 94, 106, and top 28, 32 and control 105. Top 28 is proved to change no output (`make check-mutant-proof`), top 32 needs a 140 ms `PERF_SPAN`, and the others change only state that a reset or the clearing sweep overwrites before any port reads it |
+| offset tables across a core reset | the interface description now says that a core reset keeps them; no test reads an offset table after a core reset without loading it again, so the rule stands untested until the testbench, held for this release, is next changed. Partition mutant 8 (7 in release 1.4's draw) changes only a table write that the reset cuts, which the rule leaves free, so it stays unseen |
 | `CLK_LAT` in the testbench | exact where a port shows the event; elsewhere within a window derived from the specification and the run's schedule, 0 to 3 cycles wide, except a partition's busy stop, whose end no port shows (up to 18 cycles, set by the `STATUS` reads); the stop-and-restart simulation checks every field exactly (document "Testbench", section "Gate latencies"). The clk_tdc restart window was never seen to fail on a bad input, because its probe timestamp opens the gate by itself (run record bench-02) |
-| gate enables stuck at 1 | no capture patterns test the gate enables: at the top a gate that never closes changes only power, in the partition its registers load every cycle, and no test looks for either |
-| ungated registers | the partition's FIFO memory and holding stage (816 bits, clk_tdc, 4.75 mW with its clock tree of the partition's 9.79 mW at 117.5 MHz, run record gate-01), whose write enable synthesis does not gate, and the depth writer's SRAM fields (292 bits), kept off a gate for the top's routing and SRAM hold |
-| thinnest margins | clk_core skew over every flop of both levels is 0.588 ns against 0.6 ns (slow, corner parasitics; 0.497 ns in release 1.3 on nominal ones), the top's setup from `ts3_valid` to the clk_tdc stop gate's enable is +0.414 ns, and the partition's fast hold from `ts_time` is +0.080 ns. The partition's routed-netlist proof took 711 s and, on a loaded machine, 1,309 s, against a budget now of 1,800 s |
+| gate enables stuck at 1 | no capture patterns test the gate enables: at the top a gate that never closes changes only power, in the partition its registers load every cycle, and no test looks for either. The timestamp FIFO's entry gates are the entries' only load enable, so an entry gate stuck open fails all 12 bench runs, but an entry enable whose write term alone is stuck at 1 passes every run, a listed miss (design review 1.5-Q2, run record power-02): a test that fills the FIFO while the partition is stopped and compares each popped entry would catch it, and waits for the next change of the testbench |
+| ungated registers | by design the FIFO's write pointer, flags and synchronizers (design review 1.5-Q1); the largest other groups are the top's readout entries (99 bits, clk_ro), `u_perf.since_first` (96) and `u_ovf.count` (64), 136 of a partition's 3,162 flops and 1,171 of the top's own 2,788 (`flow/common/gated_groups.py`) |
+| power against the plan | the goals are met (7.92 and 44.30 mW against 8.0 and 47.0), but the partition draws 0.6 mW more than the plan's 7.3: its clk_core tree, built again with the new layout, draws 3.80 mW against 2.67 mW with about the same buffers and its flops 0.41 ns later behind the pin (run record power-02) |
+| thinnest margins | the top's setup from `ts3_valid` to the clk_tdc stop gate's enable is +0.072 ns (the port budget counts from the clk_tdc port registers, which now lie 0.42 ns later, design review 1.5-W4); the top's hold into the depth SRAMs is +0.026 ns at the fast corner, and the flat hold +0.028 ns; the partition's fast hold from `ts_time` is +0.076 ns. clk_tdc insertion rose from 2.803 to 3.220 ns (limit 4.6) |
 | glitch power | left out of every power figure, since the workload's activity comes from a simulation without cell delays |
 | metal fill | not drawn, so density is not checked; the chip's fill must cover the block |
 | capture patterns | none delivered: the modes are functional and scan shift; the chains are described in doc/scan_chains.rst and flushed by `make check-scan-shift` |
