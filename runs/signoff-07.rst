@@ -11,9 +11,10 @@ its sign-off's extraction, and every own check ran. The target ended with
 exit 0 after 50 minutes (00:54 to 01:44 UTC), while CI ran in another clone
 for its first 12 minutes. In the same clone the release run was then made on
 both configurations, each into a folder of its own, against the
-runs/signoff.csv that the record run had written. The release commit, named
-in the README, holds that file and the pictures of these layouts; between
-``03c03c9`` and it only documents and run records changed.
+runs/signoff.csv that the record run had written. Commit ``4be9925`` holds
+that file, the pictures of these layouts and the scan chain description
+written from them; between ``03c03c9`` and it only documents and run records
+changed.
 
 Sign-off
 --------
@@ -154,12 +155,25 @@ worst pulse-width check slack 3.12 ns; 2 paths launched on a falling edge,
 none captured on one). The integration notes take the duty-cycle range from
 the latter.
 
+The release commit again
+------------------------
+
+A second fresh clone, of the release commit ``4be9925``, ran ``make signoff
+SIGNOFF_ARGS=--release`` from an empty build folder at 4 threads (35
+minutes, 02:03 to 02:38 UTC, exit 0, with CI running beside it for its first
+10 minutes): dpe_quad SIGNOFF PASS with 31 items and dpe_top with 32, the
+record check passing on the committed runs/signoff.csv, the figures equal to
+those above (7.9188 and 44.301 mW; setup +0.35825 and +0.072474 ns, hold
++0.075995 and +0.026359 ns), and every own check PASS, the partition's two
+proofs in 11 s and under 1 s.
+
 CI
 --
 
 CI (``.ci/run`` calling ``make ci``) passed in a fresh clone of ``03c03c9``
 with an empty HOME in about 12 minutes, with the lock, design, bench,
-coverage, mutants and faults checks of both levels at 7.4074 ns.
+coverage, mutants and faults checks of both levels at 7.4074 ns, and again
+in a fresh clone of the release commit ``4be9925`` in 571 s.
 
 Not run or not checked
 ----------------------

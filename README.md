@@ -20,9 +20,11 @@ over both levels falls from 0.588 to 0.437 ns. The partition and the top each
 give SIGNOFF PASS against the 135 MHz limits, in the record and in the
 release run, from a build of a clean checkout of commit `03c03c9` (run record
 [signoff-07](runs/signoff-07.rst)), and every own check of `make signoff`
-passes. Release 1.5 builds from the commit that holds the figures that this
-run recorded in runs/signoff.csv and the pictures of its layouts, which
-differs from `03c03c9` only in documents and run records. Run record [power-02](runs/power-02.rst) gives the gated RTL's go or
+passes. Release 1.5 builds from commit `4be9925`, which holds the figures
+that this run recorded in runs/signoff.csv and the pictures of its layouts;
+it differs from `03c03c9` only in documents and run records, and a second
+clean checkout of it gave SIGNOFF PASS at both levels in the release run,
+with every own check passing and the same figures. Run record [power-02](runs/power-02.rst) gives the gated RTL's go or
 no-go runs and the power split before and after. The release notes give what
 changed and why.
 
@@ -120,6 +122,7 @@ the placed partition netlist, and the sign-off's early constraint runs.
 | `make check-...` | own checks: `xprop`, `stop-restart`, `stop-restart-gates`, `scan-shift`, `utilization`, `channels`, `clocks`, `flat-timing`, `liberty`, `antenna-strict`, `clock-gates`, `pins`, `mutant-proof`, `equiv-quad`, `equiv-top`; the runs that must fail on a bad input are the `-case` and `-cases` targets, `check-phys-cases` and `check-sim-cases` |
 | `make scan-chains` | the scan chain description doc/scan_chains.rst, from the routed netlists |
 | `make report-paths` | the worst setup paths into chosen endpoints, in the partition alone and flat, with the clock paths expanded (run record grade-01) |
+| `make report-arrivals`, `make report-pulses` | readings, not checks: the clock arrivals at chosen pin sets in the partition alone (the timestamp FIFO's entries and write pointer by default), and the narrowest clk_core phases and falling-edge paths, flat (run record signoff-07) |
 | `make report-exceptions` | the timing exceptions and the endpoints they cover (run records exceptions-01 and exceptions-02) |
 | `make model`, `make model-test` | the protocol models and the reference model's tests (outside CI) |
 
