@@ -6,6 +6,7 @@
     "rtl/dpe_reset_sync.sv",
     "rtl/dpe_clk_gate.sv",
     "rtl/dpe_clk_mux.sv",
+    "rtl/dpe_spare_cluster.sv",
     "rtl/sram_sp_512x64.sv",
     "rtl/sram_sp_256x32.sv",
     "rtl/quad_ts_fifo.sv",

@@ -302,6 +302,28 @@ module dpe_quad #(
     .stat_disc    (stat_disc)
   );
 
+  // spare cells for metal-only changes, placed by the layout flow among the clk_core logic
+  dpe_spare_cluster u_spare00 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare01 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare02 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare03 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare04 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare05 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare06 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare07 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare08 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare09 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare10 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare11 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare12 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare13 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare14 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare15 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare16 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare17 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare18 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare19 (.clk(clk_core), .rst_n(core_rst_n), .scan_en(scan_en));
+
   // scan chains are stitched after synthesis
   assign scan_out = 4'b0000;
 

@@ -584,4 +584,18 @@ module dpe_top (
     .b_dout (rd_data[3])
   );
 
+  // spare cells for metal-only changes, two flops a cluster in each clock domain
+  dpe_spare_cluster u_spare00 (.clk(core_clk), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare01 (.clk(core_clk), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare02 (.clk(core_clk), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare03 (.clk(core_clk), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare04 (.clk(core_clk), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare05 (.clk(core_clk), .rst_n(core_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare06 (.clk(apb_clk), .rst_n(apb_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare07 (.clk(apb_clk), .rst_n(apb_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare08 (.clk(ro_clk), .rst_n(ro_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare09 (.clk(ro_clk), .rst_n(ro_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare10 (.clk(tdc_clk), .rst_n(tdc_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare11 (.clk(tdc_clk), .rst_n(tdc_rst_n), .scan_en(scan_en));
+
 endmodule

@@ -255,4 +255,12 @@ module quad_ts_fifo (
 
   assign head = mem[rd_ptr[4:0]];
 
+  // spare cells for metal-only changes on the write side
+  dpe_spare_cluster u_spare_write0 (.clk(clk_tdc), .rst_n(write_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare_write1 (.clk(clk_tdc), .rst_n(write_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare_write2 (.clk(clk_tdc), .rst_n(write_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare_write3 (.clk(clk_tdc), .rst_n(write_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare_write4 (.clk(clk_tdc), .rst_n(write_rst_n), .scan_en(scan_en));
+  dpe_spare_cluster u_spare_write5 (.clk(clk_tdc), .rst_n(write_rst_n), .scan_en(scan_en));
+
 endmodule
