@@ -32,7 +32,7 @@ QUAD_SHIFT_SDC := constraints/dpe_quad_shift.sdc
 QUAD_DESIGN := designs/dpe_quad.json
 QUAD_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(QUAD_DESIGN)"))["files"]))')
 QUAD_SRAMS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
-QUAD_FLOW := flow/common/platform.tcl flow/common/tracks.tcl flow/common/report.tcl flow/quad/settings.tcl
+QUAD_FLOW := flow/common/platform.tcl flow/common/tracks.tcl flow/common/report.tcl flow/common/spares.tcl flow/common/spare_centres.py flow/quad/settings.tcl
 
 # Synthesis
 synth-quad: $(QUAD)/.dir
@@ -185,7 +185,7 @@ CI_TARGETS += ci-early-quad ci-early-top ci-signoff
 # The equivalence checks prove both levels' final netlists equal to the RTL.
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-clocks check-flat-timing \
     check-stop-restart-gates check-liberty check-antenna-strict check-utilization check-channels \
-    check-clock-gates check-pins check-mutant-proof $(EQUIVALENCE_CHECKS)
+    check-clock-gates check-pins check-mutant-proof check-spares $(EQUIVALENCE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the release bars
 signoff: views

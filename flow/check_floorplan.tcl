@@ -240,5 +240,8 @@ verdict "every scan flop takes scan_en" [expr {$flops_reached == [dict size $sca
 verdict "every clock gate takes scan_en on its test enable" [expr {$gates_reached == [llength $gates]}] \
     "$gates_reached of [llength $gates]"
 
+# Spare clusters by master, their ties, places and domains
+source $::env(FLOW_COMMON)/check_spares.tcl
+
 puts "check_floorplan: $passed passed, $failed failed"
 if {$failed} { exit 1 }

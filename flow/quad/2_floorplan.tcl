@@ -35,7 +35,9 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at
     $cell_area $macro_area $core_width $core_height \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# Drop synthesis buffers, which placement rebuilds where they are needed
+# Keep the spare cells, then drop synthesis buffers, which placement rebuilds where they are needed
+source $::env(FLOW_COMMON)/spares.tcl
+keep_spares [ord::get_db_block]
 remove_buffers
 
 # Make the die, rows and tracks

@@ -37,6 +37,9 @@ set scan_cells {
 # chains 0 to 2 hold clk_core flops, chain 3 the clk_tdc flops
 set scan_chain_clocks {clk_core clk_core clk_core clk_tdc}
 
+# Spare cells: 20 clusters on clk_core and 6 on the FIFO's write side
+set spare_clusters_expected 26
+
 # Placement
 set place_density 0.62
 

@@ -154,6 +154,10 @@ foreach inst $clock_cells {
 set_dont_touch [get_cells {u_clkrst.u_mux_* u_clkrst.u_gate_*}]
 puts "floorplan: [llength $clock_cells] clock cells at the elbow"
 
+# Keep the spare cells through repair
+source $::env(FLOW_COMMON)/spares.tcl
+keep_spares $block
+
 # Place the ports
 # Pins are 1 um deep, so their centres sit half a micron inside the edge.
 proc place_row {names layer x0 y pitch} {

@@ -9,6 +9,10 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 # Place
 global_placement -density $place_density -timing_driven
 
+# Fix the spare clusters among their domain's flops
+source $::env(FLOW_COMMON)/spares.tcl
+place_spares [ord::get_db_block]
+
 # Stitch the chains in placement order
 source $::env(FLOW_TOP)/scan_stitch.tcl
 

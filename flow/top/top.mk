@@ -7,7 +7,7 @@ TOP_DESIGN := designs/dpe_top.json
 TOP_RTL := $(filter-out rtl/dpe_quad.sv rtl/quad_% rtl/sram_sp_%,\
     $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
 TOP_SRAMS := RM_IHPSG13_2P_512x32_c2_bm_bist
-TOP_FLOW := flow/common/platform.tcl flow/common/tracks.tcl flow/common/spef_corners.py flow/top/settings.tcl flow/top/summary.tcl
+TOP_FLOW := flow/common/platform.tcl flow/common/tracks.tcl flow/common/spares.tcl flow/common/spare_centres.py flow/common/spef_corners.py flow/top/settings.tcl flow/top/summary.tcl
 TOP_THREADS := 4
 
 
