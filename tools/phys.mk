@@ -98,7 +98,7 @@ report-pulses:
 # Run every check, even after one has failed
 check-phys:
 	@failed=0; \
-	for check in utilization channels clocks flat-timing; do \
+	for check in utilization channels clocks flat-timing spares; do \
 	    $(MAKE) --no-print-directory -f $(PHYS_MAKEFILE) check-$$check || failed=1; \
 	done; \
 	test $$failed = 0
@@ -176,13 +176,28 @@ liberty-case-compare:
 	test $$failed = 0
 
 # ---------------------------------------------------------------------------
+# Spare clusters of both levels, placed and final
+
+SPARE_STAGES ?= 6_detail_place final
+spare_run = PHYS_LEVEL=$(1) PHYS_STAGE=$(2) PHYS_DB=$(3)/$(2).odb FLOW_COMMON=flow/common \
+    $(call phys_run,$(PHYS_SCRIPTS)/spares.tcl,$(PHYS)/spares/$(1)_$(2))
+
+check-spares:
+	@rm -rf $(PHYS)/spares && mkdir -p $(PHYS)/spares
+	@$(foreach stage,$(SPARE_STAGES),$(call spare_run,dpe_quad,$(stage),$(PHYS_QUAD));)
+	@$(foreach stage,$(SPARE_STAGES),$(call spare_run,dpe_top,$(stage),$(PHYS_TOP));)
+	@$(PHYS_COLLECT) --check check-spares --summary $(PHYS)/spares.txt \
+	    $(foreach level,dpe_quad dpe_top,$(foreach stage,$(SPARE_STAGES),$(PHYS)/spares/$(level)_$(stage).record))
+
+# ---------------------------------------------------------------------------
 # Each check must fail on its bad input
 
 PHYS_CASES := \
     utilization:phys_utilization_box_die:FAIL.utilization.dpe_top \
     channels:phys_channel_moved:FAIL.orientation.u_quad2 \
     clocks:phys_clock_late_leaf:FAIL.clk_core.slow.skew \
-    flat-timing:phys_timing_slow_boundary:FAIL.setup.func.slow.into.u_quad1
+    flat-timing:phys_timing_slow_boundary:FAIL.setup.func.slow.into.u_quad1 \
+    spares:phys_spare_buffer_removed:FAIL.every.spare.cluster.holds
 
 # A case passes only when its check fails on the item that the edit breaks
 check-phys-cases:
@@ -203,7 +218,7 @@ check-phys-cases:
 	done; \
 	test $$failed = 0
 
-.PHONY: report-paths report-arrivals report-pulses check-utilization check-channels check-clocks check-flat-timing check-phys check-phys-cases phys-snapshot \
+.PHONY: report-paths report-arrivals report-pulses check-utilization check-channels check-clocks check-flat-timing check-spares check-phys check-phys-cases phys-snapshot \
     liberty-ports check-liberty check-liberty-cases liberty-case-compare
 
 # ---------------------------------------------------------------------------
