@@ -20,6 +20,7 @@
     "rtl/dpe_ovf.sv",
     "rtl/dpe_gate_meter.sv",
     "rtl/dpe_perf.sv",
+    "rtl/dpe_revision.sv",
     "rtl/dpe_regs.sv",
     "rtl/dpe_seq.sv",
     "rtl/dpe_depth_wr.sv",

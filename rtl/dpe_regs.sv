@@ -46,7 +46,8 @@ module dpe_regs (
   input  logic [5:0][23:0] clock_latency
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4450_4501;
+  // ID above the revision field, "DPE" in ASCII
+  localparam logic [23:0] ID_NAME = 24'h44_5045;
 
   // register word addresses (byte address / 4)
   localparam logic [9:0] A_CTRL       = 10'h001;
@@ -88,8 +89,42 @@ module dpe_regs (
   logic [1:0]  running_sync;
   logic [7:0][23:0] latency_table;
   logic        settings_clk;
+  logic        id_read;
+  logic [7:0]  revision;
+  logic        rev_bit_0, rev_bit_1, rev_bit_2, rev_bit_3;
+  logic        rev_bit_4, rev_bit_5, rev_bit_6, rev_bit_7;
 
   assign latency_table = {48'd0, clock_latency};
+
+  // Revision field, 0x01
+  // Each bit has a tie-high and a tie-low cell side by side, and only one of
+  // them is wired, so that a metal change alone can set the bit. The bits go
+  // through a kept instance, since synthesis would otherwise drop the unwired
+  // ties and fold the wired ones into the read multiplexer.
+  sg13g2_tiehi rev_bit_0_hi (.L_HI(rev_bit_0));
+  sg13g2_tielo rev_bit_0_lo (.L_LO());
+  sg13g2_tiehi rev_bit_1_hi (.L_HI());
+  sg13g2_tielo rev_bit_1_lo (.L_LO(rev_bit_1));
+  sg13g2_tiehi rev_bit_2_hi (.L_HI());
+  sg13g2_tielo rev_bit_2_lo (.L_LO(rev_bit_2));
+  sg13g2_tiehi rev_bit_3_hi (.L_HI());
+  sg13g2_tielo rev_bit_3_lo (.L_LO(rev_bit_3));
+  sg13g2_tiehi rev_bit_4_hi (.L_HI());
+  sg13g2_tielo rev_bit_4_lo (.L_LO(rev_bit_4));
+  sg13g2_tiehi rev_bit_5_hi (.L_HI());
+  sg13g2_tielo rev_bit_5_lo (.L_LO(rev_bit_5));
+  sg13g2_tiehi rev_bit_6_hi (.L_HI());
+  sg13g2_tielo rev_bit_6_lo (.L_LO(rev_bit_6));
+  sg13g2_tiehi rev_bit_7_hi (.L_HI());
+  sg13g2_tielo rev_bit_7_lo (.L_LO(rev_bit_7));
+
+  assign id_read = apb_paddr[11:2] == 10'd0 && !apb_pwrite;
+
+  dpe_revision u_revision (
+    .bits   ({rev_bit_7, rev_bit_6, rev_bit_5, rev_bit_4, rev_bit_3, rev_bit_2, rev_bit_1, rev_bit_0}),
+    .select (id_read),
+    .value  (revision)
+  );
 
   // APB side
   // Only ID is answered here. Every other access crosses to the core
@@ -119,9 +154,9 @@ module dpe_regs (
               pslverr_reg <= 1'b1;
               apb_prdata  <= '0;
               apb_state   <= P_DONE;
-            end else if (apb_paddr[11:2] == 10'd0 && !apb_pwrite) begin
+            end else if (id_read) begin
               pready_reg <= 1'b1;
-              apb_prdata <= ID_VALUE;
+              apb_prdata <= {ID_NAME, revision};
               apb_state  <= P_DONE;
             end else begin
               request_addr  <= apb_paddr[11:2];
