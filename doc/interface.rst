@@ -104,7 +104,7 @@ ignore writes, with no error.
 =========  =============  ====  ====================================================
 address    name           type  fields (reset value)
 =========  =============  ====  ====================================================
-0x000      ID             RO    0x4450_4501
+0x000      ID             RO    [7:0] revision, [31:8] 0x44_5045
 0x004      CTRL           RW    [3:0] partition stop (0), [4] clk_tdc stop (0),
                                 [5] clk_ro stop (0)
 0x008      STATUS         RO    [0] frame open, [1] sweep in progress,
@@ -128,6 +128,11 @@ address    name           type  fields (reset value)
                                 latency (0), in clk_core cycles, 4095 for 4095 or
                                 more; g 0 to 3 partitions, 4 clk_tdc, 5 clk_ro
 =========  =============  ====  ====================================================
+
+The revision in ``ID[7:0]`` is 0x01 in this release, so ``ID`` reads
+0x4450_4501. A change of the metal layers alone can set the revision, so that
+you can tell apart chips whose metal was changed after tape-out. The
+specification describes its tie cells under Register file.
 
 The shape table resets to zero, so software loads it before the first frame.
 

@@ -453,6 +453,15 @@ core leaves reset, and then takes effect. Table writes go through ``TBL_ADDR``
 and ``TBL_DATA`` and the configuration handshake, to one partition or to all
 four.
 
+``ID`` is answered on pclk. Its bits 31:8 are fixed, and bits 7:0 are a
+revision that a change of the metal layers alone can set. Each revision bit
+has a tie-high and a tie-low cell placed side by side near the register file,
+and only the cell that gives the bit's value is wired. The wired cell drives
+one input pin of the bit's first gate and no other pin, so that moving that
+one wire to the other cell flips the bit. The eight first gates form an
+instance that synthesis keeps whole and folds no constant into, and both cells
+of every pair are kept, the unwired one included.
+
 Frame sequencer
 ~~~~~~~~~~~~~~~
 
