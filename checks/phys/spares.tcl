@@ -6,7 +6,7 @@ set level $::env(PHYS_LEVEL)
 set stage $::env(PHYS_STAGE)
 set database $::env(PHYS_DB)
 set scan_enable scan_en
-set spare_clusters_expected [dict get {dpe_quad 26 dpe_top 12} $level]
+set spare_clusters_expected [dict get {dpe_quad 26 dpe_top 39} $level]
 
 require_file $database "spares $level $stage"
 puts "-- reading $database ([stamp $database])"
@@ -20,7 +20,7 @@ if {[[ord::get_db_block] getName] ne $level} {
 source $::env(FLOW_COMMON)/check_spares.tcl
 dict for {root entry} $spare_far {
     lassign $entry far count worst
-    verdict "two spare flops within $spare_reach um of every $root register" [expr {$far == 0}] \
+    verdict "two spare flops within $spare_reach um of every register on $root" [expr {$far == 0}] \
         [format "%d of %d beyond, farthest %.0f um" $far $count $worst]
 }
 dict for {master count} $spare_totals { figure spare_${master} $count }

@@ -150,7 +150,9 @@ foreach root [lsort [dict keys $by_root]] {
         if {$second > $spare_reach} { incr far }
         set worst [expr {max($worst, $second)}]
     }
-    puts [format "spare reach: %-24s %4d spare flops, %5d flops, second nearest spare at most %.0f um, %d beyond %.0f um" \
-        $root [llength $spares] [llength $flops] $worst $far $spare_reach]
-    dict set spare_far $root [list $far [llength $flops] $worst]
+    set owners [lsort -unique [lmap inst [dict get $by_root $root] { regsub {\.u_flop\d$} [$inst getName] {} }]]
+    set label "$root ([lindex $owners 0] to [lindex $owners end])"
+    puts [format "spare reach: %s: %d spare flops, %d flops, second nearest spare at most %.0f um, %d beyond %.0f um" \
+        $label [llength $spares] [llength $flops] $worst $far $spare_reach]
+    dict set spare_far $label [list $far [llength $flops] $worst]
 }

@@ -24,7 +24,31 @@ proc keep_spares {block} {
         }
     }
     puts "spares: $count cells kept in [dict size [spare_clusters $block]] clusters"
+    set revision [revision_group $block]
+    foreach inst $revision { $inst setDoNotTouch 1 }
+    if {[llength $revision]} { puts "spares: [llength $revision] revision ties and gates kept" }
     return $count
+}
+
+# Revision ties of each ID bit, side by side, and the bit's kept gate after them
+proc revision_group {block} {
+    set group {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+        set high [$block findInst u_regs.rev_bit_${bit}_hi]
+        set low [$block findInst u_regs.rev_bit_${bit}_lo]
+        if {$high eq "NULL" || $low eq "NULL"} continue
+        lappend group $high $low
+        foreach tie [list $high $low] {
+            set net [[lindex [$tie getITerms] 0] getNet]
+            foreach iterm [$tie getITerms] { if {[$iterm isOutputSignal]} { set net [$iterm getNet] } }
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                set gate [$iterm getInst]
+                if {[string match {u_regs.u_revision.*} [$gate getName]] && [lsearch -exact $group $gate] < 0} { lappend group $gate }
+            }
+        }
+    }
+    return $group
 }
 
 # Flops reached forward from a clock net through clock gates, buffers and muxes
@@ -103,7 +127,7 @@ proc overlaps {box boxes} {
 # Place a group of cells in two rows next to a point, on legal sites, and fix them
 # The search walks out from the point by rows and by 5 um steps until both
 # rows are free of macros, blockages and cells placed before.
-proc place_group {block insts target_x target_y} {
+proc place_group {block insts target_x target_y {unit 1}} {
     upvar #0 spare_obstacles obstacles
     set dbu [$block getDefUnits]
     set rows {}
@@ -121,9 +145,10 @@ proc place_group {block insts target_x target_y} {
     set first {}
     set second {}
     set width 0
-    foreach inst $insts {
-        if {$width < $total / 2} { lappend first $inst } else { lappend second $inst }
-        incr width [[$inst getMaster] getWidth]
+    for {set i 0} {$i < [llength $insts]} {incr i $unit} {
+        set part [lrange $insts $i [expr {$i + $unit - 1}]]
+        if {$width < $total / 2} { lappend first {*}$part } else { lappend second {*}$part }
+        foreach inst $part { incr width [[$inst getMaster] getWidth] }
     }
     set span [expr {max([tcl::mathop::+ 0 {*}[lmap i $first {[$i getMaster] getWidth}]], [tcl::mathop::+ 0 {*}[lmap i $second {[$i getMaster] getWidth}]])}]
 
@@ -191,6 +216,19 @@ proc place_spares {block} {
         if {$flop eq "NULL"} { error "spares: $prefix has no flop" }
         dict lappend by_clock [[[$flop findITerm CLK] getNet] getName] $prefix
     }
+    # the revision ties and gates go next to the register file
+    set revision [revision_group $block]
+    if {[llength $revision]} {
+        set points {}
+        foreach inst [$block getInsts] {
+            if {[string match {u_regs.*} [$inst getName]] && [lsearch -exact $revision $inst] < 0} { lappend points [inst_center $inst] }
+        }
+        set x [expr {[tcl::mathop::+ 0 {*}[lmap p $points { lindex $p 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ 0 {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]
+        place_group $block $revision $x $y 3
+        puts [format "spares: %d revision cells at %.1f %.1f, the centre of the register file" [llength $revision] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    }
+
     foreach clock [lsort [dict keys $by_clock]] {
         set prefixes [lsort [dict get $by_clock $clock]]
         set flops [domain_flops [$block findNet $clock]]
