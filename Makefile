@@ -180,13 +180,17 @@ ci-early-top: top-6_detail_place
 	$(SIGNOFF) run signoff/dpe_top.toml --early $(TOP)/6_detail_place.def -D quad_views=$(QUAD_VIEWS) \
 	    --out $(CI_OUT)/dpe_top_early
 
-CI_TARGETS += ci-early-quad ci-early-top ci-signoff
+# Spare clusters of both placed levels
+ci-spares: quad-5_global_place top-6_detail_place
+	$(MAKE) check-spares-placed
+
+CI_TARGETS += ci-early-quad ci-early-top ci-signoff ci-spares
 
 # Every level from a clean checkout, then the sign-off and the project's own checks
 # The equivalence checks prove both levels' final netlists equal to the RTL.
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-clocks check-flat-timing \
     check-stop-restart-gates check-liberty check-antenna-strict check-utilization check-channels \
-    check-clock-gates check-pins check-mutant-proof check-spares $(EQUIVALENCE_CHECKS)
+    check-clock-gates check-pins check-mutant-proof check-spares check-revision-final $(EQUIVALENCE_CHECKS)
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the release bars
 signoff: views
@@ -195,7 +199,7 @@ signoff: views
 	$(MAKE) views-signoff
 	$(MAKE) -k $(OWN_CHECKS)
 
-.PHONY: ci-signoff ci-early-quad ci-early-top signoff
+.PHONY: ci-signoff ci-early-quad ci-early-top ci-spares signoff
 
 # Every clock gate of both final netlists takes its test enable from scan_en
 CLOCK_GATES := $(PYTHON) checks/phys/clock_gates.py

@@ -31,4 +31,4 @@ check-revision-case: synth-top
 
 .PHONY: check-revision check-revision-placed check-revision-final check-revision-case
 
-CI_TARGETS += check-revision check-revision-case
+CI_TARGETS += check-revision check-revision-case check-revision-placed

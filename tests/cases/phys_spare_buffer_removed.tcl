@@ -3,4 +3,5 @@
 set victim [[ord::get_db_block] findInst u_spare03.u_buf]
 if {$victim eq "NULL"} { set victim [[ord::get_db_block] findInst u_spare00.u_buf] }
 puts "removing spare buffer [$victim getName]"
+$victim setDoNotTouch 0
 odb::dbInst_destroy $victim
