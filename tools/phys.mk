@@ -189,6 +189,14 @@ check-spares:
 	@$(PHYS_COLLECT) --check check-spares --summary $(PHYS)/spares.txt \
 	    $(foreach level,dpe_quad dpe_top,$(foreach stage,$(SPARE_STAGES),$(PHYS)/spares/$(level)_$(stage).record))
 
+# CI reads the partition after global placement and the top after detailed placement
+check-spares-placed:
+	@mkdir -p $(PHYS)/spares && rm -f $(PHYS)/spares/dpe_quad_5_global_place.record $(PHYS)/spares/dpe_top_6_detail_place.record
+	@$(call spare_run,dpe_quad,5_global_place,$(PHYS_QUAD)) | sed 's/^/dpe_quad: /'
+	@$(call spare_run,dpe_top,6_detail_place,$(PHYS_TOP)) | sed 's/^/dpe_top: /'
+	@$(PHYS_COLLECT) --check check-spares-placed --summary $(PHYS)/spares_placed.txt \
+	    $(PHYS)/spares/dpe_quad_5_global_place.record $(PHYS)/spares/dpe_top_6_detail_place.record
+
 # ---------------------------------------------------------------------------
 # Each check must fail on its bad input
 
@@ -218,7 +226,7 @@ check-phys-cases:
 	done; \
 	test $$failed = 0
 
-.PHONY: report-paths report-arrivals report-pulses check-utilization check-channels check-clocks check-flat-timing check-spares check-phys check-phys-cases phys-snapshot \
+.PHONY: report-paths report-arrivals report-pulses check-utilization check-channels check-clocks check-flat-timing check-spares check-spares-placed check-phys check-phys-cases phys-snapshot \
     liberty-ports check-liberty check-liberty-cases liberty-case-compare
 
 # ---------------------------------------------------------------------------
