@@ -115,8 +115,3 @@ fails = "bench"
 [[goal]]
 figure = "power_mw"
 max = 8.0
-
-# Spare cells
-[[mutants.keep]]
-module = "dpe_spare_cluster"
-reason = "spare cells for a later metal-only change: a mutant inside can change no output"

@@ -121,8 +121,3 @@ fails = "bench"
 [[goal]]
 figure = "power_mw"
 max = 47.0
-
-# Spare cells
-[[mutants.keep]]
-module = "dpe_spare_cluster"
-reason = "spare cells for a later metal-only change: a mutant inside can change no output"
