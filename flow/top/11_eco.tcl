@@ -36,6 +36,38 @@ proc net_pins {block} {
 set block [ord::get_db_block]
 set before [net_pins $block]
 
+# Collect the routed reset trees, from each synchronizer through buffers and bypass muxes
+proc reset_tree_nets {block} {
+    set queue {}
+    foreach inst [$block getInsts] {
+        if {[string match {u_clkrst.u_rst_*.stage2*} [$inst getName]]} { lappend queue [[$inst findITerm Q] getNet] }
+    }
+    set nets {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv)} $master] || ([string match {sg13g2_mux2*} $master] && [[$iterm getMTerm] getName] in {A0 A1})} {
+                foreach output [$inst getITerms] { if {[$output isOutputSignal]} { lappend queue [$output getNet] } }
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Keep the reset trees out of the repair
+# Crosstalk repair strings repeaters along routed reset nets, and in release
+# 1.6 that pushed the recovery paths to the far depth writer fields from
+# +2.19 ns to -0.74 ns at sign-off. The trees keep the buffering that
+# placement and global routing gave them.
+set reset_nets [get_nets [reset_tree_nets $block]]
+set_dont_touch $reset_nets
+puts "eco: [llength $reset_nets] reset tree nets kept"
+
 # Repair load, slew, setup and hold
 remove_fillers
 global_route -start_incremental
@@ -46,6 +78,7 @@ repair_timing -hold -hold_margin $eco_hold_margin
 # Repair slew again, since the hold repair's delay cells drive the far depth
 # SRAM pins with slow edges
 repair_design -slew_margin 20 -cap_margin 20
+unset_dont_touch $reset_nets
 detailed_placement
 
 # Drop the wires of every net whose pins changed, and route those again
