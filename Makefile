@@ -123,7 +123,12 @@ doc/img/dpe_quad_routed.png: gds-quad
 	QT_QPA_PLATFORM=offscreen DEF=$(QUAD)/final.def IMAGE=$@ \
 	    openroad -gui -no_init -no_splash -threads $(THREADS) -log $(QUAD)/logs/image_routed.log flow/common/save_image.tcl > /dev/null 2>&1
 
-image-quad: doc/img/dpe_quad_placed.png doc/img/dpe_quad_routed.png
+# Picture of the routed partition with its spare cells marked
+doc/img/dpe_quad_spares.png: gds-quad
+	QT_QPA_PLATFORM=offscreen DEF=$(QUAD)/final.def IMAGE=$@ QUAD_LEF= \
+	    openroad -gui -no_init -no_splash -threads $(THREADS) -log $(QUAD)/logs/image_spares.log flow/common/spares_image.tcl > /dev/null 2>&1
+
+image-quad: doc/img/dpe_quad_placed.png doc/img/dpe_quad_routed.png doc/img/dpe_quad_spares.png
 
 # CI: through global placement, then the constraint, macro, supply and floorplan checks
 QUAD_BAD_FLOORPLAN := tests/cases/floorplan_flipped_sram.tcl

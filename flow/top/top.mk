@@ -109,7 +109,12 @@ doc/img/dpe_top_routed.png: gds-top
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def IMAGE=$@ QUAD_LEF=$(QUAD_LEF) \
 	    openroad -gui -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP)/logs/image_routed.log flow/top/image.tcl > /dev/null 2>&1
 
-image-top: doc/img/dpe_top_placed.png doc/img/dpe_top_routed.png
+# Picture of the routed top with its spare cells marked
+doc/img/dpe_top_spares.png: gds-top
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP)/final.def IMAGE=$@ QUAD_LEF=$(QUAD_LEF) \
+	    openroad -gui -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP)/logs/image_spares.log flow/common/spares_image.tcl > /dev/null 2>&1
+
+image-top: doc/img/dpe_top_placed.png doc/img/dpe_top_routed.png doc/img/dpe_top_spares.png
 
 .PHONY: abstract-top synth-top place-top route-top gds-top image-top \
     $(foreach s,1_synth 2_floorplan 3_pdn 4_scan 5_global_place 6_detail_place 7_cts 8_shift_hold 9_global_route 10_detail_route 11_eco 12_final,top-$(s))
