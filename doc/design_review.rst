@@ -867,3 +867,112 @@ gave three findings, listed as 1.5-Q1 to 1.5-Q3. The work gave 1.5-W1 to
        pulse and the two falling-edge paths, read flat by
        ``make report-pulses``.
      - integration notes, section on clocks (signoff-07)
+
+Release 1.6
+-----------
+
+Release 1.6 puts spare cells and a metal-programmable revision field into both
+levels' base layers, adds the metal-only ECO stage and a committed base-layer
+listing of each level, and recovers the clock-tree figures that release 1.5
+lost, on release 1.5's function, grade, outline, pins and testbench (spare
+cells and metal-only changes). The plan's review gave 1.6-T1 to 1.6-T6. The
+work gave 1.6-W1 onwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1.6-T1
+     - Spare flops clocked from a tie and left off the chains stop the
+       partition's scan stitch ("no clock port found") at global placement,
+       and past it fail the floorplan check's "every scan flop is on a
+       chain", the scan description and the timing checks' unclocked
+       registers.
+     - serious
+     - Each spare flop takes its domain's clock and synchronized reset in the
+       RTL, ``scan_en`` on its scan enable and a tie on ``D``. The stitch puts
+       it on its domain's chain after the clusters are placed, and the clock
+       tree hangs it on the nearest leaf.
+     - CI's placed levels (scan stitch, floorplan check, ``signoff run
+       --early``), ``make check-spares``, ``make check-scan-shift`` through
+       chains that hold spares (signoff-08)
+   * - 1.6-T2
+     - The partition's floorplan stage strips every buffer, and synthesis
+       drops unread cells, so spare buffers and delay cells would vanish while
+       every proof and sign-off item still passes.
+     - serious
+     - The spares are an RTL module of kit cells, each with ``dont_touch``
+       for synthesis. The floorplan stage sets ``dont_touch`` in the database
+       on every spare gate, buffer, delay cell, diode and tie before the
+       buffer removal. The flops stay free, since the stitch and the tree must
+       reconnect them, and the spare check counts them by master. The module
+       route was settled on CI's placed levels: the stitch, the floorplan
+       check, ``--early`` and the placed-netlist proof all pass with it.
+     - the floorplan check's spare count at placement, ``make check-spares``
+       on both final databases, its bad input (a spare buffer removed) in
+       ``make check-phys-cases``
+   * - 1.6-T3
+     - Synthesis removes the unwired tie of each revision bit and folds the
+       wired constant into the read multiplexer, so no pin carries ID[i].
+     - serious
+     - Each bit's AND gate sits in ``u_regs.u_revision``, whose boundary
+       synthesis keeps, so no constant passes into it. The sixteen ties are
+       kept in synthesis and in the database from the floorplan on.
+     - ``make check-revision`` (synthesis), ``-placed`` (CI) and ``-final``
+       (``make signoff``), ``make check-revision-case`` with bit 0 folded
+   * - 1.6-T4
+     - No database is committed, so a metal change could be made on a
+       rebuild that differs from the released masks and still pass the
+       frozen base-layer item against its own start.
+     - serious
+     - Each release commits a base-layer listing of each level. The ECO stage
+       compares the rebuilt start with it before any edit and stops on a
+       difference, and records the thread count and tool versions.
+     - the comparison in the ECO stage and its bad inputs (eco-02)
+   * - 1.6-T5
+     - With clk_tdc skew at the 0.6 ns limit a metal change that loads a leaf
+       has no room, and the trial recorded no clock figures.
+     - serious
+     - The project's goal for clk_tdc skew is 0.50 ns. The trial's record
+       gives ``make check-clocks``, the depth SRAM hold and the nets rerouted.
+     - ``make check-clocks`` in the release sign-off (signoff-08) and after
+       the trial (eco-02)
+   * - 1.6-T6
+     - Nothing is placed at the floorplan, so clusters fixed there land by
+       guess.
+     - minor
+     - Clusters are placed after the first global placement, at centres of
+       their domain's registers, and fixed there before scan stitching.
+     - the layout picture with the spares marked, ``make check-spares``
+   * - 1.6-W1
+     - A cluster as planned has one tie-low and one tie-high cell for 26 tied
+       inputs, and the library's fanout limit of eight, which the sign-off's
+       electrical check applies, would fail on every cluster.
+     - serious
+     - A cluster has two tie-low and two tie-high cells, each with at most
+       eight inputs (19 cells a cluster).
+     - the sign-off's electrical check at both levels (signoff-08)
+   * - 1.6-W2
+     - The plan's counts (some 20 clusters a partition, 12 at the top) leave
+       registers far from a spare flop: at the top twelve clusters left
+       clk_core registers 412 um and clk_ro registers 560 um from their second
+       nearest spare flop, against the plan's 150 um.
+     - serious
+     - The count follows the reach: 26 clusters a partition (20 clk_core, 6
+       clk_tdc) and 39 at the top (26 clk_core, 8 clk_ro, 3 clk_tdc, 2 pclk).
+     - the reach items of ``make check-spares``
+   * - 1.6-W3
+     - At the top, the ECO stage's crosstalk repair strung repeaters along
+       the routed reset trees of the spares' domains, and the recovery path
+       from the core reset synchronizer to the far depth writer fields went
+       from +2.19 ns after detailed routing to -0.74 ns at sign-off.
+     - serious
+     - The reset trees are ``dont_touch`` during the ECO stage's repairs, and
+       keep the buffering that placement and global routing gave them. The
+       crosstalk estimate on them stays a warning, as in release 1.5.
+     - the sign-off's slack check (recovery) at the top (signoff-08)
