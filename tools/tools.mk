@@ -16,3 +16,6 @@ synth_run = gatesyn $(1) > $(2) 2>&1 || { tail -30 $(2); false; }
 
 # Place and route, one session a stage
 pnr_run = laypnr -exit -no_init -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); false; }
+
+# The same at a thread count that the caller gives
+pnr_run_at = laypnr -exit -no_init -no_splash -threads $(3) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); false; }
