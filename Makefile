@@ -158,6 +158,7 @@ include tools/sim.mk
 include tools/phys.mk
 include tools/eqcheck.mk
 include model/murphi/model.mk
+include flow/eco.mk
 
 
 # ---------------------------------------------------------------------------
