@@ -95,3 +95,18 @@ eco-quad-case: quad-12_fill $(ECO_CASE)/.dir
 	fi
 
 .PHONY: eco-quad-case
+
+# Worst hold into the depth SRAMs at the fast corner, in each mode, from the
+# per-endpoint slack list of a sign-off timing run of the top (a reading)
+SRAM_HOLD_RUN ?= build/eco-top-so
+report-sram-hold:
+	@for mode in func shift; do \
+	    list=$(SRAM_HOLD_RUN)/timing/$$mode/fast_1p32V_m40C/sta.tsv; \
+	    test -f $$list || { echo "FAIL report-sram-hold: no $$list"; exit 1; }; \
+	    worst=$$(awk -F'\t' -v mode=$$mode '$$1 == "slack" && $$2 == "min" && $$6 ~ /^u_depth[0-3]\.u_macro\// \
+	        { print mode, $$3, $$5, $$6, $$7 }' $$list | sort -k3,3g | head -3); \
+	    test -n "$$worst" || { echo "FAIL report-sram-hold: no depth SRAM endpoint in $$list"; exit 1; }; \
+	    echo "$$worst"; \
+	done
+
+.PHONY: report-sram-hold

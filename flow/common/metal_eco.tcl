@@ -88,6 +88,7 @@ proc net_loads {net} {
 set edits {}
 set new_nets {}
 set edited_pins {}
+set net_pins {}
 set handle [open $edit_file]
 set number 0
 foreach line [split [read $handle] \n] {
@@ -111,6 +112,10 @@ foreach line [split [read $handle] \n] {
     set old [$iterm getNet]
     if {$kind eq "connect"} {
         if {[$block findNet $second] eq "NULL" && $second ni $new_nets} { error "$where: no net $second" }
+        if {$second ni $new_nets && ![dict exists $net_pins $second]} {
+            set net [$block findNet $second]
+            dict set net_pins $second [concat [$net getITerms] [$net getBTerms]]
+        }
         if {[$iterm getIoType] eq "OUTPUT" && $old ne "NULL"} { error "$where: $first drives [$old getName] already" }
         if {[$iterm getIoType] ni {INPUT OUTPUT}} { error "$where: $first is neither input nor output" }
         lappend edits [list $number connect $first $second]
@@ -190,6 +195,8 @@ foreach name $touched {
 }
 
 # Report each edited pin's distance to its net
+# The distance is to the nearest pin that the net had before the ECO, or on
+# a new net to the nearest other pin.
 proc term_place {term} {
     if {[catch {$term getAvgXY} place]} {
         set box [$term getBBox]
@@ -205,7 +212,9 @@ foreach change $changes {
     lassign [term_place $iterm] x y
     set net [$block findNet $new_name]
     set nearest ""
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set others [concat [$net getITerms] [$net getBTerms]]
+    if {[dict exists $net_pins $new_name]} { set others [dict get $net_pins $new_name] }
+    foreach term $others {
         if {$term eq $iterm} continue
         lassign [term_place $term] other_x other_y
         set distance [expr {double(abs($x - $other_x) + abs($y - $other_y)) / $dbu}]
