@@ -9,9 +9,11 @@ base_source = $(1) of release $(RELEASE), commit $$(git describe --always --dirt
 
 # Listing of each level's final layout
 base-quad: quad-12_fill
+	@mkdir -p $(BASE_DIR)
 	$(BASE_LAYERS) $(QUAD)/final.def --write $(QUAD_BASE) --source "$(call base_source,$(QUAD)/final.def)"
 
 base-top: top-12_final
+	@mkdir -p $(BASE_DIR)
 	$(BASE_LAYERS) $(TOP)/final.def --write $(TOP_BASE) --source "$(call base_source,$(TOP)/final.def)"
 
 base: base-quad base-top

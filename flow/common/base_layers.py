@@ -246,7 +246,11 @@ def main():
         return 1
 
     if args.write:
-        write(args.write, found, args.source or args.def_file)
+        try:
+            write(args.write, found, args.source or args.def_file)
+        except OSError as error:
+            print(f"FAIL base layers: cannot write the listing: {error}")
+            return 1
         print(f"base layers: wrote {args.write} ({found['instances']} instances, {len(found['masters'])} masters, "
               f"{len(found['regions'])} regions)")
     if expected is not None:
