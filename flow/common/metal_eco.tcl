@@ -83,8 +83,8 @@ proc net_loads {net} {
 
 # Read and check every edit before the first is made
 # A line is "net NAME" (a new net), "connect INSTANCE/PIN NET" (an input,
-# or an open output, onto a net) or "tie INSTANCE/PIN TIE" (a pin that a
-# tie drives onto the output of another tie cell).
+# or an output that drives no load, onto a net) or "tie INSTANCE/PIN TIE" (a
+# pin that a tie drives onto the output of another tie cell).
 set edits {}
 set new_nets {}
 set edited_pins {}
@@ -116,7 +116,9 @@ foreach line [split [read $handle] \n] {
             set net [$block findNet $second]
             dict set net_pins $second [concat [$net getITerms] [$net getBTerms]]
         }
-        if {[$iterm getIoType] eq "OUTPUT" && $old ne "NULL"} { error "$where: $first drives [$old getName] already" }
+        if {[$iterm getIoType] eq "OUTPUT" && $old ne "NULL" && [net_loads $old] > 0} {
+            error "$where: $first drives [$old getName] already"
+        }
         if {[$iterm getIoType] ni {INPUT OUTPUT}} { error "$where: $first is neither input nor output" }
         lappend edits [list $number connect $first $second]
         continue
@@ -141,6 +143,18 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
+# Lift dont_touch from a cell or net while it is edited
+# The spare cells and the revision ties are kept with dont_touch through the
+# flow's repairs, which also bars their pins from being moved here. It is put
+# back once the edits are made.
+set held {}
+proc lift {object} {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend ::held [list [expr {[string match *dbNet $object] ? "net" : "inst"}] [$object getName]]
+    }
+}
+
 # Make the edits, taking each pin off the net it was on
 set touched {}
 set changes {}
@@ -151,10 +165,13 @@ foreach edit $edits {
         continue
     }
     set iterm [find_pin $first "$edit_file:$number"]
+    lift [$iterm getInst]
+    lift [$iterm getNet]
     if {$kind eq "connect"} {
         set net [$block findNet $second]
     } else {
         set output [tie_output [$block findInst $second]]
+        lift [$output getInst]
         set net [$output getNet]
         if {$net eq "NULL"} {
             set net [odb::dbNet_create $block "${second}_[[$output getMTerm] getName]"]
@@ -162,6 +179,7 @@ foreach edit $edits {
             lappend touched [$net getName]
         }
     }
+    lift $net
     set old [$iterm getNet]
     set old_name [expr {$old eq "NULL" ? "open" : [$old getName]}]
     if {$old ne "NULL"} {
@@ -184,7 +202,10 @@ foreach name $touched {
     set drivers [net_drivers $net]
     if {[net_loads $net] == 0 && $name in $new_nets} { error "metal eco: new net $name gets no load" }
     if {[net_loads $net] == 0} {
-        foreach iterm [$net getITerms] { $iterm disconnect }
+        foreach iterm [$net getITerms] {
+            lift [$iterm getInst]
+            $iterm disconnect
+        }
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         odb::dbNet_destroy $net
         lappend removed $name
@@ -192,6 +213,10 @@ foreach name $touched {
     }
     if {[llength $drivers] != 1} { error "metal eco: net $name has [llength $drivers] drivers after the edits" }
     lappend rerouted $name
+}
+foreach {kind name} [concat {*}$held] {
+    set object [expr {$kind eq "net" ? [$block findNet $name] : [$block findInst $name]}]
+    if {$object ne "NULL"} { $object setDoNotTouch 1 }
 }
 
 # Report each edited pin's distance to its net
@@ -220,9 +245,11 @@ foreach change $changes {
         set distance [expr {double(abs($x - $other_x) + abs($y - $other_y)) / $dbu}]
         if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
     }
-    lassign [term_place [lindex [net_drivers $net] 0]] driver_x driver_y
-    set driver [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]
-    record [format "  %-5s %-8s %-40s %-32s %-32s %8.1f um %8.1f um" $number $kind $pin $old_name $new_name $nearest $driver]
+    set driver_term [lindex [net_drivers $net] 0]
+    lassign [term_place $driver_term] driver_x driver_y
+    set driver [format "%8.1f um" [expr {double(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
+    if {$driver_term eq $iterm} { set driver "  (driver)" }
+    record [format "  %-5s %-8s %-40s %-32s %-32s %8.1f um %s" $number $kind $pin $old_name $new_name $nearest $driver]
 }
 if {[llength $removed]} { record "nets left without loads and removed: [join $removed {, }]" }
 
