@@ -37,6 +37,24 @@ if {[catch {exec python3 $::env(FLOW_COMMON)/base_layers.py $start_def --expect 
 }
 record [lindex [split $result \n] end]
 
+# Time the start as the ECO will be timed
+# The extraction takes the level's final name, so that the flat checks read
+# this folder as they read the level's own. Each corner reads it scaled as
+# the sign-off scales it.
+set spef $::env(STAGE_DIR)/$::env(ECO_SPEF_NAME).spef
+proc time_corners {spef} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    exec python3 $::env(FLOW_COMMON)/spef_corners.py $spef --prefix [file rootname $spef]
+    foreach corner {slow fast} { read_spef -corner $corner [file rootname $spef]_$corner.spef }
+    set setup [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+    set hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    return "worst setup slack (slow) $setup ns, worst hold slack (fast) $hold ns"
+}
+record "start: [time_corners $spef]"
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > [stage_report $stage.start_setup.rpt]
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > [stage_report $stage.start_hold.rpt]
+
 # Find a pin named INSTANCE/PIN
 proc find_pin {spec where} {
     set split [string last / $spec]
@@ -316,21 +334,13 @@ foreach name $rerouted {
 }
 
 # Extract and time both corners
-# The extraction takes the level's final name, so that the flat checks read
-# this folder as they read the level's own.
-set spef $::env(STAGE_DIR)/$::env(ECO_SPEF_NAME).spef
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $spef
-exec python3 $::env(FLOW_COMMON)/spef_corners.py $spef --prefix [file rootname $spef]
-foreach corner {slow fast} { read_spef -corner $corner [file rootname $spef]_$corner.spef }
+record "after the ECO: [time_corners $spef]"
 set pins [get_pins -quiet $edited_pins]
 report_checks -path_delay max -corner slow -through $pins -group_path_count 10 -fields {slew cap fanout} -digits 3 \
     > [stage_report $stage.edits_setup.rpt]
 report_checks -path_delay min -corner fast -through $pins -group_path_count 10 -digits 3 > [stage_report $stage.edits_hold.rpt]
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > [stage_report $stage.setup.rpt]
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > [stage_report $stage.hold.rpt]
-record "worst setup slack (slow) [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
-record "worst hold slack (fast) [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
 
 # Write the database and check its cells
 save_stage $stage
