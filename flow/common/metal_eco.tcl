@@ -211,20 +211,23 @@ foreach edit $edits {
 set touched [lsort -unique [concat $touched $new_nets]]
 
 # Check the touched nets
-# A net left without loads is removed, so that its driver's output is open
-# as a spare's is.
+# A net left with its driver alone is kept, as every unwired tie and spare
+# output has such a net in the release, and a net left with no pin is
+# removed.
 set removed {}
+set unloaded {}
 set rerouted {}
 foreach name $touched {
     set net [$block findNet $name]
     set drivers [net_drivers $net]
     if {[net_loads $net] == 0 && $name in $new_nets} { error "metal eco: new net $name gets no load" }
-    if {[net_loads $net] == 0} {
-        foreach iterm [$net getITerms] {
-            lift [$iterm getInst]
-            $iterm disconnect
-        }
+    if {[net_loads $net] == 0 && [llength $drivers] == 1} {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend unloaded $name
+        continue
+    }
+    if {[net_loads $net] == 0} {
+        if {[llength [$net getITerms]] || [llength [$net getBTerms]]} { error "metal eco: net $name is left without driver or load" }
         odb::dbNet_destroy $net
         lappend removed $name
         continue
@@ -269,7 +272,8 @@ foreach change $changes {
     if {$driver_term eq $iterm} { set driver "  (driver)" }
     record [format "  %-5s %-8s %-40s %-32s %-32s %8.1f um %s" $number $kind $pin $old_name $new_name $nearest $driver]
 }
-if {[llength $removed]} { record "nets left without loads and removed: [join $removed {, }]" }
+if {[llength $unloaded]} { record "nets left with their driver alone: [join $unloaded {, }]" }
+if {[llength $removed]} { record "nets left with no pin and removed: [join $removed {, }]" }
 
 # Destroy the touched nets' wires and route them again
 foreach name $rerouted {
