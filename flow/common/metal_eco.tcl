@@ -173,7 +173,13 @@ proc lift {object} {
     }
 }
 
+proc wire_length {net} {
+    set wire [$net getWire]
+    return [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $::dbu}]
+}
+
 # Make the edits, taking each pin off the net it was on
+set length_before {}
 set touched {}
 set changes {}
 foreach edit $edits {
@@ -200,6 +206,11 @@ foreach edit $edits {
     lift $net
     set old [$iterm getNet]
     set old_name [expr {$old eq "NULL" ? "open" : [$old getName]}]
+    foreach item [list $net $old] {
+        if {$item ne "NULL" && [$item getName] ni $new_nets && ![dict exists $length_before [$item getName]]} {
+            dict set length_before [$item getName] [wire_length $item]
+        }
+    }
     if {$old ne "NULL"} {
         $iterm disconnect
         lappend touched $old_name
@@ -330,11 +341,12 @@ if {[file exists $drc_report]} {
 }
 record "router violations $violations"
 record "nets routed again: [llength $rerouted]"
+record [format "  %-48s %8s %13s %13s" net pins before after]
 foreach name $rerouted {
     set net [$block findNet $name]
-    set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? 0.0 : double([$wire getLength]) / $dbu}]
-    record [format "  %-48s %3d pins %10.1f um" $name [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}] $length]
+    set before [expr {[dict exists $length_before $name] ? [format "%10.1f um" [dict get $length_before $name]] : "new"}]
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    record [format "  %-48s %8d %13s %10.1f um" $name $pins $before [wire_length $net]]
 }
 
 # Extract and time both corners
