@@ -239,6 +239,7 @@ foreach name $touched {
     }
     if {[net_loads $net] == 0} {
         if {[llength [$net getITerms]] || [llength [$net getBTerms]]} { error "metal eco: net $name is left without driver or load" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         odb::dbNet_destroy $net
         lappend removed $name
         continue
