@@ -123,12 +123,3 @@ fails = "bench"
 [[goal]]
 figure = "power_mw"
 max = 8.0
-
-# Spare cells
-[[coverage.exclude]]
-module = "dpe_spare_cluster"
-reason = "spare cells for a later metal-only change: every input is tied and every output is open, so nothing in them can toggle or be observed"
-
-[[mutants.keep]]
-module = "dpe_spare_cluster"
-reason = "spare cells for a later metal-only change: a mutant inside can change no output"
