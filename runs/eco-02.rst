@@ -10,11 +10,11 @@ fill at each level, and one trial of that stage at each level. The trial is
 not released. Its edit files stand in eco/, and no release target applies
 them.
 
-Both levels were built at 4 threads from commit ``33db767``, which brings in
-the spare clusters and the revision ties, and the ECO stages ran at 2
-threads on those builds. The listings that the trial compared with were
-written from the same builds into build/base-trial, since the release's own
-listings are written later from the release build.
+Both levels were built at 4 threads from commit ``1231585``, which brings in
+the spare clusters, the revision ties and the top's dont_touch reset trees,
+and the ECO stages ran at 2 threads on those builds. The listings that the
+trial compared with were written from the same builds into build/base-trial,
+since the release's own listings are written later from the release build.
 
 Base-layer listing
 ------------------
@@ -49,7 +49,7 @@ check-base``. On the trial builds:
 level  instances  masters  regions  digest
 =====  =========  =======  =======  ================
 quad   76,050     61       289      2437eb83789f380c
-top    59,776     62       365      6c526fc8a45f0c52
+top    59,774     62       365      4cbb3aa74e26e2ae
 =====  =========  =======  =======  ================
 
 The thread count does not change the layout. Release 1.5's partition, built
@@ -171,16 +171,16 @@ figure                                 partition  top
 =====================================  =========  ==========
 edits                                  12         14
 nets routed again by the stage         8          10
-nets whose wires changed (stage list)  11         24
-of them beside the edits (router)      0          9
+nets whose wires changed (stage list)  11         21
+of them beside the edits (router)      0          6
 nets removed (spare outputs)           3          3
 router violations                      0          0
 session time                           10 s       13 s
 =====================================  =========  ==========
 
 The longest rerouted net is ``u_perf.write[0]`` at the top, 878.2 um before
-and 891.7 um after. The router also rewired nine neighbours at the top,
-which the stage lists by name. The sign-off counts 8 and 21 rerouted nets,
+and 895.5 um after. The router also rewired six neighbours at the top,
+which the stage lists by name. The sign-off counts 8 and 18 rerouted nets,
 the stage's lists without the removed nets. At both levels the listing
 comparison of the written DEF passed with the start's digest.
 
@@ -199,25 +199,18 @@ frozen                     not run           pass, 0 changes   not run          
 cells added, removed,      not run           0, 0, 0, 0        not run           0, 0, 0, 0
 resized, moved
 routing, antenna           not run           pass              not run           pass
-setup slack, slow          +0.463 ns         +0.463 ns         -0.742 ns         -0.741 ns
+setup slack, slow          +0.463 ns         +0.463 ns         +0.070 ns         +0.070 ns
 hold slack                 +0.090 ns         +0.090 ns         +0.081 ns         +0.081 ns
 timed endpoints            15,864            15,866            18,096            18,098
-verdict of the groups run  pass              pass              slack fails       slack fails
+verdict of the groups run  pass              pass              pass              pass
 =========================  ================  ================  ================  ================
 
-The top's slack check fails on the unedited build as on the ECO, on the same
-two items:
-
-.. code-block:: text
-
-    fail recovery/func/slow_1p08V_125C: -0.74148 ns (at least 0), u_clkrst.u_rst_core.stage2$_DFF_PN0_/Q to u_depth_wr.sram_mask[93]$_DFFE_PP0P_/RESET_B; 21 of 2674 endpoints miss, by 9.703 ns in all
-    fail setup/func/slow_1p08V_125C: -0.058906 ns (at least 0), ts3_valid to u_clkrst.u_gate_tdc.u_cell/GATE; 1 of 6269 endpoints miss, by 0.05891 ns in all
-
-Both are paths of the top with spares that the trial does not touch, and the
-stage's own reading of the start gave -0.693 ns before and after the edits.
-The new paths have room: at the partition 6.105 ns of setup from
-``u_sweep.found_position[7]`` into the spare flop and 0.221 ns of hold, at
-the top 5.550 ns and 0.245 ns.
+The worst setup path at the top is the same before and after, ``ts0_valid``
+into the clk_tdc stop gate's enable (+0.070155 and +0.070127 ns). The stage's
+own reading gave +0.331 ns at the partition and +0.112 ns at the top, before
+and after the edits alike. The new paths have room: at the partition
+6.105 ns of setup from ``u_sweep.found_position[7]`` into the spare flop and
+0.221 ns of hold, at the top 5.587 ns and 0.246 ns.
 
 Hold into the depth SRAMs at the fast corner, from the sign-off's slack list
 (``make report-sram-hold``), is +0.081 ns before and after in both modes, on
@@ -246,6 +239,13 @@ What went wrong on the way
   their driver alone, and the sign-off's frozen check then counted the two
   ties as removed cells, though base layers read no change. The stage now
   keeps such nets, and the count is 0.
+- The first top trial ran on a top built from commit ``33db767``. Its
+  sign-off failed the slack check on two items, recovery at -0.742 ns from
+  ``u_clkrst.u_rst_core.stage2`` into the depth writer's mask fields and
+  setup at -0.059 ns from ``ts3_valid`` into the clk_tdc stop gate, and the
+  unedited top failed on the same two. The top's repair stage has since kept
+  the reset trees dont_touch, and the trial was run again on the new build,
+  whose figures this record gives.
 - The first flat clock reading of the unedited levels failed on 15,117 nets
   without parasitics and 1.100 ns of skew, because the top's corner SPEF
   files (12_final_slow.spef and 12_final_fast.spef) are written only by
