@@ -164,6 +164,7 @@ include tools/phys.mk
 include tools/eqcheck.mk
 include model/murphi/model.mk
 include checks/revision.mk
+include flow/eco.mk
 
 
 # ---------------------------------------------------------------------------
