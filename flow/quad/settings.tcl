@@ -41,10 +41,15 @@ set scan_chain_clocks {clk_core clk_core clk_core clk_tdc}
 set place_density 0.62
 
 # Clock tree
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The buf_16 is left to the root cell, which the builder also puts at the head
+# of most gated trees. The trunk above the clock gates switches at the full
+# clock rate, where a buf_16 draws twice the internal power of a buf_8.
+# Stages of up to 600 um keep the trunk to six stages or fewer, where at
+# 100 um the builder took 151 um, and built and padded up to 19.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_buffer_distance 100
+set cts_buffer_distance 600
 set hold_margin 0.1
 # hold margin of the shift-mode repair on the routed wires
 set eco_hold_margin 0.05
