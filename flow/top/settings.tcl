@@ -78,10 +78,13 @@ set sram_buffer_reach 150.0
 set sram_input_buffer sg13g2_buf_4
 
 # Clock tree
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# sg13g2_buf_4 is left out, because its output rises 0.02 to 0.04 ns slower
+# than it falls at the slow corner, and a chain of them narrowed the clk_core
+# high phase at the depth writer's fields by 0.21 ns.
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
-set cts_buffer_distance 500
+set sram_clock_buffer sg13g2_buf_8
 # The partitions' gated trees spread their flops by 0.21 ns, so the top's own
 # tree is held to 0.15 ns to keep clk_core within 0.6 ns over all levels.
 set cts_max_skew 0.15
@@ -102,9 +105,9 @@ set route_setup_margin 0.2
 # routing took up to 0.11 ns of hold from the SRAM inputs.
 set route_hold_margin 0.15
 # Margins of the repair on extracted wires
-# The sign-off read the path from ts3_valid to the clk_tdc stop gate's enable
-# 0.10 ns worse than this stage after its repair, so setup keeps 0.2 ns.
-set eco_setup_margin 0.2
+# The sign-off reads the paths from the timestamp valids to the clk_tdc stop
+# gate's enable 0.08 to 0.10 ns worse than this stage, so setup keeps 0.3 ns.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.05
 set antenna_cell sg13g2_antennanp
 set min_route_layer Metal1
