@@ -122,3 +122,56 @@ The partition's floorplan check in CI counts the spares by master as well.
 ``make check-phys-cases`` shows ``check-spares`` failing on a partition whose
 spare buffer was removed, and ``make check-revision-case`` shows the revision
 check failing on a netlist with bit 0 folded into its gate.
+
+Released base
+-------------
+
+Each release from 1.6 on commits a listing of each level's base layers,
+signoff/release/dpe_quad_base_1.6.txt and dpe_top_base_1.6.txt, written by
+``make base RELEASE=1.6`` (``flow/common/base_layers.py``) from the release
+build. It gives the instance count and a digest over every instance's name,
+master, place and orientation, fill included, the count of each master, each
+fixed instance in full, and a digest for each region of ten rows by 100 um.
+``make check-base`` compares a build with the committed listings and names
+the masters, fixed instances and regions that differ. A metal-only change is
+then made on a rebuild that is shown to be the released base, not on a
+layout that merely comes from the same scripts.
+
+Metal-only change
+-----------------
+
+A metal-only change is an edit file under eco/ and one run of the ECO stage
+of each level that it touches (``make eco-quad``, ``make eco-top``, then
+``make gds-quad-eco gds-top-eco``). The edit file takes one edit a line:
+
+======================  ================================================
+line                    effect
+======================  ================================================
+``net NAME``            a new net
+``connect PIN NET``     a spare input onto a net, or a spare output whose
+                        net has no load onto a new net
+``tie PIN TIE``         a pin that a tie drives onto another tie's output
+                        (for example the other tie of a revision bit)
+======================  ================================================
+
+The stage runs on the level's final database, after fill. Before any edit
+it compares the rebuilt start with the committed listing and stops on a
+difference, and it records the thread count and the tool versions. It takes
+each used spare input off its tie, destroys and routes again incrementally
+the nets that the edits touch, and adds, removes, moves and resizes no cell,
+fill included. It reports the nets it routed again, which can include
+neighbours that the router moved, and how far each used spare lay from the
+net it joined. Its database goes to build/dpe_quad_eco or build/dpe_top_eco.
+
+The change is signed off with signoff/dpe_quad_eco.toml and
+signoff/dpe_top_eco.toml, the levels' configurations with the ECO's layout
+and a ``[frozen]`` section that keeps the base layers, pins, pin order and
+outline of the rebuilt start. A change of function also needs its RTL as a
+patch under eco/, so that the equivalence and RTL checks compare the ECO's
+netlist with the changed design. Read the clock figures again after the
+change (``make check-clocks`` with ``PHYS_QUAD`` and ``PHYS_TOP`` on the ECO
+folders), since a used spare flop loads a leaf with its pin and wire.
+
+Run record eco-02 gives one trial at each level, which is not released: a
+sticky flag from one spare flop and three spare gates, and at the top
+revision bits 0 and 1 swapped.
