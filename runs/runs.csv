@@ -28,3 +28,4 @@ signoff-06-quad,2026-12-23,2ae9123,gds,0.449,0.000,0.081,0,0,423581
 signoff-06-top,2026-12-23,2ae9123,gds,0.575,0.000,0.110,0,0,314149
 signoff-07-quad,2026-12-24,03c03c9,gds,0.436,0.000,0.070,0,0,412019
 signoff-07-top,2026-12-24,03c03c9,gds,0.257,0.000,0.052,0,0,316945
+quad-08,2026-12-24,8b02061,gds,0.367,0.000,0.097,0,0,415492
