@@ -15,18 +15,21 @@ missing or a session stops before it has written its record.
 Running the checks
 ------------------
 
-=====================  ==========================================  ====================================
-target                 reads                                       result
-=====================  ==========================================  ====================================
-``check-utilization``  placed databases of both levels             build/physchecks/utilization.txt
-``check-channels``     placed database of the top                  build/physchecks/channels.txt
-``check-clocks``       final netlists and parasitics of both       build/physchecks/clocks.txt
-                       levels, functional mode
-``check-flat-timing``  as above, functional and shift mode         build/physchecks/timing.txt
-``check-phys``         all four, each run even after one fails
-``check-phys-cases``   each check on its bad input                 build/physchecks/cases/
-``phys-snapshot``      copies of the files above                   build/physchecks/snapshot/
-=====================  ==========================================  ====================================
+=========================  ==========================================  ====================================
+target                     reads                                       result
+=========================  ==========================================  ====================================
+``check-utilization``      placed databases of both levels             build/physchecks/utilization.txt
+``check-channels``         placed database of the top                  build/physchecks/channels.txt
+``check-clocks``           final netlists and parasitics of both       build/physchecks/clocks.txt
+                           levels, functional mode
+``check-flat-timing``      as above, functional and shift mode         build/physchecks/timing.txt
+``check-spares``           placed and final databases of both levels   build/physchecks/spares.txt
+``check-spares-placed``    the partition after global placement and    build/physchecks/spares_placed.txt
+                           the top after detailed placement (CI)
+``check-phys``             all five, each run even after one fails
+``check-phys-cases``       each check on its bad input                 build/physchecks/cases/
+``phys-snapshot``          copies of the files above                   build/physchecks/snapshot/
+=========================  ==========================================  ====================================
 
 The command lines are in the make include tools/phys.mk, and the scripts in
 checks/phys/. Every session uses 4 threads (``PHYS_THREADS``). You can point
@@ -50,6 +53,16 @@ low clk_core pulse at any clock pin and behind a clock gate, the worst
 minimum pulse width check, and the paths that a falling clk_core edge
 launches or captures. These three are readings and judge nothing, but each
 fails when a pin set matches nothing or a pin has no arrival.
+
+Spare cells
+-----------
+
+``check-spares`` holds the spare clusters of both levels to the rules of the
+spare cells description: the cluster count, the 19 cells of each cluster by
+master, fixed places, ``dont_touch`` on all but the flops, tied inputs, open
+outputs, each spare flop on its domain's clock and reset, ``scan_en`` and a
+chain, and two spare flops of the same domain within 150 um of every
+register. It prints the spares' counts by master as figures.
 
 Utilization
 -----------
@@ -146,6 +159,8 @@ phys_clock_late_leaf.tcl            ``check-clocks``        clk_core skew, one l
                                                             u_quad3 given a 1 ns delay
 phys_timing_slow_boundary.tcl       ``check-flat-timing``   setup into u_quad1, the first cell
                                                             on its worst input path given 10 ns
+phys_spare_buffer_removed.tcl       ``check-spares``        the cluster count by master, one
+                                                            spare buffer removed at each level
 ==================================  ======================  ==================================
 
 Last results
