@@ -40,16 +40,16 @@ uses is already balanced and scanned. Every other input is tied and every
 output is open. The cluster has four ties because the library allows a
 fanout of eight and the cluster has 26 tied inputs.
 
-=========  ===========================================  ========  ======
-level      clock domain of the clusters                 clusters  cells
-=========  ===========================================  ========  ======
-dpe_quad   clk_core (``u_spare00`` to ``u_spare19``)    20        380
-dpe_quad   clk_tdc, FIFO write side (``u_fifo.u_spare_write0`` to ``5``)  6   114
-dpe_top    clk_core (``u_spare00`` to ``u_spare25``)    26        494
-dpe_top    clk_ro (``u_spare28`` to ``u_spare35``)      8         152
-dpe_top    clk_tdc (``u_spare36`` to ``u_spare38``)     3         57
-dpe_top    pclk (``u_spare26``, ``u_spare27``)          2         38
-=========  ===========================================  ========  ======
+=========  ===============================================  ========  =====
+level      clock domain and clusters                        clusters  cells
+=========  ===============================================  ========  =====
+dpe_quad   clk_core, ``u_spare00`` to ``u_spare19``         20        380
+dpe_quad   clk_tdc, ``u_fifo.u_spare_write0`` to ``5``      6         114
+dpe_top    clk_core, ``u_spare00`` to ``u_spare25``         26        494
+dpe_top    pclk, ``u_spare26`` and ``u_spare27``            2         38
+dpe_top    clk_ro, ``u_spare28`` to ``u_spare35``           8         152
+dpe_top    clk_tdc, ``u_spare36`` to ``u_spare38``          3         57
+=========  ===============================================  ========  =====
 
 A partition holds 494 spare cells and the top 741. The README counts them
 apart from the logic cells.
