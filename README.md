@@ -111,7 +111,8 @@ The project needs the sign-off command `signoff` and the four tools named in
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs. It runs the sign-off's lock, design, bench, coverage, mutants and
 faults checks of both levels, the partition and top flows through placement with their
-constraint, macro, supply, scan and floorplan checks, the equivalence check of
+constraint, macro, supply, scan, floorplan and spare cell checks, the revision
+field's checks on the synthesized and placed top, the equivalence check of
 the placed partition netlist, and the sign-off's early constraint runs.
 
 | target | what it does |
@@ -119,7 +120,9 @@ the placed partition netlist, and the sign-off's early constraint runs.
 | `make ci` | the continuous-integration checks above |
 | `make views` | both levels to GDS and every hand-off view under build/views/ |
 | `make signoff` | `make views`, the sign-off of the partition and of the top, the top's views again from the sign-off's extraction, and every own check, among them the proofs that both final netlists equal the RTL; `SIGNOFF_ARGS=--record` or `--release` go to the sign-off runs |
-| `make check-...` | own checks: `xprop`, `stop-restart`, `stop-restart-gates`, `scan-shift`, `utilization`, `channels`, `clocks`, `flat-timing`, `liberty`, `antenna-strict`, `clock-gates`, `pins`, `mutant-proof`, `equiv-quad`, `equiv-top`; the runs that must fail on a bad input are the `-case` and `-cases` targets, `check-phys-cases` and `check-sim-cases` |
+| `make check-...` | own checks: `xprop`, `stop-restart`, `stop-restart-gates`, `scan-shift`, `utilization`, `channels`, `clocks`, `flat-timing`, `liberty`, `antenna-strict`, `clock-gates`, `pins`, `mutant-proof`, `spares`, `revision-final`, `equiv-quad`, `equiv-top`; the runs that must fail on a bad input are the `-case` and `-cases` targets, `check-phys-cases` and `check-sim-cases` |
+| `make base RELEASE=1.6`, `make check-base` | the base-layer listings of both levels into signoff/release/, and a build compared with the committed ones (spare cells description) |
+| `make eco-quad`, `make eco-top` | the metal-only ECO stage on each level's final database with the edits of `ECO_QUAD_EDITS` and `ECO_TOP_EDITS` (the trial's by default, run record eco-02), into build/dpe_quad_eco and build/dpe_top_eco; `make eco-quad-case` shows it stopping on a moved cell |
 | `make scan-chains` | the scan chain description doc/scan_chains.rst, from the routed netlists |
 | `make report-paths` | the worst setup paths into chosen endpoints, in the partition alone and flat, with the clock paths expanded (run record grade-01) |
 | `make report-arrivals`, `make report-pulses` | readings, not checks: the clock arrivals at chosen pin sets in the partition alone (the timestamp FIFO's entries and write pointer by default), and the narrowest clk_core phases and falling-edge paths, flat (run record signoff-07) |
@@ -143,6 +146,7 @@ Documents: the specification [doc/spec.rst](doc/spec.rst), ports and registers
 [doc/scan_chains.rst](doc/scan_chains.rst), the stop-and-restart deliverable
 [doc/stop_restart.rst](doc/stop_restart.rst), the design review
 [doc/design_review.rst](doc/design_review.rst), the physical checks
-[doc/physical_checks.rst](doc/physical_checks.rst) and the release notes
+[doc/physical_checks.rst](doc/physical_checks.rst), spare cells and metal-only
+changes [doc/spare_cells.rst](doc/spare_cells.rst) and the release notes
 [doc/release_notes.rst](doc/release_notes.rst). Pictures of each level placed
 and routed are in doc/img/, and the run records in runs/.
