@@ -89,24 +89,26 @@ jitter. At 117.5 MHz the same figures hold with 1.1 ns more period. The other
 clocks keep their periods at both grades.
 
 The SDC gives clk_core a 50% duty cycle. The high phase at the port must
-last between 48.1% and 52.9% of the period:
+last between 46.4% and 54.3% of the period:
 
 - While a gate passes edges, each high and each low phase of its output must
   last at least 45% of the period (specification, section "Clock and reset
   controller"). At the slow corner the trees narrow the high phase by up to
-  0.228 ns (3.1% of the period, at a depth writer field behind its gate) and
-  the low phase by up to 0.151 ns (2.0%, at a partition's SRAM clock pin) on
-  the way to a flop or SRAM, which sets both bounds.
+  0.100 ns (1.3% of the period, at a partition's EM register behind its gate)
+  and the low phase by up to 0.052 ns (0.7%, at an overflow counter
+  synchronizer) on the way to a flop or SRAM, which sets both bounds.
 - No clk_core path in the block is timed on a half cycle. No path is
   captured on a falling edge, and the only two launched on one start at a
   lockup latch and end at a pclk flop's scan input under the crossing bound,
   which does not depend on the duty cycle.
 - The minimum pulse width checks of every clk_core pin pass with at least
-  3.12 ns of slack at 50%, far more than the range above uses.
+  3.24 ns of slack at 50%, far more than the range above uses.
 
 The figures come from ``make report-pulses`` (flat, routed netlists with
-corner parasitics) in run record signoff-07. The fast corner narrows both
-phases less.
+corner parasitics) in run record signoff-08. The fast corner narrows both
+phases less. Release 1.5 narrowed the high phase by 0.228 ns, mostly in
+``sg13g2_buf_4`` cells of the top's tree, whose output rises slower than it
+falls, so the top's tree no longer uses that cell.
 
 The four functional clocks are asynchronous to each other. The block has no
 PLL or divider, and each clock port drives its own tree through a test
@@ -117,23 +119,30 @@ with parasitics, functional mode).
 ========  ============  ===========  ===========  ===========  ===========  ===========
 clock     corner        top flops    u_quad0      u_quad1      u_quad2      u_quad3
 ========  ============  ===========  ===========  ===========  ===========  ===========
-clk_core  slow          4.39-4.64    4.28-4.46    4.23-4.41    4.21-4.39    4.21-4.39
-clk_core  fast          1.79-1.87    1.78-1.86    1.75-1.83    1.74-1.83    1.76-1.85
-clk_tdc   slow          3.15-3.22    3.13-3.18    3.09-3.15    3.12-3.17    3.15-3.21
-clk_tdc   fast          1.29-1.33    1.29-1.32    1.28-1.31    1.28-1.32    1.31-1.34
-clk_ro    slow          3.13-3.22    (none)       (none)       (none)       (none)
-clk_ro    fast          1.29-1.33    (none)       (none)       (none)       (none)
+clk_core  slow          2.95-3.10    2.89-3.03    2.84-2.99    2.81-2.96    2.78-2.92
+clk_core  fast          1.19-1.26    1.18-1.23    1.15-1.21    1.16-1.21    1.16-1.22
+clk_tdc   slow          2.59-2.74    2.42-2.49    2.50-2.57    2.51-2.59    2.40-2.47
+clk_tdc   fast          1.07-1.14    0.98-1.03    1.03-1.07    1.02-1.06    1.00-1.04
+clk_ro    slow          2.46-2.55    (none)       (none)       (none)       (none)
+clk_ro    fast          1.01-1.05    (none)       (none)       (none)       (none)
 ========  ============  ===========  ===========  ===========  ===========  ===========
 
 All values are in ns, read with each level's parasitics scaled to the
-corner. Skew over every flop of a clock is 0.437 ns (clk_core), 0.127 ns
+corner. Skew over every flop of a clock is 0.319 ns (clk_core), 0.343 ns
 (clk_tdc) and 0.091 ns (clk_ro) at the slow corner, against 0.6 ns. The SRAM
-clock pins arrive earlier than the flops (clk_core 3.61 to 4.29 ns inside the
+clock pins arrive earlier than the flops (clk_core 2.27 to 2.97 ns inside the
 partitions at the slow corner), which the timing of the SRAM paths includes.
+The top's depth SRAMs take their write clocks from ahead of the depth
+writer's field gate, 2.27 ns against the fields' registers behind it, so
+their hold time is met by the clock path and not by delay cells on their
+inputs.
+
+Spare flops (spare cells description) are ordinary sinks of these trees and
+are counted in the figures.
 
 Most flops sit behind a register clock gate (``sg13g2_slgcp_1``): 3,026 of a
-partition's 3,162 behind 515 gates, the timestamp FIFO's 768 entry flops among
-them, and 1,617 of the top's own 2,788 behind 12 gates
+partition's 3,214 behind 515 gates, the timestamp FIFO's 768 entry flops among
+them, and 1,617 of the top's own 2,866 behind 12 gates
 (``flow/common/gated_groups.py`` on the final netlists). The gates are part of the trees above, and the figures are taken through
 them. Every gate's test enable is ``scan_en``, so in shift mode each gate is
 open and the chains shift as in release 1.1. No clk_ro register is gated.
@@ -141,8 +150,8 @@ open and the chains shift as in release 1.1. No clk_ro register is gated.
 The port budgets below count from the mean clock arrival at the port
 registers. If your clock tree balances the block's clock ports against your
 own registers, balance against these mean arrivals (the sign-off's clock
-arrival figures): clk_core 4.28 ns, clk_tdc 3.02 ns, clk_ro 3.06 ns and pclk
-3.85 ns at the slow corner, and 1.79, 1.26, 1.31 and 1.65 ns at the fast
+arrival figures): clk_core 2.90 ns, clk_tdc 2.50 ns, clk_ro 2.40 ns and pclk
+2.35 ns at the slow corner, and 1.23, 1.07, 1.02 and 1.01 ns at the fast
 corner.
 
 Port budgets
@@ -215,8 +224,8 @@ supply pins (run record ir-01).
 ====  =========  =======  ======  ===========
 rail  partition  top      sum     limit
 ====  =========  =======  ======  ===========
-VDD   0.044%     0.103%   0.147%  1.5% each
-VSS   0.044%     0.094%   0.138%  1.5% each
+VDD   0.041%     0.136%   0.177%  1.5% each
+VSS   0.049%     0.091%   0.139%  1.5% each
 ====  =========  =======  ======  ===========
 
 The chip grid's own drop up to the TopMetal2 pins is yours to add.
@@ -226,13 +235,15 @@ Power
 
 The workload power comes from the testbench's activity on the final netlists
 at the typical corner (the sign-off's power check). At 135 MHz the top draws
-44.30 mW, of which 7.92 mW is each partition (release 1.4: 57.41 and 10.64
-mW). Inside the partition the clock tree draws 4.23 mW, the flops 1.41 mW,
-the clock gates 1.22 mW, the logic 0.30 mW and the SRAMs 0.75 mW; the top's
-own cells draw 12.63 mW (run record power-02). The gates close while their
-registers hold, so the figure follows the photon rate more closely than
-before. The workload is the testbench's photon rate, so scale the figure with
-your own rate.
+42.48 mW, of which 7.24 mW is each partition (release 1.5: 44.30 and 7.92
+mW). Inside the partition the clock tree draws 3.28 mW (clk_core 2.96,
+clk_tdc 0.32), the flops 1.69 mW, the clock gates 1.22 mW, the logic
+0.29 mW and the SRAMs 0.75 mW; the top's own cells draw 13.53 mW (run record
+signoff-08). The spare flops take their clock at every edge, which costs
+about 0.31 mW at a partition's spare flops alone. The gates close while
+their registers hold, so the figure follows the photon rate more closely
+than the clock rate. The workload is the testbench's photon rate, so scale
+the figure with your own rate.
 
 Fill and antennas
 -----------------
