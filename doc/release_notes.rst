@@ -1,6 +1,77 @@
 Release notes
 =============
 
+Release 1.6
+-----------
+
+Release 1.6 makes the block ready for a change in metal alone and recovers
+the clock-tree figures that release 1.5 lost, on release 1.5's function, 135
+MHz grade, outline, pins and testbench. It builds from the commit named in
+the README, and its figures come from run record signoff-08: a clean
+checkout, both levels laid out from an empty build folder, the sign-off of
+the partition and of the top in the record and the release run, and every
+own check of ``make signoff``.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+- Both levels carry spare cells: clusters of 19 kit cells (two scan flops,
+  eight gates, two inverters, a buffer, a delay cell, a diode and four ties),
+  26 in each partition and 39 at the top, placed among their clock domain's
+  registers after the first global placement and fixed there. Every register
+  has two spare flops of its domain within 150 um. The spare flops are
+  clocked, reset and scanned like their neighbours, so a flop that a later
+  change uses is already balanced and on a chain. A partition holds 494 spare
+  cells and the top 741 (spare cells description).
+- ID[7:0] comes from eight tie pairs at the register file, one tie of each
+  wired into a kept gate, so metal alone can set it. It still reads 0x01, and
+  the ID register 0x4450_4501.
+- Each release from this one commits a listing of each level's base layers
+  (signoff/release/dpe_quad_base_1.6.txt, dpe_top_base_1.6.txt), and a
+  metal-only ECO stage of each level compares the rebuilt start with it
+  before any edit. One trial of the stage at each level is recorded in run
+  record eco-02 and is not part of the release.
+- The partition's clock tree asks for stages of up to 600 um and keeps
+  ``sg13g2_buf_16`` to its root. Release 1.5's tree had been padded to 14 to
+  19 stages of 151 um, mostly ``buf_8`` in the trunk that runs at the full
+  clock rate (run record quad-08).
+- The top's tree no longer uses ``sg13g2_buf_4``, whose slower rising edge
+  narrowed the clk_core high phase by 0.21 ns, takes the placement's buffers
+  off the SRAM clock pins, and drives the depth SRAMs' write clocks from
+  ahead of the depth writer's field gate, so their hold is met by the clock
+  path (run record top-12).
+- The top's ECO stage keeps the reset trees out of its repairs. Its crosstalk
+  repair had strung repeaters along them, and the recovery paths to the far
+  depth writer fields failed at sign-off.
+- The function, the testbench, the reference model and the locked limits are
+  release 1.5's. The RTL adds the spare clusters and the revision field.
+
+Figures of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ============  ============
+figure                                         release 1.5   release 1.6
+=============================================  ============  ============
+workload power, partition                      7.92 mW       7.24 mW
+workload power, top with partitions            44.30 mW      42.48 mW
+partition clk_core tree power                  3.80 mW       2.96 mW
+partition setup and hold slack                 +0.358 ns,    +0.365 ns,
+                                               +0.076 ns     +0.076 ns
+top setup and hold slack                       +0.072 ns,    +1.006 ns,
+                                               +0.026 ns     +0.081 ns
+flat setup and hold slack                      +0.167 ns,    +0.300 ns,
+                                               +0.028 ns     +0.063 ns
+hold into the depth SRAMs, fast                +0.026 ns     +0.122 ns
+clk_core skew over every level, slow           0.437 ns      0.319 ns
+clk_tdc skew over every level, slow            0.127 ns      0.343 ns
+clk_core insertion, slow                       4.643 ns      3.096 ns
+clk_tdc insertion, slow                        3.220 ns      2.741 ns
+clk_tdc flops behind the partition pin, slow   1.37-1.42 ns  1.22-1.27 ns
+clk_core duty range at the port                48.1-52.9%    46.4-54.3%
+static IR drop, both levels, VDD               0.147%        0.177%
+spare cells, partition and top                 none          494, 741
+=============================================  ============  ============
+
 Release 1.5
 -----------
 
