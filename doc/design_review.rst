@@ -876,7 +876,7 @@ levels' base layers, adds the metal-only ECO stage and a committed base-layer
 listing of each level, and recovers the clock-tree figures that release 1.5
 lost, on release 1.5's function, grade, outline, pins and testbench (spare
 cells and metal-only changes). The plan's review gave 1.6-T1 to 1.6-T6. The
-work gave 1.6-W1 onwards.
+work gave 1.6-W1 to 1.6-W6.
 
 .. list-table::
    :header-rows: 1
@@ -976,3 +976,37 @@ work gave 1.6-W1 onwards.
        keep the buffering that placement and global routing gave them. The
        crosstalk estimate on them stays a warning, as in release 1.5.
      - the sign-off's slack check (recovery) at the top (signoff-08)
+   * - 1.6-W4
+     - The partition's clk_core tree drew 3.80 mW in release 1.5 against
+       2.67 mW in release 1.4 with the same RTL below the gates: the tree
+       stage asked for 100 um between tree cells, the builder took 151 um and
+       balanced every branch to the latest by padding, so paths grew to 14 to
+       19 stages, mostly ``buf_8`` in the trunk that runs at the full clock
+       rate.
+     - serious
+     - Stages of up to 600 um and no ``buf_16`` below the root cells: 4 to 7
+       stages, clk_core tree 2.96 mW with the spares (2.49 mW without).
+     - run record quad-08, the sign-off's power check (signoff-08)
+   * - 1.6-W5
+     - The top's tree narrowed the clk_core high phase by 0.228 ns (3.1%), and
+       the depth SRAMs' clock pins lay 0.158 ns after the field registers that
+       write them, so their hold (+0.026 ns) rested on 645 hold cells.
+     - serious
+     - The top's tree uses no ``sg13g2_buf_4``, whose rising edge is the
+       slower, and the SRAM write clocks are driven from ahead of the field
+       gate: high phase narrowed by 0.100 ns at most, duty range 46.4% to
+       54.3%, depth SRAM hold +0.122 ns.
+     - run record top-12, ``make report-pulses``, ``make report-sram-hold``
+       (signoff-08)
+   * - 1.6-W6
+     - Spare flops of clk_tdc spread over the partition's write side to meet
+       the reach rule, and the tree builder balances every clk_tdc sink to
+       the latest, so the trunk to the FIFO's entry gates grows and the
+       entries lie 1.22 to 1.27 ns behind the pin against 0.93 to 0.97 ns
+       without spares.
+     - minor
+     - None in this release: the figure is better than release 1.5's 1.37 to
+       1.42 ns, clk_tdc skew stays at 0.343 ns against the goal of 0.50 ns,
+       and the FIFO's read side keeps its margin. Listed in the README's open
+       items.
+     - ``make report-arrivals``, ``make check-clocks`` (signoff-08)

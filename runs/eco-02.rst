@@ -225,6 +225,37 @@ level's final names, so the flat check reads them as it reads the levels.
 ``checks/revision.py build/dpe_top_eco/final.v --expect 0x02`` passes, each
 wired tie on one pin of ``u_regs.u_revision``.
 
+On the release 1.6 layout
+-------------------------
+
+The same edit files were run again on the layouts of release 1.6, built
+from commit ``94c1b37`` with the partition's and the top's new clock trees,
+against listings written from that build (build/base-int, which the
+committed release listings equal). Both stages ran at 4 threads.
+
+=====================================  ===============  ===============
+figure                                 partition        top
+=====================================  ===============  ===============
+base layers before and after           equal            equal
+router violations                      0                0
+nets routed again by the stage         8                10
+nets rerouted, sign-off count          8                14
+cells added, removed, resized, moved   0, 0, 0, 0       0, 0, 0, 0
+sign-off frozen, routing, antenna,     pass (11 items)  pass (11 items)
+timing groups
+sign-off setup, hold after the ECO     +0.365, +0.076   +1.006, +0.081
+=====================================  ===============  ===============
+
+The longest rerouted net at the top is ``u_perf.pop[0]``, 546.8 um before
+and 882.6 um after, since its new load, the spare NAND of ``u_spare01``,
+lies away from its old route. The router rewired two neighbours at the top
+(``_00325_`` and ``_00898_``). ``make check-clocks`` on the ECO folders gave
+the figures of the unedited layouts (clk_core skew 0.319 ns and clk_tdc
+0.343 ns at the slow corner, insertion 3.096 and 2.741 ns), and the hold into
+the depth SRAMs at the fast corner stayed +0.122 ns (``u_readout.beat[6]``
+into ``u_depth3`` ``B_ADDR[5]``), both modes, from the sign-off's slack list
+of the top's ECO.
+
 What went wrong on the way
 --------------------------
 
