@@ -151,17 +151,17 @@ it. An entry is read no earlier than two clk_core edges and one register
 after its pointer changes, so the margin is one clk_core period less the
 difference between the entry's and the pointer's clk_tdc arrival. The table
 gives that difference from ``make report-arrivals`` on the partition layout
-of run record power-02 (partition alone, from its clk_tdc pin).
+of run record signoff-08 (partition alone, from its clk_tdc pin).
 
 ======  =======================  ======================  ==============
 corner  entry clock pins (768)   Gray pointer (6)        latest entry
                                                          after pointer
 ======  =======================  ======================  ==============
-slow    1.372 to 1.421 ns        1.387 to 1.389 ns       0.034 ns
-fast    0.582 to 0.596 ns        0.572 to 0.573 ns       0.024 ns
+slow    1.219 to 1.266 ns        1.195 to 1.198 ns       0.071 ns
+fast    0.490 to 0.507 ns        0.466 to 0.469 ns       0.041 ns
 ======  =======================  ======================  ==============
 
-The margin is therefore at least 7.37 ns at 135 MHz.
+The margin is therefore at least 7.33 ns at 135 MHz.
 
 Clock structure
 ---------------

@@ -11,24 +11,28 @@ reference block.
 
 ![dpe_top placed: four partitions, the depth SRAMs in the spine, the notch at the north-east](doc/img/dpe_top_small.png)
 
-**Release 1.5 is declared, and the design is signed off at 135 MHz.** It
-recovers power and clock margin on release 1.4's function, grade, outline,
-pins and testbench: the partition's timestamp FIFO and the top's depth writer
-fields load behind clock gates, which takes a partition from 10.64 to 7.92 mW
-and the top with its partitions from 57.41 to 44.30 mW, and clk_core skew
-over both levels falls from 0.588 to 0.437 ns. The partition and the top each
-give SIGNOFF PASS against the 135 MHz limits, in the record and in the
-release run, from a build of a clean checkout of commit `03c03c9` (run record
-[signoff-07](runs/signoff-07.rst)), and every own check of `make signoff`
-passes. Release 1.5 builds from commit `4be9925`, which holds the figures
-that this run recorded in runs/signoff.csv and the pictures of its layouts;
-it differs from `03c03c9` only in documents and run records, and a second
-clean checkout of it gave SIGNOFF PASS at both levels in the release run,
-with every own check passing and the same figures. Run record [power-02](runs/power-02.rst) gives the gated RTL's go or
-no-go runs and the power split before and after. The release notes give what
-changed and why.
+**Release 1.6 is declared, and the design is signed off at 135 MHz.** It
+makes the block ready for a change in metal alone, on release 1.5's
+function, grade, outline, pins and testbench: both levels carry spare cells
+(494 in each partition and 741 at the top, counted apart from the logic
+cells below), ID[7:0] comes from tie pairs that metal alone can rewire, each
+level's base layers are listed in signoff/release/, and a metal-only ECO
+stage compares a rebuilt start with that listing before any edit (spare
+cells description, run record [eco-02](runs/eco-02.rst)). It also recovers
+the clock-tree figures that release 1.5 lost: the partition's clk_core tree
+draws 2.96 mW against 3.80, clk_core insertion falls from 4.64 to 3.10 ns,
+and the top's thinnest margins rise from +0.072 and +0.026 ns to +1.006 and
++0.081 ns. The partition and the top each give SIGNOFF PASS against the 135
+MHz limits, in the record and in the release run, from a build of a clean
+checkout of commit `94c1b37` (run record [signoff-08](runs/signoff-08.rst)),
+and every own check of `make signoff` passes. Release 1.6 builds from the
+commit that holds the figures this run recorded in runs/signoff.csv, the
+base-layer listings and the pictures of its layouts; it differs from
+`94c1b37` only in documents, run records and those generated files. The
+release notes give what changed and why.
 
-Release 1.4 builds from commit `23883b4` (run record
+Release 1.5 builds from commit `4be9925` (run record
+[signoff-07](runs/signoff-07.rst)), and release 1.4 from commit `23883b4` (run record
 [signoff-06](runs/signoff-06.rst)). Earlier releases were signed off at 117.5 MHz against the limits of their
 time, as their run records show, and a checkout of one of them fails the lock
 check against the present limits. Release 1.3 builds from commit `a8d32ae`
@@ -40,51 +44,60 @@ check against the present limits. Release 1.3 builds from commit `a8d32ae`
 
 ## Targets and results
 
-Figures come from run record signoff-07, the clean-checkout sign-off of
-release 1.5 at 135 MHz, unless the source says otherwise.
+Figures come from run record signoff-08, the clean-checkout sign-off of
+release 1.6 at 135 MHz, unless the source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | clk_core period, setup uncertainty | 7.4074 ns, 0.2222 ns (135 MHz, 3%) | signed off at both | sign-off of each level |
-| setup, slow corner, 5% OCV, partition | 0 ns | +0.358 ns (release 1.4: +0.289) | sign-off of `dpe_quad` |
+| setup, slow corner, 5% OCV, partition | 0 ns | +0.365 ns (release 1.5: +0.358) | sign-off of `dpe_quad` |
 | hold, slow and fast, partition | 0 ns | +0.076 ns | sign-off of `dpe_quad` |
-| setup and hold, top (partition by its Liberty views) | 0 ns | setup +0.072 ns, hold +0.026 ns, every mode and corner (release 1.4: +0.414, +0.110) | sign-off of `dpe_top` |
-| flat setup, slow, across the hierarchy | 0 ns | +0.167 ns | `make check-flat-timing` (corner parasitics) |
-| flat hold, fast, across the hierarchy | 0 ns | +0.028 ns func and shift | `make check-flat-timing` |
+| setup and hold, top (partition by its Liberty views) | 0 ns | setup +1.006 ns, hold +0.081 ns, every mode and corner (release 1.5: +0.072, +0.026) | sign-off of `dpe_top` |
+| margins, the project's goals for release 1.6 | setup +0.15 ns, hold +0.05 ns at each level and flat | lowest setup +0.300 ns (flat), lowest hold +0.063 ns (flat, shift, fast) | sign-off of each level, `make check-flat-timing` |
+| hold into the depth SRAMs, fast corner, by the clock tree (the project's goal) | +0.05 ns | +0.122 ns (release 1.5: +0.026), the write clocks taken from ahead of the field gate | sign-off of `dpe_top`, `make report-sram-hold` |
+| flat setup, slow, across the hierarchy | 0 ns | +0.300 ns | `make check-flat-timing` (corner parasitics) |
+| flat hold, fast, across the hierarchy | 0 ns | +0.083 ns func, +0.063 ns shift | `make check-flat-timing` |
 | recovery and removal, both corners | 0 ns | met | sign-off slack check, every level |
-| clk_core insertion to any flop or SRAM pin | 5.1 ns | 4.643 ns (slow) | `make check-clocks` |
-| clk_tdc insertion | 4.6 ns | 3.220 ns (slow; release 1.4: 2.803) | `make check-clocks` |
-| clk_ro insertion from its port | 3.5 ns | 3.220 ns (slow) | `make check-clocks` |
-| skew within each domain, all four partitions | 0.6 ns | clk_core 0.437, clk_tdc 0.127, clk_ro 0.091 ns (slow) | `make check-clocks` |
-| clk_core skew, the project's goal for release 1.5 | 0.55 ns | 0.437 ns (release 1.4: 0.588) | `make check-clocks` |
+| clk_core insertion to any flop or SRAM pin | 5.1 ns | 3.096 ns (slow; release 1.5: 4.643) | `make check-clocks` |
+| clk_tdc insertion | 4.6 ns | 2.741 ns (slow; release 1.5: 3.220) | `make check-clocks` |
+| clk_ro insertion from its port | 3.5 ns | 2.551 ns (slow) | `make check-clocks` |
+| skew within each domain, all four partitions | 0.6 ns | clk_core 0.319, clk_tdc 0.343, clk_ro 0.091 ns (slow) | `make check-clocks` |
+| clk_core and clk_tdc skew, the project's goals | 0.55 ns and 0.50 ns | 0.319 and 0.343 ns (release 1.5: 0.437 and 0.127) | `make check-clocks` |
 | throughput, distinct pixels | 2 cycles an event | 2.000 | bench run `workload` |
 | pop to write latency | 14 cycles | 14 in every run | bench, all runs |
 | stop, request to stopped | 8 core cycles | 7 (clk_ro; 1 for a partition, 3 for clk_tdc); 6 at 117.5 MHz | exact figure of `make check-stop-restart` (RTL and netlists), equal to every `CLK_LAT` read |
 | restart to first accepted event | 10 core cycles | 9 (clk_ro and partitions, 5 for clk_tdc); 9 at 117.5 MHz | as above |
 | busy stop (work at hand plus 8 cycles) | bound | within its bound in every case; bench `busy_stop_cycles` 1026 | `make check-stop-restart`, bench |
-| narrowest gated pulse, every stop gate | 45% | 50% in simulation; after the trees, with clk_core at 50%, 46.9% high and 48.0% low (slow), so clk_core's high phase must last 48.1% to 52.9% (integration notes, "Clocks") | `make check-stop-restart` (RTL and netlists), `make report-pulses` |
+| narrowest gated pulse, every stop gate | 45% | 50% in simulation; after the trees, with clk_core at 50%, 48.7% high and 49.3% low (slow), so clk_core's high phase must last 46.4% to 54.3% (integration notes, "Clocks"; release 1.5: 48.1% to 52.9%) | `make check-stop-restart` (RTL and netlists), `make report-pulses` |
 | events lost or duplicated | none | none | bench, `make check-stop-restart` |
-| starting utilization | 52% | partition 51.8% and top 53.2% after global placement | `make check-utilization` |
+| starting utilization | 52% | partition 52.4% and top 53.9% after global placement, spares included | `make check-utilization` |
 | plain channels between partitions | 30 um | 26.46 and 29.76 um | `make check-channels` |
 | outline, pins and pin order of release 1.1 | unchanged | unchanged at both levels | `make check-pins` |
-| static IR drop per rail, both levels added | 3% | 0.147% (partition 0.044%, top 0.103%, worst rail of each) | sign-off of each level |
+| static IR drop per rail, both levels added | 3% | 0.177% (partition 0.049%, top 0.136%, worst rail of each) | sign-off of each level |
 | die area, outline of the specification | 1,447,600 um2 partition, 10,022,200 um2 top | 1,447,563 and 10,022,150 um2 | sign-off goals |
 | DRC, LVS, antennas | clean | clean at every level; the strict antenna deck on the merged top: no marker | sign-off, `make check-antenna-strict` |
-| top's Liberty views against its sign-off timing | 20 ps or 0.5% | every arc within it, worst 14.5 ps (`apb_penable` hold, slow) | `make check-liberty` |
+| top's Liberty views against its sign-off timing | 20 ps or 0.5% | every arc within it, worst 9.7 ps (`apb_prdata[28]` output, slow) | `make check-liberty` |
 | final netlists equal to the RTL | proved | partition: routed netlist against synthesized and synthesized against RTL, and the top: EQUIVALENT, each in seconds | `check-equiv-quad`, `check-equiv-top` in `make signoff` |
 | clock gates open in shift | every gate | 515 partition gates and 18 top gates (6 stop, 12 register) take `scan_en`, none behind clk_ro but its stop gate | `make check-clock-gates` |
-| workload power, partition | 8.0 mW at 135 MHz (the project's goal for release 1.5) | 7.92 mW (release 1.4: 10.64) | sign-off power check, typical corner |
-| workload power, top with four partitions | 47.0 mW at 135 MHz (the project's goal for release 1.5) | 44.30 mW (release 1.4: 57.41) | sign-off power check, typical corner |
+| workload power, partition | 8.0 mW at 135 MHz (the project's goal) | 7.24 mW (release 1.5: 7.92), clk_core tree 2.96 mW (3.80) | sign-off power check, typical corner |
+| workload power, top with four partitions | 47.0 mW at 135 MHz (the project's goal) | 42.48 mW (release 1.5: 44.30) | sign-off power check, typical corner |
+| spare cells, two spare flops within 150 um of every register | every register | 26 clusters a partition, 39 at the top; farthest register 137 um from its second nearest spare flop | `make check-spares`, CI `check-spares-placed` |
+| revision field, ID[7:0] from tie pairs | one wired tie on one kept pin a bit | 8 pairs read 0x01 in the synthesized, placed and final top | `make check-revision`, `-placed`, `-final`, `-case` |
+| metal-only ECO on the released base | base layers unchanged | trial at each level: 0 cells added, removed, resized or moved, frozen item passes | `make eco-quad eco-top`, run record eco-02 |
 | mutants caught by the testbench | 26 of 30, 14 of 20 in control | partition 28 and 18, top 28 and 19 | sign-off mutants check |
 | top mutant 28 changes no output | proved | EQUIVALENT, and NOT-EQUIVALENT with bit 9 | `make check-mutant-proof`, `-case` |
 | planted testbench faults | each caught | 5 of 5 (partition 3, top 2) | sign-off faults check, also in CI |
 | line and branch coverage | 90% | partition 100% and 97.6%, top 99.5% and 94.4% | sign-off coverage check |
 
-Cells: the sign-off counts 88,382 logic cells over both levels (19,455 a
-partition and 10,562 at the top, buffers and ties aside, figure
+Cells: the sign-off counts 89,585 logic cells over both levels (19,654 a
+partition and 10,969 at the top, buffers and ties aside, figure
 `all_levels_cells`), against the plan's estimate of about 73,000 with two
-modes. Synthesis gives 19,957 cells a partition and 11,190 at the top with
-buffers and ties. Only `NUM_MODES` = 1 is built and verified.
+modes. Synthesis gives 20,411 cells a partition and 11,878 at the top with
+buffers and ties. These counts include the spare cells, which are counted
+apart here: 494 a partition (26 clusters of 19) and 741 at the top (39
+clusters), 2,717 over the block. Without the spares a partition has
+19,917 synthesized cells and the top 11,137. Only `NUM_MODES` = 1 is built
+and verified.
 
 ## Open items
 
@@ -96,9 +109,13 @@ buffers and ties. Only `NUM_MODES` = 1 is built and verified.
 | offset tables across a core reset | the interface description now says that a core reset keeps them; no test reads an offset table after a core reset without loading it again, so the rule stands untested until the testbench, held for this release, is next changed. Partition mutant 8 (7 in release 1.4's draw) changes only a table write that the reset cuts, which the rule leaves free, so it stays unseen |
 | `CLK_LAT` in the testbench | exact where a port shows the event; elsewhere within a window derived from the specification and the run's schedule, 0 to 3 cycles wide, except a partition's busy stop, whose end no port shows (up to 18 cycles, set by the `STATUS` reads); the stop-and-restart simulation checks every field exactly (document "Testbench", section "Gate latencies"). The clk_tdc restart window was never seen to fail on a bad input, because its probe timestamp opens the gate by itself (run record bench-02) |
 | gate enables stuck at 1 | no capture patterns test the gate enables: at the top a gate that never closes changes only power, in the partition its registers load every cycle, and no test looks for either. The timestamp FIFO's entry gates are the entries' only load enable, so an entry gate stuck open fails all 12 bench runs, but an entry enable whose write term alone is stuck at 1 passes every run, a listed miss (design review 1.5-Q2, run record power-02): a test that fills the FIFO while the partition is stopped and compares each popped entry would catch it, and waits for the next change of the testbench |
-| ungated registers | by design the FIFO's write pointer, flags and synchronizers (design review 1.5-Q1); the largest other groups are the top's readout entries (99 bits, clk_ro), `u_perf.since_first` (96) and `u_ovf.count` (64), 136 of a partition's 3,162 flops and 1,171 of the top's own 2,788 (`flow/common/gated_groups.py`) |
-| power against the plan | the goals are met (7.92 and 44.30 mW against 8.0 and 47.0), but the partition draws 0.6 mW more than the plan's 7.3: its clk_core tree, built again with the new layout, draws 3.80 mW against 2.67 mW with about the same buffers and its flops 0.41 ns later behind the pin (run record power-02) |
-| thinnest margins | the top's setup from `ts3_valid` to the clk_tdc stop gate's enable is +0.072 ns (the port budget counts from the clk_tdc port registers, which now lie 0.42 ns later, design review 1.5-W4); the top's hold into the depth SRAMs is +0.026 ns at the fast corner, and the flat hold +0.028 ns; the partition's fast hold from `ts_time` is +0.076 ns. clk_tdc insertion rose from 2.803 to 3.220 ns (limit 4.6) |
+| ungated registers | by design the FIFO's write pointer, flags and synchronizers (design review 1.5-Q1); the largest other groups are the top's readout entries (99 bits, clk_ro), `u_perf.since_first` (96) and `u_ovf.count` (64), 188 of a partition's 3,214 flops and 1,249 of the top's own 2,866, counting the 52 and 78 spare flops, which take every edge of their clock so that a later change can use them (`flow/common/gated_groups.py`) |
+| power against the plan | the goals are met (7.24 and 42.48 mW against 8.0 and 47.0), but a partition draws 0.29 mW more than the plan's 6.95: its clk_core tree draws 2.96 mW against the plan's 2.7, and its 52 spare flops 0.31 mW at their clock pins. The reach rule needs 26 clusters a partition and 39 at the top against the plan's 20 and 12 (design review 1.6-W2), and the tree branches out to each of them; the same tree without spares drew 2.49 mW (run record quad-08) |
+| clk_tdc flops behind the partition pin | 1.22 to 1.27 ns at the slow corner against 1.37 to 1.42 in release 1.5, not back to release 1.4's 0.73 to 0.79: each FIFO entry's gated sub-tree adds 0.52 to 0.54 ns behind its gate, and the trunk reaches the gates about 0.7 ns after the pin, since it also reaches the 12 spare clk_tdc flops spread over the write side to meet the reach rule; without spares the entries lay 0.93 to 0.97 ns behind the pin (quad-08). The ungated clk_tdc registers stay level with the entries (partition skew 0.073 ns, 0.343 ns over every level against the goal of 0.50), because hanging them earlier moves no latest arrival and costs FIFO read-side margin and hold |
+| thinnest margins | all above the project's goals: flat hold +0.063 ns (shift, fast), partition hold +0.076 ns, top hold +0.081 ns; the lowest setup is +0.300 ns (flat) |
+| crosstalk on reset nets | the place-and-route repair estimates that switching neighbours could move some routed reset nets by up to 0.79 of the supply; no sign-off item judges crosstalk, and the top's ECO stage keeps the reset trees out of its repairs because the repeaters it added broke the recovery timing (design review 1.6-W3). The estimate stands as a warning, as in release 1.5 |
+| metal-only ECO trial | run once at each level on the release 1.6 layout and not released (run record eco-02); its function was not simulated, and equivalence, structure, crossings, DRC and LVS were not run on the ECO layouts. The stop of the base comparison was seen on a moved cell only: the layout is the same at 1, 2, 4 and 8 threads, so a rebuild at another thread count cannot show it |
+| options beyond OpenROAD's | the top's tree stage bounds skew with `-max_skew`, which laypnr takes and OpenROAD's `clock_tree_synthesis` does not, so that step would need another bound under a change of tools |
 | glitch power | left out of every power figure, since the workload's activity comes from a simulation without cell delays |
 | metal fill | not drawn, so density is not checked; the chip's fill must cover the block |
 | capture patterns | none delivered: the modes are functional and scan shift; the chains are described in doc/scan_chains.rst and flushed by `make check-scan-shift` |
