@@ -18,10 +18,19 @@ if {[[ord::get_db_block] getName] ne $level} {
 }
 
 source $::env(FLOW_COMMON)/check_spares.tcl
+
+# Judge the reach only on a layout built on the real partition views
+# A top placed on the provisional partition abstract, as in CI, has another
+# placement, so its reach is noted there and judged by make signoff.
+set provisional [expr {[info exists ::env(PHYS_PROVISIONAL)] && $::env(PHYS_PROVISIONAL)}]
 dict for {root entry} $spare_far {
     lassign $entry far count worst
-    verdict "two spare flops within $spare_reach um of every register on $root" [expr {$far == 0}] \
-        [format "%d of %d beyond, farthest %.0f um" $far $count $worst]
+    set detail [format "%d of %d beyond, farthest %.0f um" $far $count $worst]
+    if {$provisional} {
+        note "reach not judged on a top placed on the provisional partition abstract: $root, $detail"
+    } else {
+        verdict "two spare flops within $spare_reach um of every register on $root" [expr {$far == 0}] $detail
+    }
 }
 dict for {master count} $spare_totals { figure spare_${master} $count }
 figure spare_cells $spare_count
