@@ -193,7 +193,8 @@ check-spares:
 check-spares-placed:
 	@mkdir -p $(PHYS)/spares && rm -f $(PHYS)/spares/dpe_quad_5_global_place.record $(PHYS)/spares/dpe_top_6_detail_place.record
 	@$(call spare_run,dpe_quad,5_global_place,$(PHYS_QUAD)) | sed 's/^/dpe_quad: /'
-	@$(call spare_run,dpe_top,6_detail_place,$(PHYS_TOP)) | sed 's/^/dpe_top: /'
+	@PHYS_PROVISIONAL=$(if $(filter $(TOP)/abstract,$(QUAD_VIEWS)),1,0) \
+	    $(call spare_run,dpe_top,6_detail_place,$(PHYS_TOP)) | sed 's/^/dpe_top: /'
 	@$(PHYS_COLLECT) --check check-spares-placed --summary $(PHYS)/spares_placed.txt \
 	    $(PHYS)/spares/dpe_quad_5_global_place.record $(PHYS)/spares/dpe_top_6_detail_place.record
 
