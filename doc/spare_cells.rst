@@ -77,6 +77,16 @@ dozen that two percent of its cells would give.
 The revision ties and their gates (below) are kept from the floorplan on and
 placed in pairs at the centre of the register file.
 
+The pictures of the routed levels mark every spare cell: in the top's spine,
+its south strip and beside the depth SRAMs, and over a partition's whole
+logic area, four clusters in the channel between the state SRAMs among them.
+
+.. image:: img/dpe_top_spares.png
+   :width: 100%
+
+.. image:: img/dpe_quad_spares.png
+   :width: 60%
+
 Revision field
 --------------
 

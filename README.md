@@ -166,4 +166,4 @@ Documents: the specification [doc/spec.rst](doc/spec.rst), ports and registers
 [doc/physical_checks.rst](doc/physical_checks.rst), spare cells and metal-only
 changes [doc/spare_cells.rst](doc/spare_cells.rst) and the release notes
 [doc/release_notes.rst](doc/release_notes.rst). Pictures of each level placed
-and routed are in doc/img/, and the run records in runs/.
+and routed, and routed with its spare cells marked, are in doc/img/, and the run records in runs/.
