@@ -30,3 +30,5 @@ signoff-07-quad,2026-12-24,03c03c9,gds,0.436,0.000,0.070,0,0,412019
 signoff-07-top,2026-12-24,03c03c9,gds,0.257,0.000,0.052,0,0,316945
 quad-08,2026-12-24,8b02061,gds,0.367,0.000,0.097,0,0,415492
 top-12,2026-12-24,f896a01,gds,0.441,0.000,0.087,0,0,314497
+signoff-08-quad,2026-12-24,36f348d,gds,0.448,0.000,0.089,0,0,416915
+signoff-08-top,2026-12-24,36f348d,gds,1.012,0.000,0.094,0,0,321963

@@ -24,11 +24,12 @@ draws 2.96 mW against 3.80, clk_core insertion falls from 4.64 to 3.10 ns,
 and the top's thinnest margins rise from +0.072 and +0.026 ns to +1.006 and
 +0.081 ns. The partition and the top each give SIGNOFF PASS against the 135
 MHz limits, in the record and in the release run, from a build of a clean
-checkout of commit `94c1b37` (run record [signoff-08](runs/signoff-08.rst)),
+checkout of commit `36f348d` (run record [signoff-08](runs/signoff-08.rst)),
 and every own check of `make signoff` passes. Release 1.6 builds from the
-commit that holds the figures this run recorded in runs/signoff.csv, the
-base-layer listings and the pictures of its layouts; it differs from
-`94c1b37` only in documents, run records and those generated files. The
+commit that holds that run record and the figures it wrote to
+runs/signoff.csv; it differs from `36f348d` only in run records and in the
+first line of each base-layer listing, which names the build it was written
+from. The
 release notes give what changed and why.
 
 Release 1.5 builds from commit `4be9925` (run record
@@ -81,7 +82,7 @@ release 1.6 at 135 MHz, unless the source says otherwise.
 | clock gates open in shift | every gate | 515 partition gates and 18 top gates (6 stop, 12 register) take `scan_en`, none behind clk_ro but its stop gate | `make check-clock-gates` |
 | workload power, partition | 8.0 mW at 135 MHz (the project's goal) | 7.24 mW (release 1.5: 7.92), clk_core tree 2.96 mW (3.80) | sign-off power check, typical corner |
 | workload power, top with four partitions | 47.0 mW at 135 MHz (the project's goal) | 42.48 mW (release 1.5: 44.30) | sign-off power check, typical corner |
-| spare cells, two spare flops within 150 um of every register | every register | 26 clusters a partition, 39 at the top; farthest register 137 um from its second nearest spare flop | `make check-spares`, CI `check-spares-placed` |
+| spare cells, two spare flops within 150 um of every register | every register | 26 clusters a partition, 39 at the top; farthest register 140 um from its second nearest spare flop (top, clk_tdc) | `make check-spares`, CI `check-spares-placed` |
 | revision field, ID[7:0] from tie pairs | one wired tie on one kept pin a bit | 8 pairs read 0x01 in the synthesized, placed and final top | `make check-revision`, `-placed`, `-final`, `-case` |
 | metal-only ECO on the released base | base layers unchanged | trial at each level: 0 cells added, removed, resized or moved, frozen item passes | `make eco-quad eco-top`, run record eco-02 |
 | mutants caught by the testbench | 26 of 30, 14 of 20 in control | partition 28 and 18, top 28 and 19 | sign-off mutants check |
