@@ -211,6 +211,19 @@ CI (``.ci/run`` calling ``make ci``) passed in a fresh clone of ``36f348d``
 with an empty HOME in 23 minutes (06:13 to 06:36 UTC), the spare checks of
 both placed levels among its steps.
 
+The release commit again
+------------------------
+
+A second fresh clone, of the release commit ``ce05936``, ran ``make signoff
+SIGNOFF_ARGS=--release`` from an empty build folder at 4 threads (70
+minutes, 08:16 to 09:26 UTC, exit 0, with CI running beside it for its first
+17 minutes): dpe_quad SIGNOFF PASS with 31 items and dpe_top with 32, the
+record item passing 20 of 20 at each level on the committed
+runs/signoff.csv, and every own check PASS. ``make check-base`` then passed
+on that build against the committed listings (76,010 and 60,238
+instances). CI passed again in a fresh clone of ``ce05936`` with an empty
+HOME in 17 minutes.
+
 Not checked
 -----------
 

@@ -29,8 +29,9 @@ and every own check of `make signoff` passes. Release 1.6 builds from the
 commit that holds that run record and the figures it wrote to
 runs/signoff.csv; it differs from `36f348d` only in run records and in the
 first line of each base-layer listing, which names the build it was written
-from. The
-release notes give what changed and why.
+from. A second fresh clone, of that commit, `ce05936`, gave SIGNOFF PASS at
+both levels again with `make signoff SIGNOFF_ARGS=--release`, every own
+check passing. The release notes give what changed and why.
 
 Release 1.5 builds from commit `4be9925` (run record
 [signoff-07](runs/signoff-07.rst)), and release 1.4 from commit `23883b4` (run record
