@@ -177,6 +177,8 @@ CI_OUT := build/ci
 ci-signoff:
 	$(SIGNOFF) run signoff/dpe_top.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/dpe_top
 	$(SIGNOFF) run signoff/dpe_quad.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/dpe_quad
+	$(MAKE) eco-src
+	$(SIGNOFF) run signoff/dpe_top_eco.toml --only lock,design,bench --out $(CI_OUT)/dpe_top_eco
 
 # Constraints and taps of each placed level
 ci-early-quad: quad-5_global_place
@@ -198,14 +200,27 @@ OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-clocks check
     check-stop-restart-gates check-liberty check-antenna-strict check-utilization check-channels \
     check-clock-gates check-pins check-mutant-proof check-spares check-revision-final $(EQUIVALENCE_CHECKS)
 
-# SIGNOFF_ARGS=--record renews runs/signoff.csv, and --release runs the release bars
-signoff: views
+# Release 1.6's sign-off, with SIGNOFF_ARGS=--record renewing runs/signoff.csv
+# and --release running the release bars
+signoff-1.6: views
 	-$(SIGNOFF) run signoff/dpe_quad.toml $(SIGNOFF_ARGS)
 	-$(SIGNOFF) run signoff/dpe_top.toml $(SIGNOFF_ARGS)
 	$(MAKE) views-signoff
 	$(MAKE) -k $(OWN_CHECKS)
 
-.PHONY: ci-signoff ci-early-quad ci-early-top ci-spares signoff
+# Release 1.7: release 1.6's partition and the ECO on release 1.6's top
+# The checks that read only the partition or the placement, which the ECO
+# leaves as they were, run on release 1.6's build.
+OWN_CHECKS_1.7 := check-utilization check-channels check-mutant-proof check-equiv-quad check-spares \
+    check-clock-gates $(ECO_OWN_CHECKS)
+
+signoff: views-eco eco-synth
+	-$(SIGNOFF) run signoff/dpe_quad.toml $(SIGNOFF_ARGS)
+	-$(SIGNOFF) run signoff/dpe_top_eco.toml $(SIGNOFF_ARGS)
+	$(MAKE) views-signoff-eco
+	$(MAKE) -k $(OWN_CHECKS_1.7)
+
+.PHONY: ci-signoff ci-early-quad ci-early-top ci-spares signoff-1.6 signoff
 
 # Every clock gate of both final netlists takes its test enable from scan_en
 CLOCK_GATES := $(PYTHON) checks/phys/clock_gates.py

@@ -1,6 +1,6 @@
-# The top after a metal-only ECO on its release layout
+# Release 1.7 of the top: the buffer-full fix in metal on release 1.6's layout
 include = "signoff/dpe_top.limits.toml"
-design = "designs/dpe_top.json"
+design = "build/eco/src/dpe_top_eco.json"
 patience = 4
 
 # The partition's views; CI, which places the top before the partition is routed,
@@ -8,8 +8,10 @@ patience = 4
 [vars]
 quad_views = "build/dpe_quad/abstract"
 
+# The design and the synthesized netlist are those of the patched copy
+# (make eco-src eco-synth).
 [files]
-synth = "build/dpe_top/1_synth.v"
+synth = "build/eco/dpe_top/1_synth.v"
 def = "build/dpe_top_eco/final.def"
 gds = "build/dpe_top_eco/final.gds"
 
@@ -18,7 +20,33 @@ gds = "build/dpe_top_eco/final.gds"
 [frozen]
 start = "build/dpe_top/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "metal-only ECO: spare cells and revision ties wired in the upper layers, every base layer as released"
+reason = "release 1.7 in metal only: the buffer-full flag's set input moved to the header push's next value through a spare inverter, and revision bits 0 and 1 moved to their other ties"
+
+# No cell changes. The edits touch eight nets that remain (net1787, the new
+# eco_hdr_push_next, u_seq.hdr_push, the spare inverter's old input tie net
+# _09222_, the new revision tie nets _09383_ and _09467_, and the old ones
+# _00695_ and _00696_) and remove the spare's open output net _09481_. The
+# router moves the wires of one neighbour, which the stage lists by name
+# (_00325_). Eight and one make the nine rerouted nets.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 9
 
 [[mode]]
 name = "func"
@@ -116,12 +144,14 @@ reason = "accesses are word aligned, and no register has a field in write-data b
 # the clk_ro gate's enable tied high at its cell (release 1.1's mutant 18)
 [[fault]]
 patch = "tests/cases/mutant_top_clk_ro_gate_open.patch"
+build = "make eco-src"
 fails = "bench"
 
 # the gate meters' stop count wraps at 8,192 cycles (mutant 33, drawn in the clk_ro meter;
 # the source change reaches the clk_tdc meter as well)
 [[fault]]
 patch = "tests/cases/mutant_top_ro_stop_count_wraps.patch"
+build = "make eco-src"
 fails = "bench"
 
 # Workload power of release 1.5 with the four partitions at 135 MHz, at the

@@ -103,8 +103,27 @@ dict for {prefix insts} $clusters {
 verdict "every spare cell is fixed" [expr {![llength $loose]}] "[llength $loose] not fixed: [lrange $loose 0 4]"
 verdict "spare gates, buffers, delay cells, diodes and ties are dont_touch" [expr {![llength $untouched]}] \
     "[llength $untouched]: [lrange $untouched 0 4]"
+
+# Split the wired spares into those that an ECO of this level names
+# (SPARES_USED_dpe_top, for example) and the rest
+set spares_used {}
+set used_variable SPARES_USED_[$spare_block getName]
+if {[info exists ::env($used_variable)]} { set spares_used [lsort -unique $::env($used_variable)] }
+set wired {}
+foreach pin [concat $untied $driving] { dict set wired [lindex [split $pin /] 0] 1 }
+set wired [lsort [dict keys $wired]]
+set untied [lmap pin $untied { if {[lindex [split $pin /] 0] in $spares_used} continue; set pin }]
+set driving [lmap pin $driving { if {[lindex [split $pin /] 0] in $spares_used} continue; set pin }]
 verdict "spare gate inputs are tied" [expr {![llength $untied]}] "[llength $untied]: [lrange $untied 0 4]"
 verdict "spare gate outputs are open" [expr {![llength $driving]}] "[llength $driving]: [lrange $driving 0 4]"
+verdict "wired spares are the ECO's: [join $spares_used {, }]" [expr {$wired eq $spares_used}] \
+    "wired: [join $wired {, }]"
+set used_by_master {}
+foreach name $wired { dict incr used_by_master [[[$spare_block findInst $name] getMaster] getName] }
+foreach master [lsort [dict keys $totals]] {
+    set used [expr {[dict exists $used_by_master $master] ? [dict get $used_by_master $master] : 0}]
+    puts [format "spare cells used: %-22s %4d used %4d unused" $master $used [expr {[dict get $totals $master] - $used}]]
+}
 verdict "spare flops are clocked, reset, scanned and tied" [expr {![llength $flop_faults]}] \
     "[llength $flop_faults]: [lrange $flop_faults 0 4]"
 
