@@ -249,3 +249,34 @@ EQUIVALENCE_CHECKS := check-equiv-quad check-equiv-top
     check-equiv-quad-routed-inputs check-equiv-quad-routed check-equiv-quad-routed-cases \
     check-equiv-quad check-equiv-quad-cases \
     check-equiv-top-inputs check-equiv-top check-equiv-top-cases
+
+# ---------------------------------------------------------------------------
+# Release 1.7: the ECO's top against the synthesis of the patched RTL, and
+# release 1.6's top against the patched RTL, which must differ
+
+# The patched synthesis netlist is read into a database as the top's first
+# stage reads its own, so that both netlists are written alike.
+EQ_ECO_SYNTH := $(EQ_OUT)/dpe_top_eco_synth
+EQ_RELEASE_DIFFERS := $(EQ_OUT)/dpe_top_release_differs
+EQ_ECO_FINAL := $(EQ_OUT)/dpe_top_eco
+
+check-equiv-eco-synth:
+	@test -f $(EQ_ECO_FINAL)/in/net.v || { echo "FAIL check-equiv-eco-synth: run check-equiv-top on the ECO's top first"; false; }
+	@rm -rf $(EQ_ECO_SYNTH) && mkdir -p $(EQ_ECO_SYNTH)/in $(EQ_ECO_SYNTH)/db/in
+	@echo "-- dpe_top: patched synthesis into a database"
+	@$(top_env) STAGE_DIR=$(EQ_ECO_SYNTH)/db NETLIST=$(EQ_TOP_NETLIST) \
+	    $(call pnr_run,flow/top/1_synth.tcl,$(EQ_ECO_SYNTH)/synth_db.log)
+	$(call eq_netlist,dpe_top,$(EQ_ECO_SYNTH)/db/1_synth.odb,$(EQ_ECO_SYNTH)/db,EQ_BLOCK_LEFS=$(QUAD_LEF))
+	@mv $(EQ_ECO_SYNTH)/db/in/net.v $(EQ_ECO_SYNTH)/in/synth.v
+	@cp $(EQ_ECO_FINAL)/in/net.v $(EQ_ECO_SYNTH)/in/net.v
+	$(call eq_job,$(EQ_NETLIST_JOB),dpe_top,$(EQ_TOP_LIBS),$(EQ_TOP_CLOCKS),$(EQ_ECO_SYNTH),$(EQ_BUDGET_S))
+	$(call eq_run,check-equiv-eco-synth,$(EQ_ECO_SYNTH),in/synth.v)
+
+check-equiv-release-differs: top-12_final
+	$(call eq_inputs,dpe_top,$(EQ_TOP_NETLIST),$(TOP)/final.odb,$(EQ_RELEASE_DIFFERS),$(EQ_TOP_SYNTH),$(EQ_TOP_LIBS),$(EQ_TOP_RTL),$(EQ_TOP_EDIT),$(EQ_TOP_CLOCKS))
+	@$(call eq_prove,check-equiv-release-differs,$(EQ_RELEASE_DIFFERS)); \
+	if [ $$status = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT' run.out; then \
+	    echo "PASS check-equiv-release-differs: release 1.6's top is not equal to the patched RTL"; \
+	else echo "FAIL check-equiv-release-differs ended with exit $$status, not as a difference"; exit 1; fi
+
+.PHONY: check-equiv-eco-synth check-equiv-release-differs
