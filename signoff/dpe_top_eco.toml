@@ -154,6 +154,12 @@ patch = "tests/cases/mutant_top_ro_stop_count_wraps.patch"
 build = "make eco-src"
 fails = "bench"
 
+# the buffer-full flag set a cycle after the header push, as in release 1.6,
+# in the patched copy: the frames run's new frame-end case must catch it
+[[fault]]
+patch = "tests/cases/eco_buffer_full_late.patch"
+fails = "bench"
+
 # Workload power of release 1.5 with the four partitions at 135 MHz, at the
 # typical corner (release 1.4: 57.41 mW)
 [[goal]]
