@@ -279,3 +279,17 @@ ECO_OWN_CHECKS := check-xprop-eco check-stop-restart-eco check-stop-restart-gate
     check-pins-eco check-spares-eco check-revision-eco check-base-eco check-equiv-eco
 
 .PHONY: base-eco $(ECO_OWN_CHECKS)
+
+# Pictures of the ECO's top with the edited nets and cells marked, the whole
+# die and the part of it that holds the edits
+doc/img/dpe_top_eco.png: gds-top-eco
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_ECO)/final.def IMAGE=$@ IMAGE_ZOOM=doc/img/dpe_top_eco_zoom.png \
+	    QUAD_LEF=$(QUAD_LEF) ECO_EDITS=$(ECO_TOP_EDITS) \
+	    openroad -gui -no_init -no_splash -threads $(TOP_THREADS) -log $(TOP_ECO)/logs/image.log flow/top/eco_image.tcl > /dev/null 2>&1
+	grep '^marked\|^wrote' $(TOP_ECO)/logs/image.log
+	convert $@ -colors 64 $@
+	convert doc/img/dpe_top_eco_zoom.png -colors 64 doc/img/dpe_top_eco_zoom.png
+
+image-eco: doc/img/dpe_top_eco.png
+
+.PHONY: image-eco
