@@ -1010,3 +1010,89 @@ work gave 1.6-W1 to 1.6-W6.
        and the FIFO's read side keeps its margin. Listed in the README's open
        items.
      - ``make report-arrivals``, ``make check-clocks`` (signoff-08)
+
+Release 1.7
+-----------
+
+Release 1.7 fixes a gap in the frame sequencer by a change of metal and vias
+alone on release 1.6's base layers, with the revision moved to 0x02. The
+plan's review, by reading the requirements, the plan and release 1.6, traced
+the fault and found it real as stated, and the IDLE path, a done toggle
+against the header push, the resets and the sequencer's other rows sound. It
+gave 1.7-U1 to 1.7-U5. The work gave 1.7-W1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1.7-U1
+     - An ECO configuration that names the unpatched RTL and release 1.6's
+       synthesized netlist finds ``u_seq.buffer_full`` and
+       ``apb_prdata[1:0]`` different in its equivalence check, and the
+       gate-level runs expect 0x4450_4502 from a netlist that reads 0x01.
+     - serious
+     - The configuration names the design description of the patched copy
+       and the synthesis of the patched RTL (``make eco-src eco-synth``). The
+       patch moves the two revision ties in the register file's RTL too.
+     - the ECO sign-off's equivalence, rtl, bench and gatesim checks;
+       ``make check-equiv-eco`` (ECO's netlist against the patched RTL and
+       its synthesis, release 1.6's top shown not equal)
+   * - 1.7-U2
+     - A rerouted-net goal bounded by the edits alone fails, since the router
+       also moves the wires of neighbouring nets (two at the top in run
+       record eco-02).
+     - serious
+     - The goal is the edits' nets plus the neighbour that the stage lists by
+       name: eight touched nets and ``_00325_``, 9 in all.
+     - the ECO sign-off's frozen figures and goals, the stage's list of
+       changed nets (signoff-09)
+   * - 1.7-U3
+     - The testbench takes written or dropped from a ``STATUS`` read that it
+       refuses during a sweep and that reads the flag clear in T+1, its
+       boundary search holds the buffer full so that no header is pushed,
+       two all-zero frames show an overwrite only as a second header, and the
+       bench already has all twelve runs that the sign-off allows.
+     - serious
+     - A case inside the frames run writes a frame of seeded pixels, keeps a
+       start with photons during its sweep, and puts the second end one
+       cycle before, at and after the boundary that the run's own search
+       found, at both clock parities. The expected outcome is the
+       specification's, and the readout compares every depth word and
+       header with the model.
+     - the new case fails on release 1.6's sequencer (fault
+       ``tests/cases/eco_buffer_full_late.patch`` of the ECO configuration)
+       and passes on the patched RTL and the ECO's netlists
+   * - 1.7-U4
+     - The four-state top run and the revision check expect 0x01, so on the
+       ECO they fail, or, left on release 1.6's build, the released netlist
+       has no four-state run.
+     - serious
+     - The patch sets 0x02 in both, and ``make signoff`` runs them on the
+       patched RTL and the ECO's netlists (``check-xprop-eco``,
+       ``check-revision-eco``).
+     - ``make check-xprop-eco``, ``make check-revision-eco`` (signoff-09)
+   * - 1.7-U5
+     - A fix of the frame-end decision alone (``write_frame`` from the flag
+       or the push) leaves ``STATUS[2]`` reading the buffer free in T+1
+       while an end taken there is dropped.
+     - medium
+     - The flag is set from the push's next value, which closes the gap and
+       the ``STATUS`` lag on the same edge.
+     - the new case reads ``STATUS`` after the second end; the equivalence
+       proof of the ECO's netlist with the patched RTL
+   * - 1.7-W1
+     - The net on the push register's D pin (``net1763``) already drives
+       eight pins, the sign-off's fanout limit, so the planned single edit
+       (the flag's set pin onto that net) failed the electrical check with
+       nine.
+     - serious
+     - A spare inverter of the clk_core cluster ``u_spare13`` beside the
+       sequencer takes the push's next value again from ``net1787``, the
+       inverted net one stage earlier, which drives seven pins.
+     - the ECO sign-off's electrical check, ``make check-spares-eco``
+       (the wired spare is exactly the edit list's)

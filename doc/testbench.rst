@@ -209,6 +209,26 @@ frame 6                      header word 0 counts every frame dropped by the
                              search, ``FRAME`` counts every end
 ===========================  ====================================================
 
+Release 1.7 adds a third scenario to this run, in the patch eco/buffer_full.patch
+that make applies to a copy of the sources (the testbench in tb/ stays release
+1.6's). It ends a written frame of four seeded pixels per quadrant at an even
+and at an odd edge, keeps a start with four more photons per quadrant during
+its sweep, and sends a second frame end one cycle before, at and one cycle
+after the distance that the search found. The six trials cover the last cycle
+of ENDING and the first two cycles after it. An end inside ENDING must be
+ignored and counted in ``STATUS[31:16]``. An end taken after it must find the
+buffer-full flag set ("Frame sequencer", and the interface description's
+"Where requests meet"), so that frame is dropped and counted in ``FRAME`` and
+in the next header, and the written frame is read out whole, every depth word
+and one header compared with the model. An APB read cannot be placed on a
+given clk_core edge, so ``STATUS[2]`` is read after the second end, and the
+flag in the first cycle after ENDING is judged from the drop. On release
+1.6's sequencer the trial at the boundary fails with depth words of the
+written frame overwritten (fault ``tests/cases/eco_buffer_full_late.patch``
+of the ECO's sign-off configuration). The scenario adds about 2.3 s to the
+run's 6 s under the sign-off's simulator, and the run now uses 11 of its 12
+frame records.
+
 Reset_core run
 ~~~~~~~~~~~~~~
 
