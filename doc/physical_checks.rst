@@ -62,8 +62,11 @@ spare cells description: the cluster count, the 19 cells of each cluster by
 master, fixed places, ``dont_touch`` on all but the flops, tied inputs, open
 outputs, each spare flop on its domain's clock and reset, ``scan_en`` and a
 chain, and two spare flops of the same domain within 150 um of every
-register. It prints the spares' counts by master as figures. In CI the top
-is placed on the provisional partition abstract, so ``check-spares-placed``
+register. It prints the spares' counts by master as figures, with the used
+and unused ones. Spares that a metal-only change wires are named to it by
+``SPARES_USED_dpe_top`` (or ``SPARES_USED_dpe_quad``), and the check then
+holds the wired spares to exactly that list. ``make check-spares-eco`` gives
+it the spares of release 1.7's edit list. In CI the top is placed on the provisional partition abstract, so ``check-spares-placed``
 notes the top's reach there without judging it; ``make signoff`` judges it
 on the top placed on the partition's own views.
 
