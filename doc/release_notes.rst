@@ -1,6 +1,73 @@
 Release notes
 =============
 
+Release 1.7
+-----------
+
+Release 1.7 fixes a fault of the frame sequencer in metal and via layers
+alone, on release 1.6's signed-off base, with the revision moved to 0x02. The
+partition is release 1.6's, layout included. Its figures come from run record
+signoff-09: a clean checkout that builds release 1.6, applies the ECO and
+signs off the partition and the ECO's top.
+
+The fault
+~~~~~~~~~
+
+The specification's sequencer table sets the buffer-full flag and pushes the
+header when the last end acknowledge of a written frame arrives. Release 1.6
+pushed the header from a register and set the flag from that register one
+cycle later. In the cycle between, with a start kept during the sweep, the
+sequencer was already OPEN and the flag still clear, so a frame end in that
+cycle was taken as written: the next frame's sweep wrote its depth words over
+the frame that the readout had just been given, and a second header
+followed. ``STATUS[2]`` also read the flag clear in that cycle. No test of
+release 1.6 reached the case.
+
+What changed
+~~~~~~~~~~~~
+
+- The flag is set from the header push's next value, on the edge that
+  pushes the header. In the RTL this is a patch (eco/buffer_full.patch) that
+  make applies to a copy of the sources. Release 1.6's RTL, testbench and
+  scripts stay in the tree, so make still builds release 1.6's databases.
+- In metal, the set input of the flag's gate moves from the push register's
+  output to the push's next value, made again by a spare inverter of the
+  clk_core cluster beside the sequencer (``u_spare13``) from the inverted
+  net one stage earlier, since the net on the register's D pin already
+  drives the fanout limit of eight. Two tie edits move revision bits 0 and 1,
+  so ``ID`` reads 0x4450_4502. The edit list is eco/dpe_top_buffer_full.txt.
+- No cell is added, removed, resized or moved, fill included: the base-layer
+  listings of release 1.7 (signoff/release/dpe_*_base_1.7.txt) have release
+  1.6's digests. Nine nets changed their wires, eight of them the edits' and
+  one neighbour.
+- The frames run of the testbench gains a case that puts a frame end in each
+  cycle around the end of a written frame's sweep at both clock parities. It
+  fails on release 1.6's sequencer and passes on release 1.7.
+
+Figures of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ============  ============
+figure                                         release 1.6   release 1.7
+=============================================  ============  ============
+``ID``                                         0x4450_4501   0x4450_4502
+cells added, removed, resized, moved           \-            0, 0, 0, 0
+nets with changed wires (sign-off count)       \-            9
+spare cells used at the top                    0 of 741      1 of 741
+top setup and hold slack                       +1.006 ns,    +1.006 ns,
+                                               +0.081 ns     +0.081 ns
+buffer-full flag's path, setup, slow           +5.432 ns     +4.008 ns
+flat setup and hold slack                      +0.300 ns,    +0.300 ns,
+                                               +0.063 ns     +0.064 ns
+hold into the depth SRAMs, fast                +0.122 ns     +0.122 ns
+clk_core, clk_tdc skew over every level        0.319,        0.319,
+                                               0.343 ns      0.344 ns
+workload power, top with partitions            42.48 mW      42.48 mW
+top mutants caught, control                    28/30, 19/20  28/30, 19/20
+testbench faults caught                        5             6
+frames run under the sign-off's simulator      4.1 s         10.0 s
+=============================================  ============  ============
+
 Release 1.6
 -----------
 

@@ -32,3 +32,5 @@ quad-08,2026-12-24,8b02061,gds,0.367,0.000,0.097,0,0,415492
 top-12,2026-12-24,f896a01,gds,0.441,0.000,0.087,0,0,314497
 signoff-08-quad,2026-12-24,36f348d,gds,0.448,0.000,0.089,0,0,416915
 signoff-08-top,2026-12-24,36f348d,gds,1.012,0.000,0.094,0,0,321963
+signoff-09-quad,2026-12-24,9d18387,gds,0.448,0.000,0.089,0,0,416915
+signoff-09-top-eco,2026-12-24,9d18387,metal_eco,0.918,0.000,0.090,0,0,321963

@@ -35,3 +35,21 @@ dpe_top,setup_slack_ns,1.0059
 dpe_top,synth_cells,11878
 dpe_top,timed_endpoints,18096
 dpe_top,wire_length_um,1.31814e+06
+dpe_top_eco,bench_busy_stop_cycles,1026
+dpe_top_eco,bench_event_interval_cycles,2
+dpe_top_eco,bench_restart_cycles,9
+dpe_top_eco,bench_stop_cycles,1
+dpe_top_eco,bench_update_latency_cycles,14
+dpe_top_eco,cell_area_um2,321963
+dpe_top_eco,core_area_um2,9.88186e+06
+dpe_top_eco,die_area_um2,1.00222e+07
+dpe_top_eco,excepted_endpoints,6214
+dpe_top_eco,exceptions,20
+dpe_top_eco,hold_slack_ns,0.081416
+dpe_top_eco,max_delays_ns,17.4074
+dpe_top_eco,period_ns,7.4074
+dpe_top_eco,power_mw,42.4791
+dpe_top_eco,setup_slack_ns,1.00589
+dpe_top_eco,synth_cells,11913
+dpe_top_eco,timed_endpoints,18096
+dpe_top_eco,wire_length_um,1.31821e+06
