@@ -99,7 +99,9 @@ net                    pins  before    after     why
 The ECO stage passed the base-layer comparison before and after its edits
 (60,238 instances, 365 regions, digest ``fcee2b74fe9565f6``), with 0 router
 violations, and ``make check-base-eco`` holds both levels to the listings of
-release 1.7 and of release 1.6. The spare check finds exactly one wired
+release 1.7 and of release 1.6. The release 1.7 listings were written by
+``make base-eco`` from a development build of ``8a49eb4``, as their first
+line says, and the clean build of this run matched them. The spare check finds exactly one wired
 spare, ``u_spare13.u_inv1``, the edit list's, and counts by master 1 of 78
 inverters used at the top and every other spare unused.
 
