@@ -96,15 +96,15 @@ module dpe_regs (
 
   assign latency_table = {48'd0, clock_latency};
 
-  // Revision field, 0x01
+  // Revision field, 0x02
   // Each bit has a tie-high and a tie-low cell side by side, and only one of
   // them is wired, so that a metal change alone can set the bit. The bits go
   // through a kept instance, since synthesis would otherwise drop the unwired
   // ties and fold the wired ones into the read multiplexer.
-  sg13g2_tiehi rev_bit_0_hi (.L_HI(rev_bit_0));
-  sg13g2_tielo rev_bit_0_lo (.L_LO());
-  sg13g2_tiehi rev_bit_1_hi (.L_HI());
-  sg13g2_tielo rev_bit_1_lo (.L_LO(rev_bit_1));
+  sg13g2_tiehi rev_bit_0_hi (.L_HI());
+  sg13g2_tielo rev_bit_0_lo (.L_LO(rev_bit_0));
+  sg13g2_tiehi rev_bit_1_hi (.L_HI(rev_bit_1));
+  sg13g2_tielo rev_bit_1_lo (.L_LO());
   sg13g2_tiehi rev_bit_2_hi (.L_HI());
   sg13g2_tielo rev_bit_2_lo (.L_LO(rev_bit_2));
   sg13g2_tiehi rev_bit_3_hi (.L_HI());

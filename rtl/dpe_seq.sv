@@ -67,6 +67,7 @@ module dpe_seq (
   logic [4:0]      flush_wait;
   logic            records_clk;
   logic            command_clk;
+  logic            hdr_push_next;
 
   // write pointers
   // Reset with either core or clk_tdc reset, because a clk_tdc reset moves
@@ -290,8 +291,12 @@ module dpe_seq (
   assign write_enable = sweep_busy && write_frame;
 
   // buffer-full flag
-  // Set when a written frame completes, cleared by the readout's done toggle.
-  // A readout reset frees it as well, through its own synchronizer.
+  // Set on the edge that pushes the header, from the push's next value, so
+  // that a frame end in the cycle after a written frame's sweep already
+  // finds the buffer full. Cleared by the readout's done toggle. A readout
+  // reset frees it as well, through its own synchronizer.
+  assign hdr_push_next = (state != IDLE) && (state != OPEN) && (end_done == 4'b1111) && write_frame;
+
   dpe_sync u_sync_done (.clk(clk), .rst_n(buffer_rst_n), .d(done_toggle), .q(done_sync));
 
   always_ff @(posedge clk or negedge buffer_rst_n) begin
@@ -300,7 +305,7 @@ module dpe_seq (
       buffer_full <= 1'b0;
     end else begin
       done_prev <= done_sync;
-      if (hdr_push) buffer_full <= 1'b1;
+      if (hdr_push_next) buffer_full <= 1'b1;
       else if (done_sync != done_prev) buffer_full <= 1'b0;
     end
   end
