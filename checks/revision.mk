@@ -1,7 +1,7 @@
 # Revision field checks, included by the project Makefile
 
 REVISION := $(PYTHON) checks/revision.py
-REVISION_ID := 0x02
+REVISION_ID := 0x03
 REVISION_OUT := build/revision-case
 REVISION_CASE := tests/cases/revision_bit_folded.py
 

@@ -58,7 +58,7 @@ module dpe_regs (
   localparam logic [9:0] A_TBL_DATA   = 10'h009;
   localparam logic [9:0] A_PERF_CLEAR = 10'h00c;
 
-  typedef enum logic [1:0] {P_IDLE, P_WAIT, P_REQUEST, P_DONE} apb_state_t;
+  typedef enum logic [2:0] {P_IDLE, P_WAIT, P_RAISE, P_REQUEST, P_DONE} apb_state_t;
   typedef enum logic [1:0] {C_IDLE, C_CONFIG, C_ACK} core_state_t;
 
   apb_state_t  apb_state;
@@ -69,6 +69,8 @@ module dpe_regs (
   logic        pready_reg;
   logic        pslverr_reg;
   logic        ack_sync;
+  logic        setup_access;
+  logic        fields_load;
 
   core_state_t core_state;
   logic        request_sync;
@@ -96,13 +98,13 @@ module dpe_regs (
 
   assign latency_table = {48'd0, clock_latency};
 
-  // Revision field, 0x02
+  // Revision field, 0x03
   // Each bit has a tie-high and a tie-low cell side by side, and only one of
   // them is wired, so that a metal change alone can set the bit. The bits go
   // through a kept instance, since synthesis would otherwise drop the unwired
   // ties and fold the wired ones into the read multiplexer.
-  sg13g2_tiehi rev_bit_0_hi (.L_HI());
-  sg13g2_tielo rev_bit_0_lo (.L_LO(rev_bit_0));
+  sg13g2_tiehi rev_bit_0_hi (.L_HI(rev_bit_0));
+  sg13g2_tielo rev_bit_0_lo (.L_LO());
   sg13g2_tiehi rev_bit_1_hi (.L_HI(rev_bit_1));
   sg13g2_tielo rev_bit_1_lo (.L_LO());
   sg13g2_tiehi rev_bit_2_hi (.L_HI());
@@ -127,21 +129,14 @@ module dpe_regs (
   );
 
   // APB side
-  // Only ID is answered here. Every other access crosses to the core
-  // with a four-phase handshake, and a new request waits for the previous
-  // acknowledge to fall.
-  dpe_sync u_sync_ack (.clk(apb_clk), .rst_n(apb_rst_n), .d(ack), .q(ack_sync));
-
+  // Only ID is answered here. Every other access crosses to the core with a
+  // four-phase handshake.
   always_ff @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
-      apb_state     <= P_IDLE;
-      request       <= 1'b0;
-      request_addr  <= '0;
-      request_data  <= '0;
-      request_write <= 1'b0;
-      pready_reg    <= 1'b1;
-      pslverr_reg   <= 1'b1;
-      apb_prdata    <= '0;
+      apb_state   <= P_IDLE;
+      pready_reg  <= 1'b1;
+      pslverr_reg <= 1'b1;
+      apb_prdata  <= '0;
     end else begin
       pready_reg  <= 1'b0;
       pslverr_reg <= 1'b0;
@@ -159,10 +154,7 @@ module dpe_regs (
               apb_prdata <= {ID_NAME, revision};
               apb_state  <= P_DONE;
             end else begin
-              request_addr  <= apb_paddr[11:2];
-              request_data  <= apb_pwdata;
-              request_write <= apb_pwrite;
-              apb_state     <= P_WAIT;
+              apb_state <= request ? P_WAIT : P_RAISE;
             end
           end else if (apb_psel && apb_penable) begin
             // access phase whose setup fell in the APB reset
@@ -173,16 +165,20 @@ module dpe_regs (
           end
         end
 
-        P_WAIT: begin
-          if (!ack_sync) begin
-            request   <= 1'b1;
-            apb_state <= P_REQUEST;
-          end
-        end
-
-        P_REQUEST: begin
-          if (ack_sync) begin
-            request    <= 1'b0;
+        // An access that a core reset cuts ends with an error. The core
+        // reset also drops the request, so the core never performs it after
+        // the reset.
+        P_WAIT, P_RAISE, P_REQUEST: begin
+          if (!apb_core_rst_n) begin
+            pready_reg  <= 1'b1;
+            pslverr_reg <= 1'b1;
+            apb_prdata  <= '0;
+            apb_state   <= P_DONE;
+          end else if (apb_state == P_WAIT) begin
+            if (!request) apb_state <= P_RAISE;
+          end else if (apb_state == P_RAISE) begin
+            if (!ack_sync) apb_state <= P_REQUEST;
+          end else if (ack_sync) begin
             pready_reg <= 1'b1;
             apb_prdata <= request_write ? 32'd0 : read_data;
             apb_state  <= P_DONE;
@@ -193,6 +189,37 @@ module dpe_regs (
           apb_state <= P_IDLE;
         end
       endcase
+    end
+  end
+
+  // request channel
+  // Reset by the core reset alone, so that an APB reset lets a request
+  // under way finish in the core. The fields load only while no request is
+  // up, since the core samples them when it takes one, and the request
+  // rises a cycle later, once the previous acknowledge has fallen.
+  dpe_sync u_sync_ack (.clk(apb_clk), .rst_n(apb_core_rst_n), .d(ack), .q(ack_sync));
+
+  assign setup_access = (apb_state == P_IDLE) && apb_psel && !apb_penable && apb_core_rst_n && !id_read;
+  assign fields_load = !request && (setup_access || (apb_state == P_WAIT));
+
+  always_ff @(posedge apb_clk or negedge apb_core_rst_n) begin
+    if (!apb_core_rst_n) begin
+      request       <= 1'b0;
+      request_addr  <= '0;
+      request_data  <= '0;
+      request_write <= 1'b0;
+    end else begin
+      if (request && ack_sync) begin
+        request <= 1'b0;
+      end else if (apb_state == P_RAISE && !ack_sync) begin
+        request <= 1'b1;
+      end
+
+      if (fields_load) begin
+        request_addr  <= apb_paddr[11:2];
+        request_data  <= apb_pwdata;
+        request_write <= apb_pwrite;
+      end
     end
   end
 

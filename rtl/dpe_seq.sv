@@ -209,9 +209,6 @@ module dpe_seq (
 
   always_ff @(posedge records_clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_mark           <= '0;
-      end_mark             <= '0;
-      kept_mark            <= '0;
       hdr_data             <= '0;
       ignored_edges        <= '0;
       frames_ended         <= '0;
@@ -220,18 +217,14 @@ module dpe_seq (
     end else begin
       case (state)
         IDLE: begin
-          if (start_edge) start_mark <= wr_ptr;
           if (end_edge && ignored_edges != 16'hffff) ignored_edges <= ignored_edges + 16'd1;
         end
 
         OPEN: begin
-          if (end_edge) end_mark <= wr_ptr;
           if (start_edge && ignored_edges != 16'hffff) ignored_edges <= ignored_edges + 16'd1;
         end
 
         default: begin
-          if (start_edge && !kept_start) kept_mark <= wr_ptr;
-
           if ((start_edge && kept_start) || end_edge) begin
             if (ignored_edges != 16'hffff) ignored_edges <= ignored_edges + 16'd1;
           end
@@ -251,8 +244,35 @@ module dpe_seq (
               frames_dropped       <= frames_dropped + 16'd1;
               dropped_since_header <= dropped_since_header + 16'd1;
             end
+          end
+        end
+      endcase
+    end
+  end
 
-            if (kept_start || start_edge) start_mark <= kept_start ? kept_mark : wr_ptr;
+  // frame marks
+  // Cleared by the clk_tdc reset as well, as the partitions clear theirs in
+  // the flush, so that no mark taken before a clk_tdc reset is sent after it.
+  always_ff @(posedge records_clk or negedge ptr_rst_n) begin
+    if (!ptr_rst_n) begin
+      start_mark <= '0;
+      end_mark   <= '0;
+      kept_mark  <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (start_edge) start_mark <= wr_ptr;
+        end
+
+        OPEN: begin
+          if (end_edge) end_mark <= wr_ptr;
+        end
+
+        default: begin
+          if (start_edge && !kept_start) kept_mark <= wr_ptr;
+
+          if ((end_done == 4'b1111) && (kept_start || start_edge)) begin
+            start_mark <= kept_start ? kept_mark : wr_ptr;
           end
         end
       endcase
@@ -269,18 +289,28 @@ module dpe_seq (
 
   always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
-      frm_cmd  <= '0;
+      frm_cmd <= '0;
+    end else begin
+      for (int q = 0; q < 4; q++) begin
+        if (!frm_req[q] && !frm_ack[q]) begin
+          if (start_pending[q]) frm_cmd[q] <= 1'b0;
+          else if (end_pending[q]) frm_cmd[q] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A command's mark is cleared with the others by a clk_tdc reset while
+  // the command waits in its handshake. The partition's own flush, which
+  // follows, clears any mark that it took in between.
+  always_ff @(posedge command_clk or negedge ptr_rst_n) begin
+    if (!ptr_rst_n) begin
       frm_mark <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
         if (!frm_req[q] && !frm_ack[q]) begin
-          if (start_pending[q]) begin
-            frm_cmd[q]  <= 1'b0;
-            frm_mark[q] <= start_mark[q];
-          end else if (end_pending[q]) begin
-            frm_cmd[q]  <= 1'b1;
-            frm_mark[q] <= end_mark[q];
-          end
+          if (start_pending[q]) frm_mark[q] <= start_mark[q];
+          else if (end_pending[q]) frm_mark[q] <= end_mark[q];
         end
       end
     end

@@ -71,6 +71,13 @@ module quad_ctrl (
   logic        config_write;
   logic        entries;
   logic        idle_now;
+  logic [5:0]  start_distance;
+  logic [5:0]  end_distance;
+  logic        start_ahead;
+  logic        end_ahead;
+  logic [7:0]  bg_level_next;
+  logic [2:0]  shape_shift_next;
+  logic [7:0]  threshold_low_next;
 
   // request capture
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,10 +120,19 @@ module quad_ctrl (
 
   assign check = !phase_b && !flush && entries && !discard;
 
-  assign pop = phase_b && !flush && head_clear &&
-               ((state == OPEN) || ((state == ENDING) && (rd_ptr != end_mark)));
+  // A mark lies 1 to 32 entries ahead of the read pointer, or has been
+  // passed. The top takes its marks from its own view of the write pointer,
+  // a few cycles before the command arrives, so an open frame can pop past
+  // the end mark meanwhile. A passed mark counts as reached.
+  assign start_distance = start_mark - rd_ptr;
+  assign end_distance = end_mark - rd_ptr;
+  assign start_ahead = (start_distance != 6'd0) && (start_distance <= 6'd32);
+  assign end_ahead = (end_distance != 6'd0) && (end_distance <= 6'd32);
 
-  assign discard = !flush && entries && (state == DISCARD) && (rd_ptr != start_mark);
+  assign pop = phase_b && !flush && head_clear &&
+               ((state == OPEN) || ((state == ENDING) && end_ahead));
+
+  assign discard = !flush && entries && (state == DISCARD) && start_ahead;
 
   // frame state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,12 +166,12 @@ module quad_ctrl (
           end
         end
         DISCARD: begin
-          if (rd_ptr == start_mark) begin
+          if (!start_ahead) begin
             state <= OPEN;
           end
         end
         ENDING: begin
-          if (rd_ptr == end_mark) begin
+          if (!end_ahead) begin
             state <= DRAIN;
           end
         end
@@ -195,12 +211,18 @@ module quad_ctrl (
   assign shape_addr = cfg_addr_r[5:0];
   assign shape_data = cfg_data_r;
 
+  // EM settings
+  // Bytes 0 to 2 wait in holding registers and byte 3 applies all of them
+  // on one edge, so that no event or pixel sees a half-written setting.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_ack <= 1'b0;
       bg_level <= 8'd8;
       shape_shift <= 3'd3;
       threshold <= 10'd128;
+      bg_level_next <= 8'd8;
+      shape_shift_next <= 3'd3;
+      threshold_low_next <= 8'd128;
     end else begin
       if (!cfg_req_r) begin
         cfg_ack <= 1'b0;
@@ -210,10 +232,14 @@ module quad_ctrl (
 
       if (config_write && (cfg_sel_r == 2'd2)) begin
         case (cfg_addr_r)
-          10'd0: bg_level <= cfg_data_r;
-          10'd1: shape_shift <= cfg_data_r[2:0];
-          10'd2: threshold[7:0] <= cfg_data_r;
-          10'd3: threshold[9:8] <= cfg_data_r[1:0];
+          10'd0: bg_level_next <= cfg_data_r;
+          10'd1: shape_shift_next <= cfg_data_r[2:0];
+          10'd2: threshold_low_next <= cfg_data_r;
+          10'd3: begin
+            bg_level <= bg_level_next;
+            shape_shift <= shape_shift_next;
+            threshold <= {cfg_data_r[1:0], threshold_low_next};
+          end
           default: ;
         endcase
       end

@@ -187,10 +187,14 @@ module quad_ts_fifo (
   end
 
   // overflow and busy flags
+  // Busy is held high while the write side is in reset, so that the top's
+  // clk_tdc gate stays open until the flush handshake has released it. A gate
+  // shut earlier leaves the write side in reset until the next timestamp,
+  // which its input register would then miss.
   always_ff @(posedge clk_tdc or negedge write_rst_n) begin
     if (!write_rst_n) begin
       overflow <= 1'b0;
-      tdc_busy <= 1'b0;
+      tdc_busy <= 1'b1;
     end else begin
       overflow <= in_valid && !accept;
       tdc_busy <= ts_valid || (hold_left + {1'b0, accept} != 2'd0);

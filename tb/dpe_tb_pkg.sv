@@ -33,7 +33,7 @@ package dpe_tb_pkg;
   endfunction
 
   // register values
-  localparam logic [31:0] ID_VALUE      = 32'h4450_4502;
+  localparam logic [31:0] ID_VALUE      = 32'h4450_4503;
   localparam logic [31:0] EM_CFG_RESET  = 32'h0080_0308;
   localparam logic [31:0] CTRL_MASK     = 32'h0000_003F;
   localparam logic [31:0] EM_CFG_MASK   = 32'h03FF_07FF;

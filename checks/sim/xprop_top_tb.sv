@@ -284,7 +284,7 @@ module tb;
     #2_000;
     apb_read(12'h000, value);
 
-    if (value !== 32'h4450_4502) begin
+    if (value !== 32'h4450_4503) begin
       $display("[%0.1f ns] ERROR ID reads 0x%08h", $realtime, value);
       errors++;
     end
