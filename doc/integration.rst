@@ -106,6 +106,11 @@ period (0.222 ns) for setup uncertainty, which has to cover your clock's
 jitter. At 117.5 MHz the same figures hold with 1.1 ns more period. The other
 clocks keep their periods at both grades.
 
+Keep clk_tdc running for at least two edges after the edge that samples the
+last ``ts*_valid`` of a burst. A timestamp that is still waiting for FIFO
+space when clk_tdc stops is written when it runs again, into the frame open
+then.
+
 The SDC gives clk_core a 50% duty cycle. The high phase at the port must
 last between 46.4% and 54.3% of the period:
 

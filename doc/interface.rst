@@ -99,7 +99,7 @@ Registers
 ---------
 
 Addresses are byte addresses on ``apb_paddr``. Unlisted addresses read 0 and
-ignore writes, with no error.
+ignore writes, with no error. ``TBL_DATA`` and ``PERF_CLEAR`` read 0.
 
 =========  =============  ====  ====================================================
 address    name           type  fields (reset value)
@@ -110,20 +110,26 @@ address    name           type  fields (reset value)
 0x008      STATUS         RO    [0] frame open, [1] sweep in progress,
                                 [2] buffer full, [3] a partition is clearing,
                                 [7:4] partition clock running, [8] clk_tdc running,
-                                [9] clk_ro running, [31:16] ignored frame edges
+                                [9] clk_ro running, [31:16] ignored frame edges,
+                                holding at 65,535
 0x00C      FRAME          RO    [15:0] frames ended, [31:16] frames dropped
 0x010      EM_CFG         RW    [7:0] bg_level (8), [10:8] shape_shift (3),
                                 [25:16] threshold (128); a write is sent to every
-                                partition
+                                partition, which applies all three fields on
+                                one clk_core edge, so each event and each swept
+                                pixel sees the old or the new setting whole
 0x020      TBL_ADDR       RW    [9:0] index (0), [11:10] partition (0),
                                 [12] all partitions (0), [13] 0 offset, 1 shape (0)
-0x024      TBL_DATA       WO    [7:0] entry; the index then moves up by one
+0x024      TBL_DATA       WO    [7:0] entry; the index then moves up by one.
+                                A shape write at index 64 or above writes entry
+                                index mod 64
 0x030      PERF_CLEAR     WO    [0] clears every PERF register
 0x040+16q  PERF_POPS q    RO    [23:0] events popped by partition q
 0x044+16q  PERF_SPAN q    RO    [23:0] cycles from the first to the last pop
 0x048+16q  PERF_LAT q     RO    [4:0] largest pop-to-write latency,
                                 [31:16] entries discarded outside a frame
-0x04C+16q  OVF q          RO    [15:0] timestamps lost to overflow since reset
+0x04C+16q  OVF q          RO    [15:0] timestamps lost to overflow since the last
+                                rst_core_n or rst_tdc_n, modulo 65,536
 0x080+4g   CLK_LAT g      RO    [11:0] last stop latency (0), [27:16] last restart
                                 latency (0), in clk_core cycles, 4095 for 4095 or
                                 more; g 0 to 3 partitions, 4 clk_tdc, 5 clk_ro
@@ -140,8 +146,8 @@ A core reset keeps the offset tables. No reset writes the offset SRAM, and
 the clearing sweep after a core reset rewrites only the state banks, so every
 entry written before rst_core_n falls holds after the reset, and a frame
 after it uses those offsets without a new load. A table write that the reset
-cuts, because its APB transfer has not completed when rst_core_n falls, may or
-may not take effect, so write that entry again. rst_tdc_n, rst_ro_n and
+cuts ends with ``pslverr`` and may or may not have taken effect, so write that
+entry again. It never writes another entry. rst_tdc_n, rst_ro_n and
 presetn touch neither table.
 
 Frame header
@@ -151,7 +157,9 @@ Frame header
 word      content
 ========  ==============================================================
 0         [15:0] frame number, [31:16] frames dropped since the last header
-1         [15:0] overflow of quadrant 0 in this frame, [31:16] quadrant 1
+1         [15:0] overflow of quadrant 0 since the previous frame end, written
+          or dropped, or since a later rst_core_n or rst_tdc_n, [31:16]
+          quadrant 1
 2         [15:0] overflow of quadrant 2, [31:16] quadrant 3
 ========  ==============================================================
 

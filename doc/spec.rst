@@ -296,8 +296,9 @@ write pointer and the flags take every clk_tdc edge.
 The head entry is readable before it is popped. ``stat_wr_gray`` is the
 registered Gray write pointer. The top synchronizes it on the ungated clk_core
 and takes the frame marks from it. ``stat_tdc_busy`` is high while the input
-register or the holding stage holds a timestamp, so that the top keeps clk_tdc
-running until the write has completed.
+register or the holding stage holds a timestamp, and while the write side is in
+reset, so that the top keeps clk_tdc running until the write has completed and
+until the write side has left reset.
 
 Pipeline
 ~~~~~~~~
@@ -382,7 +383,11 @@ the last result. The results of address k come 4 and 5 cycles after its read,
 and a sweep takes 1,030 cycles from its first read to its acknowledge.
 
 Entries written within about three clk_core cycles of a frame edge can fall on
-either side of it, depending on the synchronizer. The testbench keeps 60 ns
+either side of it, depending on the synchronizer. The top latches a mark a few
+cycles before its command reaches the partition, and an open frame can pop
+past the end mark in that time. A mark that the read pointer has already
+passed therefore counts as reached, for a start as for an end, and the entries
+popped past it belong to the frame that popped them. The testbench keeps 60 ns
 away from frame edges except where it checks only that no event is lost or
 duplicated.
 
@@ -448,8 +453,15 @@ and each access crosses with a four-phase request and acknowledge: pclk raises
 the request with the address and data held, the core performs the access and
 raises the acknowledge, and pclk completes the transfer. An access whose setup
 phase comes while the core domain is in reset completes at once with
-``pslverr``. One that was raised before a core reset began completes after the
-core leaves reset, and then takes effect. Table writes go through ``TBL_ADDR``
+``pslverr``. An access under way when a core reset begins ends with
+``pslverr`` as soon as pclk sees the reset, and the core does not perform it
+after the reset. A write that the core performed before the reset changes
+only its own register or table entry, which the reset then clears or keeps as
+it does any other. Only an access whose acknowledge had already reached pclk
+completes without an error, at most one pclk cycle after rst_core_n falls.
+The request, its fields and the acknowledge's synchronizer are reset by the
+core reset alone, so an access cut by presetn still finishes in the core, and
+the next access waits until it has. Table writes go through ``TBL_ADDR``
 and ``TBL_DATA`` and the configuration handshake, to one partition or to all
 four.
 
@@ -478,7 +490,9 @@ OPEN     frame_end       latch the four end marks and the overflow counts,
 ENDING   all end acks    write: set the buffer-full flag and push the header.
                          Not written: count the frame as dropped. Frame number
                          plus one. Go IDLE, or OPEN if a start was kept
-ENDING   frame_start     keep the start and its marks for the end of ENDING
+ENDING   frame_start     keep the start and its marks for the end of ENDING.
+                         A second start while one is kept is ignored and
+                         counted
 =======  ==============  ====================================================
 
 Any other edge is ignored and counted in ``STATUS``. The first frame after a
@@ -520,13 +534,19 @@ for clk_tdc and one for clk_ro, and the reset synchronizers.
 - Partition q runs while its ``CTRL`` stop bit is clear, or while it has work:
   a frame or configuration request, FIFO entries in an open frame (the top's
   synchronized write pointer differs from ``stat_rd_ptr``), or ``stat_idle``
-  low. The enable is a register on the ungated clk_core. An idle partition
-  stops one cycle after the request, and a timestamp that wakes a stopped
-  partition is popped about 9 cycles after its write.
+  low. It also runs, whatever its stop bit, while rst_tdc_n or rst_core_n is
+  low and until 31 clk_core cycles after the synchronized release, so that
+  the partition finishes its flush. The enable is a register on the ungated
+  clk_core. An idle partition stops one cycle after the request, and a
+  timestamp that wakes a stopped partition is popped about 9 cycles after its
+  write.
 - clk_tdc runs while its stop bit, synchronized to the ungated clk_tdc, is clear,
   or while any ``ts*_valid`` is high, or while any partition's
   ``stat_tdc_busy`` is high. The edge that samples a timestamp therefore always
-  passes, and no timestamp is lost while the gate is shut.
+  passes, and no timestamp is lost while the gate is shut. After rst_tdc_n or
+  rst_core_n the gate passes every edge until the write sides of all four
+  partitions have left reset and the stop bit's synchronizer shows the bit
+  again, about six clk_tdc edges after the release.
 - clk_ro: the stop bit is synchronized to the ungated clk_ro. One edge before the
   gate closes, ``depth_valid`` and ``depth_hdr_valid`` go low and the beat stays
   in the skid buffer, so a host that samples on the ungated clock takes no beat
@@ -636,12 +656,16 @@ rst_tdc_n   Resets the FIFOs' write sides and the overflow counters. In each
             partition it reaches the core side as a flush request: pops stop,
             the read pointer and the frame marks are cleared and a pending
             frame end completes its drain. The write side stays in reset until
-            the flush is done.
+            the flush is done. The sequencer clears its frame marks as well,
+            those of a kept start and of a waiting command included, so every
+            mark sent after the reset comes from the restarted pointers.
 rst_ro_n    Resets the readout and both sides of the header FIFO, and frees the
             depth buffer, so the frame being read is abandoned. The next frame
             starts with its header.
 presetn     Resets the APB interface. A transfer cut by it may or may not take
-            effect. The configuration in the core domain is kept.
+            effect, with its own address and data. The next access waits until
+            the core has finished the cut one. The configuration in the core
+            domain is kept.
 ==========  ==================================================================
 
 A frame cut short by a reset ends without its last beat. A written frame
@@ -657,8 +681,9 @@ timestamps      once the partition's FIFO write side has left reset, at most 8
                 clk_tdc cycles after the later of rst_tdc_n and rst_core_n rises,
                 with both clocks running. Earlier timestamps are ignored and not
                 counted.
-frame edges     two clk_core cycles after rst_core_n rises. A start then waits
-                for the clearing sweep.
+frame edges     two clk_core cycles after rst_core_n rises. An earlier edge is
+                ignored and not counted, but a level that is still high then
+                counts as an edge. A start then waits for the clearing sweep.
 APB             two pclk cycles after presetn rises. While the APB interface or
                 the core domain is in reset, every access is answered at once
                 with ``pslverr``.
