@@ -177,8 +177,6 @@ CI_OUT := build/ci
 ci-signoff:
 	$(SIGNOFF) run signoff/dpe_top.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/dpe_top
 	$(SIGNOFF) run signoff/dpe_quad.toml --only lock,design,bench,coverage,mutants,faults --out $(CI_OUT)/dpe_quad
-	$(MAKE) eco-src
-	$(SIGNOFF) run signoff/dpe_top_eco.toml --only lock,design,bench --out $(CI_OUT)/dpe_top_eco
 
 # Constraints and taps of each placed level
 ci-early-quad: quad-5_global_place
@@ -198,29 +196,21 @@ CI_TARGETS += ci-early-quad ci-early-top ci-signoff ci-spares
 # The equivalence checks prove both levels' final netlists equal to the RTL.
 OWN_CHECKS := check-xprop check-stop-restart check-scan-shift check-clocks check-flat-timing \
     check-stop-restart-gates check-liberty check-antenna-strict check-utilization check-channels \
-    check-clock-gates check-pins check-mutant-proof check-spares check-revision-final $(EQUIVALENCE_CHECKS)
+    check-clock-gates check-pins check-mutant-proof check-spares check-revision-final check-base $(EQUIVALENCE_CHECKS)
 
-# Release 1.6's sign-off, with SIGNOFF_ARGS=--record renewing runs/signoff.csv
-# and --release running the release bars
-signoff-1.6: views
-	-$(SIGNOFF) run signoff/dpe_quad.toml $(SIGNOFF_ARGS)
-	-$(SIGNOFF) run signoff/dpe_top.toml $(SIGNOFF_ARGS)
-	$(MAKE) views-signoff
-	$(MAKE) -k $(OWN_CHECKS)
+# Release 1.8's sign-off, with SIGNOFF_ARGS=--record renewing runs/signoff.csv
+# and --release running the release bars. The views and own checks still run
+# after a failed sign-off run, and the target then fails.
+signoff: views
+	@status=0; \
+	$(SIGNOFF) run signoff/dpe_quad.toml $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/dpe_top.toml $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) views-signoff || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	if [ $$status != 0 ]; then echo "make signoff: FAIL (a sign-off run, the views or an own check failed)"; fi; \
+	exit $$status
 
-# Release 1.7: release 1.6's partition and the ECO on release 1.6's top
-# The checks that read only the partition or the placement, which the ECO
-# leaves as they were, run on release 1.6's build.
-OWN_CHECKS_1.7 := check-utilization check-channels check-mutant-proof check-equiv-quad check-spares \
-    check-clock-gates $(ECO_OWN_CHECKS)
-
-signoff: views-eco eco-synth
-	-$(SIGNOFF) run signoff/dpe_quad.toml $(SIGNOFF_ARGS)
-	-$(SIGNOFF) run signoff/dpe_top_eco.toml $(SIGNOFF_ARGS)
-	$(MAKE) views-signoff-eco
-	$(MAKE) -k $(OWN_CHECKS_1.7)
-
-.PHONY: ci-signoff ci-early-quad ci-early-top ci-spares signoff-1.6 signoff
+.PHONY: ci-signoff ci-early-quad ci-early-top ci-spares signoff
 
 # Every clock gate of both final netlists takes its test enable from scan_en
 CLOCK_GATES := $(PYTHON) checks/phys/clock_gates.py
