@@ -3216,7 +3216,29 @@ module dpe_tb;
     end
   endtask
 
-  // an access raised before a core reset completes after it, and takes effect
+  // A core reset cuts an access that is under way. The access ends with
+  // pslverr once pclk sees the reset, or without an error within one pclk
+  // cycle of the fall if its acknowledge had already reached pclk. The
+  // completing pclk edge comes SAMPLE_AHEAD after the sample that sees pready.
+  localparam real CUT_ERROR_NS = 3.0 * APB_PERIOD;
+
+  function automatic void check_cut_access(string what, real asserted, real released, bit slverr);
+    real done;
+    done = apb_done_time + SAMPLE_AHEAD;
+    if (done < asserted) begin
+      if (slverr) fail($sformatf("%s: completed before the core reset with pslverr", what));
+      return;
+    end
+    if (!slverr && done > asserted + APB_PERIOD + TIE_NS)
+      fail($sformatf("%s: completed without pslverr %.1f ns after rst_core_n fell, expected pslverr or at most %.1f ns",
+                     what, done - asserted, APB_PERIOD));
+    if (slverr && (done > asserted + CUT_ERROR_NS || done > released))
+      fail($sformatf("%s: ended with pslverr %.1f ns after rst_core_n fell, %s", what, done - asserted,
+                     done > released ? "after the release" : "too late for the reset"));
+  endfunction
+
+  // an access raised before a core reset ends with pslverr and is not
+  // performed after the reset
   task automatic reset_across_access();
     logic [31:0] rdata;
     logic [31:0] value;
@@ -3233,20 +3255,19 @@ module dpe_tb;
         @(core_edge);
         rst_core_n = 1'b0;
         asserted = $realtime;
-        repeat (6) @(core_edge);
+        repeat (20) @(core_edge);
         rst_core_n = 1'b1;
         released = $realtime;
       end
     join
-    note($sformatf("the write completed %.1f ns after the reset was released", apb_done_time - released));
-    if (slverr) fail("a write raised before the core reset ended with pslverr");
-    if (apb_done_time < asserted) begin
-      note("the write completed before the reset");
-      apb_expect(REG_TBL_ADDR, 32'h0, "write completed before the reset");
-    end else begin
-      if (apb_done_time < released) fail("a write raised before the core reset completed during the reset");
-      apb_expect(REG_TBL_ADDR, value & TBL_ADDR_MASK, "write raised before the core reset");
-    end
+    note($sformatf("the write completed %.1f ns after the reset fell, pslverr %0b", apb_done_time + SAMPLE_AHEAD - asserted,
+                   slverr));
+    if (!slverr) fail("a write raised before the core reset ended without pslverr");
+    check_cut_access("TBL_ADDR write raised before the core reset", asserted, released, slverr);
+    #(100.0);
+    apb_expect(REG_TBL_ADDR, 32'h0, "TBL_ADDR after a write cut by the core reset");
+    apb_expect(REG_CTRL, 32'h0, "CTRL after a write cut by the core reset");
+    apb_expect(REG_EM_CFG, EM_CFG_RESET, "EM_CFG after a write cut by the core reset");
 
     note("accesses during a core reset");
     @(core_edge);
@@ -3260,6 +3281,91 @@ module dpe_tb;
     rst_core_n = 1'b1;
     #(100.0);
     apb_expect(REG_CTRL, 32'h0, "write during the core reset");
+    forget_core();
+  endtask
+
+  // Offsets 10 to 13 are held by quadrant 0 pixels 0 to 3, which the reset
+  // value of TBL_ADDR selects. A TBL_DATA write to another entry, cut while
+  // its request waits for the core, must not land there after the reset.
+  task automatic reset_across_table_write();
+    logic [31:0] rdata;
+    bit slverr;
+    int waits;
+    real asserted;
+    real released;
+    note("core resets with a TBL_DATA write waiting for the core");
+    apb_write(REG_TBL_ADDR, tbl_addr(1'b0, 1'b0, 0, 0));
+    for (int i = 0; i < 4; i++) apb_write(REG_TBL_DATA, 32'(10 + i));
+    for (int round = 0; round < 4; round++) begin
+      string where;
+      apb_write(REG_TBL_ADDR, tbl_addr(1'b0, 1'b0, 1, 101));
+      fork
+        apb_access(1'b1, REG_TBL_DATA, 32'h5A, rdata, slverr, waits);
+        begin
+          wait (apb_phase == 2);
+          if (round % 2 == 1) @(apb_edge);
+          rst_core_n = 1'b0;
+          asserted = $realtime;
+          repeat (round < 2 ? 10 : 100) @(core_edge);
+          rst_core_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      where = $sformatf("TBL_DATA write cut %0d pclk cycle into its access phase", round % 2);
+      note($sformatf("%s completed %.1f ns after the reset fell, pslverr %0b", where,
+                     apb_done_time + SAMPLE_AHEAD - asserted, slverr));
+      check_cut_access(where, asserted, released, slverr);
+      #(100.0);
+      apb_expect(REG_TBL_ADDR, 32'h0, $sformatf("TBL_ADDR after a %s", where));
+    end
+    forget_core();
+
+    // the offset table is kept across the core reset
+    for (int i = 0; i < 4; i++) begin
+      offset_table[0][i] = 8'(10 + i);
+      offset_known[0][i] = 1'b1;
+      model.write_offset(0, i, 8'(10 + i));
+    end
+  endtask
+
+  // A core reset that falls after the core has performed a write and before
+  // pclk has completed it. EM_CFG is performed later than TBL_ADDR, because
+  // its four bytes go out to the partitions first.
+  task automatic reset_after_performed();
+    logic [31:0] rdata;
+    bit slverr;
+    int waits;
+    real asserted;
+    real released;
+    note("core resets between the core's acknowledge and the end of the transfer");
+    for (int round = 0; round < 11; round++) begin
+      bit em_write;
+      real delay;
+      logic [11:0] addr;
+      string where;
+      em_write = round >= 6;
+      delay = em_write ? 220.0 + 20.0 * real'(round - 6) : 47.0 + 10.0 * real'(round);
+      addr = em_write ? REG_EM_CFG : REG_TBL_ADDR;
+      if (em_write) wait_clearing();
+      fork
+        apb_access(1'b1, addr, em_write ? 32'h0150_0412 : 32'(16'h1230 + round), rdata, slverr, waits);
+        begin
+          wait (apb_phase == 1);
+          #(apb_setup_time + delay - $realtime);
+          rst_core_n = 1'b0;
+          asserted = $realtime;
+          repeat (30) @(core_edge);
+          rst_core_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      where = $sformatf("write of 0x%03h with rst_core_n falling %.0f ns after its setup phase", addr, delay);
+      note($sformatf("%s completed %.1f ns after the fall, pslverr %0b", where, apb_done_time + SAMPLE_AHEAD - asserted,
+                     slverr));
+      check_cut_access(where, asserted, released, slverr);
+      #(100.0);
+      apb_expect(addr, em_write ? EM_CFG_RESET : 32'h0, $sformatf("after a %s", where));
+    end
     forget_core();
   endtask
 
@@ -3277,10 +3383,24 @@ module dpe_tb;
     power_up();
     wait_clearing();
     reset_across_access();
+    reset_after_performed();
+    reset_across_table_write();
     wait_clearing();
     configure(8'd8, 3'd3, 10'd128, 0);
     read_ovf_base();
     rebase();
+
+    // The offset of quadrant 0 pixel 0 must still be the one written before
+    // the cut table writes.
+    note("frame after the cut table writes");
+    set_em_cfg(8'd8, 3'd3, 10'd48);
+    start_frame();
+    queue_photon(0, 0, 1000);
+    settle("photon after the cut table writes");
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    wait_buffer_free();
+    set_em_cfg(8'd8, 3'd3, 10'd128);
 
     // Leave something in every counter that the reset must clear: pops, an
     // overflow count and a latency in CLK_LAT 3, 4 and 5.
