@@ -3990,6 +3990,51 @@ module dpe_tb;
     end_frame(1'b1);
     wait_ending(1'b0);
     expect_frame_counts("after the frame");
+
+    // The core goes on sending the cut write's four bytes after presetn, so
+    // the access set up two pclk cycles after the release must wait for it
+    // and then be performed with its own address and data.
+    note("presetn while the core sends the bytes of an EM_CFG write");
+    value = {6'd0, threshold, 5'd0, shape_shift, bg_level};
+    previous = 32'h0000_0123;
+    for (int round = 0; round < 48; round++) begin
+      bit write;
+      string where;
+      int delay;
+      logic [31:0] next;
+      write = round % 2 == 0;
+      delay = 4 + round / 2;
+      next = 32'h0000_02AA ^ 32'(round << 4);
+      fork
+        apb_access(1'b1, REG_EM_CFG, value, rdata, slverr, waits);
+        begin
+          wait (apb_phase == 2);
+          repeat (delay) @(core_edge);
+          @(apb_edge);
+          presetn = 1'b0;
+          @(apb_edge);
+          presetn = 1'b1;
+          released = apb_edges - 1;
+        end
+      join
+      repeat (2) @(apb_edge);
+      where = $sformatf("two pclk cycles after presetn cut an EM_CFG write %0d cycles into its access phase", delay);
+      if (write) where = {"TBL_ADDR write set up ", where};
+      else where = {"TBL_ADDR read set up ", where};
+      if (write) apb_access(1'b1, REG_TBL_ADDR, next, rdata, slverr, waits);
+      else apb_access(1'b0, REG_TBL_ADDR, '0, rdata, slverr, waits);
+      if (apb_setup_edge != released + 2)
+        fail($sformatf("bench: the access after presetn was set up %0d pclk edges after the release",
+                       apb_setup_edge - released));
+      if (slverr) fail($sformatf("%s: answered with pslverr", where));
+      if (!write && rdata !== previous) fail($sformatf("%s: reads 0x%08h, expected 0x%08h", where, rdata, previous));
+      if (write) begin
+        apb_read(REG_TBL_ADDR, after);
+        if (after !== next) fail($sformatf("%s: TBL_ADDR reads 0x%08h after it, expected 0x%08h", where, after, next));
+        previous = next;
+      end
+    end
+    apb_expect(REG_EM_CFG, value, "EM_CFG after the cut writes of its own value");
   endtask
 
   // Shape table and depth decision
