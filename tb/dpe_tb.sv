@@ -2222,6 +2222,10 @@ module dpe_tb;
   localparam int ACK_SEARCH_LOW  = 1030;
   localparam int ACK_SEARCH_HIGH = 1094;
   localparam int ENDING_WINDOW   = 1;
+  localparam int THRESHOLD_IN_SWEEP = 100;
+  localparam int STREAM_ROUNDS = 24;
+  localparam real STREAM_END_NS = 12_000.0;
+  localparam real STREAM_WINDOW_NS = 0.45;
 
   task automatic test_frames();
     logic [31:0] status;
@@ -2461,6 +2465,156 @@ module dpe_tb;
           fail($sformatf("%s: STATUS 0x%08h, expected the buffer full and %0d ignored edges", where, status,
                          ignored_edges));
         expect_frame_counts(where);
+      end
+    end
+    // Every pixel holds one seeded photon (weight 64), below the threshold
+    // before and after the write, so every word of the frame must be 0. The
+    // model leaves these photons out, since they change no word. The payload
+    // is held so that the buffer stays full for the streaming ends below.
+    note("threshold written during the sweep of a frame with every pixel seeded");
+    wait_buffer_free();
+    set_em_cfg(8'd8, 3'd3, 10'h0F0);
+    if (!frame_open) start_frame();
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 1024; p++) begin
+        queue_event_as(q, p, FATE_OUTSIDE);
+        queue_gap(q, 1);
+      end
+    end
+    settle("every pixel seeded");
+    prepare_end(1'b1);
+    payload_stall = 1'b1;
+    finish_end();
+    repeat (THRESHOLD_IN_SWEEP) @(core_drive);
+    set_em_cfg(8'd8, 3'd3, 10'h310);
+    read_status(status);
+    if (!status[STATUS_SWEEP]) fail("bench: the sweep of the seeded frame ended before its EM_CFG write");
+    wait_ending(1'b0);
+    set_em_cfg(8'd8, 3'd3, 10'd128);
+
+    // The last timestamp before each end is sampled 20 to 25 ns ahead of
+    // it, so its FIFO write falls within the top's synchronizer delay of the
+    // frame edge. The partition pops it at once and can pass the latched
+    // mark before the command arrives, and the end must then complete. A
+    // start kept in the next cycle can have the same mark, and the 20
+    // timestamps that follow belong to its frame. The rounds step the end
+    // through the window at both parities of the clk_core edge.
+    note("frame ends while timestamps stream in");
+    if (!frame_open) start_frame();
+    settle("before the streaming ends");
+    for (int round = 0; round < STREAM_ROUNDS; round++) begin
+      int q;
+      int sent;
+      int wait_cycles;
+      bit found;
+      bit over;
+      real low;
+      real sample;
+      longint end_core;
+      logic [31:0] discards;
+      logic [31:0] lat;
+      string where;
+      q = round % 4;
+      low = 20.0 + (5.0 - STREAM_WINDOW_NS) * real'(round / 2) / real'(STREAM_ROUNDS / 2 - 1);
+      apb_read(reg_perf_lat(q), discards);
+
+      // Stream one timestamp every second cycle, or now and then every
+      // third, until a clk_core drive of the wanted parity falls in the
+      // window after the sample. The phases of the clocks repeat every
+      // 200 ns, so the windows overlap to hold one of them each.
+      sent = 0;
+      wait_cycles = 0;
+      forever begin
+        @(tdc_edge);
+        wait_cycles++;
+        if (wait_cycles < 2) continue;
+        sample = edge_time(CLOCK_TDC, tdc_edges);
+        end_core = first_after(CLOCK_CORE, sample + low - DRIVE_DELAY);
+        found = edge_time(CLOCK_CORE, end_core) + DRIVE_DELAY < sample + low + STREAM_WINDOW_NS &&
+                end_core % 2 == round % 2;
+
+        // take any drive in the window if the wanted one does not come
+        if (!found && sent >= 40) begin
+          end_core = first_after(CLOCK_CORE, sample + 20.0 - DRIVE_DELAY);
+          found = edge_time(CLOCK_CORE, end_core) + DRIVE_DELAY < sample + 25.0;
+        end
+        if (sent >= 6 && found) break;
+        if (wait_cycles == 3 || sent < 6 || random_below(2) == 0) begin
+          queue_event_as(q, pool_pixel(sent), FATE_LOSSY);
+          sent++;
+          wait_cycles = 0;
+        end
+      end
+      queue_event_as(q, pool_pixel(sent), FATE_LOSSY);
+      queue_gap(q, 5);
+      for (int i = 0; i < 20; i++) begin
+        queue_event_as(q, pool_pixel(70 + i), FATE_LOSSY);
+        queue_gap(q, 1);
+      end
+
+      // end the frame, and keep a start from the next cycle
+      while (core_edges <= end_core) @(core_drive);
+      frame_end = 1'b1;
+      where = $sformatf("frame end %.1f ns after the sample of the last timestamp on quadrant %0d, edge parity %0d",
+                        $realtime - sample, q, end_core % 2);
+      model.frame_end(1'b0);
+      frames_ended++;
+      frames_dropped++;
+      clear_frame_checks();
+      @(core_drive);
+      frame_start = 1'b1;
+      @(core_drive);
+      frame_end = 1'b0;
+      @(core_drive);
+      frame_start = 1'b0;
+      note(where);
+
+      // the end completes within its drain and sweep
+      wait_sweep_over(STREAM_END_NS, over);
+      if (!over) begin
+        read_status(status);
+        fail($sformatf("%s: not complete after %.0f ns (STATUS 0x%08h)", where, STREAM_END_NS, status));
+        for (int i = 0; i < 64; i++) begin
+          queue_event_as(q, pool_pixel(i), FATE_LOSSY);
+          queue_gap(q, 1);
+        end
+        wait_sweep_over(STREAM_END_NS, over);
+        if (!over) begin
+          fail($sformatf("%s: not complete after 64 more timestamps", where));
+          break;
+        end
+      end
+      read_status(status);
+      if (!status[STATUS_OPEN]) begin
+        fail($sformatf("%s: the kept start did not open its frame (STATUS 0x%08h)", where, status));
+        start_frame();
+      end
+
+      // the kept start discards at most the entry written at the end
+      wait_drain();
+      apb_read(reg_perf_lat(q), lat);
+      if (lat[31:16] - discards[31:16] > 1)
+        fail($sformatf("%s: the kept start discarded %0d timestamps", where, lat[31:16] - discards[31:16]));
+    end
+    settle("after the streaming ends");
+    payload_stall = 1'b0;
+    expect_frame_counts("after the streaming ends");
+    expect_ignored_edges("after the streaming ends");
+  endtask
+
+  // poll STATUS until no sweep runs
+  task automatic wait_sweep_over(real timeout_ns, output bit over);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    over = 1'b0;
+    #(1_000.0);
+    while ($realtime < deadline) begin
+      #(500.0);
+      read_status(status);
+      if (!status[STATUS_SWEEP]) begin
+        over = 1'b1;
+        return;
       end
     end
   endtask
