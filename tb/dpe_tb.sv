@@ -3787,6 +3787,7 @@ module dpe_tb;
   endtask
 
   task automatic test_reset_tdc();
+    logic [31:0] status;
     pool_base = 320;
     pool_size = 96;
     // a single seeded photon must show in the depth word
@@ -3950,6 +3951,88 @@ module dpe_tb;
     wait_buffer_free();
     end_frame(1'b1);
     wait_ending(1'b0);
+
+    // rst_tdc_n clears the sequencer's marks, those of a kept start included,
+    // so the start takes every timestamp that comes after the reset. Pops
+    // pause in the sweep, so half of the 40 timestamps come after it. With
+    // marks above the timestamps sent after the reset, the next end must
+    // still complete.
+    for (int variant = 0; variant < 2; variant++) begin
+      string where;
+      where = variant == 0 ? "start kept across a clk_tdc reset" : "start kept across a clk_tdc reset, five timestamps";
+      note(where);
+      wait_buffer_free();
+      wait_ts_margin();
+      pulse_tdc_reset(4);
+      repeat (10) @(tdc_edge);
+      start_frame();
+      for (int q = 0; q < 4; q++) queue_distinct(q, variant == 0 ? 10 + 7 * q : 30, 0);
+      settle($sformatf("frame before the %s", where));
+      prepare_end(1'b1);
+      finish_end();
+      repeat (100) @(core_drive);
+      pulse_frame(1'b0);
+      repeat (50) @(core_drive);
+      pulse_tdc_reset(4);
+      repeat (40) @(core_drive);
+      for (int q = 0; q < 4; q++) queue_distinct(q, variant == 0 ? 20 : 5, 40);
+      wait_ending(1'b1);
+      if (variant == 0) for (int q = 0; q < 4; q++) queue_distinct(q, 20, 60);
+      wait_drain();
+      expect_no_discards(where);
+      settle(where);
+      wait_buffer_free();
+      end_frame(1'b1);
+      wait_ending(1'b0);
+    end
+
+    // The same with a start that waits in its handshake while the partitions
+    // clear after a core reset. The timestamps sent before the clk_tdc reset
+    // are flushed by it.
+    note("clk_tdc reset during the clearing with a start waiting");
+    wait_readout_done();
+    @(core_edge);
+    rst_core_n = 1'b0;
+    host_quiet = 1'b1;
+    forget_core();
+    repeat (4) @(core_edge);
+    rst_core_n = 1'b1;
+    repeat (10) @(tdc_edge);
+    for (int q = 0; q < 4; q++) repeat (12) queue_event_as(q, pool_pixel(q), FATE_FLUSHED);
+    wait_ts_margin();
+    pulse_frame(1'b0);
+    repeat (20) @(core_drive);
+    pulse_tdc_reset(4);
+    read_status(status);
+    if (!status[STATUS_CLEARING]) fail("bench: the clearing ended before the clk_tdc reset");
+    wait_clearing();
+    for (int q = 0; q < 4; q++) repeat (40) queue_event_as(q, pool_pixel(q), FATE_LOSSY);
+    wait_drain();
+    expect_no_discards("start waiting across a clk_tdc reset in the clearing");
+    check_accounting("timestamps after a clk_tdc reset in the clearing");
+  endtask
+
+  task automatic pulse_tdc_reset(int cycles);
+    @(tdc_edge);
+    rst_tdc_n = 1'b0;
+    repeat (cycles) @(tdc_edge);
+    rst_tdc_n = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      ovf_base[q] = '0;
+      ovf_last_end[q] = '0;
+      ovf_at_start[q] = '0;
+      tdc_written[q] = 0;
+    end
+    clear_gate(4);
+  endtask
+
+  // every timestamp of the open frame was taken, none discarded
+  task automatic expect_no_discards(string where);
+    for (int q = 0; q < 4; q++) begin
+      logic [31:0] lat;
+      apb_read(reg_perf_lat(q), lat);
+      if (lat[31:16] != 0) fail($sformatf("%s: quadrant %0d discarded %0d timestamps", where, q, lat[31:16]));
+    end
   endtask
 
   task automatic test_reset_ro();
