@@ -2907,7 +2907,10 @@ module dpe_tb;
       fail($sformatf("%s: clk_tdc running is %0b (STATUS 0x%08h)", where, status[STATUS_TDC_RUN], status));
   endtask
 
+  localparam int TDC_RESET_ROUNDS = 40;
+
   task automatic test_stop_tdc();
+    logic [31:0] pops [4];
     pool_base = 96;
     pool_size = 96;
     bring_up(8'd8, 3'd3, 10'd128, 2);
@@ -3031,6 +3034,69 @@ module dpe_tb;
     read_clk_lat(4);
     traffic(100, 30);
     settle("traffic after the last restart");
+    wait_buffer_free();
+    end_frame(1'b1);
+    wait_ending(1'b0);
+
+    // With the stop bit set, the clk_tdc gate passes every edge after
+    // rst_tdc_n until the write sides have left reset, and then closes.
+    // The first timestamp after that must open it again. The rounds vary
+    // the length of the reset and the phase of both of its edges.
+    note("clk_tdc resets with the stop bit set");
+    start_frame();
+    quads_idle = 1'b1;
+    set_ctrl(32'h10);
+    quads_idle = 1'b0;
+    for (int q = 0; q < 4; q++) apb_read(reg_perf_pops(q), pops[q]);
+    for (int round = 0; round < TDC_RESET_ROUNDS; round++) begin
+      int length;
+      real fall;
+      real rise;
+      string where;
+      if (round == TDC_RESET_ROUNDS / 4) begin
+        quads_idle = 1'b1;
+        set_ctrl(32'h1F);
+        quads_idle = 1'b0;
+      end
+      length = round % 4 == 3 ? 3 + round % 8 : 2;
+      fall = 0.3 + real'((round * 37) % 94) / 10.0;
+      rise = 0.3 + real'((round * 53 + 11) % 94) / 10.0;
+
+      // reset the write sides with clk_tdc running
+      @(tdc_edge);
+      #(fall);
+      rst_tdc_n = 1'b0;
+      repeat (length) @(tdc_edge);
+      #(rise);
+      rst_tdc_n = 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        ovf_base[q] = '0;
+        ovf_last_end[q] = '0;
+        ovf_at_start[q] = '0;
+        tdc_written[q] = 0;
+      end
+      clear_gate(4);
+
+      // one timestamp per quadrant a microsecond later
+      #(1_000.0);
+      for (int q = 0; q < 4; q++) begin
+        queue_gap(q, q);
+        queue_event(q, pool_pixel(random_below(pool_size)));
+      end
+      wait_queues_empty();
+      #(300.0);
+      where = $sformatf("rst_tdc_n of %0d cycles, %.1f ns and %.1f ns after clk_tdc edges, CTRL 0x%02h", length,
+                        fall, rise, ctrl_now[5:0]);
+      for (int q = 0; q < 4; q++) begin
+        logic [31:0] now;
+        apb_read(reg_perf_pops(q), now);
+        if (now[23:0] - pops[q][23:0] != 24'd1)
+          fail($sformatf("%s: quadrant %0d popped %0d timestamps of the 1 sent", where, q, now[23:0] - pops[q][23:0]));
+        pops[q] = now;
+      end
+    end
+    set_ctrl(32'h0);
+    settle("timestamps after the clk_tdc resets");
     wait_buffer_free();
     end_frame(1'b1);
     wait_ending(1'b0);
