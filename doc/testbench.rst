@@ -28,8 +28,10 @@ You run all twelve runs with the sign-off's bench check:
 
 Each run leaves a log under ``bench/`` in the output folder, with a ``.cmd``
 file beside it that repeats the run alone. The log gives the simulated time
-and the wall time at its end. All twelve runs take 7 to 10 s of wall time at
-each level, against the sign-off's limit of 40 s.
+and the wall time at its end. The twelve runs take 24.5 s of wall time
+together at the top level and 25.4 s at the partition level, against the
+sign-off's limit of 40 s. The longest is the frames run, with 1.08 ms of
+simulated time against the watchdog's 1.5 ms and 5.3 to 5.7 s of wall time.
 
 Clocks and drivers
 ------------------
@@ -125,8 +127,10 @@ hotpixel    a hot pixel at full rate, same-pixel pairs at distances 0 to    Haza
             mixed traffic with three hot pixels, a host at 85 to 90%
 frames      seeding at a threshold of 48, a backlog at frame end, a start   Frame sequencer, Frames,
             kept and an end ignored during a sweep, a frame dropped with    Pipeline, Sweep,
-            the buffer full, ignored edges counted in ``STATUS``, an        Configuration
-            ``EM_CFG`` write during a sweep, the sweep's A and B cycles
+            the buffer full, ignored edges counted in ``STATUS``, an        Configuration, interface
+            ``EM_CFG`` write during a sweep, the sweep's A and B cycles,    description
+            a threshold written in the sweep of a frame with every pixel
+            seeded, frame ends and kept starts against a timestamp stream
 overflow    FIFOs filled between frames, the discards at frame start, hot   Timestamp FIFO, Frames,
             pixel and distinct overflow in a frame, the header's overflow   interface description, Frame
             counts                                                          header
@@ -136,25 +140,28 @@ stop_quad   partitions stopped from idle, woken by timestamps and table     Cloc
             cancelled in a sweep; ``CLK_LAT`` 0 to 3
 stop_tdc    clk_tdc stopped from idle, FIFOs filled while it is stopped, a  Timestamp FIFO, Clock and
             stop during a burst, a cancelled stop, a burst longer than      reset controller, Stop and
-            twice the field's range, eight bursts that end as the bit       restart latency
-            arrives; ``CLK_LAT`` 4
+            twice the field's range, eight bursts that end as the bit       restart latency, Resets
+            arrives, 40 clk_tdc resets with the stop bit set;
+            ``CLK_LAT`` 4
 stop_ro     clk_ro stopped with a header waiting, in the payload with and   Clock and reset controller,
             without backpressure, restarted while the host stalls, stopped  Stop and restart latency
             again before its first beat, stopped while idle with a frame
             written, at the edge that takes the last header word, and
             across a clk_ro port held for 9,000 clk_core cycles;
             ``CLK_LAT`` 5
-reset_core  the core reset with an access in flight and in mid-traffic,     Resets, Register file,
-            pulses shorter than a cycle, a 400 ns reset with accesses,      Sweep, Frames
-            every port in the first cycles after it, and a frame ended
-            while the partitions clear
-reset_tdc   the clk_tdc reset in mid-traffic, during a frame end with a     Resets, Timestamp FIFO
-            backlog, with every clock stopped, and with clk_core held
+reset_core  the core reset cutting APB accesses before and after the core   Resets, Register file,
+            performs them, in mid-traffic, pulses shorter than a cycle, a   Sweep, Frames
+            400 ns reset with accesses, every port in the first cycles
+            after it, and a frame ended while the partitions clear
+reset_tdc   the clk_tdc reset in mid-traffic, during a frame end with a     Resets, Timestamp FIFO,
+            backlog, with every clock stopped, with clk_core held, across   Frames
+            a kept start and across a start that waits in the clearing
 reset_ro    the clk_ro reset at payload beat 700, with a header waiting,    Resets, Depth buffer and
             and after header word 0                                         readout, interface
                                                                             description
 reset_apb   presetn cutting a write and a read, and presetn with a read     Resets, Register file
-            two pclk cycles after its release, all in mid-traffic
+            two pclk cycles after its release, all in mid-traffic, and
+            presetn during the bytes of an ``EM_CFG`` write
 apb         reset values, field masks, read-only and unlisted addresses,    interface description,
             each partition's tables, ``PERF_CLEAR``, every shape table      Register file, EM step
             entry at 1 and at 254, distances of 4,096 bins, ``pslverr`` in
@@ -172,7 +179,7 @@ specification and the interface description, cited by section.
 Frames run
 ~~~~~~~~~~
 
-After its first four frames the run adds two scenarios.
+After its first four frames the run adds five scenarios.
 
 Frame 5 puts one photon into each of its 96 pool pixels at a threshold of 48,
 so that every seeded pixel (weight 64) reports a depth. About 30 clk_core
@@ -209,32 +216,81 @@ frame 6                      header word 0 counts every frame dropped by the
                              search, ``FRAME`` counts every end
 ===========================  ====================================================
 
-Release 1.7 adds a third scenario to this run, in the patch eco/buffer_full.patch
-that make applies to a copy of the sources (the testbench in tb/ stays release
-1.6's). It ends a written frame of four seeded pixels per quadrant at an even
-and at an odd edge, keeps a start with four more photons per quadrant during
-its sweep, and sends a second frame end one cycle before, at and one cycle
-after the distance that the search found. The six trials cover the last cycle
-of ENDING and the first two cycles after it. An end inside ENDING must be
-ignored and counted in ``STATUS[31:16]``. An end taken after it must find the
-buffer-full flag set ("Frame sequencer", and the interface description's
-"Where requests meet"), so that frame is dropped and counted in ``FRAME`` and
-in the next header, and the written frame is read out whole, every depth word
-and one header compared with the model. An APB read cannot be placed on a
-given clk_core edge, so ``STATUS[2]`` is read after the second end, and the
-flag in the first cycle after ENDING is judged from the drop. On release
-1.6's sequencer the trial at the boundary fails with depth words of the
-written frame overwritten (fault ``tests/cases/eco_buffer_full_late.patch``
-of the ECO's sign-off configuration). The scenario adds about 2.3 s to the
-run's 6 s under the sign-off's simulator, and the run now uses 11 of its 12
-frame records.
+A third scenario ends a written frame of four seeded pixels per quadrant at
+an even and at an odd edge, keeps a start with four more photons per quadrant
+during its sweep, and sends a second frame end one cycle before, at and one
+cycle after the distance that the search found. The six trials cover the
+last cycle of ENDING and the first two cycles after it. An end inside ENDING
+must be ignored and counted in ``STATUS[31:16]``. An end taken after it must
+find the buffer-full flag set ("Frame sequencer", and the interface
+description's "Where requests meet"), so that frame is dropped and counted in
+``FRAME`` and in the next header, and the written frame is read out whole,
+every depth word and one header compared with the model. An APB read cannot
+be placed on a given clk_core edge, so ``STATUS[2]`` is read after the second
+end, and the flag in the first cycle after ENDING is judged from the drop.
+
+The fourth scenario puts one photon on each of the 1,024 pixels of every
+quadrant at a threshold of 0x0F0 and writes ``EM_CFG`` with a threshold of
+0x310 about 100 clk_core cycles after the frame end. Both thresholds lie above
+the weight of a seeded pixel (64), and each partition applies the three fields
+of ``EM_CFG`` on one edge (interface description, "Registers"), so every depth
+word of the frame must be 0. A pixel decided between the two threshold bytes
+would see 0x010 and report. The testbench checks that ``STATUS[1]`` is still
+set after the write. The payload of this frame is held until the fifth
+scenario has ended, so the buffer stays full.
+
+The fifth scenario sends one timestamp every second clk_tdc cycle (now and
+then every third) to one quadrant and ends the frame 20 to 25 ns after the
+clk_tdc edge that samples the last timestamp before the end. The FIFO write
+of that timestamp then falls within the top's synchronizer delay of the frame
+edge, so the partition can pop it past the latched mark before the command
+arrives ("Frames"). A start is kept from the next cycle, and 20 more
+timestamps follow 60 ns after the sample. The clocks repeat their phases every
+200 ns, so the 24 rounds step the end through twelve overlapping windows of
+0.45 ns at both parities of the clk_core edge.
+
+=============================  =================================================
+check                          expected
+=============================  =================================================
+depth words of the seeded      all 0
+frame
+each streaming end             sweep over within 12 us, the kept start's frame
+                               open
+discards of the kept start     at most 1 (the entry written at the frame edge)
+all rounds                     every timestamp popped or discarded exactly once
+=============================  =================================================
+
+An end that is not over in time is reported, and 64 more timestamps are then
+sent to its quadrant, so that the rounds after it still run. The frames run
+uses all 12 of its frame records.
 
 Reset_core run
 ~~~~~~~~~~~~~~
 
-After the core resets that it already made (during an APB write, during
-accesses, and for six edges in mid-traffic), the run applies three more, each
-with a readout held at beat 2,040 of a written frame:
+The run starts with core resets that cut APB accesses. An access under way
+when rst_core_n falls must end with ``pslverr`` once pclk sees the reset, and
+without an error only if its acknowledge had already reached pclk, at most
+one pclk cycle after the fall ("Register file"). The core must not perform it
+after the reset, so the register reads its reset value afterwards.
+
+=====================================  ============================================
+access cut                             expected
+=====================================  ============================================
+``TBL_ADDR`` write, reset at the       ``pslverr`` within 60 ns of the fall and
+first clk_core edge of its access      before the release, ``TBL_ADDR``, ``CTRL``
+phase, 20 cycles long                  and ``EM_CFG`` at their reset values
+``TBL_ADDR`` write, reset 47 to 97 ns  ``pslverr``, or completion without an error
+after its setup phase, ``EM_CFG``      within 20 ns of the fall, and the register at
+write, 220 to 300 ns, 30 cycles long   its reset value after the release
+``TBL_DATA`` write to quadrant 1       ``pslverr``, ``TBL_ADDR`` reads 0 after the
+index 101, reset 0 or 1 pclk cycle     release, and the offsets 10 to 13 of
+into its access phase, 10 or 100       quadrant 0 pixels 0 to 3 are kept: a photon
+cycles long                            at t = 1000 on pixel 0 gives the model's
+                                       depth word
+=====================================  ============================================
+
+After these and the core resets for six edges in mid-traffic, the run applies
+three more, each with a readout held at beat 2,040 of a written frame:
 
 ================================  ===================================================
 reset                             traffic at the reset
@@ -360,6 +416,15 @@ accepts again. The core reset's points are covered by reset_core.
 =========  ==============================================  =========  ==============================================
 reset      point                                           run        outcome checked
 =========  ==============================================  =========  ==============================================
+rst_tdc_n  in the sweep of a frame end, with a start kept  reset_tdc  the start's marks are cleared, so none of the
+           whose marks are 10, 17, 24 and 31, or 30 in                timestamps after the reset is discarded; the
+           every quadrant; 40 or 5 timestamps after it                next frame end completes
+rst_tdc_n  in the clearing after a core reset, with a      reset_tdc  the 12 are flushed, and none of the 40
+           start waiting in its handshake after 12                    timestamps after the reset is discarded
+           timestamps per quadrant; 40 after it
+rst_tdc_n  2 to 10 clk_tdc cycles at varied phases, with   stop_tdc   every timestamp is popped
+           ``CTRL`` 0x10 or 0x1F and clk_tdc running; one
+           timestamp per quadrant 1 us after the release
 rst_tdc_n  in mid-traffic, 30% in every quadrant, with a   reset_tdc  timestamps in the reset are ignored and not
            readout in flight                                          counted, and their pixels stay cleared;
                                                                       ``OVF`` reads 0; every beat of the readout is
@@ -394,6 +459,10 @@ presetn    a timestamp in every quadrant, a frame start    reset_apb  the timest
            and a read in the first cycle after the                    ignored and counted; the read may get
            release                                                    ``pslverr``, and otherwise gives the right
                                                                       value
+presetn    about one pclk cycle, 4 to 27 clk_core cycles   reset_apb  answered without ``pslverr``; the write takes
+           into an ``EM_CFG`` write, with a ``TBL_ADDR``              effect and the read returns the value of
+           write or read set up two pclk cycles after the             ``TBL_ADDR``
+           release
 presetn    alone, with a read and a write in the reset     apb        ``pslverr`` at once; the write is not taken
 =========  ==============================================  =========  ==============================================
 
@@ -427,12 +496,19 @@ Some changes of the design cannot be seen at the ports within the runs.
 - The offset table is not read back across a core reset, because the
   specification does not say whether it keeps its contents.
 - Three checks rest on the run's own timing, which the testbench confirms
-  only in part: the ``EM_CFG`` write of the frames run must fall inside the
-  pool pixels' part of the sweep (the testbench sees only that the sweep still
-  runs), the frame of the reset_core run must end in the middle of the
+  only in part: both ``EM_CFG`` writes of the frames run must fall inside a
+  sweep, the first within the pool pixels' part of it (the testbench sees
+  only that the sweep still runs), the frame of the reset_core run must end in the middle of the
   clearing (it sees only that the clearing has not ended), and the A and B
   check needs the four partitions in one phase, which holds because no
   partition clock stops in the frames run.
+- A kept start whose mark the read pointer has passed comes only after an
+  end whose mark was passed as well, so a sequencer that mishandles such an
+  end stalls there and the start's own outcome is not seen.
+- The streaming ends of the frames run and the clk_tdc resets of the
+  stop_tdc run reach their phases through the clock periods of the bench. At
+  another ``+period_ns`` the windows still hold ends and resets, but at other
+  phases of clk_core.
 - The window of a clk_tdc restart has not been seen to fail. The probe
   timestamp that pins the restart opens the gate at the same edge by itself,
   because a timestamp valid enters the gate enable without a register, so a
