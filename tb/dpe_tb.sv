@@ -2222,6 +2222,10 @@ module dpe_tb;
   localparam int ACK_SEARCH_LOW  = 1030;
   localparam int ACK_SEARCH_HIGH = 1094;
   localparam int ENDING_WINDOW   = 1;
+  localparam int THRESHOLD_IN_SWEEP = 100;
+  localparam int STREAM_ROUNDS = 24;
+  localparam real STREAM_END_NS = 12_000.0;
+  localparam real STREAM_WINDOW_NS = 0.45;
 
   task automatic test_frames();
     logic [31:0] status;
@@ -2461,6 +2465,156 @@ module dpe_tb;
           fail($sformatf("%s: STATUS 0x%08h, expected the buffer full and %0d ignored edges", where, status,
                          ignored_edges));
         expect_frame_counts(where);
+      end
+    end
+    // Every pixel holds one seeded photon (weight 64), below the threshold
+    // before and after the write, so every word of the frame must be 0. The
+    // model leaves these photons out, since they change no word. The payload
+    // is held so that the buffer stays full for the streaming ends below.
+    note("threshold written during the sweep of a frame with every pixel seeded");
+    wait_buffer_free();
+    set_em_cfg(8'd8, 3'd3, 10'h0F0);
+    if (!frame_open) start_frame();
+    for (int q = 0; q < 4; q++) begin
+      for (int p = 0; p < 1024; p++) begin
+        queue_event_as(q, p, FATE_OUTSIDE);
+        queue_gap(q, 1);
+      end
+    end
+    settle("every pixel seeded");
+    prepare_end(1'b1);
+    payload_stall = 1'b1;
+    finish_end();
+    repeat (THRESHOLD_IN_SWEEP) @(core_drive);
+    set_em_cfg(8'd8, 3'd3, 10'h310);
+    read_status(status);
+    if (!status[STATUS_SWEEP]) fail("bench: the sweep of the seeded frame ended before its EM_CFG write");
+    wait_ending(1'b0);
+    set_em_cfg(8'd8, 3'd3, 10'd128);
+
+    // The last timestamp before each end is sampled 20 to 25 ns ahead of
+    // it, so its FIFO write falls within the top's synchronizer delay of the
+    // frame edge. The partition pops it at once and can pass the latched
+    // mark before the command arrives, and the end must then complete. A
+    // start kept in the next cycle can have the same mark, and the 20
+    // timestamps that follow belong to its frame. The rounds step the end
+    // through the window at both parities of the clk_core edge.
+    note("frame ends while timestamps stream in");
+    if (!frame_open) start_frame();
+    settle("before the streaming ends");
+    for (int round = 0; round < STREAM_ROUNDS; round++) begin
+      int q;
+      int sent;
+      int wait_cycles;
+      bit found;
+      bit over;
+      real low;
+      real sample;
+      longint end_core;
+      logic [31:0] discards;
+      logic [31:0] lat;
+      string where;
+      q = round % 4;
+      low = 20.0 + (5.0 - STREAM_WINDOW_NS) * real'(round / 2) / real'(STREAM_ROUNDS / 2 - 1);
+      apb_read(reg_perf_lat(q), discards);
+
+      // Stream one timestamp every second cycle, or now and then every
+      // third, until a clk_core drive of the wanted parity falls in the
+      // window after the sample. The phases of the clocks repeat every
+      // 200 ns, so the windows overlap to hold one of them each.
+      sent = 0;
+      wait_cycles = 0;
+      forever begin
+        @(tdc_edge);
+        wait_cycles++;
+        if (wait_cycles < 2) continue;
+        sample = edge_time(CLOCK_TDC, tdc_edges);
+        end_core = first_after(CLOCK_CORE, sample + low - DRIVE_DELAY);
+        found = edge_time(CLOCK_CORE, end_core) + DRIVE_DELAY < sample + low + STREAM_WINDOW_NS &&
+                end_core % 2 == round % 2;
+
+        // take any drive in the window if the wanted one does not come
+        if (!found && sent >= 40) begin
+          end_core = first_after(CLOCK_CORE, sample + 20.0 - DRIVE_DELAY);
+          found = edge_time(CLOCK_CORE, end_core) + DRIVE_DELAY < sample + 25.0;
+        end
+        if (sent >= 6 && found) break;
+        if (wait_cycles == 3 || sent < 6 || random_below(2) == 0) begin
+          queue_event_as(q, pool_pixel(sent), FATE_LOSSY);
+          sent++;
+          wait_cycles = 0;
+        end
+      end
+      queue_event_as(q, pool_pixel(sent), FATE_LOSSY);
+      queue_gap(q, 5);
+      for (int i = 0; i < 20; i++) begin
+        queue_event_as(q, pool_pixel(70 + i), FATE_LOSSY);
+        queue_gap(q, 1);
+      end
+
+      // end the frame, and keep a start from the next cycle
+      while (core_edges <= end_core) @(core_drive);
+      frame_end = 1'b1;
+      where = $sformatf("frame end %.1f ns after the sample of the last timestamp on quadrant %0d, edge parity %0d",
+                        $realtime - sample, q, end_core % 2);
+      model.frame_end(1'b0);
+      frames_ended++;
+      frames_dropped++;
+      clear_frame_checks();
+      @(core_drive);
+      frame_start = 1'b1;
+      @(core_drive);
+      frame_end = 1'b0;
+      @(core_drive);
+      frame_start = 1'b0;
+      note(where);
+
+      // the end completes within its drain and sweep
+      wait_sweep_over(STREAM_END_NS, over);
+      if (!over) begin
+        read_status(status);
+        fail($sformatf("%s: not complete after %.0f ns (STATUS 0x%08h)", where, STREAM_END_NS, status));
+        for (int i = 0; i < 64; i++) begin
+          queue_event_as(q, pool_pixel(i), FATE_LOSSY);
+          queue_gap(q, 1);
+        end
+        wait_sweep_over(STREAM_END_NS, over);
+        if (!over) begin
+          fail($sformatf("%s: not complete after 64 more timestamps", where));
+          break;
+        end
+      end
+      read_status(status);
+      if (!status[STATUS_OPEN]) begin
+        fail($sformatf("%s: the kept start did not open its frame (STATUS 0x%08h)", where, status));
+        start_frame();
+      end
+
+      // the kept start discards at most the entry written at the end
+      wait_drain();
+      apb_read(reg_perf_lat(q), lat);
+      if (lat[31:16] - discards[31:16] > 1)
+        fail($sformatf("%s: the kept start discarded %0d timestamps", where, lat[31:16] - discards[31:16]));
+    end
+    settle("after the streaming ends");
+    payload_stall = 1'b0;
+    expect_frame_counts("after the streaming ends");
+    expect_ignored_edges("after the streaming ends");
+  endtask
+
+  // poll STATUS until no sweep runs
+  task automatic wait_sweep_over(real timeout_ns, output bit over);
+    logic [31:0] status;
+    real deadline;
+    deadline = $realtime + timeout_ns;
+    over = 1'b0;
+    #(1_000.0);
+    while ($realtime < deadline) begin
+      #(500.0);
+      read_status(status);
+      if (!status[STATUS_SWEEP]) begin
+        over = 1'b1;
+        return;
       end
     end
   endtask
@@ -2753,7 +2907,10 @@ module dpe_tb;
       fail($sformatf("%s: clk_tdc running is %0b (STATUS 0x%08h)", where, status[STATUS_TDC_RUN], status));
   endtask
 
+  localparam int TDC_RESET_ROUNDS = 40;
+
   task automatic test_stop_tdc();
+    logic [31:0] pops [4];
     pool_base = 96;
     pool_size = 96;
     bring_up(8'd8, 3'd3, 10'd128, 2);
@@ -2877,6 +3034,69 @@ module dpe_tb;
     read_clk_lat(4);
     traffic(100, 30);
     settle("traffic after the last restart");
+    wait_buffer_free();
+    end_frame(1'b1);
+    wait_ending(1'b0);
+
+    // With the stop bit set, the clk_tdc gate passes every edge after
+    // rst_tdc_n until the write sides have left reset, and then closes.
+    // The first timestamp after that must open it again. The rounds vary
+    // the length of the reset and the phase of both of its edges.
+    note("clk_tdc resets with the stop bit set");
+    start_frame();
+    quads_idle = 1'b1;
+    set_ctrl(32'h10);
+    quads_idle = 1'b0;
+    for (int q = 0; q < 4; q++) apb_read(reg_perf_pops(q), pops[q]);
+    for (int round = 0; round < TDC_RESET_ROUNDS; round++) begin
+      int length;
+      real fall;
+      real rise;
+      string where;
+      if (round == TDC_RESET_ROUNDS / 4) begin
+        quads_idle = 1'b1;
+        set_ctrl(32'h1F);
+        quads_idle = 1'b0;
+      end
+      length = round % 4 == 3 ? 3 + round % 8 : 2;
+      fall = 0.3 + real'((round * 37) % 94) / 10.0;
+      rise = 0.3 + real'((round * 53 + 11) % 94) / 10.0;
+
+      // reset the write sides with clk_tdc running
+      @(tdc_edge);
+      #(fall);
+      rst_tdc_n = 1'b0;
+      repeat (length) @(tdc_edge);
+      #(rise);
+      rst_tdc_n = 1'b1;
+      for (int q = 0; q < 4; q++) begin
+        ovf_base[q] = '0;
+        ovf_last_end[q] = '0;
+        ovf_at_start[q] = '0;
+        tdc_written[q] = 0;
+      end
+      clear_gate(4);
+
+      // one timestamp per quadrant a microsecond later
+      #(1_000.0);
+      for (int q = 0; q < 4; q++) begin
+        queue_gap(q, q);
+        queue_event(q, pool_pixel(random_below(pool_size)));
+      end
+      wait_queues_empty();
+      #(300.0);
+      where = $sformatf("rst_tdc_n of %0d cycles, %.1f ns and %.1f ns after clk_tdc edges, CTRL 0x%02h", length,
+                        fall, rise, ctrl_now[5:0]);
+      for (int q = 0; q < 4; q++) begin
+        logic [31:0] now;
+        apb_read(reg_perf_pops(q), now);
+        if (now[23:0] - pops[q][23:0] != 24'd1)
+          fail($sformatf("%s: quadrant %0d popped %0d timestamps of the 1 sent", where, q, now[23:0] - pops[q][23:0]));
+        pops[q] = now;
+      end
+    end
+    set_ctrl(32'h0);
+    settle("timestamps after the clk_tdc resets");
     wait_buffer_free();
     end_frame(1'b1);
     wait_ending(1'b0);
@@ -3216,7 +3436,29 @@ module dpe_tb;
     end
   endtask
 
-  // an access raised before a core reset completes after it, and takes effect
+  // A core reset cuts an access that is under way. The access ends with
+  // pslverr once pclk sees the reset, or without an error within one pclk
+  // cycle of the fall if its acknowledge had already reached pclk. The
+  // completing pclk edge comes SAMPLE_AHEAD after the sample that sees pready.
+  localparam real CUT_ERROR_NS = 3.0 * APB_PERIOD;
+
+  function automatic void check_cut_access(string what, real asserted, real released, bit slverr);
+    real done;
+    done = apb_done_time + SAMPLE_AHEAD;
+    if (done < asserted) begin
+      if (slverr) fail($sformatf("%s: completed before the core reset with pslverr", what));
+      return;
+    end
+    if (!slverr && done > asserted + APB_PERIOD + TIE_NS)
+      fail($sformatf("%s: completed without pslverr %.1f ns after rst_core_n fell, expected pslverr or at most %.1f ns",
+                     what, done - asserted, APB_PERIOD));
+    if (slverr && (done > asserted + CUT_ERROR_NS || done > released))
+      fail($sformatf("%s: ended with pslverr %.1f ns after rst_core_n fell, %s", what, done - asserted,
+                     done > released ? "after the release" : "too late for the reset"));
+  endfunction
+
+  // an access raised before a core reset ends with pslverr and is not
+  // performed after the reset
   task automatic reset_across_access();
     logic [31:0] rdata;
     logic [31:0] value;
@@ -3233,20 +3475,19 @@ module dpe_tb;
         @(core_edge);
         rst_core_n = 1'b0;
         asserted = $realtime;
-        repeat (6) @(core_edge);
+        repeat (20) @(core_edge);
         rst_core_n = 1'b1;
         released = $realtime;
       end
     join
-    note($sformatf("the write completed %.1f ns after the reset was released", apb_done_time - released));
-    if (slverr) fail("a write raised before the core reset ended with pslverr");
-    if (apb_done_time < asserted) begin
-      note("the write completed before the reset");
-      apb_expect(REG_TBL_ADDR, 32'h0, "write completed before the reset");
-    end else begin
-      if (apb_done_time < released) fail("a write raised before the core reset completed during the reset");
-      apb_expect(REG_TBL_ADDR, value & TBL_ADDR_MASK, "write raised before the core reset");
-    end
+    note($sformatf("the write completed %.1f ns after the reset fell, pslverr %0b", apb_done_time + SAMPLE_AHEAD - asserted,
+                   slverr));
+    if (!slverr) fail("a write raised before the core reset ended without pslverr");
+    check_cut_access("TBL_ADDR write raised before the core reset", asserted, released, slverr);
+    #(100.0);
+    apb_expect(REG_TBL_ADDR, 32'h0, "TBL_ADDR after a write cut by the core reset");
+    apb_expect(REG_CTRL, 32'h0, "CTRL after a write cut by the core reset");
+    apb_expect(REG_EM_CFG, EM_CFG_RESET, "EM_CFG after a write cut by the core reset");
 
     note("accesses during a core reset");
     @(core_edge);
@@ -3260,6 +3501,91 @@ module dpe_tb;
     rst_core_n = 1'b1;
     #(100.0);
     apb_expect(REG_CTRL, 32'h0, "write during the core reset");
+    forget_core();
+  endtask
+
+  // Offsets 10 to 13 are held by quadrant 0 pixels 0 to 3, which the reset
+  // value of TBL_ADDR selects. A TBL_DATA write to another entry, cut while
+  // its request waits for the core, must not land there after the reset.
+  task automatic reset_across_table_write();
+    logic [31:0] rdata;
+    bit slverr;
+    int waits;
+    real asserted;
+    real released;
+    note("core resets with a TBL_DATA write waiting for the core");
+    apb_write(REG_TBL_ADDR, tbl_addr(1'b0, 1'b0, 0, 0));
+    for (int i = 0; i < 4; i++) apb_write(REG_TBL_DATA, 32'(10 + i));
+    for (int round = 0; round < 4; round++) begin
+      string where;
+      apb_write(REG_TBL_ADDR, tbl_addr(1'b0, 1'b0, 1, 101));
+      fork
+        apb_access(1'b1, REG_TBL_DATA, 32'h5A, rdata, slverr, waits);
+        begin
+          wait (apb_phase == 2);
+          if (round % 2 == 1) @(apb_edge);
+          rst_core_n = 1'b0;
+          asserted = $realtime;
+          repeat (round < 2 ? 10 : 100) @(core_edge);
+          rst_core_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      where = $sformatf("TBL_DATA write cut %0d pclk cycle into its access phase", round % 2);
+      note($sformatf("%s completed %.1f ns after the reset fell, pslverr %0b", where,
+                     apb_done_time + SAMPLE_AHEAD - asserted, slverr));
+      check_cut_access(where, asserted, released, slverr);
+      #(100.0);
+      apb_expect(REG_TBL_ADDR, 32'h0, $sformatf("TBL_ADDR after a %s", where));
+    end
+    forget_core();
+
+    // the offset table is kept across the core reset
+    for (int i = 0; i < 4; i++) begin
+      offset_table[0][i] = 8'(10 + i);
+      offset_known[0][i] = 1'b1;
+      model.write_offset(0, i, 8'(10 + i));
+    end
+  endtask
+
+  // A core reset that falls after the core has performed a write and before
+  // pclk has completed it. EM_CFG is performed later than TBL_ADDR, because
+  // its four bytes go out to the partitions first.
+  task automatic reset_after_performed();
+    logic [31:0] rdata;
+    bit slverr;
+    int waits;
+    real asserted;
+    real released;
+    note("core resets between the core's acknowledge and the end of the transfer");
+    for (int round = 0; round < 11; round++) begin
+      bit em_write;
+      real delay;
+      logic [11:0] addr;
+      string where;
+      em_write = round >= 6;
+      delay = em_write ? 220.0 + 20.0 * real'(round - 6) : 47.0 + 10.0 * real'(round);
+      addr = em_write ? REG_EM_CFG : REG_TBL_ADDR;
+      if (em_write) wait_clearing();
+      fork
+        apb_access(1'b1, addr, em_write ? 32'h0150_0412 : 32'(16'h1230 + round), rdata, slverr, waits);
+        begin
+          wait (apb_phase == 1);
+          #(apb_setup_time + delay - $realtime);
+          rst_core_n = 1'b0;
+          asserted = $realtime;
+          repeat (30) @(core_edge);
+          rst_core_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      where = $sformatf("write of 0x%03h with rst_core_n falling %.0f ns after its setup phase", addr, delay);
+      note($sformatf("%s completed %.1f ns after the fall, pslverr %0b", where, apb_done_time + SAMPLE_AHEAD - asserted,
+                     slverr));
+      check_cut_access(where, asserted, released, slverr);
+      #(100.0);
+      apb_expect(addr, em_write ? EM_CFG_RESET : 32'h0, $sformatf("after a %s", where));
+    end
     forget_core();
   endtask
 
@@ -3277,10 +3603,24 @@ module dpe_tb;
     power_up();
     wait_clearing();
     reset_across_access();
+    reset_after_performed();
+    reset_across_table_write();
     wait_clearing();
     configure(8'd8, 3'd3, 10'd128, 0);
     read_ovf_base();
     rebase();
+
+    // The offset of quadrant 0 pixel 0 must still be the one written before
+    // the cut table writes.
+    note("frame after the cut table writes");
+    set_em_cfg(8'd8, 3'd3, 10'd48);
+    start_frame();
+    queue_photon(0, 0, 1000);
+    settle("photon after the cut table writes");
+    end_frame(1'b1);
+    wait_ending(1'b0);
+    wait_buffer_free();
+    set_em_cfg(8'd8, 3'd3, 10'd128);
 
     // Leave something in every counter that the reset must clear: pops, an
     // overflow count and a latency in CLK_LAT 3, 4 and 5.
@@ -3513,6 +3853,7 @@ module dpe_tb;
   endtask
 
   task automatic test_reset_tdc();
+    logic [31:0] status;
     pool_base = 320;
     pool_size = 96;
     // a single seeded photon must show in the depth word
@@ -3676,6 +4017,88 @@ module dpe_tb;
     wait_buffer_free();
     end_frame(1'b1);
     wait_ending(1'b0);
+
+    // rst_tdc_n clears the sequencer's marks, those of a kept start included,
+    // so the start takes every timestamp that comes after the reset. Pops
+    // pause in the sweep, so half of the 40 timestamps come after it. With
+    // marks above the timestamps sent after the reset, the next end must
+    // still complete.
+    for (int variant = 0; variant < 2; variant++) begin
+      string where;
+      where = variant == 0 ? "start kept across a clk_tdc reset" : "start kept across a clk_tdc reset, five timestamps";
+      note(where);
+      wait_buffer_free();
+      wait_ts_margin();
+      pulse_tdc_reset(4);
+      repeat (10) @(tdc_edge);
+      start_frame();
+      for (int q = 0; q < 4; q++) queue_distinct(q, variant == 0 ? 10 + 7 * q : 30, 0);
+      settle($sformatf("frame before the %s", where));
+      prepare_end(1'b1);
+      finish_end();
+      repeat (100) @(core_drive);
+      pulse_frame(1'b0);
+      repeat (50) @(core_drive);
+      pulse_tdc_reset(4);
+      repeat (40) @(core_drive);
+      for (int q = 0; q < 4; q++) queue_distinct(q, variant == 0 ? 20 : 5, 40);
+      wait_ending(1'b1);
+      if (variant == 0) for (int q = 0; q < 4; q++) queue_distinct(q, 20, 60);
+      wait_drain();
+      expect_no_discards(where);
+      settle(where);
+      wait_buffer_free();
+      end_frame(1'b1);
+      wait_ending(1'b0);
+    end
+
+    // The same with a start that waits in its handshake while the partitions
+    // clear after a core reset. The timestamps sent before the clk_tdc reset
+    // are flushed by it.
+    note("clk_tdc reset during the clearing with a start waiting");
+    wait_readout_done();
+    @(core_edge);
+    rst_core_n = 1'b0;
+    host_quiet = 1'b1;
+    forget_core();
+    repeat (4) @(core_edge);
+    rst_core_n = 1'b1;
+    repeat (10) @(tdc_edge);
+    for (int q = 0; q < 4; q++) repeat (12) queue_event_as(q, pool_pixel(q), FATE_FLUSHED);
+    wait_ts_margin();
+    pulse_frame(1'b0);
+    repeat (20) @(core_drive);
+    pulse_tdc_reset(4);
+    read_status(status);
+    if (!status[STATUS_CLEARING]) fail("bench: the clearing ended before the clk_tdc reset");
+    wait_clearing();
+    for (int q = 0; q < 4; q++) repeat (40) queue_event_as(q, pool_pixel(q), FATE_LOSSY);
+    wait_drain();
+    expect_no_discards("start waiting across a clk_tdc reset in the clearing");
+    check_accounting("timestamps after a clk_tdc reset in the clearing");
+  endtask
+
+  task automatic pulse_tdc_reset(int cycles);
+    @(tdc_edge);
+    rst_tdc_n = 1'b0;
+    repeat (cycles) @(tdc_edge);
+    rst_tdc_n = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      ovf_base[q] = '0;
+      ovf_last_end[q] = '0;
+      ovf_at_start[q] = '0;
+      tdc_written[q] = 0;
+    end
+    clear_gate(4);
+  endtask
+
+  // every timestamp of the open frame was taken, none discarded
+  task automatic expect_no_discards(string where);
+    for (int q = 0; q < 4; q++) begin
+      logic [31:0] lat;
+      apb_read(reg_perf_lat(q), lat);
+      if (lat[31:16] != 0) fail($sformatf("%s: quadrant %0d discarded %0d timestamps", where, q, lat[31:16]));
+    end
   endtask
 
   task automatic test_reset_ro();
@@ -3870,6 +4293,51 @@ module dpe_tb;
     end_frame(1'b1);
     wait_ending(1'b0);
     expect_frame_counts("after the frame");
+
+    // The core goes on sending the cut write's four bytes after presetn, so
+    // the access set up two pclk cycles after the release must wait for it
+    // and then be performed with its own address and data.
+    note("presetn while the core sends the bytes of an EM_CFG write");
+    value = {6'd0, threshold, 5'd0, shape_shift, bg_level};
+    previous = 32'h0000_0123;
+    for (int round = 0; round < 48; round++) begin
+      bit write;
+      string where;
+      int delay;
+      logic [31:0] next;
+      write = round % 2 == 0;
+      delay = 4 + round / 2;
+      next = 32'h0000_02AA ^ 32'(round << 4);
+      fork
+        apb_access(1'b1, REG_EM_CFG, value, rdata, slverr, waits);
+        begin
+          wait (apb_phase == 2);
+          repeat (delay) @(core_edge);
+          @(apb_edge);
+          presetn = 1'b0;
+          @(apb_edge);
+          presetn = 1'b1;
+          released = apb_edges - 1;
+        end
+      join
+      repeat (2) @(apb_edge);
+      where = $sformatf("two pclk cycles after presetn cut an EM_CFG write %0d cycles into its access phase", delay);
+      if (write) where = {"TBL_ADDR write set up ", where};
+      else where = {"TBL_ADDR read set up ", where};
+      if (write) apb_access(1'b1, REG_TBL_ADDR, next, rdata, slverr, waits);
+      else apb_access(1'b0, REG_TBL_ADDR, '0, rdata, slverr, waits);
+      if (apb_setup_edge != released + 2)
+        fail($sformatf("bench: the access after presetn was set up %0d pclk edges after the release",
+                       apb_setup_edge - released));
+      if (slverr) fail($sformatf("%s: answered with pslverr", where));
+      if (!write && rdata !== previous) fail($sformatf("%s: reads 0x%08h, expected 0x%08h", where, rdata, previous));
+      if (write) begin
+        apb_read(REG_TBL_ADDR, after);
+        if (after !== next) fail($sformatf("%s: TBL_ADDR reads 0x%08h after it, expected 0x%08h", where, after, next));
+        previous = next;
+      end
+    end
+    apb_expect(REG_EM_CFG, value, "EM_CFG after the cut writes of its own value");
   endtask
 
   // Shape table and depth decision
