@@ -1096,3 +1096,105 @@ gave 1.7-U1 to 1.7-U5. The work gave 1.7-W1.
        inverted net one stage earlier, which drives seven pins.
      - the ECO sign-off's electrical check, ``make check-spares-eco``
        (the wired spare is exactly the edit list's)
+
+Release 1.8
+-----------
+
+Release 1.8 repairs six faults that were found by running release 1.7's RTL
+with inputs that the specification allows, and lays out both levels again. The
+faults are 1.8-U1 to 1.8-U6 below, each with the case that now covers it and
+a planted fault that puts the cause back. The work gave 1.8-W1 to 1.8-W3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 34 8 28 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - 1.8-U1
+     - A frame end 20 to 25 ns after a timestamp of a stream that the
+       partition pops as it arrives takes an end mark that the open frame
+       pops past before the command arrives. ENDING then pops round the
+       6-bit pointer, and the end waits for 63 more timestamps.
+     - critical
+     - A mark that lies outside 1 to 32 entries ahead of the read pointer
+       counts as reached, in ENDING and in DISCARD.
+     - frames run, streaming ends at both parities with a kept start;
+       fault ``tests/cases/fault_quad_mark_passed.patch``
+   * - 1.8-U2
+     - A start kept during a sweep, or waiting in its handshake through the
+       clearing, keeps marks taken before an rst_tdc_n and sends them after
+       it. The restarted FIFOs then discard that many new timestamps, or an
+       end waits behind the read pointer.
+     - critical
+     - The sequencer's marks, the kept mark and each command's mark are
+       reset by the combined core and clk_tdc reset.
+     - reset_tdc run, inputs A, B and C; fault
+       ``tests/cases/fault_top_marks_kept.patch``
+   * - 1.8-U3
+     - With the clk_tdc stop bit set, the gate can shut after an rst_tdc_n
+       before the FIFO write side leaves reset, and the next timestamp is
+       sampled by an input register still in reset.
+     - serious
+     - ``stat_tdc_busy`` is set while the write side is in reset.
+     - stop_tdc run, 40 resets of 2 to 10 cycles; fault
+       ``tests/cases/fault_quad_busy_in_reset.patch``
+   * - 1.8-U4
+     - A threshold written during a sweep is applied as two bytes, and the
+       pixels swept between them see neither threshold.
+     - serious
+     - Each partition holds ``EM_CFG`` bytes 0 to 2 and applies all fields
+       with byte 3 on one edge.
+     - frames run, threshold 0x0F0 to 0x310 during a sweep; fault
+       ``tests/cases/fault_quad_threshold_bytes.patch``
+   * - 1.8-U5
+     - An access under way when rst_core_n falls either completes inside
+       the reset without ``pslverr``, or is performed after the reset
+       against reset state (a ``TBL_DATA`` write lands at ``TBL_ADDR``'s
+       reset value).
+     - critical
+     - The pclk side ends such an access with ``pslverr``, and the core
+       reset clears the request channel, so the core never performs it
+       after the reset.
+     - reset_core run, inputs A and B and the cut-write check; fault
+       ``tests/cases/fault_top_core_reset_cut.patch``
+   * - 1.8-U6
+     - After presetn cuts a configuration write, the next access completes
+       on the cut write's acknowledge without being performed, and a read
+       returns the cut access's data.
+     - critical
+     - The request, its fields and the acknowledge's synchronizer are reset
+       by the core reset alone. A new access waits until the previous
+       request and acknowledge have fallen, and its fields load a cycle
+       before its request rises.
+     - reset_apb run, 48 rounds; fault
+       ``tests/cases/fault_top_apb_reset_ack.patch``
+   * - 1.8-W1
+     - ``make signoff`` started each sign-off run with make's ignore-error
+       prefix, so a SIGNOFF FAIL left the target at exit 0.
+     - serious
+     - The target records each run's status, still writes the views and
+       runs the own checks, and then fails.
+     - the target's exit status in run record signoff-10
+   * - 1.8-W2
+     - The start side of 1.8-U1 cannot be shown to fail on release 1.7: a
+       start mark is passed only after an end whose mark was also passed,
+       and that end hangs first. The faults of 1.8-U1 and 1.8-U3 also show
+       only at some clock phases (a 20.3 ns end at one parity, 2-cycle
+       resets with ``CTRL`` 0x1F), which the cases are built around.
+     - medium
+     - The kept start after each streaming end is checked on release 1.8
+       (at most one discard). The phases are named in the testbench guide.
+     - listed in the README's open items
+   * - 1.8-W3
+     - An access whose acknowledge reaches pclk in the cycle before
+       rst_core_n falls still completes without an error, up to one pclk
+       cycle after the fall, since ``apb_pready`` comes from a register.
+       The pclk side also reads the synchronized core reset as data, as
+       its setup phase already did.
+     - low
+     - Stated in the specification's register file rules.
+     - reset_core run, input B (completion within one pclk cycle)

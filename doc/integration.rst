@@ -8,29 +8,13 @@ around the TDC reference and bias block, connect its ports as the interface
 description (doc/interface.rst) lists them, and join its TopMetal2 supply
 straps to the chip grid.
 
-Release 1.5 runs clk_core at 135 MHz (7.4074 ns). The same layout serves the
+The block runs clk_core at 135 MHz (7.4074 ns). The same layout serves the
 117.5 MHz grade with more margin, so one GDS covers both. Figures in these
 notes come from the build of a clean checkout and its sign-off runs in run
-record signoff-07, in which both levels gave SIGNOFF PASS at 135 MHz, unless
+record signoff-10, in which both levels gave SIGNOFF PASS at 135 MHz, unless
 a line names another run.
 
-Release 1.7
------------
-
-Release 1.7 changes only metal and via layers of the top, on release 1.6's
-base layers, and leaves the partition as released. Its views come from the
-ECO's database (``make views-eco``, which ``make signoff`` runs), so the
-netlist, SPEF and Liberty views of the top are new while the GDS of every
-base layer, the LEF, the pins and the partition's views are release 1.6's.
-Software sees two changes:
-
-- ``ID`` reads 0x4450_4502 (revision 0x02). Release 1.6 reads 0x4450_4501.
-- A frame end in the first clk_core cycle after a written frame's sweep is
-  now dropped and counted in ``FRAME`` and in the next header, and
-  ``STATUS[2]`` reads set from that cycle. Release 1.6 took that end and
-  wrote the new frame over the one being read out, which then arrived
-  corrupted and followed by a second header. Software that waits for
-  ``STATUS[2]`` to clear before ending a frame never met the case.
+The release notes list what changed in each release that software can see.
 
 Configuration
 -------------

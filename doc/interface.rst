@@ -135,9 +135,10 @@ address    name           type  fields (reset value)
                                 more; g 0 to 3 partitions, 4 clk_tdc, 5 clk_ro
 =========  =============  ====  ====================================================
 
-The revision in ``ID[7:0]`` is 0x02 in release 1.7, so ``ID`` reads
-0x4450_4502. Release 1.6 reads 0x01 (0x4450_4501). A change of the metal layers alone can set the revision, so that
-you can tell apart chips whose metal was changed after tape-out. The
+The revision in ``ID[7:0]`` is 0x03, so ``ID`` reads 0x4450_4503. A change
+of the metal layers alone can set the revision, so that you can tell apart
+chips whose metal was changed after tape-out. The release notes list the
+revision of each release. The
 specification describes its tie cells under Register file.
 
 The shape table resets to zero, so software loads it before the first frame.
@@ -194,8 +195,6 @@ frame end in the first cycle      the buffer already counts as full, so the fram
 after a written frame's sweep     is dropped and counted as dropped, the written
                                   frame is read out whole with one header, and
                                   ``STATUS[2]`` reads set from that cycle on
-                                  (release 1.6 took this end and wrote the frame
-                                  over the one being read out)
 reset during a header             the header is cut without ``depth_hdr_last``
 (rst_ro_n or rst_core_n)          and its frame is abandoned; the next written
                                   frame starts with its own header, and the
