@@ -115,3 +115,18 @@ fails = "bench"
 [[goal]]
 figure = "power_mw"
 max = 8.0
+
+# an end mark that the open frame has popped past is not taken as reached
+[[fault]]
+patch = "tests/cases/fault_quad_mark_passed.patch"
+fails = "bench"
+
+# stat_tdc_busy low while the FIFO write side is in reset
+[[fault]]
+patch = "tests/cases/fault_quad_busy_in_reset.patch"
+fails = "bench"
+
+# the threshold's two bytes applied as separate writes
+[[fault]]
+patch = "tests/cases/fault_quad_threshold_bytes.patch"
+fails = "bench"

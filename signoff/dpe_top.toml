@@ -116,6 +116,26 @@ fails = "bench"
 patch = "tests/cases/mutant_top_ro_stop_count_wraps.patch"
 fails = "bench"
 
+# the buffer-full flag set a cycle after the header push
+[[fault]]
+patch = "tests/cases/fault_top_buffer_full_late.patch"
+fails = "bench"
+
+# frame marks kept across a clk_tdc reset
+[[fault]]
+patch = "tests/cases/fault_top_marks_kept.patch"
+fails = "bench"
+
+# an access under way kept across a core reset
+[[fault]]
+patch = "tests/cases/fault_top_core_reset_cut.patch"
+fails = "bench"
+
+# the acknowledge synchronizer and request channel cleared by the APB reset
+[[fault]]
+patch = "tests/cases/fault_top_apb_reset_ack.patch"
+fails = "bench"
+
 # Workload power of release 1.5 with the four partitions at 135 MHz, at the
 # typical corner (release 1.4: 57.41 mW)
 [[goal]]
