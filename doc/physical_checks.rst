@@ -65,8 +65,8 @@ chain, and two spare flops of the same domain within 150 um of every
 register. It prints the spares' counts by master as figures, with the used
 and unused ones. Spares that a metal-only change wires are named to it by
 ``SPARES_USED_dpe_top`` (or ``SPARES_USED_dpe_quad``), and the check then
-holds the wired spares to exactly that list. ``make check-spares-eco`` gives
-it the spares of release 1.7's edit list. In CI the top is placed on the provisional partition abstract, so ``check-spares-placed``
+holds the wired spares to exactly that list (release 1.7's
+``check-spares-eco`` gave it the spares of that release's edit list). In CI the top is placed on the provisional partition abstract, so ``check-spares-placed``
 notes the top's reach there without judging it; ``make signoff`` judges it
 on the top placed on the partition's own views.
 

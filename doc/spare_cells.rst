@@ -186,10 +186,10 @@ Run record eco-02 gives one trial at each level, which is not released: a
 sticky flag from one spare flop and three spare gates, and at the top
 revision bits 0 and 1 swapped.
 
-Release 1.7 is the first released change of this kind, at the top only
-(release notes, run record signoff-09). It uses one spare, the inverter
+Release 1.7 was the first released change of this kind, at the top only
+(release notes, run record signoff-09). It used one spare, the inverter
 ``u_spare13.u_inv1`` of a clk_core cluster beside the sequencer, and two
-revision ties. ``make check-spares-eco`` runs the spare check on the ECO's
-final top with the spares that the edit list names: those must be wired and
-every other spare must keep its tied inputs and open output, and the check
-prints the used and unused spares of each master.
+revision ties, and its spare check held the wired spares to the edit list.
+Its make targets are in flow/release_1.7.mk, which the Makefile does not
+include, and run at commit 5140d2c. Release 1.8 lays out both levels again,
+so every spare of its layout is unused.
