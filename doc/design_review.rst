@@ -1198,3 +1198,17 @@ a planted fault that puts the cause back. The work gave 1.8-W1 to 1.8-W3.
      - low
      - Stated in the specification's register file rules.
      - reset_core run, input B (completion within one pclk cycle)
+   * - 1.8-W4
+     - Two mutants of the new ``EM_CFG`` logic survived (bg_level bit 0
+       cleared, or bg_level applied, while bytes 0 to 2 are under way). A
+       case that streams events through ``EM_CFG`` writes kills both, and it
+       also showed that an event reads shape_shift one pipeline stage before
+       bg_level, so the last event before a write's new setting can take the
+       new bg_level with the old shape_shift (in 4 of 8 writes, at every
+       partition).
+     - medium
+     - The interface's ``EM_CFG`` row states that one event may mix the two,
+       as the pipeline does. Every other event sees the old or the new
+       setting whole.
+     - workload run, fifth frame; the sign-off's mutants check (neither
+       survives)

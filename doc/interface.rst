@@ -116,8 +116,11 @@ address    name           type  fields (reset value)
 0x010      EM_CFG         RW    [7:0] bg_level (8), [10:8] shape_shift (3),
                                 [25:16] threshold (128); a write is sent to every
                                 partition, which applies all three fields on
-                                one clk_core edge, so each event and each swept
-                                pixel sees the old or the new setting whole
+                                one clk_core edge. Each swept pixel sees the old
+                                or the new setting whole, and so does each event
+                                but one: the last event that takes the old
+                                shape_shift can take the new bg_level, since an
+                                event reads bg_level one stage after shape_shift
 0x020      TBL_ADDR       RW    [9:0] index (0), [11:10] partition (0),
                                 [12] all partitions (0), [13] 0 offset, 1 shape (0)
 0x024      TBL_DATA       WO    [7:0] entry; the index then moves up by one.

@@ -424,7 +424,8 @@ cfg_sel    cfg_addr                effect
 =========  ======================  ================================================
 
 A ``cfg_sel`` of 3 and a register address above 3 are acknowledged and
-ignored. A table or register write takes effect for events that reach the point of use
+ignored. Register bytes 0 to 2 are held and take effect with byte 3, all on one
+edge. A table or register write takes effect for events that reach the point of use
 after the write. The order against events in flight is free. Software writes
 tables between frames. The offset table holds no defined value after power-up
 and must be written before use. The shape table and the registers reset to

@@ -29,8 +29,10 @@ You run all twelve runs with the sign-off's bench check:
 Each run leaves a log under ``bench/`` in the output folder, with a ``.cmd``
 file beside it that repeats the run alone. The log gives the simulated time
 and the wall time at its end. The twelve runs take 24.5 s of wall time
-together at the top level and 25.4 s at the partition level, against the
-sign-off's limit of 40 s. The longest is the frames run, with 1.08 ms of
+together at the top level and 25.4 s at the partition level on a quiet
+machine, before the workload run's fifth frame, which adds about 0.5 s. On a
+machine loaded by other runs they took 39 to 42 s, about the 40 s above
+which the sign-off notes a bench as slow. The longest is the frames run, with 1.08 ms of
 simulated time against the watchdog's 1.5 ms and 5.3 to 5.7 s of wall time.
 
 Clocks and drivers
@@ -120,8 +122,13 @@ run         what it drives and checks                                       sect
 ==========  ==============================================================  ==============================
 workload    four frames, each with three bursts of 60 distinct pixels a     EM step, Depth decision,
             quadrant and random traffic at 30 to 35%; every depth word      Pipeline, Depth buffer and
-            and header, 2 cycles a pop on distinct pixels, 14 cycles from   readout
-            pop to write, the frame counts
+            and header, 2 cycles a pop on distinct pixels, 14 cycles from   readout, Configuration,
+            pop to write, the frame counts; a fifth frame with eight        interface ``EM_CFG``
+            ``EM_CFG`` writes (odd bg_level both ways, a new shape_shift)
+            each inside a full-rate burst of 40 single-photon pixels a
+            quadrant: every word is the old or the new setting's, the
+            new one from a later event on, and only the last event before
+            it may take the new bg_level with the old shape_shift
 hotpixel    a hot pixel at full rate, same-pixel pairs at distances 0 to    Hazard and forwarding
             13, pixels sharing an address, spacings of 1 to 14 cycles,
             mixed traffic with three hot pixels, a host at 85 to 90%

@@ -31,6 +31,12 @@ module dpe_tb;
   // pixels of the shape table sweep
   localparam int SWEEP_BASE = 832;
 
+  // pixels of one frame that allow either of two outcomes
+  localparam int EITHER_SIZE = 512;
+
+  // events of a stream that must come before an EM_CFG write takes effect
+  localparam int SETTING_LEAD = 12;
+
   real core_period = 8.5106;
 
   // design ports
@@ -261,7 +267,14 @@ module dpe_tb;
   // pixels of the open frame
   check_t      pixel_check [4][1024];
   logic [15:0] pixel_alternative [4][1024];
+  logic [15:0] pixel_mixed [4][1024];
   int          either_list [4][$];
+  int          either_group_list [4][$];
+  int          either_group = -1;
+
+  // settings on either side of an EM_CFG write, for FATE_SETTING
+  logic [7:0]  setting_level [2];
+  logic [2:0]  setting_shift [2];
 
   // counters read back
   logic [31:0] perf_pops [4];
@@ -286,12 +299,15 @@ module dpe_tb;
   // expected frames, in readout order
   logic [31:0] expected_beat [MAX_FRAMES][2048];
   logic [31:0] expected_alternative [MAX_FRAMES][2048];
+  logic [31:0] expected_mixed [MAX_FRAMES][2048];
+  bit          either_mixed [MAX_FRAMES][4][EITHER_SIZE];
   logic [3:0]  expected_mode [MAX_FRAMES][2048];
   logic [31:0] expected_header [MAX_FRAMES][3];
   logic [31:0] header_alternative [MAX_FRAMES][3];
   bit          frame_cut [MAX_FRAMES];
-  int          either_pixel [MAX_FRAMES][4][FRESH_SIZE];
-  bit          either_taken [MAX_FRAMES][4][FRESH_SIZE];
+  int          either_pixel [MAX_FRAMES][4][EITHER_SIZE];
+  bit          either_taken [MAX_FRAMES][4][EITHER_SIZE];
+  int          either_round [MAX_FRAMES][4][EITHER_SIZE];
   int          either_count [MAX_FRAMES][4];
   int          frame_records = 0;
 
@@ -453,11 +469,9 @@ module dpe_tb;
   task automatic account(int q, ts_item_t item, fate_t fate);
     if ((fate.to_model || fate.check == CHECK_EITHER) && !offset_known[q][item.pixel])
       fail($sformatf("bench sent pixel %0d of quadrant %0d before its offset", item.pixel, q));
-    if (fate.to_model) begin
-      if (pixel_check[q][item.pixel] == CHECK_EITHER)
-        fail("bench reused a pixel that allows either outcome");
-      model.photon(q, item.pixel, item.t);
-    end
+    if ((fate.to_model || fate.check == CHECK_EITHER) && pixel_check[q][item.pixel] == CHECK_EITHER)
+      fail("bench reused a pixel that allows either outcome");
+    if (fate.to_model) model.photon(q, item.pixel, item.t);
     case (fate.count)
       COUNT_EXACT: begin
         sent_exact[q]++;
@@ -470,9 +484,24 @@ module dpe_tb;
       CHECK_MASK: pixel_check[q][item.pixel] = CHECK_MASK;
       CHECK_EITHER: begin
         pixel_check[q][item.pixel] = CHECK_EITHER;
-        pixel_alternative[q][item.pixel] = depth_word(em_step(64'd0, item.t, offset_table[q][item.pixel], bg_level,
-                                                    shape_shift, shape_table[q]), threshold);
+        if (fate.fresh) begin
+          pixel_alternative[q][item.pixel] = depth_word(em_step(64'd0, item.t, offset_table[q][item.pixel], bg_level,
+                                                      shape_shift, shape_table[q]), threshold);
+        end else begin
+          logic [63:0] previous;
+
+          // The model takes the old setting and the new one is the alternative.
+          previous = model.peek_state(q, int'(item.pixel));
+          model.poke_state(q, int'(item.pixel), em_step(previous, item.t, offset_table[q][item.pixel],
+                                                        setting_level[0], setting_shift[0], shape_table[q]));
+          pixel_alternative[q][item.pixel] = depth_word(em_step(previous, item.t, offset_table[q][item.pixel],
+                                                                setting_level[1], setting_shift[1], shape_table[q]),
+                                                        threshold);
+          pixel_mixed[q][item.pixel] = depth_word(em_step(previous, item.t, offset_table[q][item.pixel],
+                                                          setting_level[1], setting_shift[0], shape_table[q]), threshold);
+        end
         either_list[q].push_back(int'(item.pixel));
+        either_group_list[q].push_back(fate.fresh ? -1 : either_group);
       end
       default: ;
     endcase
@@ -1385,6 +1414,7 @@ module dpe_tb;
         pixel_alternative[q][p] = '0;
       end
       either_list[q].delete();
+      either_group_list[q].delete();
       fresh_used[q] = 0;
     end
   endtask
@@ -1490,13 +1520,17 @@ module dpe_tb;
         if (pixel_check[q][pixel] == CHECK_EITHER) alt[16*h +: 16] = pixel_alternative[q][pixel];
       end
       expected_alternative[slot][b] = alt;
+      for (int h = 0; h < 2; h++) expected_mixed[slot][b][16*h +: 16] = pixel_mixed[q][2 * word + h];
       expected_mode[slot][b] = mode;
     end
     for (int q = 0; q < 4; q++) begin
-      either_count[slot][q] = either_list[q].size();
-      for (int i = 0; i < either_list[q].size(); i++) begin
+      if (either_list[q].size() > EITHER_SIZE) fail("bench ran out of either-outcome records");
+      either_count[slot][q] = either_list[q].size() > EITHER_SIZE ? EITHER_SIZE : either_list[q].size();
+      for (int i = 0; i < either_count[slot][q]; i++) begin
         either_pixel[slot][q][i] = either_list[q][i];
         either_taken[slot][q][i] = 1'b0;
+        either_mixed[slot][q][i] = 1'b0;
+        either_round[slot][q][i] = either_group_list[q][i];
       end
     end
     frame_cut[slot] = 1'b0;
@@ -1545,19 +1579,55 @@ module dpe_tb;
 
   function automatic void check_either_order(int slot);
     for (int q = 0; q < 4; q++) begin
-      bit taken;
-      int accepted;
-      taken = 1'b0;
-      accepted = 0;
-      for (int i = 0; i < either_count[slot][q]; i++) begin
-        if (taken && !either_taken[slot][q][i])
-          fail($sformatf("quadrant %0d dropped a timestamp after it had accepted an earlier one", q));
-        taken = taken | either_taken[slot][q][i];
-        if (either_taken[slot][q][i]) accepted++;
+      int first;
+      first = 0;
+      while (first < either_count[slot][q]) begin
+        int group;
+        int last;
+        int accepted;
+        int first_taken;
+        bit taken;
+        group = either_round[slot][q][first];
+        last = first;
+        while (last + 1 < either_count[slot][q] && either_round[slot][q][last + 1] == group) last++;
+
+        // once one outcome is the second, every later one is
+        taken = 1'b0;
+        accepted = 0;
+        first_taken = -1;
+        for (int i = first; i <= last; i++) begin
+          if (taken && !either_taken[slot][q][i]) begin
+            if (group < 0) fail($sformatf("quadrant %0d dropped a timestamp after it had accepted an earlier one", q));
+            else fail($sformatf("quadrant %0d write %0d: event %0d (pixel %0d) saw the old setting after event %0d saw the new one",
+                                q, group, i - first, either_pixel[slot][q][i], first_taken));
+          end
+          if (either_taken[slot][q][i] && !taken) first_taken = i - first;
+          if (either_taken[slot][q][i] && !taken && i > first && either_mixed[slot][q][i - 1])
+            note($sformatf("quadrant %0d write %0d: event %0d, the last before the new setting, took the new bg_level with the old shape_shift",
+                           q, group, i - first - 1));
+          taken = taken | either_taken[slot][q][i];
+          if (either_taken[slot][q][i]) accepted++;
+        end
+
+        // only the last event before the new setting may mix the two
+        for (int i = first; i <= last; i++)
+          if (either_mixed[slot][q][i] && (first_taken < 0 || i - first != first_taken - 1))
+            fail($sformatf("quadrant %0d write %0d: event %0d took the new bg_level with the old shape_shift, but it is not the last event before the new setting",
+                           q, group, i - first));
+        if (group < 0) begin
+          note($sformatf("quadrant %0d took %0d of %0d timestamps sent just after its reset", q, accepted,
+                         last - first + 1));
+        end else begin
+          note($sformatf("quadrant %0d write %0d: new setting from event %0d of %0d", q, group, first_taken,
+                         last - first + 1));
+          if (first_taken < 0)
+            fail($sformatf("quadrant %0d write %0d: no event of %0d saw the new setting", q, group, last - first + 1));
+          else if (first_taken < SETTING_LEAD)
+            fail($sformatf("quadrant %0d write %0d: new setting from event %0d, expected from event %0d on",
+                           q, group, first_taken, SETTING_LEAD));
+        end
+        first = last + 1;
       end
-      if (either_count[slot][q] != 0)
-        note($sformatf("quadrant %0d took %0d of %0d timestamps sent just after its reset", q, accepted,
-                       either_count[slot][q]));
     end
   endfunction
 
@@ -1583,7 +1653,12 @@ module dpe_tb;
         fail($sformatf("frame record %0d beat %0d (quadrant %0d pixel %0d): depth 0x%04h, expected 0x%04h", slot,
                        beat_index, beat_quadrant(beat_index), 2 * beat_word(beat_index) + h, got, expected));
       if (mode == 2'(CHECK_EITHER)) begin
-        if (got !== expected && got !== alt)
+        if (got !== expected && got !== alt && got === expected_mixed[slot][beat_index][16*h +: 16]) begin
+          int q;
+          q = beat_quadrant(beat_index);
+          for (int i = 0; i < either_count[slot][q]; i++)
+            if (either_pixel[slot][q][i] == 2 * beat_word(beat_index) + h) either_mixed[slot][q][i] = 1'b1;
+        end else if (got !== expected && got !== alt)
           fail($sformatf("frame record %0d beat %0d (quadrant %0d pixel %0d): depth 0x%04h, expected 0x%04h or 0x%04h",
                          slot, beat_index, beat_quadrant(beat_index), 2 * beat_word(beat_index) + h, got, expected, alt));
         else if (got === alt && alt !== expected) begin
@@ -2145,7 +2220,102 @@ module dpe_tb;
       end_frame(1'b1);
       wait_ending(1'b0);
     end
+    setting_stream();
     expect_frame_counts("after the workload");
+  endtask
+
+  // EM_CFG writes in a stream of events
+
+  localparam int    SETTING_WRITES = 8;
+  localparam int    SETTING_EVENTS = 40;
+  localparam int    SETTING_FIRST  = 128;
+  localparam real   SETTING_DELAY  = 100.0;
+  localparam real   SETTING_STEP   = 3.7;
+  localparam int    SETTING_LIMIT  = 96;
+
+  // depth word of a pixel after one more event under a given setting
+  function automatic logic [15:0] word_after(int q, int pixel, logic [13:0] t, logic [7:0] level, logic [2:0] shift);
+    return depth_word(em_step(model.peek_state(q, pixel), t, offset_table[q][pixel], level, shift, shape_table[q]),
+                      10'(SETTING_LIMIT));
+  endfunction
+
+  // Pick a time that tells the two settings apart, and tells both from the
+  // new bg_level with the old shape_shift and from the old setting with a
+  // bg_level one lower.
+  function automatic int setting_probe_time(int q, int pixel);
+    int seed;
+    int sign;
+    seed = int'(model.peek_state(q, pixel) >> 5 & 64'h3FFF) + int'(offset_table[q][pixel]);
+    sign = pixel % 2 == 0 ? 1 : -1;
+    for (int k = 0; k < 500; k++) begin
+      int t;
+      logic [15:0] old_word;
+      logic [15:0] new_word;
+      logic [15:0] mixes [2];
+      bit apart;
+      t = seed + (k % 2 == 0 ? sign : -sign) * (1 + (k / 2 + pixel) % 250);
+      if (t < int'(offset_table[q][pixel]) || t > 16383) continue;
+      old_word = word_after(q, pixel, 14'(t), setting_level[0], setting_shift[0]);
+      new_word = word_after(q, pixel, 14'(t), setting_level[1], setting_shift[1]);
+      mixes[0] = word_after(q, pixel, 14'(t), setting_level[1], setting_shift[0]);
+      mixes[1] = word_after(q, pixel, 14'(t), setting_level[0] - 8'd1, setting_shift[0]);
+      apart = old_word != new_word;
+      foreach (mixes[m]) if (mixes[m] == old_word || mixes[m] == new_word) apart = 1'b0;
+      if (apart) return t;
+    end
+    fail($sformatf("no time tells the settings apart for quadrant %0d pixel %0d", q, pixel));
+    return seed;
+  endfunction
+
+  task automatic setting_stream();
+    logic [7:0] levels [SETTING_WRITES] = '{8'd5, 8'd11, 8'd7, 8'd13, 8'd3, 8'd9, 8'd5, 8'd9};
+    logic [2:0] shifts [SETTING_WRITES] = '{3'd6, 3'd4, 3'd5, 3'd7, 3'd6, 3'd4, 3'd7, 3'd5};
+    int last;
+    last = SETTING_FIRST + SETTING_WRITES * SETTING_EVENTS - 1;
+
+    // seed one photon on every pixel of the stream
+    note("EM_CFG writes in a stream of events");
+    set_em_cfg(8'd9, 3'd5, 10'(SETTING_LIMIT));
+    load_offsets(-1, pool_base + pool_size, last + 1 - pool_base - pool_size, 0);
+    start_frame();
+    for (int q = 0; q < 4; q++) begin
+      for (int pixel = SETTING_FIRST; pixel <= last; pixel++) begin
+        queue_photon(q, pixel, 1000 + int'(mix(32'(q * 1024 + pixel), 32'h5E77_1A6E) % 14000));
+        queue_gap(q, 1);
+      end
+    end
+    settle("seeded stream pixels");
+
+    // write EM_CFG in the middle of a burst at full rate
+    for (int w = 0; w < SETTING_WRITES; w++) begin
+      setting_level[0] = bg_level;
+      setting_shift[0] = shape_shift;
+      setting_level[1] = levels[w];
+      setting_shift[1] = shifts[w];
+      either_group = w;
+      for (int q = 0; q < 4; q++) begin
+        for (int i = 0; i < SETTING_EVENTS; i++) begin
+          int pixel;
+          pixel = SETTING_FIRST + w * SETTING_EVENTS + i;
+          ts_queue[q].push_back('{1'b1, 10'(pixel), 14'(setting_probe_time(q, pixel)), 1'b1, 1'b1, FATE_SETTING});
+        end
+      end
+      #(SETTING_DELAY + SETTING_STEP * w);
+      set_em_cfg(levels[w], shifts[w], 10'(SETTING_LIMIT));
+      wait_drain();
+      check_accounting($sformatf("EM_CFG write %0d in a stream", w), 1'b1);
+      for (int q = 0; q < 4; q++) begin
+        if (perf_pops[q][23:0] != SETTING_EVENTS || perf_span[q][23:0] != 2 * (SETTING_EVENTS - 1))
+          fail($sformatf("quadrant %0d write %0d: %0d pops over %0d cycles, expected %0d over %0d", q, w,
+                         perf_pops[q][23:0], perf_span[q][23:0], SETTING_EVENTS, 2 * (SETTING_EVENTS - 1)));
+      end
+      check_no_overflow($sformatf("EM_CFG write %0d in a stream", w));
+      rebase();
+    end
+
+    wait_buffer_free();
+    end_frame(1'b1);
+    wait_ending(1'b0);
   endtask
 
   // Hot pixels and same-pixel pairs

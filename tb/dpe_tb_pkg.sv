@@ -74,6 +74,7 @@ package dpe_tb_pkg;
   localparam fate_t FATE_UNKNOWN = '{1'b0, COUNT_MAYBE, CHECK_MASK, 1'b1};
   localparam fate_t FATE_BACKLOG = '{1'b0, COUNT_MAYBE, CHECK_MASK, 1'b0};
   localparam fate_t FATE_FLUSHED = '{1'b0, COUNT_NONE, CHECK_EXACT, 1'b0};
+  localparam fate_t FATE_SETTING = '{1'b0, COUNT_EXACT, CHECK_EITHER, 1'b0};
 
   typedef struct {
     bit          valid;
