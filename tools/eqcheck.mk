@@ -252,7 +252,8 @@ EQUIVALENCE_CHECKS := check-equiv-quad check-equiv-top
 
 # ---------------------------------------------------------------------------
 # Release 1.7: the ECO's top against the synthesis of the patched RTL, and
-# release 1.6's top against the patched RTL, which must differ
+# release 1.6's top against the patched RTL, which must differ. Only
+# flow/release_1.7.mk calls these, at commit 5140d2c.
 
 # The patched synthesis netlist is read into a database as the top's first
 # stage reads its own, so that both netlists are written alike.
