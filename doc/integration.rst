@@ -96,26 +96,25 @@ space when clk_tdc stops is written when it runs again, into the frame open
 then.
 
 The SDC gives clk_core a 50% duty cycle. The high phase at the port must
-last between 46.4% and 54.3% of the period:
+last between 47.2% and 54.6% of the period:
 
 - While a gate passes edges, each high and each low phase of its output must
   last at least 45% of the period (specification, section "Clock and reset
   controller"). At the slow corner the trees narrow the high phase by up to
-  0.100 ns (1.3% of the period, at a partition's EM register behind its gate)
-  and the low phase by up to 0.052 ns (0.7%, at an overflow counter
-  synchronizer) on the way to a flop or SRAM, which sets both bounds.
+  0.157 ns (2.1% of the period, at a partition's register clock gate output)
+  and the low phase by up to 0.028 ns (0.4%, at a depth SRAM's write clock)
+  on the way to a flop or SRAM, which sets both bounds.
 - No clk_core path in the block is timed on a half cycle. No path is
   captured on a falling edge, and the only two launched on one start at a
   lockup latch and end at a pclk flop's scan input under the crossing bound,
   which does not depend on the duty cycle.
 - The minimum pulse width checks of every clk_core pin pass with at least
-  3.24 ns of slack at 50%, far more than the range above uses.
+  3.17 ns of slack at 50%, far more than the range above uses.
 
 The figures come from ``make report-pulses`` (flat, routed netlists with
-corner parasitics) in run record signoff-08. The fast corner narrows both
-phases less. Release 1.5 narrowed the high phase by 0.228 ns, mostly in
-``sg13g2_buf_4`` cells of the top's tree, whose output rises slower than it
-falls, so the top's tree no longer uses that cell.
+corner parasitics) in run record signoff-10. The fast corner narrows both
+phases less (49.3% high and 49.6% low at the narrowest pins). The top's tree
+uses no ``sg13g2_buf_4``, whose output rises slower than it falls.
 
 The four functional clocks are asynchronous to each other. The block has no
 PLL or divider, and each clock port drives its own tree through a test
@@ -126,30 +125,30 @@ with parasitics, functional mode).
 ========  ============  ===========  ===========  ===========  ===========  ===========
 clock     corner        top flops    u_quad0      u_quad1      u_quad2      u_quad3
 ========  ============  ===========  ===========  ===========  ===========  ===========
-clk_core  slow          2.95-3.10    2.89-3.03    2.84-2.99    2.81-2.96    2.78-2.92
-clk_core  fast          1.19-1.26    1.18-1.23    1.15-1.21    1.16-1.21    1.16-1.22
-clk_tdc   slow          2.59-2.74    2.42-2.49    2.50-2.57    2.51-2.59    2.40-2.47
-clk_tdc   fast          1.07-1.14    0.98-1.03    1.03-1.07    1.02-1.06    1.00-1.04
-clk_ro    slow          2.46-2.55    (none)       (none)       (none)       (none)
-clk_ro    fast          1.01-1.05    (none)       (none)       (none)       (none)
+clk_core  slow          3.21-3.38    3.09-3.22    3.12-3.25    3.12-3.25    3.16-3.29
+clk_core  fast          1.26-1.35    1.22-1.28    1.23-1.30    1.22-1.29    1.29-1.35
+clk_tdc   slow          2.52-2.61    2.36-2.42    2.36-2.42    2.45-2.51    2.43-2.50
+clk_tdc   fast          1.04-1.09    0.94-0.97    0.94-0.97    1.01-1.04    1.00-1.03
+clk_ro    slow          2.69-2.76    (none)       (none)       (none)       (none)
+clk_ro    fast          1.10-1.12    (none)       (none)       (none)       (none)
 ========  ============  ===========  ===========  ===========  ===========  ===========
 
 All values are in ns, read with each level's parasitics scaled to the
-corner. Skew over every flop of a clock is 0.319 ns (clk_core), 0.343 ns
-(clk_tdc) and 0.091 ns (clk_ro) at the slow corner, against 0.6 ns. The SRAM
-clock pins arrive earlier than the flops (clk_core 2.27 to 2.97 ns inside the
+corner. Skew over every flop of a clock is 0.293 ns (clk_core), 0.250 ns
+(clk_tdc) and 0.075 ns (clk_ro) at the slow corner, against 0.6 ns. The SRAM
+clock pins arrive earlier than the flops (clk_core 2.57 to 3.25 ns inside the
 partitions at the slow corner), which the timing of the SRAM paths includes.
 The top's depth SRAMs take their write clocks from ahead of the depth
-writer's field gate, 2.27 ns against the fields' registers behind it, so
+writer's field gate, 2.47 ns against the fields' registers behind it, so
 their hold time is met by the clock path and not by delay cells on their
 inputs.
 
 Spare flops (spare cells description) are ordinary sinks of these trees and
 are counted in the figures.
 
-Most flops sit behind a register clock gate (``sg13g2_slgcp_1``): 3,026 of a
-partition's 3,214 behind 515 gates, the timestamp FIFO's 768 entry flops among
-them, and 1,617 of the top's own 2,866 behind 12 gates
+Most flops sit behind a register clock gate (``sg13g2_slgcp_1``): 3,047 of a
+partition's 3,233 behind 520 gates, the timestamp FIFO's 768 entry flops among
+them, and 1,617 of the top's own 2,867 behind 12 gates
 (``flow/common/gated_groups.py`` on the final netlists). The gates are part of the trees above, and the figures are taken through
 them. Every gate's test enable is ``scan_en``, so in shift mode each gate is
 open and the chains shift as in release 1.1. No clk_ro register is gated.
@@ -157,8 +156,8 @@ open and the chains shift as in release 1.1. No clk_ro register is gated.
 The port budgets below count from the mean clock arrival at the port
 registers. If your clock tree balances the block's clock ports against your
 own registers, balance against these mean arrivals (the sign-off's clock
-arrival figures): clk_core 2.90 ns, clk_tdc 2.50 ns, clk_ro 2.40 ns and pclk
-2.35 ns at the slow corner, and 1.23, 1.07, 1.02 and 1.01 ns at the fast
+arrival figures): clk_core 3.13 ns, clk_tdc 2.44 ns, clk_ro 2.62 ns and pclk
+2.67 ns at the slow corner, and 1.30, 1.06, 1.12 and 1.18 ns at the fast
 corner.
 
 Port budgets
@@ -231,8 +230,8 @@ supply pins (run record ir-01).
 ====  =========  =======  ======  ===========
 rail  partition  top      sum     limit
 ====  =========  =======  ======  ===========
-VDD   0.041%     0.136%   0.177%  1.5% each
-VSS   0.049%     0.091%   0.139%  1.5% each
+VDD   0.039%     0.107%   0.146%  1.5% each
+VSS   0.037%     0.092%   0.130%  1.5% each
 ====  =========  =======  ======  ===========
 
 The chip grid's own drop up to the TopMetal2 pins is yours to add.
@@ -242,11 +241,10 @@ Power
 
 The workload power comes from the testbench's activity on the final netlists
 at the typical corner (the sign-off's power check). At 135 MHz the top draws
-42.48 mW, of which 7.24 mW is each partition (release 1.5: 44.30 and 7.92
-mW). Inside the partition the clock tree draws 3.28 mW (clk_core 2.96,
-clk_tdc 0.32), the flops 1.69 mW, the clock gates 1.22 mW, the logic
-0.29 mW and the SRAMs 0.75 mW; the top's own cells draw 13.53 mW (run record
-signoff-08). The spare flops take their clock at every edge, which costs
+42.11 mW, of which 7.30 mW is each partition (run record signoff-10). The
+sign-off counts 4.70 mW of a partition's power in its clock network, gates
+included. Release 1.6's breakdown (run record signoff-08) put 2.96 mW in the
+partition's clk_core tree and 0.32 mW in its clk_tdc tree. The spare flops take their clock at every edge, which costs
 about 0.31 mW at a partition's spare flops alone. The gates close while
 their registers hold, so the figure follows the photon rate more closely
 than the clock rate. The workload is the testbench's photon rate, so scale

@@ -172,7 +172,7 @@ phys_spare_buffer_removed.tcl       ``check-spares``        the cluster count by
 Last results
 ------------
 
-Run record signoff-07 gives the figures of the latest clean-checkout sign-off
+Run record signoff-10 gives the figures of the latest clean-checkout sign-off
 with the run that made them. The insertion delays and skews of each clock and
 partition are also in the integration notes, section "Clocks".
 

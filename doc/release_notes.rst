@@ -1,6 +1,93 @@
 Release notes
 =============
 
+Release 1.8
+-----------
+
+Release 1.8 repairs six faults of release 1.7 that lose or misplace data, or
+hang the sequencer, on inputs that the specification allows, and lays out
+both levels again from the repaired RTL at the same 135 MHz limits, outline,
+pins and pin order. ``ID`` reads 0x4450_4503 (revision 0x03). Its figures
+come from run record signoff-10: a clean checkout, both levels laid out from
+an empty build folder, the sign-off of the partition and of the top, and
+every own check of ``make signoff``.
+
+What software sees
+~~~~~~~~~~~~~~~~~~
+
+- A frame end that comes while timestamps stream in completes within its
+  drain and sweep. Release 1.7 could pop past the end mark before the command
+  arrived and then wait in ENDING for 63 more timestamps.
+- After rst_tdc_n, a start kept during a sweep or waiting through the
+  clearing carries marks from the restarted pointers. Release 1.7 sent the
+  marks taken before the reset, so the partitions discarded that many new
+  timestamps, or an end never completed.
+- With the clk_tdc stop bit set, no timestamp is lost after rst_tdc_n. In
+  release 1.7 the gate could shut before the FIFO write side left reset.
+- An ``EM_CFG`` write is applied in each partition on one edge. In release
+  1.7 a sweep between the threshold's two bytes saw neither threshold.
+- An access under way when rst_core_n falls ends with ``pslverr`` and is
+  never performed after the reset. Release 1.7 completed it inside the
+  reset, or performed it after the reset against reset state (a
+  ``TBL_DATA`` write then landed at ``TBL_ADDR``'s reset value).
+- After presetn cuts an access, the next access waits until the core has
+  finished the cut one. In release 1.7 it could complete on the cut one's
+  acknowledge without effect, and a read returned the cut access's data.
+- ``make signoff`` fails when a sign-off run fails.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL of the partition: marks that the read pointer has passed count as
+  reached; ``stat_tdc_busy`` is set while the write side is in reset;
+  ``EM_CFG`` bytes 0 to 2 are held and applied with byte 3.
+- RTL of the top: the sequencer's marks are reset by the combined core and
+  clk_tdc reset; the register file's request channel is reset by the core
+  reset alone, a new access waits for the channel to be free, and an access
+  cut by a core reset ends with ``pslverr``; revision 0x03. Release 1.7's
+  buffer-full change is part of the RTL, no longer a patch.
+- The testbench gains a case for each fault in the frames, reset_core,
+  reset_tdc, reset_apb and stop_tdc runs, each failing on release 1.7's RTL,
+  and the sign-off's faults check puts each cause back (twelve planted
+  faults over both levels).
+- Both levels are laid out again by the unchanged flow. The base-layer
+  listings of release 1.8 are signoff/release/dpe_*_base_1.8.txt. Release
+  1.7's ECO scripts, edit list and patch stay in the tree (eco/,
+  flow/release_1.7.mk, signoff/dpe_top_eco.toml) and run at commit 5140d2c.
+
+Figures of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ============  ============
+figure                                         release 1.7   release 1.8
+=============================================  ============  ============
+``ID``                                         0x4450_4502   0x4450_4503
+partition setup and hold slack                 +0.365 ns,    +0.317 ns,
+                                               +0.076 ns     +0.065 ns
+top setup and hold slack                       +1.006 ns,    +0.600 ns,
+                                               +0.081 ns     +0.090 ns
+flat setup and hold slack                      +0.300 ns,    +0.182 ns,
+                                               +0.064 ns     +0.079 ns
+hold into the depth SRAMs, fast                +0.122 ns     +0.105 ns
+clk_core insertion and skew, slow              3.096,        3.380,
+                                               0.319 ns      0.293 ns
+clk_tdc insertion and skew, slow               2.741,        2.605,
+                                               0.344 ns      0.250 ns
+clk_core duty range at the port                46.4-54.3%    47.2-54.6%
+workload power, partition and top              7.24,         7.30,
+                                               42.48 mW      42.11 mW
+synthesized cells, partition and top           20,411,       20,447,
+                                               11,777        11,931
+Liberty views against sign-off, worst          9.7 ps        7.2 ps
+mutants caught, partition                      28/30, 18/20  28/30, 18/20
+mutants caught, top                            28/30, 19/20  29/30, 19/20
+testbench faults caught                        6             12
+=============================================  ============  ============
+
+The release 1.7 column is run record signoff-09's, whose partition and top
+layouts are release 1.6's. The workload gained an ``EM_CFG`` frame, so the
+power figures come from a longer and different activity.
+
 Release 1.7
 -----------
 

@@ -66,7 +66,7 @@ netlists of both levels  netlists of ``dpe_top`` and ``dpe_quad``  PASS
 
 The RTL set is ``make check-stop-restart``, and the two netlist sets are
 ``make check-stop-restart-gates``, both run by ``make signoff`` on the sources
-and final netlists of release 1.5 (run record signoff-07), with the register
+and final netlists of release 1.8 (run record signoff-10), with the register
 clock gates in place, the timestamp FIFO's and the depth writer's among them. The target
 prints a checksum of each netlist. The netlist runs carry no delays, because
 the specify blocks of the cell models are switched off. The SRAMs are the

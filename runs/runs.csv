@@ -34,3 +34,7 @@ signoff-08-quad,2026-12-24,36f348d,gds,0.448,0.000,0.089,0,0,416915
 signoff-08-top,2026-12-24,36f348d,gds,1.012,0.000,0.094,0,0,321963
 signoff-09-quad,2026-12-24,9d18387,gds,0.448,0.000,0.089,0,0,416915
 signoff-09-top-eco,2026-12-24,9d18387,metal_eco,0.918,0.000,0.090,0,0,321963
+quad-09,2026-12-25,b686e36,fill,0.426,0.000,0.096,0,0,425201
+top-13,2026-12-25,b686e36,final,0.719,0.000,0.097,0,0,330640
+signoff-10-quad,2026-12-25,966aa14,gds,0.317,0.000,0.065,0,0,425201
+signoff-10-top,2026-12-25,966aa14,gds,0.600,0.000,0.090,0,0,330640
