@@ -28,11 +28,10 @@ You run all twelve runs with the sign-off's bench check:
 
 Each run leaves a log under ``bench/`` in the output folder, with a ``.cmd``
 file beside it that repeats the run alone. The log gives the simulated time
-and the wall time at its end. The twelve runs take 24.5 s of wall time
-together at the top level and 25.4 s at the partition level on a quiet
-machine, before the workload run's fifth frame, which adds about 0.5 s. On a
-machine loaded by other runs they took 39 to 42 s, about the 40 s above
-which the sign-off notes a bench as slow. The longest is the frames run, with 1.08 ms of
+and the wall time at its end. In run record signoff-10 the twelve runs took
+25.0 s of wall time together at the top level and 27.0 s at the partition
+level. On a machine loaded by other runs they took 39 to 42 s, about the 40 s
+above which the sign-off notes a bench as slow. The longest is the frames run, with 1.08 ms of
 simulated time against the watchdog's 1.5 ms and 5.3 to 5.7 s of wall time.
 
 Clocks and drivers
