@@ -162,6 +162,13 @@ fault_quad_threshold_bytes.patch, fault_top_core_reset_cut.patch and
 fault_top_apb_reset_ack.patch, with fault_top_buffer_full_late.patch for
 release 1.7's repair.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed in fresh clones with an empty HOME of ``c00869e`` (16
+minutes, beside the clean runs) and of ``d8b2ab8``, the commit that declares
+the release (12 minutes).
+
 What was not checked
 --------------------
 
