@@ -1103,7 +1103,8 @@ Release 1.8
 Release 1.8 repairs six faults that were found by running release 1.7's RTL
 with inputs that the specification allows, and lays out both levels again. The
 faults are 1.8-U1 to 1.8-U6 below, each with the case that now covers it and
-a planted fault that puts the cause back. The work gave 1.8-W1 to 1.8-W3.
+a planted fault that puts the cause back. The work gave 1.8-W1 to 1.8-W4,
+and a reading of the register file's RTL after the release gave 1.8-W5.
 
 .. list-table::
    :header-rows: 1
@@ -1212,3 +1213,25 @@ a planted fault that puts the cause back. The work gave 1.8-W1 to 1.8-W3.
        setting whole.
      - workload run, fifth frame; the sign-off's mutants check (neither
        survives)
+   * - 1.8-W5
+     - An access set up while the APB side is still in reset, whose access
+       phase falls on the first pclk edge after the APB side leaves reset,
+       completes on that edge with ``pslverr`` from the reset values of
+       ``apb_pready`` and ``apb_pslverr``. On the same edge the APB state
+       machine, in ``P_IDLE``, takes that access phase for one whose setup
+       fell in the reset, answers it again and goes to ``P_DONE``. It leaves
+       ``P_DONE`` on the next edge without looking at the bus, so an access
+       set up back to back on that edge, the fourth after presetn rose and
+       so more than three pclk cycles after it, is answered in its access
+       phase as one set up in the reset: it ends with ``pslverr`` and is
+       not performed. The specification's reset table said that an access
+       is accepted from two pclk cycles after presetn rises. The sequence
+       was read from the RTL after the release, edge by edge, and not
+       simulated. No data is wrong, since the access that is turned away
+       has no effect.
+     - low
+     - Stated in the specification's reset table (section "Resets", APB
+       row): an access set up before then ends with ``pslverr``, and so may
+       the access that follows it back to back. The RTL is unchanged.
+     - none: no testbench run sets up an access in the APB reset with
+       another back to back after it; listed in the README's open items

@@ -55,6 +55,15 @@ What changed
   1.7's ECO scripts, edit list and patch stay in the tree (eco/,
   flow/release_1.7.mk, signoff/dpe_top_eco.toml) and run at commit 5140d2c.
 
+Documents after the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The specification's reset table now states, in its APB row, that an access
+  set up before the two pclk cycles after presetn rises ends with
+  ``pslverr``, and so may the access that follows it back to back (design
+  review 1.8-W5). The RTL, the layout and the figures below are release
+  1.8's.
+
 Figures of release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -687,7 +687,9 @@ frame edges     two clk_core cycles after rst_core_n rises. An earlier edge is
                 counts as an edge. A start then waits for the clearing sweep.
 APB             two pclk cycles after presetn rises. While the APB interface or
                 the core domain is in reset, every access is answered at once
-                with ``pslverr``.
+                with ``pslverr``. An access set up before then ends with
+                ``pslverr``, and so may the access that follows it back to
+                back.
 depth out       ``depth_valid`` and ``depth_hdr_valid`` stay low while the
                 readout is in reset. The next written frame starts with its
                 header.

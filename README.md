@@ -119,6 +119,7 @@ clusters of 19) and 741 at the top (39 clusters), 2,717 over the block. Only
 | passed frame marks | the rule that a mark the read pointer has passed counts as reached covers starts as well as ends, but only the end side was seen to fail on release 1.7: a start mark is passed only after an end whose mark was passed too, and that end hung first. On release 1.8 the frames run checks the start kept after each such end (design review 1.8-W2) |
 | clock phases of the new cases | the streaming-end fault showed only at a 20.3 ns end at one clk_core parity, and the lost timestamp after rst_tdc_n only with 2-cycle resets and `CTRL` 0x1F, so those cases are built around the bench's clock periods and would reach other phases at another period (testbench description) |
 | access cut by a core reset | ends with `pslverr` unless its acknowledge reached pclk first; then it completes without an error up to one pclk cycle after rst_core_n falls, since `apb_pready` is registered, and the pclk side reads the synchronized core reset as data (design review 1.8-W3) |
+| access right after presetn | an access set up before the two pclk cycles after presetn rises ends with `pslverr`; when its access phase falls on the first pclk edge after the APB side leaves reset, the access set up back to back after it also ends with `pslverr` and is not performed, although it is set up more than three pclk cycles after the rise. The specification's reset table states both; the RTL is unchanged, and no testbench run applies that sequence (design review 1.8-W5) |
 | `EM_CFG` against events in flight | each partition applies the whole setting on one edge, but an event reads shape_shift one stage before bg_level, so the last event before the new setting can take the new bg_level with the old shape_shift. The interface description states it; the workload run accepts that mix on that one event only (design review 1.8-W4) |
 | bench wall time | the twelve runs took 27.0 s (partition) and 25.0 s (top) in run record signoff-10, under the 40 s above which the sign-off notes a bench as slow, but 39 to 42 s on a machine loaded by other runs |
 | crosstalk on reset nets | the place-and-route repair estimates that switching neighbours could move some routed reset nets by up to 0.79 of the supply; no sign-off item judges crosstalk, and the top's ECO stage keeps the reset trees out of its repairs because the repeaters it added broke the recovery timing (design review 1.6-W3). The estimate stands as a warning, as in release 1.5 |
